@@ -1,0 +1,227 @@
+Olivenite-LUT interface
+=======================
+
+The block has a pixel stream in the ``clk`` domain, a register port in the
+``reg_clk`` domain and scan ports. Functions and formats are defined in
+:doc:`specification`.
+
+Top-level ports
+---------------
+
+=======================  ===  ========  =====  ====================================
+port                     dir  clock     edge   function
+=======================  ===  ========  =====  ====================================
+``clk``                  in             west   core clock, 150 MHz
+``rst_n``                in             west   core reset, active low
+``pix_in_valid``         in   clk       west   input pixel valid
+``pix_in_sof``           in   clk       west   first pixel of a frame
+``pix_in_eol``           in   clk       west   last pixel of a line
+``pix_in_rgb[35:0]``     in   clk       west   R 35:24, G 23:12, B 11:0
+``pix_out_valid``        out  clk       east   output pixel valid
+``pix_out_sof``          out  clk       east   first pixel of a frame
+``pix_out_eol``          out  clk       east   last pixel of a line
+``pix_out_rgb[35:0]``    out  clk       east   corrected pixel
+``reg_clk``              in             north  register port clock, 25 MHz
+``reg_rst_n``            in             north  register port reset, active low
+``reg_req``              in   reg_clk   north  request, four-phase
+``reg_write``            in   reg_clk   north  1 write, 0 read
+``reg_addr[11:0]``       in   reg_clk   north  register address
+``reg_wdata[31:0]``      in   reg_clk   north  write data
+``reg_ack``              out  reg_clk   north  acknowledge, four-phase
+``reg_rdata[31:0]``      out  reg_clk   north  read data
+``scan_mode``            in             south  test mode
+``scan_en``              in             south  scan shift enable
+``scan_in[8:0]``         in             south  chain inputs, 0 to 7 in clk, 8 in reg_clk
+``scan_out[8:0]``        out            south  chain outputs
+=======================  ===  ========  =====  ====================================
+
+The pixel port has no backpressure: a pixel is taken in every cycle in which
+``pix_in_valid`` is high.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The port is a four-phase handshake on ``reg_clk``:
+
+1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The block performs the access and raises ``reg_ack``. ``reg_rdata`` is
+   valid from the cycle in which ``reg_ack`` rises (zero for a write) and holds
+   until the next acknowledge.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``.
+
+``reg_write``, ``reg_addr`` and ``reg_wdata`` are sampled once, in the
+``reg_clk`` cycle in which the block accepts the request, into holding
+registers that have no reset. The request then crosses to ``clk`` through one
+request register and a synchronizer. The core copies the holding registers in
+its first cycle of a synchronized request, performs the access from that copy
+and returns an acknowledge level through a synchronizer. The ``reg_clk`` side
+raises ``reg_ack`` when the synchronized acknowledge arrives, withdraws the
+request, and accepts no new request until the core's acknowledge has fallen
+again.
+
+A request is accepted only while the ``reg_clk`` domain is out of reset and
+has seen the core ready through a synchronizer. The core is ready while it is
+out of reset.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses count 32-bit registers. Unused addresses read as zero and ignore
+writes. Writes to read-only registers are ignored and acknowledged.
+
+=============  ==========  ====  ==============================================
+address        name        type  contents
+=============  ==========  ====  ==============================================
+0x000          CONTROL     RW    bit 0 ``bypass``; other bits read zero
+0x001          STATUS      RO    bit 0 ``commit_pending``, bit 1
+                                 ``rebuild_busy``, bit 2 ``swap_pending``, bit
+                                 3 ``table_valid``, bit 4 ``active_buf``, bit 5
+                                 ``stage_error``
+0x002          COMMAND     WO    write 1 to bit 0 to commit, 1 to bit 1 to
+                                 clear ``stage_error``; reads zero
+0x003          IDENT       RO    0x4F4C0000 plus ``QUAL_UNITS``
+0x010          STAGED_EN   RW    bits 15:0, staged qualifier enables
+0x011          ACTIVE_EN   RO    bits 15:0, active qualifier enables
+0x100-0x17F    STAGED      RW    staged table, qualifier q register r at
+                                 ``0x100 + 8 q + r``
+0x200-0x27F    ACTIVE      RO    active table, same layout at ``0x200``
+=============  ==========  ====  ==============================================
+
+``bypass`` takes effect at the next frame start. ``stage_error`` is set by a
+write to STAGED or STAGED_EN that is refused (see below) and is cleared only
+by COMMAND bit 1 or the core reset.
+
+Qualifier registers
+~~~~~~~~~~~~~~~~~~~
+
+Each qualifier has eight 32-bit registers. Registers ``2w`` and ``2w + 1``
+are the low and high halves of table word ``w`` (macro address ``4 q + w``).
+Bits not named read as written and have no function.
+
+========  ========================================================
+register  fields
+========  ========================================================
+0         hue_c 10:0, sat_c 20:11, luma_c 30:21
+1         hue_k 7:0, sat_k 15:8, luma_k 23:16, soft 31:24
+2         m[0][0] 11:0, m[0][1] 27:16
+3         m[0][2] 11:0, off[0] 26:16
+4         m[1][0] 11:0, m[1][1] 27:16
+5         m[1][2] 11:0, off[1] 26:16
+6         m[2][0] 11:0, m[2][1] 27:16
+7         m[2][2] 11:0, off[2] 26:16
+========  ========================================================
+
+The staged and active tables are each one RM_IHPSG13_1P_64x64_c2_bm_bist. A
+32-bit write writes one half of a word through the bit mask. Macro contents
+are undefined after power-up, and the core reset does not clear them; the
+enables are flops and the core reset clears both sets.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+========================================  =====================================
+case                                      outcome
+========================================  =====================================
+write to STAGED or STAGED_EN while        refused: no effect, ``stage_error``
+``commit_pending``                        set, acknowledged normally
+read of STAGED or STAGED_EN while         performed; returns the staged value
+``commit_pending``                        (the copy does not change it)
+read of ACTIVE or ACTIVE_EN during a      waits for a cycle in which the copy
+copy                                      and sequencer leave the macro free;
+                                          the order is free, so it returns the
+                                          old or the new word
+read of ACTIVE while the sequencer        waits for a free cycle; the value is
+broadcasts parameters                     the stable active word
+COMMAND commit while ``commit_pending``   no further effect
+COMMAND commit while ``rebuild_busy``     pending; taken at the first frame
+                                          start at which no rebuild runs
+COMMAND commit while ``swap_pending``     taken at the next frame start, after
+                                          the swap
+frame start during a rebuild              no swap and no commit taken
+CONTROL write in mid-frame                ``bypass`` acts from the next frame
+                                          start
+========================================  =====================================
+
+Software stages a configuration by writing STAGED and STAGED_EN, commits, and
+must then wait for ``commit_pending`` to clear in STATUS before staging the
+next configuration. A write made before that is refused and flagged, so a
+committed configuration is built exactly as it stood at the commit.
+
+Resets
+------
+
+=================================  ==========================================
+event                              outcome
+=================================  ==========================================
+``rst_n`` alone, any time          core state cleared: pipeline, frame state,
+                                   enables, sequencer. Pixel outputs are zero
+                                   from the assertion until 12 clocks after
+                                   the first input after release. The
+                                   register port accepts no new request while
+                                   the core is in reset.
+``rst_n`` during a transfer        the transfer's request stays raised in the
+                                   ``reg_clk`` domain; after release the core
+                                   performs it (again, if it was performed
+                                   before the reset) on the reset state, and
+                                   it is acknowledged once
+``reg_rst_n`` alone, any time      ``reg_ack``, ``reg_rdata`` and the request
+                                   register cleared; the holding registers
+                                   keep their contents; the core is unchanged
+``reg_rst_n`` during a transfer    a request the core has already seen is
+                                   performed once with the held address and
+                                   data; one not yet seen is dropped. A
+                                   requester that keeps ``reg_req`` raised
+                                   through the reset has it accepted again
+                                   after release, so the access may be
+                                   performed twice with the same data
+access in the first cycle after    ``rst_n``: the core leaves reset at the
+each reset ends                    second rising edge of ``clk`` after
+                                   ``rst_n`` rises, so pixels offered before
+                                   that edge are not taken and their outputs
+                                   are zero. ``reg_rst_n``: the request waits
+                                   until the domain has seen the core ready,
+                                   then is performed once
+=================================  ==========================================
+
+A repeated access is harmless: a register write repeats the same value, a
+read returns the current value, and a repeated commit rebuilds the same staged
+configuration, because staging stays refused until the first copy has ended.
+
+Slice ports
+-----------
+
+=========================  ===  =====  ===========================================
+port                       dir  edge   function
+=========================  ===  =====  ===========================================
+``clk``, ``rst_n``         in   west   core clock; the top's synchronized reset
+``slice_id[1:0]``          in   west   tied at the top
+``lkp_valid``              in   west   lookup valid (edge 3 register in the top)
+``lkp_buffer``             in   west   buffer tag
+``lkp_addr[10:0]``         in   west   slice address ``L >> 2``
+``lkp_weight[8:0]``        in   west   weight 0 to 256
+``rb_start``               in   west   one-cycle pulse: start a pass
+``rb_buffer``              in   west   buffer that the pass writes
+``rb_pass[3:0]``           in   west   pass number; 0 starts from the source
+``rb_param_valid``         in   west   parameter word valid
+``rb_param_unit[1:0]``     in   west   qualifier unit
+``rb_param_word[1:0]``     in   west   table word 0 to 3
+``rb_param_enable``        in   west   qualifier enable, with every word
+``rb_param_data[63:0]``    in   west   table word
+``rb_done``                out  west   one-cycle pulse: the pass has ended
+``prod_valid``             out  east   products valid (edge 8 register)
+``prod_r[18:0]``           out  east   R product
+``prod_g[18:0]``           out  east   G product
+``prod_b[18:0]``           out  east   B product
+``scan_mode``, ``scan_en`` in   west   test mode, shift enable
+``scan_in[3:0]``           in   west   chain inputs
+``scan_out[3:0]``          out  west   chain outputs, tied low until stitched
+=========================  ===  =====  ===========================================
+
+Parameters for a pass are sent before its ``rb_start``, and a unit keeps them
+until new ones arrive. ``rb_start`` is given only after the previous pass's
+``rb_done``.

@@ -1,0 +1,362 @@
+Olivenite-LUT specification
+===========================
+
+Olivenite-LUT maps each 36-bit RGB pixel of a 1080p60 stream through a
+17x17x17 color lookup table with tetrahedral interpolation, one pixel per
+clock at 150 MHz. The table is held in four hardened slices (``lut_slice``,
+instances ``u_slice0`` to ``u_slice3``) under the top level
+``olivenite_lut``. Each slice keeps two table buffers. One serves lookup while
+the other is rebuilt from up to 16 qualifiers, and the two swap at a frame
+start. Software writes the qualifiers through a 32-bit register port on its own
+clock.
+
+This document defines the function bit-exactly. The reference model in
+``model/`` follows it, and every disagreement between the two is a fault of
+one of them. Ports, registers and the rules for requests that meet on one
+resource are in :doc:`interface`.
+
+Numbers
+-------
+
+All arithmetic is on integers. ``a >> n`` is a shift towards minus infinity
+(floor division by 2^n) for signed and unsigned values alike.
+``clamp(x, lo, hi)`` is ``min(max(x, lo), hi)``. Signed fields are two's
+complement.
+
+Pixel format
+------------
+
+A pixel is three 12-bit components: R in bits 35:24, G in 23:12 and B in
+11:0. For each component ``c``, the upper four bits are the grid index
+``i = c >> 8`` (0 to 15) and the lower eight bits the fraction
+``f = c & 255``.
+
+Table organization
+------------------
+
+Grid point (r, g, b), each 0 to 16, has the linear index
+``L = 289 r + 17 g + b`` (0 to 4912). Because 289 and 17 are both 1 modulo
+4, ``L mod 4 = (r + g + b) mod 4``. The vertex is stored in slice
+``L[1:0]`` at slice address ``A = L >> 2`` (0 to 1228). Slice 0 holds 1229
+vertices and slices 1 to 3 hold 1228 each.
+
+A vertex is three 10-bit components, packed as R in bits 29:20, G in 19:10
+and B in 9:0. Each buffer of a slice is three
+RM_IHPSG13_1P_256x64_c2_bm_bist macros, two vertices per 64-bit word:
+
+=============  ==========================  ==============
+field          value                       range
+=============  ==========================  ==============
+word           ``A >> 1`` (``L >> 3``)      0 to 614
+macro          ``word[9:8]``               0 to 2
+row            ``word[7:0]``               0 to 255
+half           ``A[0]`` (``L[2]``)          0 or 1
+=============  ==========================  ==============
+
+The two vertices of a word are bit-interleaved: bit ``k`` of the half-0
+vertex is word bit ``2k`` and bit ``k`` of the half-1 vertex is word bit
+``2k + 1``, for ``k`` = 0 to 29. Word bits 63:60 are written as zero. A half
+whose slice address exceeds the slice's last vertex (``L > 4912``) is written
+as zero and never read by lookup.
+
+Lookup
+------
+
+Sort and weights
+~~~~~~~~~~~~~~~~
+
+With indices ``ir, ig, ib`` and fractions ``fr, fg, fb``, the three axes are
+ordered by fraction, largest first. Ties are broken in the order R, G, B: R
+comes before G when ``fr >= fg``, G before B when ``fg >= fb``, and R before B
+when ``fr >= fb``. Call the ordered fractions ``f1 >= f2 >= f3`` and their axes
+``a1, a2, a3``.
+
+The four vertices of the tetrahedron are
+
+* V0 = (ir, ig, ib)
+* V1 = V0 + unit step on a1
+* V2 = V1 + unit step on a2
+* V3 = (ir + 1, ig + 1, ib + 1)
+
+with the weights
+
+* w0 = 256 - f1
+* w1 = f1 - f2
+* w2 = f2 - f3
+* w3 = f3
+
+Each weight is 9 bits (0 to 256) and the four sum to 256. With the step sizes
+289 (R), 17 (G) and 1 (B), the base index is ``L0 = 289 ir + 17 ig + ib`` and
+``Lk = L0 + dk``, where d1 is a1's step, d2 is d1 plus a2's step, and
+d3 = 307. The index sums of V0 to V3 are s, s+1, s+2 and s+3, so vertex Vk is
+in slice ``(L0 + k) mod 4`` and slice ``j`` receives vertex
+``k = (j - L0) mod 4`` with weight ``wk`` and slice address ``Lk >> 2``.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A stored component ``v`` (10 bits) is used as ``v' = 1024`` when ``v = 1023``
+and as ``v' = v`` otherwise. This lets a table reach full scale: a grid point
+with index 16 has the source value 1024, which the 10-bit field stores as
+1023.
+
+Each slice forms, for its vertex and weight ``w``, the three products
+``p = v' * w`` (19 bits, at most 262,144). The top sums the four products of
+each component, ``S = p0 + p1 + p2 + p3`` (19 bits, at most 262,144 because
+the weights sum to 256), and the output component is
+
+    ``Y = min((S + 32) >> 6, 4095)``
+
+A table built with no qualifier enabled holds the source colors of the next
+section, so it returns every input pixel unchanged.
+
+Pass-through
+~~~~~~~~~~~~
+
+A pixel is passed through, unchanged and with the same latency, when its frame
+is a pass-through frame (see `Frames, commit and swap`_). Its slices see no
+valid lookup.
+
+Invalid cycles
+~~~~~~~~~~~~~~
+
+An input cycle with ``pix_in_valid`` low produces, 12 clocks later, an output
+cycle with ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol`` and
+``pix_out_rgb`` all zero. ``pix_in_sof`` and ``pix_in_eol`` are ignored when
+``pix_in_valid`` is low.
+
+Pipeline
+~~~~~~~~
+
+The latency from ``pix_in_*`` to ``pix_out_*`` is exactly 12 clocks for every
+cycle, valid or not, in lookup and in pass-through. An input sampled at rising
+edge 1 appears on the outputs after rising edge 12.
+
+====  ===========  ==========================================================
+edge  level        work
+====  ===========  ==========================================================
+1     top, west    input register for pixel, valid and flags
+2     top, west    fraction sort, tetrahedron choice, L0, weights w0 to w3,
+                   buffer tag and pass-through flag
+3     top, west    four vertex indices, rotation to slices by L0[1:0],
+                   distribution register per slice
+4     slice        bank address register per buffer (row, half, one-hot
+                   macro select), weight, buffer tag, valid
+5     slice        macros capture the row, and the select moves on with the
+                   read
+6     slice        vertex register per buffer, after the three-way and half
+                   select
+7     slice        buffer choice by tag, three products, product register
+8     slice        product output register at the slice's east edge
+9     top, east    product input register for each slice
+10    top, east    sum of four products per component
+11    top, east    rounding and clamp to 12 bits
+12    top, east    output register, lookup result or delayed input pixel
+====  ===========  ==========================================================
+
+Edges 4 to 6 are the two clocks from bank address to registered vertex word.
+The top keeps the pixel, its flags and the pass-through flag in a delay line
+from edge 1 to edge 12.
+
+Rebuild
+-------
+
+A rebuild writes the idle buffer of every slice from the active qualifier
+table. It applies the 16 qualifiers in table order, qualifier 0 first, to the
+source color of each vertex.
+
+Source color
+~~~~~~~~~~~~
+
+Grid point (r, g, b) has the source color
+``(min(64 r, 1023), min(64 g, 1023), min(64 b, 1023))``, three 10-bit values.
+
+Hue, saturation and luma
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Qualifiers select on the source color (R, G, B), converted once per vertex:
+
+* luma ``Y = (77 R + 150 G + 29 B + 128) >> 8`` (0 to 1023)
+* ``mx = max(R, G, B)``, ``mn = min(R, G, B)``, ``C = mx - mn``
+* saturation ``S = C`` (0 to 1023). Saturation is measured as chroma, so no
+  division by ``mx`` is needed.
+* hue ``H`` (0 to 1535, a full turn being 1536):
+
+  * if ``C = 0``, ``H = 0``
+  * otherwise, if ``R = mx``: ``n = G - B`` and ``base = 0``; else if
+    ``G = mx``: ``n = B - R`` and ``base = 512``; else ``n = R - G`` and
+    ``base = 1024``
+  * ``q = (256 |n|) / C``, truncated (0 to 256)
+  * ``H = base + q`` when ``n >= 0``, else ``base - q``, plus 1536 when the
+    result is negative
+
+Qualifier
+~~~~~~~~~
+
+A qualifier has the fields below (their register layout is in
+:doc:`interface`).
+
+=========  =====  ========  =============================================
+field      bits   kind      meaning
+=========  =====  ========  =============================================
+hue_c      11     unsigned  hue center, 0 to 1535 in use
+sat_c      10     unsigned  saturation center
+luma_c     10     unsigned  luma center
+hue_k      8      unsigned  hue inverse radius
+sat_k      8      unsigned  saturation inverse radius
+luma_k     8      unsigned  luma inverse radius
+soft       8      unsigned  softness slope
+m[i][j]    12     signed    matrix coefficient, 8 fraction bits
+off[i]     11     signed    offset, in 10-bit color units
+enable     1      flag      the qualifier acts only when set
+=========  =====  ========  =============================================
+
+Row and column indices 0, 1, 2 stand for R, G, B.
+
+Membership
+^^^^^^^^^^
+
+From the vertex's hue, saturation and luma:
+
+1. ``dh = H - hue_c``; if ``dh > 767`` then ``dh = dh - 1536``, else if
+   ``dh < -768`` then ``dh = dh + 1536``. The hue distance wraps around, and
+   ``|dh|`` is at most 768.
+2. ``aH = min((|dh| * hue_k) >> 6, 255)``,
+   ``aS = min((|S - sat_c| * sat_k) >> 6, 255)`` and
+   ``aY = min((|Y - luma_c| * luma_k) >> 6, 255)``.
+3. ``e = (aH^2 + aS^2 + aY^2) >> 6`` (0 to 3047). The ellipsoid's surface is
+   at ``e = 256``, where a single axis has ``a = 128``.
+4. ``m = max(256 - ((max(e - 256, 0) * soft) >> 4), 0)`` (0 to 256). Inside
+   the ellipsoid ``m = 256``, and outside it falls with slope ``soft / 16``
+   per unit of ``e``.
+5. ``m = 0`` when the qualifier is not enabled.
+
+Correction
+^^^^^^^^^^
+
+With the running color ``c = (c0, c1, c2)``, each 10 bits:
+
+1. ``t_i = clamp(((m[i][0] c0 + m[i][1] c1 + m[i][2] c2 + 128) >> 8) + off[i], 0, 1023)``
+2. ``c'_i = c_i + ((m * (t_i - c_i) + 128) >> 8)``
+
+The blend keeps ``c'_i`` between ``c_i`` and ``t_i``, so it needs no clamp.
+An identity matrix has ``m[i][i] = 256`` and zeros elsewhere.
+
+Passes
+~~~~~~
+
+Each slice has ``QUAL_UNITS`` qualifier units in a chain (package
+``olivenite_pkg``, 2 in this build, 1 to 3 accepted). A pass streams every
+word of the buffer once through the chain. Pass ``p`` applies qualifiers
+``p * QUAL_UNITS`` to ``p * QUAL_UNITS + QUAL_UNITS - 1``, unit 0 first; a
+qualifier number of 16 or more acts as disabled. A rebuild takes
+``P = ceil(16 / QUAL_UNITS)`` passes, 8 in this build.
+
+Pass 0 starts from the source color and reads nothing. Each later pass reads
+every word once, takes its two halves through the buffer's vertex register on
+the two following edges, and writes the word back whole. The macro does no
+operation between the read and the second half, because the datasheet states
+DOUT only across a read or no operation. A word therefore takes three port
+cycles (read, no operation, write), in pass 0 too, where the first two are
+idle. All slices process words 0 to 614.
+
+Between passes the rebuild sequencer in the top drains the chain and sends the
+next pass's parameters over the 64-bit ``rb_`` parameter bus, which all four
+slices share: for each unit ``u``, the four table words of qualifier
+``p * QUAL_UNITS + u`` and its active enable.
+
+Frames, commit and swap
+-----------------------
+
+A frame start is an input cycle with ``pix_in_valid`` and ``pix_in_sof``
+high. The core keeps these state bits, all cleared by the core reset:
+
+================  ===========================================================
+bit               meaning
+================  ===========================================================
+active_buf        buffer that serves lookup
+table_valid       a built table has been swapped in since reset
+swap_pending      a rebuild has ended and waits for a frame start
+commit_pending    software has committed; cleared when the copy has ended
+rebuild_busy      a copy or rebuild is running
+frame_bypass      the current frame is passed through
+================  ===========================================================
+
+At each frame start, in this order:
+
+1. If ``swap_pending`` is set, ``active_buf`` is inverted, ``table_valid`` is
+   set and ``swap_pending`` is cleared.
+2. ``frame_bypass`` is set to ``bypass | !table_valid``, with the values after
+   step 1 and the ``bypass`` control bit as it stands.
+3. If ``commit_pending`` is set and ``rebuild_busy`` is clear, the copy and
+   rebuild start into buffer ``!active_buf`` (the one retired in step 1, if
+   any), and ``rebuild_busy`` is set.
+
+The frame-start pixel is the first one looked up in the new buffer and the
+first one to follow the new ``frame_bypass``. Every pixel carries its buffer
+tag and pass-through flag through the pipeline, so pixels in flight finish in
+the old buffer. Until the first frame start after reset, every pixel is passed
+through.
+
+The copy moves the 16 staged enables to the active enables in its first cycle
+and the 64 staged table words to the active table, one word a cycle or slower.
+``commit_pending`` is cleared after the last word is written. The passes
+follow. The copy lasts at least 64 clocks, so every lookup tagged for the
+retired buffer has left the slice before the first rebuild write reaches it.
+When the last pass has ended, ``rebuild_busy`` is cleared and
+``swap_pending`` is set.
+
+A frame start during a rebuild does not swap and does not take a commit. A
+commit written while ``swap_pending`` is set is taken at the frame start that
+swaps, after the swap. With one commit a frame and frames longer than a
+rebuild, each committed table is shown from the second frame start after its
+commit.
+
+A rebuild in this build ends between 14,800 and 16,500 clocks after the frame
+start that began it. The exact count is fixed by the RTL and does not depend on
+the data.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (150 MHz) and ``reg_clk`` (25 MHz) are unrelated. Every crossing is a
+two-flop synchronizer (``sync_2ff``) or held data qualified by one. The
+register port's request crossing needs ``clk`` to be at least as fast as
+``reg_clk``.
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port's ``reg_clk``
+domain. Both are active low, asserted asynchronously and released through a
+synchronizer in their own domain (``reset_sync``). Each slice retimes the
+top's synchronized core reset with its own synchronizer. The outcome of each
+reset alone is stated in :doc:`interface`.
+
+=====  ===========================================================
+mode   settings
+=====  ===========================================================
+func   ``scan_mode`` = 0, ``scan_en`` = 0; ``clk`` at 6.666 ns,
+       ``reg_clk`` at 40 ns
+shift  ``scan_mode`` = 1, ``scan_en`` = 1; both clocks at 40 ns
+=====  ===========================================================
+
+Scan is full: every flop is a scan flop. Chains are per clock domain with no
+lockup latches. Each slice has four chains, and the top has nine scan ports:
+eight in ``clk`` and one in ``reg_clk``. No chain ends on a synchronizer's
+first stage. ``scan_mode`` bypasses the reset synchronizers and opens every
+clock gate.
+
+Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper, with
+``scan_mode`` on the test enable:
+
+==================  ========================================================
+gate                enabled when
+==================  ========================================================
+buffer b, per slice a valid lookup tagged b at edge 4 or edge 5, or a rebuild
+                    access to buffer b (macro clocks and the buffer's select
+                    and vertex registers)
+qualifier unit      a rebuild pass is running or the unit's parameters are
+                    being loaded
+rebuild sequencer   ``rebuild_busy`` or a commit is pending
+==================  ========================================================
+
+A buffer's gate follows activity, not the buffer's role, so at a swap both
+buffers are clocked for the edges on which old and new pixels overlap.
