@@ -1,0 +1,26 @@
+SYNTH := gatesyn
+SYNTH_THREADS := 4
+PNR_EXE := /usr/local/bin/laypnr
+SIM := poppy
+SIM_THREADS := 4
+EQUIV := eqcheck
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis of one level
+# $(1) top, $(2) RTL files with the package first, $(3) SDC, $(4) black boxes, $(5) output folder, $(6) derived kit
+synthesize = mkdir -p $(5) && \
+	SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" SYNTH_OUT=$(5) \
+	KIT_DIR=$(6) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) $(abspath $(TOOLS_DIR))/synth.tcl > $(5)/synth.log 2>&1 \
+	|| { tail -n 20 $(5)/synth.log; exit 1; }; \
+	grep -E '^Warning|\[FLOW-04[0-2]\]' $(5)/synth.log || true
+
+# simulation of a testbench, compiled and run in one call
+# $(1) file list, $(2) testbench top, $(3) seed
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
+
+# equivalence job, run in its own folder with the inputs one folder below
+# eqcheck refuses --threads beside --config, so the job file must hold threads: 4 and budget_wall_s.
+# $(1) folder, $(2) job file inside it
+check-equivalence = cd $(1) && $(EQUIV) --config $(2)
