@@ -28,6 +28,13 @@ Line ``n`` is applied before rising edge ``n`` of ``clk`` (edge 0 is the
 first). ``rst_n`` is asserted and released at the same point as the pixel
 inputs, half a cycle before the edge.
 
+A line with bit 39 set and the two lines after it are in reset. Their pixels
+are not taken, and their outputs are zero, as are those of the eleven lines
+before the first of them. The line twelve lines before an assertion is always
+an invalid cycle, because the assertion clears the outputs in the middle of
+the cycle in which that line's output is shown. Every case starts with eight
+lines in reset and ends with sixteen idle lines.
+
 ``expect.hex`` has one line per line of ``pixels.hex``, 39 bits
 (``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_rgb`` from
 bit 38 down). Line ``n`` is the output after rising edge ``n + 11``, which
@@ -48,6 +55,13 @@ bits   meaning
 Operations run one at a time in file order on ``reg_clk`` (40 ns), each
 starting at the first ``reg_clk`` edge at or after its cycle once the previous
 one has ended. Operation 3 repeats the read until it matches, with a limit of
-2,000 reads. The model writes cases in which every operation that changes
-frame state ends at least 96 ``clk`` cycles before the next frame start, so
-the outcome does not depend on the crossing delays.
+2,000 reads.
+
+The cases depend neither on the crossing delays nor on the exact copy and
+rebuild lengths. ``model/gen_cases.py`` simulates every case again with each
+operation performed 1 to 96 ``clk`` cycles after it may start, with copies of
+64 and 256 clocks and with rebuilds of 14,800 and 16,500 clocks, and refuses a
+case whose outputs or read data change. Operations are therefore at least 128
+cycles apart, and no write that matters comes within 96 cycles before a frame
+start. Operation 3 is used where the number of reads depends on timing or
+where the old value is a word that has not been written since power-up.
