@@ -72,7 +72,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses count 32-bit registers. Unused addresses read as zero and ignore
-writes. Writes to read-only registers are ignored and acknowledged.
+writes, and so do the unnamed bits of CONTROL, STATUS, COMMAND, STAGED_EN and
+ACTIVE_EN. Writes to read-only registers are ignored and acknowledged.
 
 =============  ==========  ====  ==============================================
 address        name        type  contents
@@ -159,7 +160,8 @@ Resets
 event                              outcome
 =================================  ==========================================
 ``rst_n`` alone, any time          core state cleared: pipeline, frame state,
-                                   enables, sequencer. Pixel outputs are zero
+                                   CONTROL, enables, ``stage_error``,
+                                   sequencer. Pixel outputs are zero
                                    from the assertion until 12 clocks after
                                    the first input after release. The
                                    register port accepts no new request while
@@ -181,9 +183,11 @@ event                              outcome
                                    performed twice with the same data
 access in the first cycle after    ``rst_n``: the core leaves reset at the
 each reset ends                    second rising edge of ``clk`` after
-                                   ``rst_n`` rises, so pixels offered before
-                                   that edge are not taken and their outputs
-                                   are zero. ``reg_rst_n``: the request waits
+                                   ``rst_n`` rises, so pixels sampled at that
+                                   edge or earlier are not taken and their
+                                   outputs are zero. The first pixel taken is
+                                   the one sampled at the third edge.
+                                   ``reg_rst_n``: the request waits
                                    until the domain has seen the core ready,
                                    then is performed once
 =================================  ==========================================
@@ -225,3 +229,11 @@ port                       dir  edge   function
 Parameters for a pass are sent before its ``rb_start``, and a unit keeps them
 until new ones arrive. ``rb_start`` is given only after the previous pass's
 ``rb_done``.
+
+The ``4 * QUAL_UNITS`` parameter words of a pass are sent on consecutive
+clocks, unit 0 first and word 0 first within a unit, and ``rb_start`` is high
+in the clock after the last word. Every ``lkp_`` and ``rb_`` input of a slice
+is driven straight from a register in the top. ``lkp_addr``, ``lkp_weight``
+and ``lkp_buffer`` follow the pixel stream also while ``lkp_valid`` is low, so
+the slice must qualify them with ``lkp_valid``. The top loads each slice's
+products only in clocks in which its ``prod_valid`` is high.

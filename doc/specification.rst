@@ -263,7 +263,52 @@ idle. All slices process words 0 to 614.
 Between passes the rebuild sequencer in the top drains the chain and sends the
 next pass's parameters over the 64-bit ``rb_`` parameter bus, which all four
 slices share: for each unit ``u``, the four table words of qualifier
-``p * QUAL_UNITS + u`` and its active enable.
+``p * QUAL_UNITS + u`` and its active enable. A qualifier number of 16 or more
+is sent as four zero words with the enable clear.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A slice runs every pass on the same fixed schedule. Counters walk the grid
+point of each half, stepping ``L`` by 4 from ``L = slice_id``, and give its
+source color. Hue, saturation and luma are computed again from the source
+color in every pass, which gives the same values as a single conversion, so
+the buffer holds only the running color. The source color is also the running
+color of pass 0.
+
+The hue conversion takes 12 clocks and the membership 7. The color takes 5
+clocks through each qualifier unit, and the membership of unit ``u`` is
+delayed by ``5 u`` clocks to meet it. The table counts rising edges from the
+edge that samples ``rb_start`` (edge 0), for half ``h`` of word ``n`` and
+``QUAL_UNITS`` = 2.
+
+==================================================  ================
+event                                               edge
+==================================================  ================
+source color presented to the hue conversion        after ``3n + h``
+hue, saturation and luma registered                 ``3n + h + 12``
+macro read (passes after pass 0)                    ``3n + 14``
+no macro operation                                  ``3n + 15``
+half ``h`` captured in the vertex register          ``3n + h + 15``
+half ``h`` registered at the input of unit 0        ``3n + h + 16``
+half ``h`` registered at the output of unit 1       ``3n + h + 26``
+macro write of word ``n``                           ``3n + 28``
+==================================================  ================
+
+``rb_done`` is registered at the edge of the last write (``3 * 614 + 28``), so
+it is high exactly ``T = 1,871`` clocks after the clock in which ``rb_start`` is
+high. In general the write of word ``n`` falls at edge
+``3n + 16 + 3 * ceil((5 * QUAL_UNITS + 2) / 3)``, because the output of the
+last unit is delayed by up to two clocks to reach a write slot. The pass length
+is then ``T = 3 * (619 + ceil((5 * QUAL_UNITS + 2) / 3)) + 2``, which is 1,868
+clocks for one unit and 1,877 for three.
+
+Parameters must not be sent between ``rb_start`` and ``rb_done``, because a
+unit takes them at once. Lookups of the other buffer run at full rate during a
+pass, and a slice drives its products as zero in clocks in which
+``prod_valid`` is low. A lookup of the buffer being rebuilt would take the
+macro between a read and the capture of its second half, and an assertion in
+the buffer reports it.
 
 Frames, commit and swap
 -----------------------
@@ -314,7 +359,15 @@ commit.
 
 A rebuild in this build ends between 14,800 and 16,500 clocks after the frame
 start that began it. The exact count is fixed by the RTL and does not depend on
-the data.
+the data. If the frame-start pixel is sampled at rising edge ``n``, the copy
+begins after edge ``n + 1`` and takes 66 clocks, so ``commit_pending`` clears
+at edge ``n + 67``. Each pass then takes ``T + 4 * QUAL_UNITS + 4`` clocks,
+where ``T`` is the slice's pass length from the clock in which ``rb_start`` is
+high to the clock in which ``rb_done`` is high. The parameters and
+``rb_start`` take ``4 * QUAL_UNITS + 2`` of these clocks, and collecting the
+four ``rb_done`` pulses takes two. In this build ``swap_pending`` is therefore
+set at edge ``n + 163 + 8 T``, which is ``n + 15,131`` with the slice's
+``T`` of 1,871 clocks.
 
 Clocks, resets and modes
 ------------------------
