@@ -166,11 +166,15 @@ event                              outcome
                                    the first input after release. The
                                    register port accepts no new request while
                                    the core is in reset.
-``rst_n`` during a transfer        the transfer's request stays raised in the
-                                   ``reg_clk`` domain; after release the core
-                                   performs it (again, if it was performed
-                                   before the reset) on the reset state, and
-                                   it is acknowledged once
+``rst_n`` during a transfer        an acknowledge already in the ``reg_clk``
+                                   synchronizer completes the transfer with
+                                   its read data, which the core holds
+                                   without reset. Otherwise the request stays
+                                   raised in the ``reg_clk`` domain, and after
+                                   release the core performs it (again, if it
+                                   was performed before the reset) on the
+                                   reset state. Either way it is acknowledged
+                                   once.
 ``reg_rst_n`` alone, any time      ``reg_ack``, ``reg_rdata`` and the request
                                    register cleared; the holding registers
                                    keep their contents; the core is unchanged

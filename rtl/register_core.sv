@@ -184,7 +184,6 @@ module register_core
       read_active <= 1'b0;
       read_high <= 1'b0;
       acknowledge <= 1'b0;
-      read_data <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -220,7 +219,6 @@ module register_core
 
       // a request withdrawn by a reg_clk reset is finished without an acknowledge
       if (finished) begin
-        read_data <= next_read_data;
         if (still_requested) begin
           state <= ACKNOWLEDGE;
           acknowledge <= 1'b1;
@@ -228,6 +226,14 @@ module register_core
           state <= IDLE;
         end
       end
+    end
+  end
+
+  // read data is held for the reg_clk side, which may still take an acknowledge
+  // that was in its synchronizer when the core reset came, so it has no reset
+  always_ff @(posedge clk) begin
+    if (finished) begin
+      read_data <= next_read_data;
     end
   end
 
