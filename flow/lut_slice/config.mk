@@ -1,0 +1,50 @@
+slice_dir := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+project_dir := $(abspath $(slice_dir)/../..)
+
+export DESIGN_NAME = lut_slice
+export DESIGN_NICKNAME = lut_slice
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(KIT_DIR)/platform
+
+# design
+export VERILOG_FILES = $(filter-out %/olivenite_lut.sv,$(sort $(wildcard $(project_dir)/rtl/*.sv)))
+export SDC_FILE = $(project_dir)/constraints/lut_slice.sdc
+
+# macros
+sram = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(KIT_DIR)/sram/lef/$(sram).lef
+export ADDITIONAL_GDS = $(KIT_DIR)/sram/gds/$(sram).gds
+export ADDITIONAL_SLOW_LIBS = $(KIT_DIR)/sram/lib/$(sram)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(KIT_DIR)/sram/lib/$(sram)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/sram/lib/$(sram)_fast_1p32V_m55C.lib
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+export DIE_AREA = 0 0 3050 492.2
+export CORE_AREA = 0.48 3.78 3049.92 491.4
+export MAKE_TRACKS = $(slice_dir)/tracks.tcl
+export FASTROUTE_TCL = $(slice_dir)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(slice_dir)/scan_replace.tcl
+# the keep-outs are the rows cut by tapcell.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PLACEMENT_TCL = $(slice_dir)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(slice_dir)/pins.tcl
+export TAPCELL_TCL = $(slice_dir)/tapcell.tcl
+export POST_TAPCELL_TCL = $(slice_dir)/anchors.tcl
+export PDN_TCL = $(slice_dir)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_RESIZE_TCL = $(slice_dir)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(slice_dir)/place_reports.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,51 @@
+top_dir := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+project_dir := $(abspath $(top_dir)/../..)
+
+export DESIGN_NAME = olivenite_lut
+export DESIGN_NICKNAME = olivenite_lut
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(KIT_DIR)/platform
+
+# design
+export SDC_FILE = $(project_dir)/constraints/olivenite_lut.sdc
+
+# macros
+sram = RM_IHPSG13_1P_64x64_c2_bm_bist
+SLICE_VIEWS ?= $(project_dir)/build/lut_slice/views
+export ADDITIONAL_LEFS = $(KIT_DIR)/sram/lef/$(sram).lef $(SLICE_VIEWS)/lut_slice.lef
+export ADDITIONAL_GDS = $(KIT_DIR)/sram/gds/$(sram).gds $(project_dir)/build/lut_slice/final.gds
+export ADDITIONAL_SLOW_LIBS = $(KIT_DIR)/sram/lib/$(sram)_slow_1p08V_125C.lib $(SLICE_VIEWS)/lut_slice_slow.lib
+export ADDITIONAL_TYP_LIBS = $(KIT_DIR)/sram/lib/$(sram)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/sram/lib/$(sram)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/lut_slice_fast.lib
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+DIE_WIDTH ?= 3340
+DIE_HEIGHT ?= 2090
+core_space = 10
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(core_space) $(core_space) \
+  $(shell awk 'BEGIN { print $(DIE_WIDTH) - $(core_space), $(DIE_HEIGHT) - $(core_space) }')
+export MAKE_TRACKS = $(top_dir)/tracks.tcl
+export FASTROUTE_TCL = $(top_dir)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(project_dir)/flow/lut_slice/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(top_dir)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(top_dir)/pins.tcl
+export TAPCELL_TCL = $(top_dir)/rows.tcl
+export PDN_TCL = $(top_dir)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_RESIZE_TCL = $(top_dir)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(top_dir)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(top_dir)/place_reports.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
