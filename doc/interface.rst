@@ -203,32 +203,32 @@ configuration, because staging stays refused until the first copy has ended.
 Slice ports
 -----------
 
-=========================  ===  =====  ===========================================
-port                       dir  edge   function
-=========================  ===  =====  ===========================================
-``clk``, ``rst_n``         in   west   core clock; the top's synchronized reset
-``slice_id[1:0]``          in   west   tied at the top
-``lkp_valid``              in   west   lookup valid (edge 3 register in the top)
-``lkp_buffer``             in   west   buffer tag
-``lkp_addr[10:0]``         in   west   slice address ``L >> 2``
-``lkp_weight[8:0]``        in   west   weight 0 to 256
-``rb_start``               in   west   one-cycle pulse: start a pass
-``rb_buffer``              in   west   buffer that the pass writes
-``rb_pass[3:0]``           in   west   pass number; 0 starts from the source
-``rb_param_valid``         in   west   parameter word valid
-``rb_param_unit[1:0]``     in   west   qualifier unit
-``rb_param_word[1:0]``     in   west   table word 0 to 3
-``rb_param_enable``        in   west   qualifier enable, with every word
-``rb_param_data[63:0]``    in   west   table word
-``rb_done``                out  west   one-cycle pulse: the pass has ended
-``prod_valid``             out  east   products valid (edge 8 register)
-``prod_r[18:0]``           out  east   R product
-``prod_g[18:0]``           out  east   G product
-``prod_b[18:0]``           out  east   B product
-``scan_mode``, ``scan_en`` in   west   test mode, shift enable
-``scan_in[3:0]``           in   west   chain inputs
-``scan_out[3:0]``          out  west   chain outputs, tied low until stitched
-=========================  ===  =====  ===========================================
+=============================  ===  =====  ===========================================
+port                           dir  edge   function
+=============================  ===  =====  ===========================================
+``clk``, ``rst_n``             in   west   core clock; the top's synchronized reset
+``slice_id[1:0]``              in   west   tied at the top
+``lkp_valid``                  in   west   lookup valid (edge 3 register in the top)
+``lkp_buffer``                 in   west   buffer tag
+``lkp_addr[10:0]``             in   west   slice address ``L >> 2``
+``lkp_weight[8:0]``            in   west   weight 0 to 256
+``rb_start``                   in   west   one-cycle pulse: start a pass
+``rb_buffer``                  in   west   buffer that the pass writes
+``rb_pass[3:0]``               in   west   pass number; 0 starts from the source
+``rb_param_valid``             in   west   parameter word valid
+``rb_param_unit[1:0]``         in   west   qualifier unit
+``rb_param_word[1:0]``         in   west   table word 0 to 3
+``rb_param_enable``            in   west   qualifier enable, with every word
+``rb_param_data[63:0]``        in   west   table word
+``rb_done``                    out  west   one-cycle pulse: the pass has ended
+``prod_valid``                 out  east   products valid (edge 8 register)
+``prod_r[18:0]``               out  east   R product
+``prod_g[18:0]``               out  east   G product
+``prod_b[18:0]``               out  east   B product
+``scan_mode``, ``scan_en``     in   west   test mode, shift enable
+``scan_in[3:0]``               in   west   chain inputs
+``scan_out[3:0]``              out  west   chain outputs, tied low until stitched
+=============================  ===  =====  ===========================================
 
 Parameters for a pass are sent before its ``rb_start``, and a unit keeps them
 until new ones arrive. ``rb_start`` is given only after the previous pass's

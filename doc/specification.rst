@@ -400,16 +400,153 @@ clock gate.
 Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper, with
 ``scan_mode`` on the test enable:
 
-==================  ========================================================
-gate                enabled when
-==================  ========================================================
-buffer b, per slice a valid lookup tagged b at edge 4 or edge 5, or a rebuild
-                    access to buffer b (macro clocks and the buffer's select
-                    and vertex registers)
-qualifier unit      a rebuild pass is running or the unit's parameters are
-                    being loaded
-rebuild sequencer   ``rebuild_busy`` or a commit is pending
-==================  ========================================================
+====================  ======================================================
+gate                  enabled when
+====================  ======================================================
+buffer b, per slice   a valid lookup tagged b at edge 4 or edge 5, or a
+                      rebuild access to buffer b (macro clocks and the
+                      buffer's select and vertex registers)
+qualifier unit        a rebuild pass is running or the unit's parameters are
+                      being loaded
+rebuild sequencer     ``rebuild_busy`` or a commit is pending
+====================  ======================================================
 
 A buffer's gate follows activity, not the buffer's role, so at a swap both
 buffers are clocked for the edges on which old and new pixels overlap.
+
+Floorplan
+---------
+
+The block is a rectangle of 3340 x 2090 um (6.98 mm2, about 1.6:1) with the
+pixels flowing west to east and a 10 um core margin. The core of
+3320 x 2070 um is divided as follows.
+
+=================  ===============  ==============================================
+region             size             contents
+=================  ===============  ==============================================
+west strip         190 um wide      pixel input, sort, addressing, distribution
+                                    registers, the two 64x64 table macros (R90,
+                                    pins towards the strip's logic), table copy,
+                                    rebuild sequencer, clock and reset entry,
+                                    scan ports at its south end
+east strip         80 um wide       product input registers, final sum,
+                                    rounding, output registers
+north strip        40 um tall       register port and the ``reg_clk`` domain
+slice bands        3050 x 492 um    ``u_slice0`` (north) to ``u_slice3``
+                                    (south), all R0, 20 um channels between them
+=================  ===============  ==============================================
+
+The band width is the core width less the two strips (3320 - 190 - 80 = 3050
+um). The height is filled by the north strip, four bands and three channels
+(40 + 4 x 492 + 3 x 20 = 2068 um of 2070). Every band meets the west strip on
+its west edge and the east strip on its east edge, so all four slices sit the
+same distance from the distribution and product registers.
+
+Inside a slice, each buffer's three 256x64 macros (784.48 x 118.78 um, pins
+on one long edge) form one column with aligned bit positions. From the bottom
+up: macro 0 (MX, pins up), an 80 um shared pin channel, macro 1 (R0, pins
+down), a 2 um gap, macro 2 (MX, pins up) and a 50 um pin channel, 488.3 um in
+all. The shared channel takes the 692 pins of two facing macros, their
+tie-offs, the select logic and the hold delay cells. The buffer's select
+register sits in that channel, within about 300 um of every DOUT pin it
+collects. The A and B columns stand side by side near the west edge with a
+2 um gap, because the macros' edge shapes cannot abut. The lookup multiply
+sits east of the columns, the qualifier units fill the east part of the band,
+and the product output register sits at the east edge.
+
+The macros block Metal1 to Metal4, so signals cross them vertically on
+TopMetal1 and horizontally on Metal5. Slices route on Metal1 to TopMetal1 and
+have their supply pins on TopMetal1, with Metal5 straps over the macros to the
+macros' Metal4 supply pins. The top routes up to TopMetal2, whose straps join
+the slices' TopMetal1 pins. The static drop limit of 3% per rail is shared
+between the levels, whose drops add: 1.5% to the top and 1.5% to each slice.
+
+Budgets
+-------
+
+Select stage
+~~~~~~~~~~~~
+
+Edge 5 to edge 6 carries a macro read into the vertex register. At the slow
+corner, with the macro clock's real transition (about 0.35 ns) and 35 to 50 fF
+on DOUT, clock to DOUT is 5.30 to 5.40 ns in the kit's Liberty, or 5.57 to
+5.67 ns with the 5% late derate. The scan flop's setup (about 0.36 ns) and the
+setup uncertainty (0.2 ns) leave 0.45 to 0.55 ns of the 6.666 ns period for
+skew, wire and the select gates. The select is an AND-OR of six sources (three
+macros times two halves) under a registered one-hot select, two gate levels,
+with each DOUT pin loading one gate input. Each buffer's clock gate drives the
+three macro clock pins through one buffer, and the select and vertex registers
+hang one or two tree levels deeper, so the macros are clocked about 0.2 to 0.4
+ns early. The select stage's slack is reported at every layout.
+
+Macro inputs
+~~~~~~~~~~~~
+
+SRAM input hold binds at the slow corner, where A_ADDR, A_DIN and A_BM need
+0.9 to 1.2 ns, against 0.3 to 0.4 ns at the fast corner. Every used macro
+input therefore gets a delay cell at its launching register, and hold is
+repaired at both corners with a margin of 0.1 ns. The address has about 5 ns
+of setup to spare, so the delay costs nothing there.
+
+Partition crossings
+~~~~~~~~~~~~~~~~~~~
+
+Edge 3 to edge 4 (``lkp_`` and ``rb_`` into a slice), edge 8 to edge 9
+(``prod_`` out of it) and ``rb_done`` to the sequencer each have one full clock
+for up to about 2.2 mm of wire, and each is registered on both sides. The
+budgets count from the mean clock arrival at the registers, and each crossing
+gives half the period to each side. The slice constrains its inputs and
+outputs with 3.333 ns outside, and each side's check also carries the 0.2 ns
+setup uncertainty, so the top's flop and its wire have 3.13 ns, and so has the
+slice's path to or from its own register. For hold, the slice takes the top's
+data as arriving no earlier than 0.1 ns after the clock, and its own outputs
+change no earlier than 0.1 ns before the top's capture edge less the
+uncertainty (``-min 0.1`` on inputs, ``-min -0.1`` on outputs). The top uses
+the complement. In ``shift`` the same split applies at 40 ns (20 ns each side).
+``rst_n`` goes into the slice's own synchronizer, so it has only a bound of
+half the period. Drivers are sg13g2_buf_2 and loads 10 fF.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice's die is 3050 x 492.2 um. Rows are whole multiples of 3.78 um, so
+the core runs from y = 3.78 to 491.4 um, and the via stack on the top rail
+needs the 0.8 um above it. Column A stands at x = 40 to 824.48 um and column
+B at x = 826.48 to 1610.96 um, 40 um from the west edge so that the strip
+west of the columns carries the ``rb_`` pins down to the channels. The column
+hangs from the core top, so macro 0 starts at y = 3.06 um. With 5 um of rows
+cut beside every macro, the shared channel has 70 um of rows, the top channel
+45 um and the west strip 35 um. Pins are on Metal3: ``scan_`` at the bottom of
+the west edge, then ``clk``, ``rst_n``, ``slice_id`` and ``lkp_`` level with
+the shared channel, and ``rb_`` above them; ``prod_`` is on the middle 60% of
+the east edge. The supply pins are vertical TopMetal1 straps, 2.2 um wide at a
+72.96 um pitch, VDD at x = 19.88 + 72.96 k and VSS at x = 56.36 + 72.96 k
+(k = 0 to 41), which the top's TopMetal2 straps cross.
+
+Area
+~~~~
+
+The first synthesis of both levels at full size (``make synth-lut_slice
+synth-olivenite_lut``, slow corner, 6.666 ns) gives the figures below. Scan
+replacement adds 14.5 um2 a flop (sg13g2_dfrbpq_1 at 49.0 um2 to
+sg13g2_sdfrbpq_1 at 63.5 um2). The clock tree and repair are taken as 15 to
+20% of the cell area until a layout measures them.
+
+==========================  ===========  ===========  ============
+figure                      lut_slice    top alone    whole block
+==========================  ===========  ===========  ============
+cells                       25,024       4,470        104,566
+flops                       2,594        1,248        11,624
+cell area (um2)             342,053      90,596       1,458,808
+with scan flops (um2)       379,666      108,692      1,627,356
+with tree and repair, 20%   455,599      130,430      1,952,826
+macros (um2)                559,083      100,978      2,337,310
+==========================  ===========  ===========  ============
+
+Standard cells and macros come to about 4.21 to 4.29 mm2. At 62% that needs a
+core of 6.79 to 6.92 mm2, which at 1.6:1 with the 10 um margin gives a die of
+6.90 to 7.03 mm2. The first die of 6.98 mm2 is kept until a placed and routed
+layout measures the real growth. If the measured outline passes 7 mm2, area
+is recovered first (synthesis for area, no oversized cells) and only then is
+``QUAL_UNITS`` lowered. With three units a slice synthesizes to 36,608 cells,
+against 25,024 with two, so two units come nearest the planned 29,000.

@@ -1,0 +1,159 @@
+Olivenite-LUT design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case worked through the plan, and the plan was changed as
+stated. A second review of the plan added R2-1 to R2-3. The last column names
+the bench run, script or layout run that covers the finding, and says where
+that run does not exist yet.
+
+Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
+``design.json``. Layout runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Macros plus 134,000 cells at 15 um2 needed a 7.01 mm2 core at 62%
+       before any margin, with scan flops, the clock tree and repair left out.
+     - high
+     - Die 3340 x 2090 um with a 10 um margin and a cell budget of about
+       1.92 mm2 that includes scan, tree and repair. ``QUAL_UNITS`` chosen
+       from the first synthesis.
+     - Area model in the specification (first synthesis, both levels). The
+       utilization of each placed level is in ``runs/``. The outline goal at
+       RTL freeze is not reached yet.
+   * - DR-02
+     - A 40 um shared pin channel between two facing 256x64 macros could not
+       take their 692 pins, the tie-offs, the select logic and the hold cells.
+     - high
+     - Shared channel 80 um, single channel 50 um, table macros moved to the
+       west strip, bands of 492 um with 20 um channels.
+     - Slice placement with a trial global route (``runs/``). A full global
+       route with zero overflow has not been run yet.
+   * - DR-03
+     - A core reset during a transfer let an acknowledge already in the
+       synchronizer reach ``reg_ack``, after which every acknowledge came one
+       transfer late.
+     - high
+     - Handshake state in the ``reg_clk`` domain, one request register, the
+       core copies the transfer once. The core's read data has no reset, so
+       an acknowledge in flight still returns the right data.
+     - ``+test=core_reset`` (it failed on the first RTL with a read returning
+       zero, which led to the read-data fix) and ``+case=core_reset``.
+   * - DR-04
+     - With ``reg_rst_n`` held low the core still saw ``reg_req`` and
+       performed writes, and a request in the first cycle after release was
+       taken at once.
+     - high
+     - The ``reg_clk`` request register, cleared by ``reg_rst_n``, is the only
+       request that crosses. No transfer starts until the domain is out of
+       reset and has seen the core ready.
+     - ``+test=reg_reset``.
+   * - DR-05
+     - Enables written during a rebuild changed later passes but not pass 0.
+     - high
+     - Staged and active enables. The copy moves both, and the rebuild reads
+       only the active set.
+     - ``+case=staging``.
+   * - DR-06
+     - Buffer clock gates that followed the role shut the old buffer on the
+       edge that loads its last pixel's vertex register.
+     - medium
+     - Each buffer's gate is enabled by activity.
+     - ``+case=workload`` (swap with pixels in flight, bit-exact) on the RTL.
+       The gate-level runs on both netlists are not run yet.
+   * - DR-07
+     - Slice scan ports on the south edge could not be reached for
+       ``u_slice3``.
+     - medium
+     - Slice scan ports on the west edge, top scan ports on the south edge
+       within the west strip.
+     - ``scripts/check_floorplan.tcl`` (pin sides, both levels). The top's
+       detailed route and the scan shift simulation are not run yet.
+   * - DR-08
+     - SRAM input hold needs 0.9 to 1.2 ns at the slow corner, and about 2000
+       macro inputs missed it.
+     - medium
+     - Slow corner named as binding, a delay cell at each launching register,
+       hold repair at both corners with 0.1 ns margin.
+     - Hold at slow and fast is reported at each placement (``runs/``). The
+       sign-off hold after routing is not run yet.
+   * - DR-09
+     - The 1024x64 stayed reachable through the platform folder and through
+       sign-off macro entries that named only the kit macro.
+     - medium
+     - One derived kit built by ``scripts/setup_kit.sh``, read by the flow and
+       named in every sign-off macro entry.
+     - ``make check-1024`` in CI, with its self-test that plants the macro
+       and must fail.
+   * - DR-10
+     - With one commit a frame, the frame start that swaps also had a swap
+       pending, so every second table was never built.
+     - medium
+     - At a frame start the pending swap is applied first and the commit is
+       taken after it.
+     - ``+case=commit3``.
+   * - DR-11
+     - The plan let the latency move between 10 and 14 clocks.
+     - medium
+     - Latency fixed at 12 clocks, slice output registered at its east edge.
+     - Every bench run compares each output cycle 12 clocks after its input
+       and prints ``FIGURE latency_cycles``. The limits' goals bound its
+       maximum and spread.
+   * - DR-12
+     - The select budget used an 8 ps clock transition, which left 0.65 ns
+       instead of 0.45 to 0.55 ns.
+     - medium
+     - Budget at the real transition, early macro clocks through one buffer
+       after the buffer's gate.
+     - Select-stage slack at each slice placement (``runs/``). The routed
+       figure and the rebank record are not made yet.
+   * - DR-13
+     - R0 and MX macros abutting, and columns touching, broke Metal2 and NWell
+       spacing.
+     - medium
+     - 2 um gaps between macros in a column and between the columns.
+     - ``scripts/check_floorplan.tcl`` holds the gaps. The sign-off drc of the
+       slice is not run yet.
+   * - DR-14
+     - A rebuild read through the lookup select gave one vertex per read, and
+       taking the second half after a write relied on DOUT across a write.
+     - medium
+     - Each word is read once, its halves taken on the next two edges with no
+       operation between, and written back whole.
+     - An assertion in ``slice_buffer`` checks that no macro operation falls
+       between a rebuild read and its second half. Every rebuild in the bench
+       runs (``+case=commit3``, ``+case=qualifiers``) is bit-exact.
+   * - R2-1
+     - Staged writes after a commit but before the copy changed the committed
+       set, so a mixture that nobody committed could be built.
+     - medium
+     - ``commit_pending`` stays readable and set until the last word is
+       copied, and writes to the staged table or enables are refused and set
+       ``stage_error`` until then.
+     - ``+case=staging`` (write to qualifier 0 of the next set right after a
+       commit, refused and flagged).
+   * - R2-2
+     - A reset of one domain during a transfer could corrupt or repeat a
+       register write.
+     - medium
+     - Address, data and direction are held in ``reg_clk`` registers without
+       reset, loaded only when a request is accepted. The interface states the
+       outcome of each reset, and a repeated access is harmless.
+     - ``+test=reg_reset`` and ``+test=core_reset``.
+   * - R2-3
+     - Bright pixels that no qualifier selects were darkened (4079 gave 4075)
+       and full scale could not be reached.
+     - medium
+     - A stored 1023 is used as 1024, products and sums are 19 bits, and the
+       rounded result is clamped to 4095.
+     - ``+case=tetra`` (R = G = B = 4079 and 4095 on an identity table) and
+       the model's self-test.

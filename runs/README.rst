@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, failed ones too.
+Figures are at the slow corner (1.08 V, 125 C) and 6.666 ns unless a column
+says otherwise. Placement figures come from estimated parasitics with ideal
+clocks. Hold is before any hold repair. Cell area is standard cells without
+macros or fill. Overflow at placement is the global placer's final overflow;
+"gr" is the number of tracks over capacity in a trial global route.
+
+.. csv-table::
+   :header: run, level, stage, WNS ns, TNS ns, hold slow/fast ns, overflow, DRC, cell area um2, record
+
+   synth-1, slice, synth, -0.857, n/a, n/a, n/a, n/a, "342,053", :doc:`first_synthesis`
+   synth-1, top, synth, +0.251, n/a, n/a, n/a, n/a, "90,596", :doc:`first_synthesis`
+   slice-place-1, slice, place, -1.969, -1922.5, -0.529/-0.219, 0.099, n/a, "407,090", :doc:`lut_slice_place`
+   slice-place-4, slice, place, -3.078, -551.6, -0.514/-0.212, 0.100, n/a, "407,892", :doc:`lut_slice_place`
+   slice-place-5, slice, place, +0.271, 0.0, -0.429/-0.180, "0.100, gr 532", n/a, "430,720", :doc:`lut_slice_place`
+   slice-place-6, slice, place, +0.169, 0.0, -0.230/-0.091, "0.099, gr 84", n/a, "414,197", :doc:`lut_slice_place`
+   slice-place-12, slice, place, +0.309, 0.0, -0.333/-0.138, "0.099, gr 30", n/a, "412,901", :doc:`lut_slice_place`
+   top-place-1, top, place, -1.872, -66.8, -0.600/n/a, 0.083, n/a, "122,918", :doc:`olivenite_lut_place`
+   top-place-4, top, place, +0.118, 0.0, -0.653/n/a, 0.088, n/a, "127,768", :doc:`olivenite_lut_place`
+   top-place-5, top, place, -1.042, -4.6, -0.617/n/a, 0.090, n/a, "127,375", :doc:`olivenite_lut_place`
+   top-place-7, top, place, -0.039, -0.039, -0.673/-0.280, 0.093, n/a, "128,015", :doc:`olivenite_lut_place`
+
+The slice's
+placement runs use its synthesized netlist with 2,594 flops from run 7 on;
+the top's runs 1 to 4 use a stand-in view of the slice, and runs 5 to 7 the
+slice's own views written from slice-place-12.
