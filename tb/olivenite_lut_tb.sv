@@ -1,0 +1,1135 @@
+module olivenite_lut_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LATENCY = 12;
+  localparam int MAX_LINES = 1 << 21;
+  localparam int MAX_OPS = 1 << 16;
+  localparam int ERROR_LIMIT = 10;
+  localparam int TRANSFER_TIMEOUT = 2000;
+  localparam int POLL_LIMIT = 2000;
+  localparam int LOST_MARGIN = 64;
+  localparam int WATCHDOG_MARGIN = 200_000;
+  localparam int DIRECTED_CYCLES = 400_000;
+  localparam int STALE_ACK_EDGES = 3;
+  localparam int COPY_END = 67;
+  localparam int REBUILD_END = 15_131;
+  localparam int STATUS_SLACK = 3;
+  localparam int LINE_PIXELS = 32;
+  localparam int LINE_BLANK = 8;
+  localparam int FRAME_LINES = 4;
+  localparam realtime REG_HALF_PERIOD = 20.0;
+  localparam realtime REG_FIRST_EDGE = 8.3;
+  localparam realtime DRIVE_DELAY = 2.0;
+
+  localparam logic [11:0] ADDR_CONTROL = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h001;
+  localparam logic [11:0] ADDR_COMMAND = 12'h002;
+  localparam logic [11:0] ADDR_IDENT = 12'h003;
+  localparam logic [11:0] ADDR_STAGED_EN = 12'h010;
+  localparam logic [11:0] ADDR_ACTIVE_EN = 12'h011;
+  localparam logic [11:0] ADDR_STAGED = 12'h100;
+  localparam logic [11:0] ADDR_ACTIVE = 12'h200;
+
+  // follows QUAL_UNITS, 2 in this build
+  localparam logic [31:0] IDENT_VALUE = 32'h4F4C_0002;
+
+  typedef struct packed {
+    logic        rst_low;
+    logic        valid;
+    logic        sof;
+    logic        eol;
+    logic [35:0] rgb;
+  } pixel_in_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        sof;
+    logic        eol;
+    logic [35:0] rgb;
+  } pixel_out_t;
+
+  typedef struct {
+    int   cycle;
+    logic sof;
+    logic eol;
+  } flight_t;
+
+  typedef struct {
+    logic [31:0] data;
+    int          acks;
+    bit          aborted;
+    bit          timed_out;
+    realtime     ack_time;
+    int          raise_cycle;
+    int          ack_cycle;
+  } transfer_t;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        pix_in_valid = 1'b0;
+  logic        pix_in_sof = 1'b0;
+  logic        pix_in_eol = 1'b0;
+  logic [35:0] pix_in_rgb = '0;
+  logic        pix_out_valid;
+  logic        pix_out_sof;
+  logic        pix_out_eol;
+  logic [35:0] pix_out_rgb;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  olivenite_lut dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_sof    (pix_in_sof),
+    .pix_in_eol    (pix_in_eol),
+    .pix_in_rgb    (pix_in_rgb),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_sof   (pix_out_sof),
+    .pix_out_eol   (pix_out_eol),
+    .pix_out_rgb   (pix_out_rgb),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  real   period_ns = 6.666;
+  string case_name = "";
+  string test_name = "";
+  bit    directed = 1'b0;
+  int    errors = 0;
+  int    clk_edges = 0;
+  int    watchdog_limit = DIRECTED_CYCLES;
+  bit    stopping = 1'b0;
+  bit    traffic_started = 1'b0;
+
+  // vectors
+  logic [43:0] pixel_file [MAX_LINES];
+  logic [42:0] expect_file [MAX_LINES];
+  logic [83:0] op_file [MAX_OPS];
+  int          pixel_lines = 0;
+  int          op_count = 0;
+  int          ops_done = 0;
+  int          compared_lines = 0;
+  bit          ops_finished = 1'b0;
+
+  // pixel side
+  pixel_in_t  applied = '0;
+  int         last_reset_cycle = -100;
+  pixel_out_t expected_ring [32];
+  flight_t    in_flight [$];
+  int         latency_max = 0;
+  int         latency_count = 0;
+  int         first_out_cycle = -1;
+  int         last_out_cycle = -1;
+  int         out_pixels = 0;
+  realtime    first_in_time = 0.0;
+  realtime    last_out_time = 0.0;
+  bit         pixels_finished = 1'b0;
+
+  // directed traffic and frame model
+  bit          traffic_stop = 1'b0;
+  int          stop_cycle = 0;
+  bit          frames_auto = 1'b1;
+  bit          frame_request = 1'b0;
+  int          line_slot = 0;
+  int          frame_lines = 0;
+  int          frame_starts = 0;
+  int          last_frame_start_cycle = -1;
+  int          core_reset_from = 0;
+  int          core_reset_until = 20;
+  realtime     core_reset_assert_time = 0.0;
+  realtime     core_reset_release_time = 0.0;
+  bit          model_bypass = 1'b0;
+  bit          model_table_valid = 1'b0;
+  bit          model_swap_pending = 1'b0;
+  bit          model_active_buf = 1'b0;
+  bit          model_frame_bypass = 1'b1;
+  logic [35:0] model_color = '0;
+  logic [35:0] model_next_color = '0;
+  logic [31:0] qualifier_words [8];
+
+  // register port monitor
+  bit          monitor_on = 1'b0;
+  logic        seen_req = 1'b0;
+  logic        seen_ack = 1'b0;
+  logic [31:0] seen_rdata = '0;
+  logic        seen_write = 1'b0;
+  int          monitor_cycle = 0;
+  int          request_cycle = 0;
+  int          request_acks = 0;
+  bit          request_open = 1'b0;
+  bit          request_reset = 1'b0;
+  bit          request_late = 1'b0;
+  int          core_reset_age = 0;
+  int          transfers = 0;
+
+  function automatic void report_error(string text);
+    if (stopping) return;
+    errors++;
+    $display("ERROR %0.3f ns, clk cycle %0d: %s", $realtime, clk_edges - 1, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      stopping = 1'b1;
+      $finish;
+    end
+  endfunction
+
+  task automatic stop_run(string text);
+    if (!stopping) $display("BENCH FAIL: %s", text);
+    stopping = 1'b1;
+    $finish;
+    forever #1000.0;
+  endtask
+
+  function automatic string show_pixel(pixel_out_t p);
+    return $sformatf("valid=%b sof=%b eol=%b rgb=%09h", p.valid, p.sof, p.eol, p.rgb);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_edges++;
+    if (clk_edges > watchdog_limit && !stopping) begin
+      $display("BENCH FAIL: watchdog after %0d clk cycles", clk_edges);
+      stopping = 1'b1;
+      $finish;
+    end
+  end
+
+  // vector files
+  task automatic load_case();
+    string folder = {"tests/cases/", case_name, "/"};
+    string names [3] = '{"pixels.hex", "expect.hex", "regs.hex"};
+
+    for (int i = 0; i < MAX_LINES; i++) begin
+      pixel_file[i] = '1;
+      expect_file[i] = '1;
+    end
+    for (int i = 0; i < MAX_OPS; i++) op_file[i] = '1;
+    foreach (names[i]) begin
+      int file = $fopen({folder, names[i]}, "r");
+      if (file == 0) stop_run({folder, names[i], " is missing"});
+      $fclose(file);
+    end
+    $readmemh({folder, "pixels.hex"}, pixel_file);
+    $readmemh({folder, "expect.hex"}, expect_file);
+    $readmemh({folder, "regs.hex"}, op_file);
+
+    // lines carry 40, 39 and 80 bits, so a set top nibble marks an unread entry
+    while (pixel_lines < MAX_LINES && pixel_file[pixel_lines][43:40] == 4'h0) pixel_lines++;
+    while (op_count < MAX_OPS && op_file[op_count][83:80] == 4'h0) op_count++;
+    for (int i = 0; i < pixel_lines; i++)
+      if (expect_file[i][42:39] != 4'h0) begin
+        report_error($sformatf("expect.hex has %0d lines for %0d pixel lines", i, pixel_lines));
+        break;
+      end
+    if (pixel_lines < MAX_LINES && expect_file[pixel_lines][42:39] == 4'h0)
+      report_error("expect.hex is longer than pixels.hex");
+    if (pixel_lines == 0) report_error({folder, "pixels.hex is empty"});
+    if (pixel_lines == MAX_LINES) report_error("pixels.hex is longer than the bench can hold");
+    if (op_count == MAX_OPS) report_error("regs.hex is longer than the bench can hold");
+    if (pixel_lines > 0 && !pixel_file[0][39])
+      report_error("pixels.hex must start with rst_n asserted");
+    $display("case %s: %0d pixel lines, %0d register operations", case_name, pixel_lines, op_count);
+
+    watchdog_limit = pixel_lines + WATCHDOG_MARGIN;
+    for (int i = 0; i < op_count; i++)
+      if (int'(op_file[i][79:48]) + WATCHDOG_MARGIN > watchdog_limit)
+        watchdog_limit = int'(op_file[i][79:48]) + WATCHDOG_MARGIN;
+  endtask
+
+  // pixel stream
+  task automatic apply_pixel(pixel_in_t p);
+    if (p.rst_low && rst_n) core_reset_assert_time = $realtime;
+    if (!p.rst_low && !rst_n) core_reset_release_time = $realtime;
+    applied = p;
+    rst_n = !p.rst_low;
+    pix_in_valid = p.valid;
+    pix_in_sof = p.sof;
+    pix_in_eol = p.eol;
+    pix_in_rgb = p.rgb;
+  endtask
+
+  function automatic pixel_in_t generate_pixel(int cycle);
+    pixel_in_t p;
+    logic [63:0] noise = {$urandom, $urandom};
+
+    p.rst_low = cycle >= core_reset_from && cycle < core_reset_until;
+    if (traffic_stop) begin
+      p.valid = 1'b0;
+      p.sof = 1'b0;
+      p.eol = 1'b0;
+      p.rgb = '0;
+      return p;
+    end
+
+    // flags and data are junk while pix_in_valid is low
+    p.valid = 1'b0;
+    p.sof = noise[36];
+    p.eol = noise[37];
+    p.rgb = noise[35:0];
+    if (line_slot < LINE_PIXELS) begin
+      p.valid = line_slot == 0 || line_slot == LINE_PIXELS - 1 || noise[40:38] != 3'b000;
+      if (p.valid) begin
+        p.eol = line_slot == LINE_PIXELS - 1;
+        p.sof = 1'b0;
+        if (line_slot == 0 && (frame_request || (frames_auto && frame_lines >= FRAME_LINES))) begin
+          p.sof = 1'b1;
+          frame_request = 1'b0;
+          frame_lines = 0;
+        end
+      end
+    end
+
+    line_slot++;
+    if (line_slot == LINE_PIXELS + LINE_BLANK) begin
+      line_slot = 0;
+      frame_lines++;
+    end
+    return p;
+  endfunction
+
+  function automatic pixel_out_t model_pixel(pixel_in_t p, bit taken, int cycle);
+    if (!taken) return '0;
+    if (p.valid && p.sof) begin
+      if (model_swap_pending) begin
+        model_swap_pending = 1'b0;
+        model_table_valid = 1'b1;
+        model_active_buf = !model_active_buf;
+        model_color = model_next_color;
+      end
+      model_frame_bypass = model_bypass || !model_table_valid;
+      frame_starts++;
+      last_frame_start_cycle = cycle;
+    end
+    if (!p.valid) return '0;
+    return {1'b1, p.sof, p.eol, model_frame_bypass ? p.rgb : model_color};
+  endfunction
+
+  function automatic void compare_output(pixel_out_t actual, pixel_out_t expected, int cycle, string where);
+    if (actual !== expected)
+      report_error($sformatf("output after clk cycle %0d%s: expected %s, got %s", cycle, where,
+                             show_pixel(expected), show_pixel(actual)));
+  endfunction
+
+  // called after rising edge `cycle`, before the next inputs are applied
+  function automatic void observe(int cycle);
+    pixel_out_t actual = {pix_out_valid, pix_out_sof, pix_out_eol, pix_out_rgb};
+    bit taken;
+    flight_t head;
+    int source = cycle - (LATENCY - 1);
+
+    // a core reset drops every pixel in flight
+    if (applied.rst_low || rst_n === 1'b0) begin
+      last_reset_cycle = cycle;
+      in_flight.delete();
+      model_bypass = 1'b0;
+      model_table_valid = 1'b0;
+      model_swap_pending = 1'b0;
+      model_active_buf = 1'b0;
+      model_frame_bypass = 1'b1;
+    end
+    taken = last_reset_cycle < cycle - 2;
+    if (taken && applied.valid) begin
+      in_flight.push_back('{cycle, applied.sof, applied.eol});
+      if (first_in_time == 0.0) first_in_time = $realtime - period_ns / 2.0;
+    end
+
+    // expected outputs
+    if (directed) begin
+      expected_ring[cycle % 32] = model_pixel(applied, taken, cycle);
+      if (source >= 0 && last_reset_cycle < source - 2)
+        compare_output(actual, expected_ring[source % 32], cycle, "");
+      else if (source >= 0)
+        compare_output(actual, '0, cycle, " (core reset)");
+    end else if (source >= 0 && source < pixel_lines) begin
+      compare_output(actual, expect_file[source][38:0], cycle, $sformatf(" (expect.hex line %0d)", source));
+      compared_lines++;
+    end else if (source >= pixel_lines) begin
+      compare_output(actual, '0, cycle, " (after the vectors)");
+    end
+
+    // latency by matching each valid output to the oldest pixel in flight
+    if (actual.valid === 1'b1) begin
+      if (in_flight.size() == 0) begin
+        report_error($sformatf("valid output after clk cycle %0d with no pixel in flight", cycle));
+      end else begin
+        head = in_flight.pop_front();
+        if (cycle - head.cycle + 1 > latency_max) latency_max = cycle - head.cycle + 1;
+        latency_count++;
+        if (cycle - head.cycle + 1 != LATENCY)
+          report_error($sformatf("pixel taken at clk cycle %0d came out after %0d cycles", head.cycle,
+                                 cycle - head.cycle + 1));
+        if (actual.sof !== head.sof || actual.eol !== head.eol)
+          report_error($sformatf("pixel taken at clk cycle %0d came out with sof=%b eol=%b, taken with %b %b",
+                                 head.cycle, actual.sof, actual.eol, head.sof, head.eol));
+      end
+      if (first_out_cycle < 0) first_out_cycle = cycle;
+      last_out_cycle = cycle;
+      last_out_time = $realtime - period_ns / 2.0;
+      out_pixels++;
+    end
+    while (in_flight.size() > 0 && in_flight[0].cycle + LATENCY + LOST_MARGIN < cycle) begin
+      head = in_flight.pop_front();
+      report_error($sformatf("pixel taken at clk cycle %0d never came out", head.cycle));
+    end
+  endfunction
+
+  function automatic pixel_in_t next_pixel(int cycle);
+    if (directed) return generate_pixel(cycle);
+    if (cycle < pixel_lines) return pixel_file[cycle][39:0];
+    return '0;
+  endfunction
+
+  function automatic bit pixels_done(int cycle);
+    if (directed) begin
+      if (traffic_stop && stop_cycle == 0) stop_cycle = cycle;
+      return traffic_stop && cycle > stop_cycle + LATENCY + 1;
+    end
+    return cycle >= pixel_lines + LATENCY - 2 && ops_finished;
+  endfunction
+
+  task automatic pixel_loop();
+    apply_pixel(next_pixel(0));
+    for (int cycle = 0; ; cycle++) begin
+      @(negedge clk);
+      observe(cycle);
+      if (pixels_done(cycle)) break;
+      apply_pixel(next_pixel(cycle + 1));
+    end
+    pixels_finished = 1'b1;
+  endtask
+
+  // register port requester
+  task automatic scramble_request();
+    reg_write = 1'($urandom);
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  // call at a reg_clk rising edge; returns at the edge where the transfer has ended.
+  // inputs change a little after the edge, because a simulator may let the design see
+  // a change made in the same time step as its clock edge
+  task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                          input bit drop_on_reset, input int hold_cycles, output transfer_t result);
+    int waited = 0;
+    int hold_left = 0;
+    bit acked = 1'b0;
+
+    result = '{data: '0, acks: 0, aborted: 1'b0, timed_out: 1'b0, ack_time: 0.0,
+               raise_cycle: clk_edges, ack_cycle: 0};
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+
+    forever begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > TRANSFER_TIMEOUT) begin
+        result.timed_out = 1'b1;
+        report_error($sformatf("no reg_ack within %0d reg_clk cycles (%s 0x%03h)", TRANSFER_TIMEOUT,
+                               write ? "write" : "read", addr));
+        break;
+      end
+      if (!reg_rst_n) begin
+        if (drop_on_reset) begin
+          result.aborted = 1'b1;
+          break;
+        end
+        acked = 1'b0;
+        continue;
+      end
+      if (!acked && reg_ack === 1'b1) begin
+        acked = 1'b1;
+        result.acks++;
+        result.data = reg_rdata;
+        result.ack_time = $realtime - 2.0 * REG_HALF_PERIOD;
+        result.ack_cycle = clk_edges;
+        hold_left = hold_cycles;
+      end
+      if (acked) begin
+        if (hold_left == 0) break;
+        hold_left--;
+      end
+    end
+
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    scramble_request();
+    if (result.aborted || result.timed_out) return;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1 || !reg_rst_n) break;
+      waited++;
+      if (waited > TRANSFER_TIMEOUT) begin
+        report_error("reg_ack did not fall after reg_req fell");
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] data);
+    transfer_t result;
+    transfer(1'b1, addr, data, 1'b0, 0, result);
+  endtask
+
+  task automatic reg_read_word(input logic [11:0] addr, output logic [31:0] data);
+    transfer_t result;
+    transfer(1'b0, addr, '0, 1'b0, 0, result);
+    data = result.data;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if (data !== expected)
+      report_error($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  // register operations from regs.hex
+  task automatic run_op_file();
+    transfer_t result;
+    int reads;
+
+    wait (reg_rst_n === 1'b1);
+    @(posedge reg_clk);
+    for (int i = 0; i < op_count; i++) begin
+      int          stamp = int'(op_file[i][79:48]);
+      logic [3:0]  op = op_file[i][47:44];
+      logic [11:0] addr = op_file[i][43:32];
+      logic [31:0] data = op_file[i][31:0];
+
+      while (clk_edges <= stamp) @(posedge reg_clk);
+      case (op)
+        4'd1: transfer(1'b1, addr, data, 1'b0, 0, result);
+        4'd2: begin
+          transfer(1'b0, addr, '0, 1'b0, 0, result);
+          if (result.data !== data)
+            report_error($sformatf("regs.hex line %0d: read of 0x%03h at clk cycle %0d gave 0x%08h, expected 0x%08h",
+                                   i, addr, result.ack_cycle, result.data, data));
+        end
+        4'd3: begin
+          reads = 0;
+          do begin
+            transfer(1'b0, addr, '0, 1'b0, 0, result);
+            reads++;
+          end while (result.data !== data && reads < POLL_LIMIT && !result.timed_out);
+          if (result.data !== data)
+            report_error($sformatf("regs.hex line %0d: 0x%03h still 0x%08h after %0d reads, waiting for 0x%08h",
+                                   i, addr, result.data, reads, data));
+        end
+        default: report_error($sformatf("regs.hex line %0d: unknown operation %0d", i, op));
+      endcase
+      ops_done++;
+    end
+    ops_finished = 1'b1;
+  endtask
+
+  // register port protocol
+  always @(posedge reg_clk) core_reset_age <= rst_n ? 0 : core_reset_age + 1;
+
+  always @(negedge reg_clk) begin
+    if (monitor_on) begin
+      monitor_cycle++;
+      if (!reg_rst_n) begin
+        if (reg_ack !== 1'b0) report_error("reg_ack high while the register port is in reset");
+        if (reg_rdata !== '0) report_error("reg_rdata not cleared by the register port reset");
+        request_acks = 0;
+        if (request_open) request_reset = 1'b1;
+      end else begin
+        if (reg_ack === 1'b1 && seen_ack !== 1'b1) begin
+          if (reg_req !== 1'b1) report_error("reg_ack rose while reg_req is low");
+          request_acks++;
+          if (request_acks > 1) report_error("second reg_ack for one request");
+          if (!rst_n && core_reset_age > STALE_ACK_EDGES) report_error("reg_ack rose while the core is in reset");
+          if (seen_write && reg_rdata !== '0) report_error($sformatf("reg_rdata 0x%08h for a write", reg_rdata));
+          transfers++;
+        end else if (reg_rdata !== seen_rdata) begin
+          report_error($sformatf("reg_rdata changed from 0x%08h to 0x%08h without an acknowledge", seen_rdata,
+                                 reg_rdata));
+        end
+        if (reg_ack !== 1'b1 && seen_ack === 1'b1 && reg_req === 1'b1)
+          report_error("reg_ack fell while reg_req is high");
+      end
+
+      if (reg_req === 1'b1 && seen_req !== 1'b1) begin
+        request_open = 1'b1;
+        request_acks = 0;
+        request_cycle = monitor_cycle;
+        request_reset = !reg_rst_n;
+        request_late = 1'b0;
+        seen_write = reg_write;
+      end
+      if (reg_req !== 1'b1 && seen_req === 1'b1 && request_acks != 1 && !request_reset)
+        report_error($sformatf("reg_req withdrawn after %0d acknowledges", request_acks));
+      if (request_open) begin
+        if (reg_req !== 1'b1 && reg_ack !== 1'b1) begin
+          request_open = 1'b0;
+        end else if (monitor_cycle - request_cycle > TRANSFER_TIMEOUT && !request_late) begin
+          request_late = 1'b1;
+          report_error($sformatf("transfer not complete within %0d reg_clk cycles", TRANSFER_TIMEOUT));
+        end
+      end
+    end
+    seen_req = reg_req;
+    seen_ack = reg_ack;
+    seen_rdata = reg_rdata;
+  end
+
+  // directed runs
+  function automatic bit at_reg_edge();
+    real phase = $realtime - REG_FIRST_EDGE;
+    phase = phase - 2.0 * REG_HALF_PERIOD * $floor(phase / (2.0 * REG_HALF_PERIOD));
+    return phase < 0.001 || phase > 2.0 * REG_HALF_PERIOD - 0.001;
+  endfunction
+
+  task automatic wait_reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  task automatic wait_clk_cycle(int cycle);
+    while (clk_edges <= cycle) @(posedge reg_clk);
+  endtask
+
+  task automatic schedule_core_reset(int from, int length);
+    core_reset_from = from;
+    core_reset_until = from + length;
+  endtask
+
+  // rst_n can also fall at any point of the clk cycle before the scheduled one
+  int      early_reset_cycle = -1;
+  realtime early_reset_delay = 0.0;
+
+  always @(negedge clk)
+    if (clk_edges == early_reset_cycle) begin
+      $display("EARLY at %0t delay %f edges %0d", $realtime, early_reset_delay, clk_edges);
+      #(early_reset_delay);
+      $display("EARLY done at %0t", $realtime);
+      if (rst_n) core_reset_assert_time = $realtime;
+      rst_n = 1'b0;
+    end
+
+  task automatic hold_frames();
+    frames_auto = 1'b0;
+    wait_reg_cycles(2);
+  endtask
+
+  task automatic request_frame_start();
+    int count = frame_starts;
+    int waited = 0;
+    frame_request = 1'b1;
+    while (frame_starts == count && waited < 100) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (frame_starts == count) report_error("requested frame start did not happen");
+  endtask
+
+  task automatic wait_frame_starts(int count);
+    int target = frame_starts + count;
+    int waited = 0;
+    while (frame_starts < target && waited < 100 * count) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (frame_starts < target) report_error("frame starts stopped");
+  endtask
+
+  initial forever begin #10000; $display("T %0t edges %0d", $realtime, clk_edges); end
+  task automatic start_directed();
+    frames_auto = 1'b1;
+    wait (reg_rst_n === 1'b1);
+    wait_clk_cycle(core_reset_until + 4);
+    @(posedge reg_clk);
+  endtask
+
+  task automatic check_register_basics();
+    reg_expect(ADDR_IDENT, IDENT_VALUE, "IDENT");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    reg_expect(ADDR_STAGED_EN, 32'h0, "STAGED_EN after reset");
+    reg_expect(ADDR_ACTIVE_EN, 32'h0, "ACTIVE_EN after reset");
+    reg_expect(ADDR_COMMAND, 32'h0, "COMMAND");
+
+    reg_write_word(ADDR_STAGED_EN, 32'hFFFF_A5C3);
+    reg_expect(ADDR_STAGED_EN, 32'h0000_A5C3, "STAGED_EN");
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL");
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+
+    // read-only and unused addresses
+    reg_write_word(ADDR_IDENT, 32'h0);
+    reg_expect(ADDR_IDENT, IDENT_VALUE, "IDENT after a write");
+    reg_write_word(ADDR_ACTIVE_EN, 32'hFFFF);
+    reg_expect(ADDR_ACTIVE_EN, 32'h0, "ACTIVE_EN after a write");
+    reg_write_word(12'h004, 32'hFFFF_FFFF);
+    reg_expect(12'h004, 32'h0, "unused address");
+    reg_write_word(12'h180, 32'hFFFF_FFFF);
+    reg_expect(12'h180, 32'h0, "unused address");
+    reg_expect(12'hFFF, 32'h0, "unused address");
+
+    // staged words keep all 32 bits
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] addr = ADDR_STAGED + 12'(i * 42 + 1);
+      logic [31:0] value = {$urandom} | 32'h8000_0000;
+      reg_write_word(addr, value);
+      reg_expect(addr, value, "staged word");
+    end
+    reg_write_word(ADDR_STAGED_EN, 32'h0);
+  endtask
+
+  // register port reset during a transfer
+  localparam int AT_RAISED = 0;
+  localparam int AT_ACCEPTED = 1;
+  localparam int AT_SEEN = 2;
+  localparam int AT_ACKED = 3;
+  localparam int AT_WITHDRAWN = 4;
+
+  task automatic pulse_reg_reset(int point, realtime delay);
+    int waited = 0;
+    case (point)
+      AT_ACCEPTED: wait_reg_cycles(1);
+      AT_SEEN: wait_reg_cycles(2);
+      AT_ACKED, AT_WITHDRAWN: begin
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < TRANSFER_TIMEOUT);
+      end
+      default: ;
+    endcase
+    #(delay);
+    reg_rst_n = 1'b0;
+    wait_reg_cycles(3);
+    #10.0;
+    reg_rst_n = 1'b1;
+  endtask
+
+  int      pulse_point = 0;
+  realtime pulse_delay = 0.0;
+  bit      pulse_request = 1'b0;
+  bit      pulse_done = 1'b0;
+
+  initial forever begin
+    wait (pulse_request);
+    pulse_request = 1'b0;
+    pulse_reg_reset(pulse_point, pulse_delay);
+    pulse_done = 1'b1;
+  end
+
+  task automatic reg_reset_case(int index, bit write, int point, realtime delay, bit keep);
+    transfer_t   result;
+    logic [11:0] word = ADDR_STAGED + 12'(64 + index % 64);
+    logic [31:0] old_value = 32'h4000 | ($urandom & 32'h3FFF);
+    logic [31:0] new_value = 32'h8000 | ($urandom & 32'h7FFF);
+    logic [31:0] word_value = $urandom | 32'h8000_0000;
+    logic [31:0] data;
+    string       name = $sformatf("register port reset %0d (%s, point %0d, %0.0f ns, %s)", index,
+                                  write ? "write" : "read", point, delay, keep ? "kept" : "dropped");
+
+    if (write) reg_write_word(ADDR_STAGED_EN, old_value);
+    else reg_write_word(word, word_value);
+
+    pulse_point = point;
+    pulse_delay = delay;
+    pulse_done = 1'b0;
+    pulse_request = 1'b1;
+    transfer(write, write ? ADDR_STAGED_EN : word, new_value, !keep, point == AT_ACKED ? 3 : 0, result);
+    wait (pulse_done);
+    if (!at_reg_edge()) @(posedge reg_clk);
+
+    if (keep && result.acks == 0) report_error({name, ": kept request never acknowledged"});
+    if (!write && result.acks > 0 && result.data !== word_value)
+      report_error($sformatf("%s: read gave 0x%08h, expected 0x%08h", name, result.data, word_value));
+
+    // first access after the reset, then the outcome
+    reg_expect(ADDR_IDENT, IDENT_VALUE, {name, ", first access"});
+    if (write) begin
+      reg_read_word(ADDR_STAGED_EN, data);
+      if (keep || point >= AT_SEEN) begin
+        if (data !== new_value) report_error($sformatf("%s: STAGED_EN 0x%08h, expected 0x%08h", name, data, new_value));
+      end else if (point == AT_RAISED) begin
+        if (data !== old_value) report_error($sformatf("%s: STAGED_EN 0x%08h, expected 0x%08h", name, data, old_value));
+      end else if (data !== old_value && data !== new_value) begin
+        report_error($sformatf("%s: STAGED_EN 0x%08h, expected 0x%08h or 0x%08h", name, data, old_value, new_value));
+      end
+    end else begin
+      reg_expect(word, word_value, name);
+    end
+  endtask
+
+  task automatic test_reg_reset();
+    int index = 0;
+
+    start_directed();
+    check_register_basics();
+    reg_write_word(ADDR_CONTROL, 32'h1);
+
+    for (int write = 0; write < 2; write++) begin
+      for (int point = AT_RAISED; point <= AT_SEEN; point++)
+        for (int keep = 0; keep < 2; keep++) begin
+          reg_reset_case(index++, write[0], point, 10.0, keep[0]);
+          reg_reset_case(index++, write[0], point, 30.0, keep[0]);
+        end
+      reg_reset_case(index++, write[0], AT_ACKED, 10.0, 1'b0);
+      reg_reset_case(index++, write[0], AT_ACKED, 10.0, 1'b1);
+      reg_reset_case(index++, write[0], AT_WITHDRAWN, 10.0, 1'b0);
+    end
+
+    // the core saw none of it
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after register port resets");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after register port resets");
+    reg_expect(ADDR_IDENT, IDENT_VALUE, "IDENT after register port resets");
+  endtask
+
+  // table of one qualifier with zero radii and matrix, so every vertex becomes its offsets
+  function automatic logic [35:0] offset_color(logic [31:0] words [8]);
+    return {words[3][25:16], 2'b00, words[5][25:16], 2'b00, words[7][25:16], 2'b00};
+  endfunction
+
+  task automatic stage_offset_qualifier();
+    qualifier_words[0] = {1'b1, 10'd300, 10'd700, 11'd900};
+    qualifier_words[1] = 32'h4000_0000;
+    qualifier_words[2] = 32'hA000_5000;
+    qualifier_words[3] = {5'b10101, 11'h155, 4'hC, 12'h000};
+    qualifier_words[4] = 32'h0000_0000;
+    qualifier_words[5] = {5'b00000, 11'h2AA, 4'h0, 12'h000};
+    qualifier_words[6] = 32'h0000_0000;
+    qualifier_words[7] = {5'b00000, 11'h0F0, 4'h3, 12'h000};
+    for (int i = 0; i < 8; i++) begin
+      reg_write_word(ADDR_STAGED + 12'(i), qualifier_words[i]);
+      reg_expect(ADDR_STAGED + 12'(i), qualifier_words[i], "staged qualifier word");
+    end
+  endtask
+
+  function automatic void check_rebuild_status(transfer_t status, logic [1:0] table_bits, int start);
+    logic [31:0] value = status.data;
+    string where = $sformatf("STATUS 0x%02h read between clk cycles %0d and %0d of the rebuild", value,
+                             status.raise_cycle - start, status.ack_cycle - start);
+    if (value[31:6] != '0 || value[5] || value[4:3] != table_bits)
+      report_error({where, ": unexpected bits"});
+    if (status.raise_cycle > start + 1 && status.ack_cycle < start + COPY_END && value[1:0] != 2'b11)
+      report_error({where, ": copy should be running"});
+    if (status.raise_cycle > start + COPY_END + STATUS_SLACK && value[0])
+      report_error({where, ": commit still pending after the copy"});
+    if (status.raise_cycle > start + 1 && status.ack_cycle < start + REBUILD_END && (!value[1] || value[2]))
+      report_error({where, ": rebuild ended early"});
+    if (status.raise_cycle > start + REBUILD_END + STATUS_SLACK && (value[1] || !value[2]))
+      report_error({where, ": rebuild still running"});
+    if (value[2] && value[1:0] != 2'b00)
+      report_error({where, ": swap pending with a rebuild running"});
+  endfunction
+
+  // commit, rebuild and swap in; with interrupt_at set, a core reset cuts the rebuild short
+  task automatic build_table(input logic [31:0] restage_word3, input int interrupt_at);
+    transfer_t   status;
+    logic [1:0]  table_bits = {model_active_buf, model_table_valid};
+    logic [31:0] base = {27'b0, table_bits, 3'b000};
+    logic [35:0] color = offset_color(qualifier_words);
+    int          start;
+    int          polls = 0;
+    int          done_low = 0;
+    bit          restaged = 1'b0;
+
+    hold_frames();
+    reg_write_word(ADDR_STAGED_EN, 32'h1);
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    model_bypass = 1'b0;
+    reg_write_word(ADDR_COMMAND, 32'h1);
+    reg_expect(ADDR_STATUS, base | 32'h01, "STATUS with a commit pending");
+
+    // staging is refused until the copy has ended
+    reg_write_word(ADDR_STAGED, ~qualifier_words[0]);
+    reg_expect(ADDR_STATUS, base | 32'h21, "STATUS after a refused write");
+    reg_expect(ADDR_STAGED, qualifier_words[0], "staged word after a refused write");
+    reg_write_word(ADDR_STAGED_EN, 32'hFFFF);
+    reg_expect(ADDR_STAGED_EN, 32'h1, "STAGED_EN after a refused write");
+    reg_write_word(ADDR_COMMAND, 32'h2);
+    reg_expect(ADDR_STATUS, base | 32'h01, "STATUS after clearing stage_error");
+    reg_write_word(ADDR_COMMAND, 32'h1);
+
+    request_frame_start();
+    start = last_frame_start_cycle;
+
+    forever begin
+      transfer(1'b0, ADDR_STATUS, '0, 1'b0, 0, status);
+      polls++;
+      check_rebuild_status(status, table_bits, start);
+      if (status.data[2]) break;
+      if (status.data[1]) done_low = status.raise_cycle - start;
+
+      if (!restaged && status.data[1:0] == 2'b10) begin
+        restaged = 1'b1;
+        reg_expect(ADDR_ACTIVE_EN, 32'h1, "ACTIVE_EN during the rebuild");
+        for (int i = 0; i < 8; i++)
+          reg_expect(ADDR_ACTIVE + 12'(i), qualifier_words[i], "active word during the rebuild");
+
+        // a frame start and new staging during the rebuild change nothing in it
+        request_frame_start();
+        qualifier_words[3] = restage_word3;
+        reg_write_word(ADDR_STAGED + 12'd3, restage_word3);
+        reg_expect(ADDR_STAGED + 12'd3, restage_word3, "staged word during the rebuild");
+        reg_expect(ADDR_STATUS, base | 32'h02, "STATUS after staging during the rebuild");
+      end
+
+      if (interrupt_at > 0 && status.raise_cycle > start + interrupt_at) begin
+        schedule_core_reset(clk_edges + 3, 20);
+        wait_clk_cycle(core_reset_until + 2);
+        @(posedge reg_clk);
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset during the rebuild");
+        reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset during the rebuild");
+        reg_expect(ADDR_STAGED_EN, 32'h0, "STAGED_EN after a core reset during the rebuild");
+        reg_expect(ADDR_ACTIVE_EN, 32'h0, "ACTIVE_EN after a core reset during the rebuild");
+        frames_auto = 1'b1;
+        return;
+      end
+      if (status.raise_cycle > start + REBUILD_END + 1000 || polls > POLL_LIMIT) begin
+        report_error("rebuild did not end");
+        frames_auto = 1'b1;
+        return;
+      end
+    end
+    $display("rebuild ended between clk cycles %0d and %0d after its frame start", done_low,
+             status.ack_cycle - start);
+
+    model_next_color = color;
+    model_swap_pending = 1'b1;
+    request_frame_start();
+    reg_expect(ADDR_STATUS, {27'b0, !table_bits[1], 1'b1, 3'b000}, "STATUS after the swap");
+    frames_auto = 1'b1;
+  endtask
+
+  // core reset during a transfer
+  localparam int READ_WORD = 0;
+  localparam int READ_ENABLES = 1;
+  localparam int WRITE_ENABLES = 2;
+
+  task automatic core_reset_case(int index, int kind, int offset, int length);
+    transfer_t   result;
+    logic [11:0] word = ADDR_STAGED + 12'(64 + index % 64);
+    logic [31:0] word_value = $urandom | 32'h8000_0000;
+    logic [31:0] enables = 32'h8000 | ($urandom & 32'h7FFF);
+    logic [31:0] data;
+    realtime     stale_limit;
+    bit          acked_before, acked_stale, acked_after;
+    string       timing;
+    string       name = $sformatf("core reset %0d (kind %0d, %0d cycles after the request, %0d long)", index,
+                                  kind, offset, length);
+
+    if (kind == READ_WORD) reg_write_word(word, word_value);
+    if (kind == READ_ENABLES) reg_write_word(ADDR_STAGED_EN, enables);
+    if (kind == WRITE_ENABLES) reg_write_word(ADDR_STAGED_EN, 32'h4000);
+
+    schedule_core_reset(clk_edges + offset + 2, length);
+    early_reset_cycle = core_reset_from - 1;
+    early_reset_delay = period_ns * (0.05 + 0.9 * ($urandom % 1000) / 1000.0);
+    if (kind == WRITE_ENABLES) transfer(1'b1, ADDR_STAGED_EN, enables, 1'b0, 0, result);
+    else transfer(1'b0, kind == READ_WORD ? word : ADDR_STAGED_EN, '0, 1'b0, 0, result);
+    wait_clk_cycle(core_reset_until + 1);
+
+    // the acknowledge belongs to the access before the reset, to a stale one, or to the repeat after it
+    stale_limit = core_reset_assert_time + STALE_ACK_EDGES * 2.0 * REG_HALF_PERIOD;
+    acked_before = result.ack_time < core_reset_assert_time;
+    acked_stale = !acked_before && result.ack_time <= stale_limit;
+    acked_after = result.ack_time > core_reset_release_time;
+    if (!acked_before && !acked_stale && !acked_after) report_error({name, ": acknowledged during the core reset"});
+
+    timing = $sformatf("acknowledged %0.1f ns after the reset assertion, %0.1f ns after the release",
+                       result.ack_time - core_reset_assert_time, result.ack_time - core_reset_release_time);
+    if (kind == READ_WORD && result.data !== word_value)
+      report_error($sformatf("%s: read gave 0x%08h, expected 0x%08h, %s", name, result.data, word_value, timing));
+    if (kind == READ_ENABLES && !(((acked_before || acked_stale) && result.data === enables) ||
+                                  ((acked_stale || acked_after) && result.data === 32'h0)))
+      report_error($sformatf("%s: STAGED_EN read gave 0x%08h, %s", name, result.data, timing));
+
+    reg_expect(ADDR_IDENT, IDENT_VALUE, {name, ", next read"});
+    reg_read_word(ADDR_STAGED_EN, data);
+    if (kind != WRITE_ENABLES && data !== 32'h0)
+      report_error($sformatf("%s: STAGED_EN 0x%08h after the core reset", name, data));
+    if (kind == WRITE_ENABLES && !(((acked_before || acked_stale) && data === 32'h0) || ((acked_stale || acked_after) && data === enables)))
+      report_error($sformatf("%s: STAGED_EN 0x%08h after the write", name, data));
+    if (kind == READ_WORD) reg_expect(word, word_value, {name, ", staged word"});
+  endtask
+
+  task automatic test_core_reset();
+    transfer_t result;
+    int index = 0;
+    int lengths [3] = '{40, 3, 12};
+
+    start_directed();
+    check_register_basics();
+    stage_offset_qualifier();
+
+    // a table, then bypass for one frame
+    build_table({5'b01010, 11'h0AB, 4'h5, 12'h000}, 0);
+    wait_frame_starts(2);
+    hold_frames();
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL");
+    model_bypass = 1'b1;
+    frames_auto = 1'b1;
+    wait_frame_starts(1);
+    hold_frames();
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    model_bypass = 1'b0;
+    frames_auto = 1'b1;
+    wait_frame_starts(1);
+
+    // core reset in mid-frame during lookup, then no table; the reset clears CONTROL too
+    hold_frames();
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    model_bypass = 1'b1;
+    wait_reg_cycles(3);
+    schedule_core_reset(clk_edges + 5, 25);
+    wait_clk_cycle(core_reset_until + 2);
+    frames_auto = 1'b1;
+    @(posedge reg_clk);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset");
+    reg_expect(ADDR_STAGED_EN, 32'h0, "STAGED_EN after a core reset");
+    reg_expect(ADDR_ACTIVE_EN, 32'h0, "ACTIVE_EN after a core reset");
+    reg_expect(ADDR_STAGED, qualifier_words[0], "staged word after a core reset");
+    wait_frame_starts(2);
+
+    // core reset at many points of a transfer
+    for (int offset = 0; offset < 64; offset++)
+      for (int kind = READ_WORD; kind <= WRITE_ENABLES; kind++) begin
+        core_reset_case(index, kind, offset, lengths[(offset + kind) % 3]);
+        index++;
+      end
+
+    // request raised during the core reset
+    schedule_core_reset(clk_edges + 2, 60);
+    wait (rst_n === 1'b0);
+    wait_reg_cycles(STALE_ACK_EDGES + 2);
+    transfer(1'b0, ADDR_IDENT, '0, 1'b0, 0, result);
+    if (result.ack_time < core_reset_release_time) report_error("request taken while the core was in reset");
+    if (result.data !== IDENT_VALUE) report_error($sformatf("IDENT read during the core reset gave 0x%08h", result.data));
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset");
+
+    // access raised in the first reg_clk cycle after the release
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] enables = 32'h1000 | ($urandom & 32'h0FFF);
+      schedule_core_reset(clk_edges + 2 + i, 10 + 7 * i);
+      wait (rst_n === 1'b0);
+      do @(posedge reg_clk); while (rst_n !== 1'b1);
+      if (i % 2 == 0) begin
+        reg_expect(ADDR_STAGED_EN, 32'h0, "first access after a core reset");
+      end else begin
+        reg_write_word(ADDR_STAGED_EN, enables);
+        reg_expect(ADDR_STAGED_EN, enables, "write as first access after a core reset");
+      end
+      reg_expect(ADDR_IDENT, IDENT_VALUE, "IDENT after a core reset");
+    end
+
+    // a rebuild cut short by a core reset, then a full one with the words staged meanwhile
+    build_table(qualifier_words[3], 4000);
+    wait_frame_starts(2);
+    build_table(qualifier_words[3], 0);
+    wait_frame_starts(2);
+  endtask
+
+  task automatic finish_run();
+    if (!directed) begin
+      if (compared_lines != pixel_lines)
+        report_error($sformatf("compared %0d of %0d expect.hex lines", compared_lines, pixel_lines));
+      if (ops_done != op_count)
+        report_error($sformatf("ran %0d of %0d register operations", ops_done, op_count));
+    end
+    $display("%0d valid pixels out, %0d register transfers", out_pixels, transfers);
+    $display("FIGURE cycles %0d", clk_edges);
+    if (latency_count > 0) $display("FIGURE latency_cycles %0d", latency_max);
+    if (case_name == "workload") begin
+      if (out_pixels == 0) begin
+        report_error("the workload carried no valid pixel");
+      end else begin
+        $display("FIGURE mpixel_per_s %0.2f",
+                 out_pixels * 1000.0 / ((last_out_cycle - first_out_cycle + 1) * period_ns));
+        $display("FIGURE workload_start_ns %0.1f", first_in_time);
+        $display("FIGURE workload_end_ns %0.1f", last_out_time);
+      end
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else stop_run($sformatf("%0d errors", errors));
+    $finish;
+  endtask
+
+  initial begin
+    wait (traffic_started);
+    pixel_loop();
+  end
+
+  initial begin
+    wait (traffic_started);
+    wait_reg_cycles(4);
+    #10.0;
+    reg_rst_n = 1'b1;
+    if (!directed) begin
+      run_op_file();
+    end else begin
+      if (test_name == "reg_reset") test_reg_reset();
+      else test_core_reset();
+      traffic_stop = 1'b1;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  initial begin
+    #(REG_FIRST_EDGE);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_HALF_PERIOD);
+      reg_clk = 1'b0;
+      #(REG_HALF_PERIOD);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("case=%s", case_name)) directed = 1'b0;
+    else if ($value$plusargs("test=%s", test_name)) directed = 1'b1;
+    for (int i = 0; i < 32; i++) expected_ring[i] = '0;
+    for (int i = 0; i < 8; i++) qualifier_words[i] = '0;
+
+    if (!directed && case_name == "") stop_run("give +case=NAME or +test=NAME");
+    if (directed && test_name != "reg_reset" && test_name != "core_reset") stop_run({"unknown test ", test_name});
+    if (!directed) load_case();
+
+    // both resets from the start
+    #(period_ns / 4.0);
+    reg_rst_n = 1'b0;
+    monitor_on = 1'b1;
+    traffic_started = 1'b1;
+    wait (pixels_finished);
+    finish_run();
+  end
+endmodule
