@@ -1,0 +1,112 @@
+#!/bin/bash
+# check_flow.sh LEVEL: the flow's last stage of LEVEL against the CI rules
+# needs PNR_EXE (the place-and-route tool) and KIT_DIR in the environment
+set -uo pipefail
+level=$1
+results=build/$level/orfs/results/ihp-sg13g2/$level/base
+logs=build/$level/orfs/logs/ihp-sg13g2/$level/base
+out=build/$level/check_flow.log
+pending=signoff/pending
+failures=0
+
+fail() {
+  echo "FAIL $*"
+  failures=$((failures + 1))
+}
+
+# last stage reached
+database=""
+for stage in 6_final 5_route 4_cts 3_place; do
+  if [ -f "$results/$stage.odb" ]; then
+    database=$results/$stage.odb
+    break
+  fi
+done
+if [ -z "$database" ]; then
+  echo "FAIL $level: no placed database in $results"
+  exit 1
+fi
+routed=0
+case $database in
+  */5_route.odb|*/6_final.odb) routed=1 ;;
+esac
+echo "$level: checking $database"
+
+# libraries of the level's slow corner
+liberty="$KIT_DIR/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for lib in $(grep -o 'RM_IHPSG13_1P_[0-9x]*_c2_bm_bist' build/$level/synth.v | sort -u); do
+  liberty="$liberty $KIT_DIR/sram/lib/${lib}_slow_1p08V_125C.lib"
+done
+if [ "$level" = olivenite_lut ]; then
+  liberty="$liberty build/lut_slice/views/lut_slice_slow.lib"
+fi
+for lib in $liberty; do
+  [ -f "$lib" ] || fail "$level: missing Liberty $lib"
+done
+
+DATABASE=$database SDC_FILE=constraints/$level.sdc LIBERTY="$liberty" ROUTED=$routed \
+  timeout 1800 $PNR_EXE -exit -no_init scripts/check_flow.tcl > "$out" 2>&1
+status=$?
+[ $status -eq 0 ] || fail "$level: the check session ended with status $status (see $out)"
+grep -q '^FLOW_SETUP_END' "$out" || fail "$level: the check session did not finish (see $out)"
+
+# structure
+items=$(grep -c '^FLOW_ITEM' "$out")
+if [ "$items" -gt 0 ]; then
+  grep '^FLOW_ITEM' "$out" | sed 's/^FLOW_ITEM //' | sort | awk '{print $1}' | uniq -c
+  fail "$level: $items illegal macros, unconnected supply pins or unrouted nets"
+fi
+grep -q '^FLOW_COUNT macros' "$out" || fail "$level: no macro count"
+
+# constraints: unconstrained endpoints and names that match nothing
+setup_lines=$(sed -n '/^FLOW_SETUP_BEGIN/,/^FLOW_SETUP_END/p' "$out" | grep -v '^FLOW_SETUP' | grep -c .)
+[ "$setup_lines" -eq 0 ] || fail "$level: check_setup reports $setup_lines lines (see $out)"
+nomatch=$(grep -ci 'not found\|matches nothing\|no objects' "$out")
+[ "$nomatch" -eq 0 ] || fail "$level: $nomatch constraint names match nothing (see $out)"
+
+# router violations and slack from the flow's own reports
+figures=$(python3 - "$logs" "$routed" <<'PYTHON'
+import json, os, sys
+logs, routed = sys.argv[1], sys.argv[2] == "1"
+def load(name):
+    path = os.path.join(logs, name)
+    return json.load(open(path)) if os.path.exists(path) else None
+drc = "n/a"
+if routed:
+    route = load("5_2_route.json")
+    drc = route["detailedroute__route__drc_errors"] if route else "missing"
+setup = hold = "missing"
+for name, prefix in (("6_report.json", "finish"), ("5_1_grt.json", "globalroute"), ("4_1_cts.json", "cts"), ("3_3_place_gp.json", "globalplace")):
+    data = load(name)
+    if data and prefix + "__timing__setup__ws" in data:
+        setup = data[prefix + "__timing__setup__ws"]
+        hold = data.get(prefix + "__timing__hold__ws", "missing")
+        break
+print(drc, setup, hold)
+PYTHON
+)
+read -r drc setup hold <<< "$figures"
+echo "$level: router violations $drc, setup slack $setup ns, hold slack $hold ns"
+
+listed() {
+  [ -f "$pending" ] && grep -q "^$1[[:space:]]" "$pending"
+}
+if [ "$drc" = missing ]; then
+  fail "$level: no router report"
+elif [ "$drc" != n/a ] && [ "$drc" -gt 0 ] && ! listed "flow_drc_$level"; then
+  fail "$level: $drc router violations not listed in $pending"
+fi
+for kind in setup hold; do
+  value=${!kind}
+  if [ "$value" = missing ]; then
+    fail "$level: no $kind slack in the flow's reports"
+  elif awk "BEGIN {exit !($value < 0)}" && ! listed "flow_${kind}_$level"; then
+    fail "$level: $kind slack $value ns not listed in $pending"
+  fi
+done
+
+if [ $failures -gt 0 ]; then
+  echo "$level: $failures failures"
+  exit 1
+fi
+echo "$level: flow check passed"

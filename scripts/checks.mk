@@ -1,0 +1,125 @@
+CHECK_DIR ?= build/checks
+CHECK_LEVELS := lut_slice olivenite_lut
+CHECK_CORNERS := slow fast
+CHECK_TIMEOUT ?= 1800
+CHECK_RTL ?= rtl
+CHECK_KIT = $(if $(KIT_DIR),$(KIT_DIR),$(CURDIR)/build/kit)
+
+# folders with final.v, final.def and scan_chains.txt
+LAYOUT_lut_slice ?= build/lut_slice
+LAYOUT_olivenite_lut ?= build/olivenite_lut
+
+# extract (from final.def), signoff (from its parasitics folder) or placement (estimates before routing)
+PARASITICS ?= extract
+
+# ideal for a layout from before the clock tree
+CHECK_CLOCKS ?= propagated
+
+.PHONY: check-scan check-reset-x check-flat-timing check-utilization
+
+# models, views and libraries
+check-sram = $(CHECK_KIT)/sram/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist$(3)
+CHECK_MODELS = $(CHECK_KIT)/platform/verilog/sg13g2_stdcell.v \
+	$(call check-sram,verilog,256x64,.v) $(call check-sram,verilog,64x64,.v) \
+	$(CHECK_KIT)/sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_LEFS_lut_slice = $(CHECK_KIT)/platform/lef/sg13g2_tech.lef $(CHECK_KIT)/platform/lef/sg13g2_stdcell.lef \
+	$(call check-sram,lef,256x64,.lef)
+CHECK_LEFS_olivenite_lut = $(CHECK_LEFS_lut_slice) $(call check-sram,lef,64x64,.lef) \
+	build/lut_slice/views/lut_slice.lef
+CHECK_LIBS_slow = $(CHECK_KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(call check-sram,lib,256x64,_slow_1p08V_125C.lib) $(call check-sram,lib,64x64,_slow_1p08V_125C.lib)
+CHECK_LIBS_fast = $(CHECK_KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(call check-sram,lib,256x64,_fast_1p32V_m55C.lib) $(call check-sram,lib,64x64,_fast_1p32V_m55C.lib)
+CHECK_SDC_func = constraints/$(1).sdc
+CHECK_SDC_shift = constraints/$(1).shift.sdc
+CHECK_DESIGN_lut_slice := designs/lut_slice.json
+CHECK_DESIGN_olivenite_lut := design.json
+
+# scan shift at both levels, with the slices as their netlists at the top
+check-scan:
+	scripts/check_scan.py --design $(CHECK_DESIGN_lut_slice) \
+	  --netlist $(LAYOUT_lut_slice)/final.v --chains $(LAYOUT_lut_slice)/scan_chains.txt \
+	  --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/lut_slice --timeout $(CHECK_TIMEOUT) \
+	  --simulate '$(call simulate,{files},{top},1)'
+	scripts/check_scan.py --design $(CHECK_DESIGN_olivenite_lut) \
+	  --netlist $(LAYOUT_olivenite_lut)/final.v --chains $(LAYOUT_olivenite_lut)/scan_chains.txt \
+	  --block lut_slice=$(LAYOUT_lut_slice)/final.v,$(LAYOUT_lut_slice)/scan_chains.txt \
+	  --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/olivenite_lut --timeout $(CHECK_TIMEOUT) \
+	  --simulate '$(call simulate,{files},{top},1)'
+
+# top RTL from X, with both resets
+check-reset-x:
+	mkdir -p $(CHECK_DIR)/reset_x
+	printf '%s\n' $(CHECK_RTL)/olivenite_pkg.sv $(filter-out %/olivenite_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/*.sv))) \
+	  $(CHECK_MODELS) tests/reset_x_tb.sv > $(CHECK_DIR)/reset_x/files.f
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECK_DIR)/reset_x/files.f,reset_x_tb,1) \
+	  > $(CHECK_DIR)/reset_x/simulation.log 2>&1 \
+	  || { grep -v 'timing check' $(CHECK_DIR)/reset_x/simulation.log | tail -n 30; exit 1; }
+	grep -x 'RESET X PASS' $(CHECK_DIR)/reset_x/simulation.log \
+	  || { echo "reset check: no pass line in $(CHECK_DIR)/reset_x/simulation.log"; exit 1; }
+
+# parasitics of a level, one file for both corners unless sign-off wrote them
+CHECK_SIGNOFF_slow := slow_1p08V_125C
+CHECK_SIGNOFF_fast := fast_1p32V_m40C
+ifeq ($(PARASITICS),signoff)
+check-spef = build/signoff/$(1)/parasitics/$(CHECK_SIGNOFF_$(2)).spef
+check-netlist = build/signoff/$(1)/layout/final.v
+else
+check-spef = $(CHECK_DIR)/parasitics/$(PARASITICS)/$(1).spef
+check-netlist = $(LAYOUT_$(1))/final.v
+endif
+check-spefs = $(sort $(foreach corner,$(CHECK_CORNERS),$(call check-spef,$(1),$(corner))))
+
+$(CHECK_DIR)/parasitics/$(PARASITICS)/%.inputs: FORCE
+	@$(call write-stamp,$@,$(LAYOUT_$*)/final.def $(CHECK_LEFS_$*))
+
+$(CHECK_DIR)/parasitics/$(PARASITICS)/%.spef: $(CHECK_DIR)/parasitics/$(PARASITICS)/%.inputs
+	CHECK_DEF=$(LAYOUT_$*)/final.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	  CHECK_LIBS="$(CHECK_LIBS_slow) $(if $(filter olivenite_lut,$*),build/lut_slice/views/lut_slice_slow.lib)" \
+	  CHECK_SPEF=$@.new CHECK_RC=$(PARASITICS) KIT_DIR=$(CHECK_KIT) \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/extract_parasitics.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	mv $@.new $@
+
+# sign-off's parasitics must come from the layout that is checked
+check-fresh = $(foreach level,$(CHECK_LEVELS),$(foreach spef,$(call check-spefs,$(level)),\
+	[ $(spef) -nt $(LAYOUT_$(level))/final.def ] || { echo "$(spef) is older than the layout"; exit 1; };))
+
+# whole block, each mode and corner in its own session
+flat-timing = SIGNOFF_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(call CHECK_SDC_$(1),olivenite_lut) \
+	CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_TOP=olivenite_lut \
+	CHECK_NETLISTS="$(call check-netlist,lut_slice) $(call check-netlist,olivenite_lut)" \
+	CHECK_SPEF=$(call check-spef,olivenite_lut,$(2)) CHECK_BLOCK_SPEF=$(call check-spef,lut_slice,$(2)) \
+	CHECK_BLOCK_INSTANCES="u_slice0 u_slice1 u_slice2 u_slice3" CHECK_CLOCKS=$(CHECK_CLOCKS) \
+	CHECK_OUT=$(CHECK_DIR)/flat_timing NUM_CORES=$(NUM_CORES) \
+	timeout $(CHECK_TIMEOUT) $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/check_flat_timing.tcl \
+	> $(CHECK_DIR)/flat_timing/$(1).$(2).log 2>&1 || status=1;
+
+check-flat-timing: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) $(call check-netlist,$(level)))
+	@$(if $(filter signoff,$(PARASITICS)),$(check-fresh))
+	@rm -rf $(CHECK_DIR)/flat_timing && mkdir -p $(CHECK_DIR)/flat_timing
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call flat-timing,$(mode),$(corner)))) \
+	echo "parasitics: $(PARASITICS), clocks: $(CHECK_CLOCKS)"; \
+	for run in func.slow func.fast shift.slow shift.fast; do \
+	  cat $(CHECK_DIR)/flat_timing/$$run.result 2>/dev/null \
+	    || { echo "$$run: no result"; tail -n 5 $(CHECK_DIR)/flat_timing/$$run.log; status=1; }; \
+	done; \
+	exit $$status
+
+# utilization and clocks of each level, the slice first so that the top can count its cells
+utilization = CHECK_LEVEL=$(1) CHECK_DEF=$(LAYOUT_$(1))/final.def CHECK_LEFS="$(CHECK_LEFS_$(1))" \
+	CHECK_LIBS_slow="$(CHECK_LIBS_slow) $(2)" CHECK_LIBS_fast="$(CHECK_LIBS_fast) $(3)" \
+	CHECK_SPEF_slow=$(call check-spef,$(1),slow) CHECK_SPEF_fast=$(call check-spef,$(1),fast) \
+	CHECK_SDC=$(call CHECK_SDC_func,$(1)) SIGNOFF_MODE=func CHECK_OUT=$(CHECK_DIR)/utilization $(4) \
+	timeout $(CHECK_TIMEOUT) $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/check_utilization.tcl \
+	> $(CHECK_DIR)/utilization/$(1).log 2>&1 || { tail -n 5 $(CHECK_DIR)/utilization/$(1).log; exit 1; }
+
+check-utilization: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) $(LAYOUT_$(level))/final.def)
+	@$(if $(filter signoff,$(PARASITICS)),$(check-fresh))
+	@rm -rf $(CHECK_DIR)/utilization && mkdir -p $(CHECK_DIR)/utilization
+	@$(call utilization,lut_slice)
+	@$(call utilization,olivenite_lut,build/lut_slice/views/lut_slice_slow.lib,build/lut_slice/views/lut_slice_fast.lib,\
+	  CHECK_BLOCK_RESULTS=$(CHECK_DIR)/utilization/lut_slice.result)
+	@echo "parasitics: $(PARASITICS)"
+	@cat $(CHECK_DIR)/utilization/olivenite_lut.table
