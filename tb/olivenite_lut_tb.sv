@@ -1,6 +1,6 @@
 module olivenite_lut_tb;
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   localparam int LATENCY = 12;
   localparam int MAX_LINES = 1 << 21;
@@ -11,6 +11,7 @@ module olivenite_lut_tb;
   localparam int LOST_MARGIN = 64;
   localparam int WATCHDOG_MARGIN = 200_000;
   localparam int DIRECTED_CYCLES = 400_000;
+  // an acknowledge already in the synchronizer may arrive this many reg_clk edges into a core reset
   localparam int STALE_ACK_EDGES = 3;
   localparam int COPY_END = 67;
   localparam int REBUILD_END = 15_131;
@@ -19,7 +20,7 @@ module olivenite_lut_tb;
   localparam int LINE_BLANK = 8;
   localparam int FRAME_LINES = 4;
   localparam realtime REG_HALF_PERIOD = 20.0;
-  localparam realtime REG_FIRST_EDGE = 8.3;
+  localparam realtime REG_FIRST_EDGE = 8.3005;
   localparam realtime DRIVE_DELAY = 2.0;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
@@ -213,6 +214,20 @@ module olivenite_lut_tb;
       $display("BENCH FAIL: watchdog after %0d clk cycles", clk_edges);
       stopping = 1'b1;
       $finish;
+    end
+  end
+
+  // second watchdog on time, in case clk itself stalls
+  initial begin
+    realtime next = 100_000.0007;
+    forever begin
+      #(next - $realtime);
+      if ($realtime > 1.2 * watchdog_limit * period_ns && !stopping) begin
+        $display("BENCH FAIL: watchdog at %0.0f ns", $realtime);
+        stopping = 1'b1;
+        $finish;
+      end
+      next += 100_000.0;
     end
   end
 
@@ -427,9 +442,9 @@ module olivenite_lut_tb;
     reg_wdata = $urandom;
   endtask
 
-  // call at a reg_clk rising edge; returns at the edge where the transfer has ended.
-  // inputs change a little after the edge, because a simulator may let the design see
-  // a change made in the same time step as its clock edge
+  // Called at a reg_clk rising edge, it returns at the edge that ends the transfer.
+  // Inputs change 2 ns after the edge, because the simulator was seen to let the
+  // design take a change made in the same time step as its clock edge.
   task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                           input bit drop_on_reset, input int hold_cycles, output transfer_t result);
     int waited = 0;
@@ -625,9 +640,8 @@ module olivenite_lut_tb;
 
   always @(negedge clk)
     if (clk_edges == early_reset_cycle) begin
-      $display("EARLY at %0t delay %f edges %0d", $realtime, early_reset_delay, clk_edges);
+      early_reset_cycle = -1;
       #(early_reset_delay);
-      $display("EARLY done at %0t", $realtime);
       if (rst_n) core_reset_assert_time = $realtime;
       rst_n = 1'b0;
     end
@@ -658,7 +672,6 @@ module olivenite_lut_tb;
     if (frame_starts < target) report_error("frame starts stopped");
   endtask
 
-  initial forever begin #10000; $display("T %0t edges %0d", $realtime, clk_edges); end
   task automatic start_directed();
     frames_auto = 1'b1;
     wait (reg_rst_n === 1'b1);
@@ -749,6 +762,7 @@ module olivenite_lut_tb;
     logic [31:0] new_value = 32'h8000 | ($urandom & 32'h7FFF);
     logic [31:0] word_value = $urandom | 32'h8000_0000;
     logic [31:0] data;
+    string       outcome;
     string       name = $sformatf("register port reset %0d (%s, point %0d, %0.0f ns, %s)", index,
                                   write ? "write" : "read", point, delay, keep ? "kept" : "dropped");
 
@@ -771,12 +785,13 @@ module olivenite_lut_tb;
     reg_expect(ADDR_IDENT, IDENT_VALUE, {name, ", first access"});
     if (write) begin
       reg_read_word(ADDR_STAGED_EN, data);
+      outcome = $sformatf("%s: STAGED_EN 0x%08h", name, data);
       if (keep || point >= AT_SEEN) begin
-        if (data !== new_value) report_error($sformatf("%s: STAGED_EN 0x%08h, expected 0x%08h", name, data, new_value));
+        if (data !== new_value) report_error($sformatf("%s, expected 0x%08h", outcome, new_value));
       end else if (point == AT_RAISED) begin
-        if (data !== old_value) report_error($sformatf("%s: STAGED_EN 0x%08h, expected 0x%08h", name, data, old_value));
+        if (data !== old_value) report_error($sformatf("%s, expected 0x%08h", outcome, old_value));
       end else if (data !== old_value && data !== new_value) begin
-        report_error($sformatf("%s: STAGED_EN 0x%08h, expected 0x%08h or 0x%08h", name, data, old_value, new_value));
+        report_error($sformatf("%s, expected 0x%08h or 0x%08h", outcome, old_value, new_value));
       end
     end else begin
       reg_expect(word, word_value, name);
@@ -845,7 +860,7 @@ module olivenite_lut_tb;
       report_error({where, ": swap pending with a rebuild running"});
   endfunction
 
-  // commit, rebuild and swap in; with interrupt_at set, a core reset cuts the rebuild short
+  // commit, rebuild and swap, or a core reset after interrupt_at cycles of rebuild
   task automatic build_table(input logic [31:0] restage_word3, input int interrupt_at);
     transfer_t   status;
     logic [1:0]  table_bits = {model_active_buf, model_table_valid};
@@ -947,7 +962,7 @@ module olivenite_lut_tb;
 
     schedule_core_reset(clk_edges + offset + 2, length);
     early_reset_cycle = core_reset_from - 1;
-    early_reset_delay = period_ns * (0.05 + 0.9 * ($urandom % 1000) / 1000.0);
+    early_reset_delay = 0.0003 + 0.001 * $floor(period_ns * (50.0 + 900.0 * ($urandom % 1000) / 1000.0));
     if (kind == WRITE_ENABLES) transfer(1'b1, ADDR_STAGED_EN, enables, 1'b0, 0, result);
     else transfer(1'b0, kind == READ_WORD ? word : ADDR_STAGED_EN, '0, 1'b0, 0, result);
     wait_clk_cycle(core_reset_until + 1);
@@ -957,7 +972,8 @@ module olivenite_lut_tb;
     acked_before = result.ack_time < core_reset_assert_time;
     acked_stale = !acked_before && result.ack_time <= stale_limit;
     acked_after = result.ack_time > core_reset_release_time;
-    if (!acked_before && !acked_stale && !acked_after) report_error({name, ": acknowledged during the core reset"});
+    if (!acked_before && !acked_stale && !acked_after)
+      report_error({name, ": acknowledged during the core reset"});
 
     timing = $sformatf("acknowledged %0.1f ns after the reset assertion, %0.1f ns after the release",
                        result.ack_time - core_reset_assert_time, result.ack_time - core_reset_release_time);
@@ -971,7 +987,8 @@ module olivenite_lut_tb;
     reg_read_word(ADDR_STAGED_EN, data);
     if (kind != WRITE_ENABLES && data !== 32'h0)
       report_error($sformatf("%s: STAGED_EN 0x%08h after the core reset", name, data));
-    if (kind == WRITE_ENABLES && !(((acked_before || acked_stale) && data === 32'h0) || ((acked_stale || acked_after) && data === enables)))
+    if (kind == WRITE_ENABLES && !(((acked_before || acked_stale) && data === 32'h0) ||
+                                   ((acked_stale || acked_after) && data === enables)))
       report_error($sformatf("%s: STAGED_EN 0x%08h after the write", name, data));
     if (kind == READ_WORD) reg_expect(word, word_value, {name, ", staged word"});
   endtask
@@ -1000,7 +1017,7 @@ module olivenite_lut_tb;
     frames_auto = 1'b1;
     wait_frame_starts(1);
 
-    // core reset in mid-frame during lookup, then no table; the reset clears CONTROL too
+    // core reset in mid-frame during lookup, then no table and CONTROL cleared
     hold_frames();
     reg_write_word(ADDR_CONTROL, 32'h1);
     model_bypass = 1'b1;
@@ -1029,7 +1046,8 @@ module olivenite_lut_tb;
     wait_reg_cycles(STALE_ACK_EDGES + 2);
     transfer(1'b0, ADDR_IDENT, '0, 1'b0, 0, result);
     if (result.ack_time < core_reset_release_time) report_error("request taken while the core was in reset");
-    if (result.data !== IDENT_VALUE) report_error($sformatf("IDENT read during the core reset gave 0x%08h", result.data));
+    if (result.data !== IDENT_VALUE)
+      report_error($sformatf("IDENT read during the core reset gave 0x%08h", result.data));
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset");
 
     // access raised in the first reg_clk cycle after the release
@@ -1098,9 +1116,14 @@ module olivenite_lut_tb;
     end
   end
 
+  // Clocks and timed bench events are kept on separate 100 fs grids, because the
+  // simulator was seen to drop a clock edge that fell on the same instant as the
+  // end of another process's delay.
   initial begin
+    realtime half;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = !clk;
+    half = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever #(half) clk = !clk;
   end
 
   initial begin
