@@ -65,3 +65,74 @@ case whose outputs or read data change. Operations are therefore at least 128
 cycles apart, and no write that matters comes within 96 cycles before a frame
 start. Operation 3 is used where the number of reads depends on timing or
 where the old value is a word that has not been written since power-up.
+
+Runs
+----
+
+The testbench has ten runs, each a plusarg in ``design.json``. Every run
+compares all outputs in every cycle, twelve clocks after their input, and a
+monitor checks every register transfer: one ``reg_ack`` rise per request,
+``reg_ack`` only while ``reg_req`` is high or until it falls, ``reg_rdata``
+held between acknowledges and zero for a write, at most 2,000 ``reg_clk``
+cycles a transfer, and no acknowledge while either domain is in reset.
+Latency is measured on every valid pixel by matching it to the oldest valid
+input still in flight, and printed as ``FIGURE latency_cycles``. Two watchdogs
+end a stuck run with ``BENCH FAIL``.
+
+=======================  =====================================================
+run                      covers
+=======================  =====================================================
+``+case=workload``       sustained traffic through a commit, rebuild and swap
+                         with pixels in flight; ``FIGURE mpixel_per_s`` from
+                         the first to the last valid output, blanking included;
+                         the activity for power
+``+case=tetra``          grid corners, all six tetrahedra and tie orders, full
+                         scale (4079 and 4095 on an identity table)
+``+case=commit3``        commits in three frames, each shown two frame starts
+                         later, and a commit while a swap is pending
+``+case=staging``        refused staged writes and ``stage_error``, staging
+                         during a rebuild
+``+case=registers``      reset values, read-only and unused addresses, table
+                         read-back, bypass written in mid-frame
+``+case=bypass``         first frames after reset, bypass around a built table,
+                         frame start during a rebuild, invalid cycles
+``+case=qualifiers``     random soft and hard qualifiers, hue wrap, negative
+                         coefficients, clamping, priority order
+``+case=core_reset``     ``rst_n`` alone in mid-traffic, pixel-exact
+``+test=reg_reset``      ``reg_rst_n`` alone at five points of a transfer, the
+                         requester dropping or keeping ``reg_req``, an access
+                         in the first ``reg_clk`` cycle after release, pixels
+                         unaffected
+``+test=core_reset``     rebuild timing against the specification, ``rst_n``
+                         at 64 offsets of three kinds of transfer, a request
+                         raised during reset, an access in the first cycle
+                         after release, a rebuild cut short by reset
+=======================  =====================================================
+
+Results
+-------
+
+On the RTL all ten runs pass in about 4 s of simulation together (sign-off's
+``bench`` check, 14 of 14 items). Coverage is 100% of lines and 99.7% of
+branches; the branch not reached is the scan-mode arm of ``reset_sync``.
+Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic. The
+survivor holds ``u_register_port.request`` low between acceptance and
+acknowledge, so the request is sent again; it only makes some transfers near
+a core reset 2 to 9 ``reg_clk`` cycles slower, which no port bound catches yet.
+It stays listed here until a test catches it.
+
+On the first full-size RTL, ``+test=core_reset`` failed: when ``rst_n`` came
+while a read's acknowledge was already in the ``reg_clk`` synchronizer, the
+read returned zero instead of the staged word. The core's read-data register
+no longer has a reset. The vector case ``core_reset`` did not catch this, only
+the directed run.
+
+From a random start of every flop (``+verilator+rand+reset+2``), the assertion
+``idle_before_second_half`` in ``slice_buffer`` can fire at the first clock
+edge, before the reset has reached the slice, because its inputs are random
+until then. Runs from other random starts and from all ones pass. Gate-level
+runs carry no assertion.
+
+The testbench works around two behaviours of the simulator: it changes
+register-port inputs 2 ns after the ``reg_clk`` edge and pixel inputs at the
+falling ``clk`` edge, and it keeps every timed event off the clock edges.
