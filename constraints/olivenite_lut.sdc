@@ -40,6 +40,21 @@ set_input_delay {*}$port_side -max 20.0 $register_inputs
 set_output_delay {*}$port_side -min 0.0 $register_outputs
 set_output_delay {*}$port_side -max 20.0 $register_outputs
 
+# scan ports
+# scan_en is held low in this mode, so the chains do not shift. Their ports take
+# the budgets of the other ports of their clock, chains 0 to 7 those of the pixel
+# port and chain 8 those of the register port, so that no port is left free.
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_side -min 0.0 $core_chain_inputs
+set_input_delay {*}$core_side -max 3.0 $core_chain_inputs
+set_output_delay {*}$core_side -min 0.0 $core_chain_outputs
+set_output_delay {*}$core_side -max 2.7 $core_chain_outputs
+set_input_delay {*}$port_side -min 0.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$port_side -max 20.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$port_side -min 0.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$port_side -max 20.0 [get_ports {scan_out[8]}]
+
 # resets
 # both resets are asserted asynchronously and released through a synchronizer, so their paths are
 # bounded to one core period and have no hold check

@@ -7,7 +7,9 @@ export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(KIT_DIR)/platform
 
 # design
+# the clock tree step reads the constraints again, after SDC_FILE is unset
 export SDC_FILE = $(project_dir)/constraints/olivenite_lut.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # macros
 sram = RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -42,10 +44,24 @@ export PDN_TCL = $(top_dir)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(top_dir)/scan_stitch.tcl
+export SCAN_CHAINS = $(project_dir)/build/olivenite_lut/scan_chains.txt
 export POST_RESIZE_TCL = $(top_dir)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(top_dir)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(top_dir)/place_reports.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(top_dir)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repair aims 0.2 ns past zero. Without the margin, the fan-out of a slice's
+# prod_valid (57 register enables) was left as a chain of 15 sg13g2_buf_1 and
+# met by 28 ps at global route.
+export SETUP_SLACK_MARGIN = 0.2
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(top_dir)/slice_diodes.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

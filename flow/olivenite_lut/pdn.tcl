@@ -11,10 +11,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rows in the strips and channels
-# TopMetal2 straps repeat every 16 um, so that every 20 um channel holds one of each net
+# TopMetal2 straps repeat every 16 um, so that every 20 um channel holds one of each net.
+# TopMetal1 straps of one net repeat every 37.8 um. At 75.6 um the Metal1 rails of the west and
+# east strips ran 58 um past the last VDD strap to the slice halo and dropped 4.9 % there.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 16.0 -offset 2.0 -snap_to_grid
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
