@@ -68,6 +68,11 @@ A request is accepted only while the ``reg_clk`` domain is out of reset and
 has seen the core ready through a synchronizer. The core is ready while it is
 out of reset.
 
+If ``rst_n`` is asserted while an accepted request still waits for its
+acknowledge, ``reg_ack`` rises no later than the fourth ``reg_clk`` edge after
+the core leaves reset. This assumes a ``reg_clk`` period of at least five
+``clk`` periods (the nominal clocks give six).
+
 Register map
 ~~~~~~~~~~~~
 

@@ -74,7 +74,9 @@ compares all outputs in every cycle, twelve clocks after their input, and a
 monitor checks every register transfer: one ``reg_ack`` rise per request,
 ``reg_ack`` only while ``reg_req`` is high or until it falls, ``reg_rdata``
 held between acknowledges and zero for a write, at most 2,000 ``reg_clk``
-cycles a transfer, and no acknowledge while either domain is in reset.
+cycles a transfer, no acknowledge while either domain is in reset, and, for a
+request accepted before a core reset, ``reg_ack`` by the fourth ``reg_clk``
+edge after the core leaves reset.
 Latency is measured on every valid pixel by matching it to the oldest valid
 input still in flight, and printed as ``FIGURE latency_cycles``. Two watchdogs
 end a stuck run with ``BENCH FAIL``.
@@ -115,11 +117,11 @@ Results
 On the RTL all ten runs pass in about 4 s of simulation together (sign-off's
 ``bench`` check, 14 of 14 items). Coverage is 100% of lines and 99.7% of
 branches; the branch not reached is the scan-mode arm of ``reset_sync``.
-Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic. The
-survivor holds ``u_register_port.request`` low between acceptance and
-acknowledge, so the request is sent again; it only makes some transfers near
-a core reset 2 to 9 ``reg_clk`` cycles slower, which no port bound catches yet.
-It stays listed here until a test catches it.
+Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The
+mutant that holds ``u_register_port.request`` low between acceptance and
+acknowledge is caught by ``+test=core_reset``, because it acknowledges
+requests accepted before a core reset 5 to 7 ``reg_clk`` edges after the core
+leaves reset, where :doc:`interface` allows four.
 
 On the first full-size RTL, ``+test=core_reset`` failed: when ``rst_n`` came
 while a read's acknowledge was already in the ``reg_clk`` synchronizer, the

@@ -13,6 +13,9 @@ module olivenite_lut_tb;
   localparam int DIRECTED_CYCLES = 400_000;
   // an acknowledge already in the synchronizer may arrive this many reg_clk edges into a core reset
   localparam int STALE_ACK_EDGES = 3;
+  // reg_clk edges after the core leaves reset
+  localparam int READY_AFTER_CORE_RESET = 4;
+  localparam int ACK_AFTER_CORE_RESET = 4;
   localparam int COPY_END = 67;
   localparam int REBUILD_END = 15_131;
   localparam int STATUS_SLACK = 3;
@@ -185,6 +188,12 @@ module olivenite_lut_tb;
   bit          request_late = 1'b0;
   int          core_reset_age = 0;
   int          transfers = 0;
+  int          reg_edges = 0;
+  int          release_edges = 0;
+  int          core_leave_edge = 0;
+  int          request_edge = 0;
+  bit          request_ready = 1'b0;
+  bit          request_held = 1'b0;
 
   function automatic void report_error(string text);
     if (stopping) return;
@@ -566,6 +575,24 @@ module olivenite_lut_tb;
   // register port protocol
   always @(posedge reg_clk) core_reset_age <= rst_n ? 0 : core_reset_age + 1;
 
+  // core leaves reset at the second clk edge after release
+  always @(posedge reg_clk) reg_edges++;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < 2) begin
+      release_edges++;
+      if (release_edges == 2) core_leave_edge = reg_edges;
+    end
+  end
+
+  // Core ready crosses to reg_clk through a synchronizer, so a request counts as accepted
+  // before a core reset only if it was sampled high READY_AFTER_CORE_RESET edges after the last one.
+  always @(negedge rst_n)
+    if (request_open && request_ready && reg_edges >= request_edge && request_acks == 0 && reg_ack !== 1'b1)
+      request_held = 1'b1;
+
   always @(negedge reg_clk) begin
     if (monitor_on) begin
       monitor_cycle++;
@@ -581,6 +608,10 @@ module olivenite_lut_tb;
           if (request_acks > 1) report_error("second reg_ack for one request");
           if (!rst_n && core_reset_age > STALE_ACK_EDGES) report_error("reg_ack rose while the core is in reset");
           if (seen_write && reg_rdata !== '0) report_error($sformatf("reg_rdata 0x%08h for a write", reg_rdata));
+          if (request_held && !request_reset && release_edges >= 2 &&
+              reg_edges - core_leave_edge > ACK_AFTER_CORE_RESET)
+            report_error($sformatf("reg_ack rose %0d reg_clk edges after the core left reset, for a request accepted before it",
+                                   reg_edges - core_leave_edge));
           transfers++;
         end else if (reg_rdata !== seen_rdata) begin
           report_error($sformatf("reg_rdata changed from 0x%08h to 0x%08h without an acknowledge", seen_rdata,
@@ -596,6 +627,9 @@ module olivenite_lut_tb;
         request_cycle = monitor_cycle;
         request_reset = !reg_rst_n;
         request_late = 1'b0;
+        request_edge = reg_edges + 1;
+        request_ready = release_edges >= 2 && request_edge - core_leave_edge >= READY_AFTER_CORE_RESET;
+        request_held = 1'b0;
         seen_write = reg_write;
       end
       if (reg_req !== 1'b1 && seen_req === 1'b1 && request_acks != 1 && !request_reset)
