@@ -29,3 +29,40 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lef = "build/kit/sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
 lib = { slow = "build/kit/sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["build/kit/sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "build/kit/sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# scan chains, stitched by location after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low and leaves scan_in and scan_en unread; layout stitches the four chains and takes scan_en to every scan flop"
+
+# port budgets: half the period to each side of a registered crossing, 0.1 ns hold
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 3.333]
+output_ns = [-0.1, 3.333]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+output_ns = [-0.1, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# reset entry
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage1", "u_reset.u_sync.q"]
+modes = ["func"]
+reason = "The top's synchronized core reset is asserted asynchronously and released again through the slice's own two-flop synchronizer on clk, which retimes it for the band. scan_mode bypasses it, which only the test modes use."
+
+[[allow]]
+what = "unread_input"
+names = ["rb_param_data[31]"]
+reason = "Bit 31 of every qualifier table word is a spare bit of the register layout, which no qualifier field uses."

@@ -9,6 +9,8 @@ export PLATFORM_DIR = $(KIT_DIR)/platform
 # design
 export VERILOG_FILES = $(filter-out %/olivenite_lut.sv,$(sort $(wildcard $(project_dir)/rtl/*.sv)))
 export SDC_FILE = $(project_dir)/constraints/lut_slice.sdc
+# read again once the clock tree exists, when SDC_FILE is no longer set
+export CONSTRAINTS_SDC = $(project_dir)/constraints/lut_slice.sdc
 
 # macros
 sram = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -20,6 +22,7 @@ export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/sram/lib/$(sram)_fast_1p32V_m55C.lib
 
 # corners
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(slice_dir)/layer_rc.tcl
 
 # floorplan
 export DIE_AREA = 0 0 3050 492.2
@@ -41,10 +44,22 @@ export PDN_TCL = $(slice_dir)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(slice_dir)/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(project_dir)/build/lut_slice/scan_chains.txt
+export PRE_RESIZE_TCL = $(slice_dir)/fixed_buffers.tcl
 export POST_RESIZE_TCL = $(slice_dir)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(slice_dir)/place_reports.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(slice_dir)/macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(slice_dir)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+
+# routing and finish
+export PRE_GLOBAL_ROUTE_TCL = $(slice_dir)/port_diodes.tcl
+# plain fill only, because the platform's decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

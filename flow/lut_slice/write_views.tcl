@@ -2,7 +2,7 @@
 # slow clock-to-output and hides hold misses at the top.
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set kit [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$root/build/kit"}]
-set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 set corner $::env(VIEW_CORNER)
 set results $root/build/lut_slice/orfs/results/ihp-sg13g2/lut_slice/base
 set views $root/build/lut_slice/views
@@ -10,8 +10,12 @@ file mkdir $views
 
 set corner_libs {
   slow {platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib}
+  typ {platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib}
   fast {platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib}
 }
+# wire capacitance against the extracted value, as sign-off takes it
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $kit/$lib
 }
@@ -27,8 +31,25 @@ puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $stream
 read_sdc $views/lut_slice.views.sdc
 
-source $kit/platform/setRC.tcl
-estimate_parasitics -placement
+# parasitics: extracted once routed, estimated before
+set routed [expr {[string index $stage 0] >= 5}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/platform/rcx_patterns.rules
+  set spef $views/lut_slice_$corner.spef
+  write_spef $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  regsub -line {^\*C_UNIT .*$} $text "*C_UNIT [dict get $corner_capacitance $corner] PF" text
+  set stream [open $spef w]
+  puts -nonewline $stream $text
+  close $stream
+  read_spef $spef
+} else {
+  source $kit/platform/setRC.tcl
+  estimate_parasitics -placement
+}
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
