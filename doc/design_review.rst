@@ -27,17 +27,19 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
      - Die 3340 x 2090 um with a 10 um margin and a cell budget of about
        1.92 mm2 that includes scan, tree and repair. ``QUAL_UNITS`` chosen
        from the first synthesis.
-     - Area model in the specification (first synthesis, both levels). The
-       utilization of each placed level is in ``runs/``. The outline goal at
-       RTL freeze is not reached yet.
+     - Area model in the specification (first synthesis, both levels) and
+       ``make check-utilization`` on the routed levels (60.9% over the whole
+       block). The outline is not reset at RTL freeze yet.
    * - DR-02
      - A 40 um shared pin channel between two facing 256x64 macros could not
        take their 692 pins, the tie-offs, the select logic and the hold cells.
      - high
      - Shared channel 80 um, single channel 50 um, table macros moved to the
        west strip, bands of 492 um with 20 um channels.
-     - Slice placement with a trial global route (``runs/``). A full global
-       route with zero overflow has not been run yet.
+     - Slice global route in every routed run (``runs/``, slice routing).
+       Detailed routing is clean, but global routing still ends 51 tracks over
+       the router's derated capacity on TopMetal1 and in column B's shared
+       channel, so zero overflow is not met and the item stays open.
    * - DR-03
      - A core reset during a transfer let an acknowledge already in the
        synchronizer reach ``reg_ack``, after which every acknowledge came one
@@ -68,24 +70,27 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        edge that loads its last pixel's vertex register.
      - medium
      - Each buffer's gate is enabled by activity.
-     - ``+case=workload`` (swap with pixels in flight, bit-exact) on the RTL.
-       The gate-level runs on both netlists are not run yet.
+     - ``+case=workload`` (swap with pixels in flight, bit-exact) on the RTL,
+       and on the synthesized and final netlists through sign-off's
+       ``gatesim`` check.
    * - DR-07
      - Slice scan ports on the south edge could not be reached for
        ``u_slice3``.
      - medium
      - Slice scan ports on the west edge, top scan ports on the south edge
        within the west strip.
-     - ``scripts/check_floorplan.tcl`` (pin sides, both levels). The top's
-       detailed route and the scan shift simulation are not run yet.
+     - ``scripts/check_floorplan.tcl`` (pin sides, both levels), the top's
+       detailed route with no unrouted net (top routing run 22), and
+       ``make check-scan`` through all nine chains of the top and the slices.
    * - DR-08
      - SRAM input hold needs 0.9 to 1.2 ns at the slow corner, and about 2000
        macro inputs missed it.
      - medium
      - Slow corner named as binding, a delay cell at each launching register,
        hold repair at both corners with 0.1 ns margin.
-     - Hold at slow and fast is reported at each placement (``runs/``). The
-       sign-off hold after routing is not run yet.
+     - Sign-off hold at slow and fast on the routed slice: the worst
+       macro-input hold is +0.200 ns at slow and +0.076 ns at fast (slice
+       routing run 26).
    * - DR-09
      - The 1024x64 stayed reachable through the platform folder and through
        sign-off macro entries that named only the kit macro.
@@ -114,15 +119,16 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
      - medium
      - Budget at the real transition, early macro clocks through one buffer
        after the buffer's gate.
-     - Select-stage slack at each slice placement (``runs/``). The routed
-       figure and the rebank record are not made yet.
+     - Select-stage slack at each slice placement and routing run; +0.215 ns
+       after routing at the slow corner, with the macros clocked 0.47 and
+       0.30 ns early (slice routing run 26, ``doc/rebank.rst``).
    * - DR-13
      - R0 and MX macros abutting, and columns touching, broke Metal2 and NWell
        spacing.
      - medium
      - 2 um gaps between macros in a column and between the columns.
-     - ``scripts/check_floorplan.tcl`` holds the gaps. The sign-off drc of the
-       slice is not run yet.
+     - ``scripts/check_floorplan.tcl`` holds the gaps, and sign-off's ``drc``
+       passes on the slice's GDS.
    * - DR-14
      - A rebuild read through the lookup select gave one vertex per read, and
        taking the second half after a write relied on DOUT across a write.

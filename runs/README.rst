@@ -4,7 +4,8 @@ Runs
 Every run of the flow that decided something is listed here, failed ones too.
 Figures are at the slow corner (1.08 V, 125 C) and 6.666 ns unless a column
 says otherwise. Placement figures come from estimated parasitics with ideal
-clocks. Hold is before any hold repair. Cell area is standard cells without
+clocks, and hold is before any hold repair. From the routed runs on, slack
+and hold are sign-off's figures on the final layout where the record says so. Cell area is standard cells without
 macros or fill. Overflow at placement is the global placer's final overflow;
 "gr" is the number of tracks over capacity in a trial global route.
 
@@ -22,6 +23,14 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-place-4, top, place, +0.118, 0.0, -0.653/n/a, 0.088, n/a, "127,768", :doc:`olivenite_lut_place`
    top-place-5, top, place, -1.042, -4.6, -0.617/n/a, 0.090, n/a, "127,375", :doc:`olivenite_lut_place`
    top-place-7, top, place, -0.039, -0.039, -0.673/-0.280, 0.093, n/a, "128,015", :doc:`olivenite_lut_place`
+   slice-route-16, slice, finish, -0.545, -2.993, n/a/+0.035, gr 144, 0, "424,918", :doc:`lut_slice_route`
+   slice-route-17, slice, finish, -0.169, -0.585, n/a/+0.090, gr 27, 0, "422,674", :doc:`lut_slice_route`
+   slice-route-22, slice, finish, +0.048, 0, +0.116/+0.056, gr 44, 0, "429,775", :doc:`lut_slice_route`
+   slice-route-26, slice, finish, +0.215, 0, +0.138/+0.067, gr 51, 0, "435,502", :doc:`lut_slice_route`
+   top-route-8, top, route, +0.076, 0, n/a, 3 / 2, 521, n/a, :doc:`olivenite_lut_route`
+   top-route-10, top, finish, +0.094, 0, +0.234/+0.049, 0, 0, n/a, :doc:`olivenite_lut_route`
+   top-route-15, top, finish, -0.060, -0.105, +0.060, 0 / 1, 0, n/a, :doc:`olivenite_lut_route`
+   top-route-22, top, finish, +0.268, 0, +0.217/+0.071, 0, 0, "152,420", :doc:`olivenite_lut_route`
 
 The slice's
 placement runs use its synthesized netlist with 2,594 flops from run 7 on;
