@@ -17,6 +17,13 @@ help:
 	@echo "check-1024         self-test of the RM_IHPSG13_1P_1024x64 check, then the check of build/"
 	@echo "synth-LEVEL        build/LEVEL/synth.v"
 	@echo "STAGE-LEVEL        place and route up to STAGE, one of: $(PNR_STAGES)"
+	@echo "final-LEVEL        final.def, final.gds and final.v of a level (views-lut_slice: the slice's views)"
+	@echo "equiv-LEVEL        the last netlist of the flow against the RTL"
+	@echo "bench-LEVEL        sign-off's lock, design, bench and mutant checks"
+	@echo "early-LEVEL        sign-off's early checks on the placed DEF"
+	@echo "check-scan, check-reset-x, check-flat-timing, check-utilization, check-floorplan-LEVEL, flow-check-LEVEL"
+	@echo "ci                 the test command that CI runs"
+	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 # derived kit
@@ -88,3 +95,68 @@ endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr-stage,$(stage))))
 
 FORCE:
+
+# stages, checks and equivalence of the levels
+-include flow/lut_slice/stages.mk
+-include flow/olivenite_lut/stages.mk
+-include scripts/checks.mk
+-include tools/equiv.mk
+
+# sign-off
+SIGNOFF ?= signoff
+STAGE_DB = $(call PNR_RESULTS,$(1))/$(2).odb
+
+.PHONY: $(addprefix def-,$(LEVELS)) $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+	$(addprefix check-floorplan-,$(LEVELS)) $(addprefix flow-check-,$(LEVELS)) \
+	$(addprefix coverage-,$(LEVELS)) ci signoff
+
+# placed layout as DEF, which sign-off and openroad read
+$(addprefix def-,$(LEVELS)): def-%:
+	DATABASE=$(call STAGE_DB,$*,3_place) DEF_OUT=build/$*/placed.def $(PNR_EXE) -exit scripts/write_def.tcl
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants
+
+$(addprefix early-,$(LEVELS)): early-%: def-%
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: def-%
+	CHECK_LEVEL=$* CHECK_DEF=build/$*/placed.def KIT_DIR=$(KIT_DIR) openroad -exit -no_init scripts/check_floorplan.tcl
+
+$(addprefix flow-check-,$(LEVELS)): flow-check-%:
+	PNR_EXE=$(PNR_EXE) KIT_DIR=$(KIT_DIR) scripts/check_flow.sh $*
+
+$(addprefix coverage-,$(LEVELS)): coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
+
+# the test command of the README, run by CI on a clean clone
+ci:
+	$(MAKE) kit
+	$(MAKE) synth-lut_slice synth-olivenite_lut
+	$(MAKE) bench-lut_slice bench-olivenite_lut
+	$(MAKE) coverage-lut_slice coverage-olivenite_lut
+	$(MAKE) route-lut_slice
+	$(MAKE) early-lut_slice check-floorplan-lut_slice
+	$(MAKE) final-lut_slice views-lut_slice
+	$(MAKE) flow-check-lut_slice equiv-lut_slice
+	$(MAKE) route-olivenite_lut
+	$(MAKE) early-olivenite_lut check-floorplan-olivenite_lut
+	$(MAKE) final-olivenite_lut
+	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
+	$(MAKE) check-scan
+	$(MAKE) check-1024
+
+# every level from a clean checkout to GDS, then the whole sign-off and the project's own checks;
+# a failure does not stop the rest, and the last line says whether all passed
+SIGNOFF_RECORD ?= --record
+signoff:
+	$(MAKE) kit synth-lut_slice synth-olivenite_lut
+	$(MAKE) final-lut_slice views-lut_slice
+	$(MAKE) final-olivenite_lut
+	status=0; \
+	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || status=1; \
+	for check in check-scan check-reset-x check-flat-timing check-utilization check-1024; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failures above"; exit 1; fi

@@ -66,3 +66,8 @@ reason = "The top's synchronized core reset is asserted asynchronously and relea
 what = "unread_input"
 names = ["rb_param_data[31]"]
 reason = "Bit 31 of every qualifier table word is a spare bit of the register layout, which no qualifier field uses."
+
+# registers that synthesis simplified on the values the grid walker gives
+[[retimed]]
+registers = ["u_convert.*"]
+reason = "The hue conversion only ever sees source colors that are multiples of 64 or 1023, and synthesis simplifies the hue and sign registers on that knowledge, so they differ from the RTL for values that never occur. The equivalence tool proves the netlist equal to the RTL from reset (make equiv-lut_slice)."
