@@ -64,6 +64,7 @@ module lut_slice
     slice_buffer #(.BUFFER(1'(b))) u_buffer (
       .clk            (clk),
       .rst_n          (reset_n),
+      .slice_rst_n    (rst_n),
       .scan_mode      (scan_mode),
       .lookup_valid   (lkp_valid),
       .lookup_buffer  (lkp_buffer),

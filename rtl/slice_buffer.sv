@@ -5,6 +5,7 @@ module slice_buffer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    slice_rst_n,
   input  logic                    scan_mode,
 
   input  logic                    lookup_valid,
@@ -74,7 +75,9 @@ module slice_buffer
       second_half <= 1'b0;
     end else begin
       second_half <= bank_pair;
-      if (second_half) begin
+      // the slice's own reset input gates the check, because a simulation that starts
+      // from random flops can clock this register once before its retimed reset acts
+      if (second_half && slice_rst_n) begin
         idle_before_second_half: assert (bank_enable == 3'b000);
       end
     end

@@ -17,3 +17,22 @@ lut_slice,setup_slack_ns,0.214796
 lut_slice,synth_cells,25024
 lut_slice,timed_endpoints,16537
 lut_slice,wire_length_um,1.52157e+06
+olivenite_lut,bench_cycles,70894
+olivenite_lut,bench_latency_cycles,12
+olivenite_lut,bench_mpixel_per_s,149.37
+olivenite_lut,bench_workload_end_ns,472036
+olivenite_lut,bench_workload_start_ns,669.9
+olivenite_lut,cell_area_um2,152420
+olivenite_lut,core_area_um2,6.86397e+06
+olivenite_lut,die_area_um2,6.9806e+06
+olivenite_lut,excepted_endpoints,332
+olivenite_lut,exceptions,14
+olivenite_lut,hold_slack_ns,0.070788
+olivenite_lut,latency_spread_cycles,0
+olivenite_lut,max_delays_ns,6.666
+olivenite_lut,period_ns,6.666
+olivenite_lut,power_mw,86.47
+olivenite_lut,setup_slack_ns,0.268447
+olivenite_lut,synth_cells,4494
+olivenite_lut,timed_endpoints,8724
+olivenite_lut,wire_length_um,1.01741e+06

@@ -95,3 +95,8 @@ lef = "build/lut_slice/views/lut_slice.lef"
 gds = "build/lut_slice/final.gds"
 lib = { slow = "build/lut_slice/views/lut_slice_slow.lib", typical = "build/lut_slice/views/lut_slice_typ.lib", fast = "build/lut_slice/views/lut_slice_fast.lib" }
 
+
+# registers that synthesis merged or re-encoded
+[[retimed]]
+registers = ["u_delay.*", "u_product_sum.*"]
+reason = "Synthesis merges lookup flags of the delay line that are equal from reset on and re-encodes the product sum's output registers, so these registers do not pair with the RTL one to one. The equivalence tool proves the netlist equal to the RTL from reset (make equiv-olivenite_lut)."

@@ -1181,8 +1181,11 @@ module olivenite_lut_tb;
     if (directed && test_name != "reg_reset" && test_name != "core_reset") stop_run({"unknown test ", test_name});
     if (!directed) load_case();
 
-    // both resets from the start
+    // both resets from the start, falling before the first clk edge so that every
+    // asynchronous clear acts on a random start state
     #(period_ns / 4.0);
+    if (rst_n) core_reset_assert_time = $realtime;
+    rst_n = 1'b0;
     reg_rst_n = 1'b0;
     monitor_on = 1'b1;
     traffic_started = 1'b1;
