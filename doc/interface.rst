@@ -246,3 +246,9 @@ is driven straight from a register in the top. ``lkp_addr``, ``lkp_weight``
 and ``lkp_buffer`` follow the pixel stream also while ``lkp_valid`` is low, so
 the slice must qualify them with ``lkp_valid``. The top loads each slice's
 products only in clocks in which its ``prod_valid`` is high.
+
+An assertion of ``rst_n`` clears ``prod_valid`` and the products at once,
+drops every lookup in flight and ends a running pass without ``rb_done``. The
+slice leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises,
+so lookups sampled at that edge or earlier are not taken and the first lookup
+taken is the one sampled at the third edge.

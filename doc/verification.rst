@@ -138,3 +138,82 @@ runs carry no assertion.
 The testbench works around two behaviours of the simulator: it changes
 register-port inputs 2 ns after the ``reg_clk`` edge and pixel inputs at the
 falling ``clk`` edge, and it keeps every timed event off the clock edges.
+
+Slice testbench
+---------------
+
+The slice is also tested alone at its ports by ``tb/lut_slice_tb.sv``, which
+is written from :doc:`specification` and :doc:`interface`. It covers what the
+top level cannot show: the products around a slice reset, the edge at which
+the slice takes its first lookup after release, and the slice addresses that
+hold no vertex.
+
+The testbench sends the parameters of every pass as :doc:`interface` states
+and builds two tables, one in each buffer. In the first, every qualifier is
+disabled with zero words, so every vertex holds its source color. In the
+second, every qualifier but one is disabled with random words, and that one
+has zero radii, -256 on the matrix diagonal and offsets of 1023, which turns
+every component ``c`` into ``1023 - c``. The two buffers therefore differ,
+and a lookup that reads the wrong buffer is seen. Each expected product is
+computed from the grid point of ``L = 4 A + slice_id``.
+
+The following is checked in every clock:
+
+* ``prod_valid`` and the products appear exactly 4 clocks after the lookup is
+  sampled (edge 4 to edge 8), and the products are zero while ``prod_valid``
+  is low.
+* ``rb_done`` comes exactly ``T`` = 1,871 clocks after ``rb_start`` for every
+  pass and at no other time.
+* Every slice address from 0 to 1229 is looked up in both buffers at weight
+  256, followed by random addresses and weights at full and partial rate, with
+  random values on ``lkp_addr``, ``lkp_weight`` and ``lkp_buffer`` while
+  ``lkp_valid`` is low. Addresses above the last vertex (1229 in slice 0,
+  1228 and 1229 in the others) must give zero products.
+* One buffer is looked up at full rate while the other is rebuilt.
+* ``rst_n`` is asserted at random phases for 1 to 8 clocks, six times while
+  lookups stream and once in a random pass of each table, which is then
+  rebuilt from pass 0. The outputs must be zero 0.1 ns after the assertion and
+  stay zero until the first new lookup comes out, and the pass cut short must
+  give no ``rb_done``. Lookups stream at full rate across most releases, so
+  that a lookup taken at the first or second edge after release, or one lost
+  at the third, is seen.
+
+=================  ===========================================================
+run                setting
+=================  ===========================================================
+``+slice_id=0``    slice 0, source table in buffer 0
+``+slice_id=1``    slice 1, source table in buffer 1
+``+slice_id=2``    slice 2, source table in buffer 0
+``+slice_id=3``    slice 3, source table in buffer 1
+=================  ===========================================================
+
+``slice_id`` is an input, so the testbench ties it from the plusarg. ``+seed=N``
+(default ``slice_id + 1``) draws the reset phases, the cut passes, the
+inverting qualifier and the random lookups. A run takes 40,000 to 53,000
+clocks and about 0.1 s. The runs are listed under ``[[extra_bench]]`` in the
+slice's sign-off configuration, which counts them for coverage and mutants but
+not at a release.
+
+With the slice testbench, sign-off catches 27 of 30 mutants over all modules
+and 19 of 20 in control logic, against 22 and 19 with the top-level testbench
+alone. The bars are 26 and 14.
+
+==========================================  =================================
+survivor                                    reason no slice port shows it
+==========================================  =================================
+clock gate enable of buffer 0 stuck at 1    the buffer is clocked in idle
+                                            cycles, in which the macros are
+                                            not enabled and no valid lookup
+                                            reads the vertex register, so only
+                                            power changes
+clock gate enable of qualifier unit 1       the unit is clocked outside passes,
+stuck at 1                                  when nothing writes its result, so
+                                            only power changes
+bit 0 of ``29 * B`` in the luma stuck at 0  the luma is the same for all 4,913
+                                            source colors, because no sum of
+                                            the source values lands where the
+                                            missing 1 changes ``>> 8``
+luma delay line in the hue conversion       the line shifts in every clock and
+without reset                               is refilled before the first vertex
+                                            of a pass reads it
+==========================================  =================================

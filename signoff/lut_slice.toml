@@ -7,6 +7,12 @@ synth = "build/lut_slice/synth.v"
 def = "build/lut_slice/final.def"
 gds = "build/lut_slice/final.gds"
 
+# slice testbench, one run per slice position
+[[extra_bench]]
+top = "lut_slice_tb"
+files = ["tb/lut_slice_tb.sv"]
+plusargs = ["+slice_id=0", "+slice_id=1", "+slice_id=2", "+slice_id=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lut_slice.sdc"]
