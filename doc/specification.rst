@@ -417,30 +417,35 @@ buffers are clocked for the edges on which old and new pixels overlap.
 Floorplan
 ---------
 
-The block is a rectangle of 3340 x 2090 um (6.98 mm2, about 1.6:1) with the
-pixels flowing west to east and a 10 um core margin. The core of
-3320 x 2070 um is divided as follows.
+The block is a rectangle of 3321.52 x 2090 um (6.94 mm2, about 1.6:1) with
+the pixels flowing west to east and a 10 um core margin. Its width was set at
+RTL freeze from 62% utilization, as derived under Area. The rows start on the
+site grid at x = 10.08 um, so the core holds 6878 sites of 0.48 um by 547 rows
+of 3.78 um (3301.44 x 2067.66 um). It is divided as follows.
 
-=================  ===============  ==============================================
-region             size             contents
-=================  ===============  ==============================================
-west strip         190 um wide      pixel input, sort, addressing, distribution
-                                    registers, the two 64x64 table macros (R90,
-                                    pins towards the strip's logic), table copy,
-                                    rebuild sequencer, clock and reset entry,
-                                    scan ports at its south end
-east strip         80 um wide       product input registers, final sum,
-                                    rounding, output registers
-north strip        40 um tall       register port and the ``reg_clk`` domain
-slice bands        3050 x 492 um    ``u_slice0`` (north) to ``u_slice3``
-                                    (south), all R0, 20 um channels between them
-=================  ===============  ==============================================
+=================  =================  ==============================================
+region             size               contents
+=================  =================  ==============================================
+west strip         189.6 um wide      pixel input, sort, addressing, distribution
+                                      registers, the two 64x64 table macros (R90,
+                                      pins towards the strip's logic), table copy,
+                                      rebuild sequencer, clock and reset entry,
+                                      scan ports at its south end
+east strip         80.16 um wide      product input registers, final sum,
+                                      rounding, output registers
+north strip        40 um tall         register port and the ``reg_clk`` domain
+slice bands        3031.68 x 492 um   ``u_slice0`` (north) to ``u_slice3``
+                                      (south), all R0, 20 um channels between them
+=================  =================  ==============================================
 
-The band width is the core width less the two strips (3320 - 190 - 80 = 3050
-um). The height is filled by the north strip, four bands and three channels
-(40 + 4 x 492 + 3 x 20 = 2068 um of 2070). Every band meets the west strip on
-its west edge and the east strip on its east edge, so all four slices sit the
-same distance from the distribution and product registers.
+The band width is the row width less strips of 190 and 80 um, which gives
+3031.44 um, rounded to 6316 sites (3031.68 um). The bands are placed on the
+0.48 um grid at x = 199.68 um, which leaves 189.6 um for the west strip and
+80.16 um for the east strip. The height is filled by the north strip, four
+bands and three channels (40 + 4 x 492 + 3 x 20 = 2068 um of 2070). Every band
+meets the west strip on its west edge and the east strip on its east edge, so
+all four slices sit the same distance from the distribution and product
+registers.
 
 Inside a slice, each buffer's three 256x64 macros (784.48 x 118.78 um, pins
 on one long edge) form one column with aligned bit positions. From the bottom
@@ -509,19 +514,20 @@ half the period. Drivers are sg13g2_buf_2 and loads 10 fF.
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice's die is 3050 x 492.2 um. Rows are whole multiples of 3.78 um, so
-the core runs from y = 3.78 to 491.4 um, and the via stack on the top rail
-needs the 0.8 um above it. Column A stands at x = 40 to 824.48 um and column
-B at x = 826.48 to 1610.96 um, 40 um from the west edge so that the strip
-west of the columns carries the ``rb_`` pins down to the channels. The column
-hangs from the core top, so macro 0 starts at y = 3.06 um. With 5 um of rows
-cut beside every macro, the shared channel has 70 um of rows, the top channel
-45 um and the west strip 35 um. Pins are on Metal3: ``scan_`` at the bottom of
-the west edge, then ``clk``, ``rst_n``, ``slice_id`` and ``lkp_`` level with
-the shared channel, and ``rb_`` above them; ``prod_`` is on the middle 60% of
-the east edge. The supply pins are vertical TopMetal1 straps, 2.2 um wide at a
-72.96 um pitch, VDD at x = 19.88 + 72.96 k and VSS at x = 56.36 + 72.96 k
-(k = 0 to 41), which the top's TopMetal2 straps cross.
+The slice's die is 3031.68 x 492.2 um, 6316 sites across. Rows are whole
+multiples of 3.78 um, so the core runs from y = 3.78 to 491.4 um (x = 0.48 to
+3031.2 um), and the via stack on the top rail needs the 0.8 um above it.
+Column A stands at x = 40 to 824.48 um and column B at x = 826.48 to 1610.96
+um, 40 um from the west edge so that the strip west of the columns carries the
+``rb_`` pins down to the channels. The column hangs from the core top, so
+macro 0 starts at y = 3.06 um. With 5 um of rows cut beside every macro, the
+shared channel has 70 um of rows, the top channel 45 um and the west strip 35
+um. Pins are on Metal3: ``scan_`` at the bottom of the west edge, then
+``clk``, ``rst_n``, ``slice_id`` and ``lkp_`` level with the shared channel,
+and ``rb_`` above them; ``prod_`` is on the middle 60% of the east edge. The
+supply pins are vertical TopMetal1 straps, 2.2 um wide at a 72.96 um pitch,
+VDD at x = 19.88 + 72.96 k (k = 0 to 41) and VSS at x = 56.36 + 72.96 k (k = 0
+to 40), which the top's TopMetal2 straps cross.
 
 Area
 ~~~~
@@ -545,8 +551,36 @@ macros (um2)                559,083      100,978      2,337,310
 
 Standard cells and macros come to about 4.21 to 4.29 mm2. At 62% that needs a
 core of 6.79 to 6.92 mm2, which at 1.6:1 with the 10 um margin gives a die of
-6.90 to 7.03 mm2. The first die of 6.98 mm2 is kept until a placed and routed
-layout measures the real growth. If the measured outline passes 7 mm2, area
-is recovered first (synthesis for area, no oversized cells) and only then is
-``QUAL_UNITS`` lowered. With three units a slice synthesizes to 36,608 cells,
-against 25,024 with two, so two units come nearest the planned 29,000.
+6.90 to 7.03 mm2. A first die of 3340 x 2090 um (6.98 mm2) was used until the
+layouts measured the real growth.
+
+The outline was set at RTL freeze from 62% utilization, which is the
+standard-cell and macro area of all levels over the top's core area (its
+rows). ``make check-utilization`` on the routed layouts of slice-route-26 and
+top-route-22 measured 1,894,426 um2 of cells (scan, clock tree and repair
+included, 16.4% over the synthesized cells with scan flops) and
+2,337,311 um2 of macros, 4,231,737 um2 in all. At 62% that needs
+6,825,382 um2 of core. The height is fixed by the slice column at 547 rows
+(2067.66 um), so the rows must be 3301.02 um wide. They are rounded up to
+6878 sites (3301.44 um), and the die becomes 10.08 + 3301.44 + 10 =
+3321.52 um wide, which is on the 0.005 um manufacturing grid. The layouts
+rerun on this outline measure the following.
+
+====================  ==================  ==================
+figure                first die           outline
+====================  ==================  ==================
+die (um)              3340 x 2090         3321.52 x 2090
+die area (mm2)        6.98                6.94
+slice die (um)        3050 x 492.2        3031.68 x 492.2
+core (um2)            6,863,970           6,826,255
+cells (um2)           1,894,426           1,879,553
+macros (um2)          2,337,311           2,337,311
+utilization           61.7%               61.8%
+====================  ==================  ==================
+
+The rerun needs 14,873 um2 fewer cells in the clock tree and repair, which
+leaves the block 0.2 points under the aim. If a later layout pushes the
+outline past 7 mm2, area is recovered first (synthesis for area, no oversized
+cells) and only then is ``QUAL_UNITS`` lowered. With three units a slice
+synthesizes to 36,608 cells, against 25,024 with two, so two units come
+nearest the planned 29,000.

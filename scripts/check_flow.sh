@@ -44,7 +44,8 @@ for lib in $liberty; do
   [ -f "$lib" ] || fail "$level: missing Liberty $lib"
 done
 
-DATABASE=$database SDC_FILE=constraints/$level.sdc LIBERTY="$liberty" ROUTED=$routed \
+# the SDC is read as sign-off reads it in the functional mode, with scan_en held low
+SIGNOFF_MODE=func DATABASE=$database SDC_FILE=constraints/$level.sdc LIBERTY="$liberty" ROUTED=$routed \
   timeout 1800 $PNR_EXE -exit -no_init scripts/check_flow.tcl > "$out" 2>&1
 status=$?
 [ $status -eq 0 ] || fail "$level: the check session ended with status $status (see $out)"

@@ -25,8 +25,9 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(slice_dir)/layer_rc.tcl
 
 # floorplan
-export DIE_AREA = 0 0 3050 492.2
-export CORE_AREA = 0.48 3.78 3049.92 491.4
+# the top's band at 62% utilization, 6316 sites across
+export DIE_AREA = 0 0 3031.68 492.2
+export CORE_AREA = 0.48 3.78 3031.2 491.4
 export MAKE_TRACKS = $(slice_dir)/tracks.tcl
 export FASTROUTE_TCL = $(slice_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -24,7 +24,8 @@ export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/sram/lib/$(sram)_fast_1p32V_m55C.lib $(
 export CORNERS = slow fast
 
 # floorplan
-DIE_WIDTH ?= 3340
+# set at RTL freeze from 62% utilization, 6878 sites between the margins
+DIE_WIDTH ?= 3321.52
 DIE_HEIGHT ?= 2090
 core_space = 10
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
