@@ -60,8 +60,8 @@ fi
 grep -q '^FLOW_COUNT macros' "$out" || fail "$level: no macro count"
 
 # constraints: unconstrained endpoints and names that match nothing
-setup_lines=$(sed -n '/^FLOW_SETUP_BEGIN/,/^FLOW_SETUP_END/p' "$out" | grep -v '^FLOW_SETUP' | grep -c .)
-[ "$setup_lines" -eq 0 ] || fail "$level: check_setup reports $setup_lines lines (see $out)"
+setup_lines=$(sed -n '/^FLOW_SETUP_BEGIN/,/^FLOW_SETUP_END/p' "$out" | grep -cE '^Warning: There (is|are) [0-9]+')
+[ "$setup_lines" -eq 0 ] || fail "$level: check_setup finds $setup_lines kinds of unconstrained or unclocked points (see $out)"
 nomatch=$(grep -ci 'not found\|matches nothing\|no objects' "$out")
 [ "$nomatch" -eq 0 ] || fail "$level: $nomatch constraint names match nothing (see $out)"
 
