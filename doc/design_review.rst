@@ -27,9 +27,9 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
      - Die 3340 x 2090 um with a 10 um margin and a cell budget of about
        1.92 mm2 that includes scan, tree and repair. ``QUAL_UNITS`` chosen
        from the first synthesis.
-     - Area model in the specification (first synthesis, both levels) and
-       ``make check-utilization`` on the routed levels (60.9% over the whole
-       block). The outline is not reset at RTL freeze yet.
+     - Area model in the specification, and ``make check-utilization`` on
+       the routed levels: the outline set at RTL freeze from 62% is
+       3321.52 x 2090 um (6.94 mm2), measured at 61.8% (``runs/``, outline).
    * - DR-02
      - A 40 um shared pin channel between two facing 256x64 macros could not
        take their 692 pins, the tie-offs, the select logic and the hold cells.
@@ -37,7 +37,7 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
      - Shared channel 80 um, single channel 50 um, table macros moved to the
        west strip, bands of 492 um with 20 um channels.
      - Slice global route in every routed run (``runs/``, slice routing).
-       Detailed routing is clean, but global routing still ends 51 tracks over
+       Detailed routing is clean, but global routing still ends 54 tracks over
        the router's derated capacity on TopMetal1 and in column B's shared
        channel, so zero overflow is not met and the item stays open.
    * - DR-03
@@ -89,8 +89,8 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
      - Slow corner named as binding, a delay cell at each launching register,
        hold repair at both corners with 0.1 ns margin.
      - Sign-off hold at slow and fast on the routed slice: the worst
-       macro-input hold is +0.200 ns at slow and +0.076 ns at fast (slice
-       routing run 26).
+       macro-input hold is +0.211 ns at slow and +0.063 ns at fast (slice run
+       27, ``doc/rebank.rst``).
    * - DR-09
      - The 1024x64 stayed reachable through the platform folder and through
        sign-off macro entries that named only the kit macro.
@@ -119,9 +119,10 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
      - medium
      - Budget at the real transition, early macro clocks through one buffer
        after the buffer's gate.
-     - Select-stage slack at each slice placement and routing run; +0.215 ns
-       after routing at the slow corner, with the macros clocked 0.47 and
-       0.30 ns early (slice routing run 26, ``doc/rebank.rst``).
+     - Select-stage slack at each slice placement and routing run; +0.224 ns
+       after routing at the slow corner on the final outline (slice run 27),
+       with the macros clocked 0.47 and 0.30 ns early on the first die
+       (``doc/rebank.rst``).
    * - DR-13
      - R0 and MX macros abutting, and columns touching, broke Metal2 and NWell
        spacing.

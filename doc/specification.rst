@@ -529,6 +529,16 @@ supply pins are vertical TopMetal1 straps, 2.2 um wide at a 72.96 um pitch,
 VDD at x = 19.88 + 72.96 k (k = 0 to 41) and VSS at x = 56.36 + 72.96 k (k = 0
 to 40), which the top's TopMetal2 straps cross.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that set the outline from 62% utilization.
+The last changes before it came from failing runs: the core's read-data
+register lost its reset (testbench run ``test=core_reset``), and the
+assertion in ``slice_buffer`` waits for the slice's reset input (sign-off's
+gate-level runs of the top). A later RTL change needs a reason from a report,
+a review or a failing test.
+
 Area
 ~~~~
 

@@ -31,6 +31,8 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-10, top, finish, +0.094, 0, +0.234/+0.049, 0, 0, n/a, :doc:`olivenite_lut_route`
    top-route-15, top, finish, -0.060, -0.105, +0.060, 0 / 1, 0, n/a, :doc:`olivenite_lut_route`
    top-route-22, top, finish, +0.268, 0, +0.217/+0.071, 0, 0, "152,420", :doc:`olivenite_lut_route`
+   slice-route-27, slice, finish, +0.224, 0, +0.174/+0.063, gr 54, 0, "432,627", :doc:`outline`
+   top-route-26, top, finish, +0.342, 0, +0.257/+0.096, 0, 0, "149,044", :doc:`outline`
 
 The slice's
 placement runs use its synthesized netlist with 2,594 flops from run 7 on;
