@@ -13,8 +13,8 @@ estimate_parasitics -placement
 # still comes less than 0.3 ns before the register mean is moved to an earlier
 # net. The SRAM inputs have about 5 ns of setup to spare, so an early clock
 # costs them nothing.
-set lead 0.8
-set least_lead 0.3
+set advance 0.8
+set least_advance 0.3
 set reach 400.0
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -74,7 +74,7 @@ foreach inst $tables {
   }
   set candidates [lsort -real -decreasing -index 0 $candidates]
   set start 0
-  while {$start < [llength $candidates] - 1 && [lindex $candidates $start 0] > $mean - $lead} { incr start }
+  while {$start < [llength $candidates] - 1 && [lindex $candidates $start 0] > $mean - $advance} { incr start }
   set candidates [lrange $candidates $start end]
   if {![llength $candidates]} {
     utl::warn FLW 951 "no tree net within $reach um for [$inst getName]/A_CLK"
@@ -109,7 +109,7 @@ foreach inst $tables {
     set at [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
     utl::info FLW 952 [format "%s/A_CLK on %s (%.3f ns) arrives at %.3f ns, against a register mean of %.3f ns" \
       [$inst getName] [$tap getName] $arrival $at $mean]
-    if {$at <= $mean - $least_lead} break
+    if {$at <= $mean - $least_advance} break
   }
   $cell setDoNotTouch 1
 }
