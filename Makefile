@@ -22,6 +22,7 @@ help:
 	@echo "bench-LEVEL        sign-off's lock, design, bench and mutant checks"
 	@echo "early-LEVEL        sign-off's early checks on the placed DEF"
 	@echo "check-scan, check-reset-x, check-flat-timing, check-utilization, check-floorplan-LEVEL, flow-check-LEVEL"
+	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "ci                 the test command that CI runs"
 	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -145,6 +146,19 @@ ci:
 	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
 	$(MAKE) check-scan
 	$(MAKE) check-1024
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+.PHONY: handoff
+handoff:
+	$(MAKE) views-lut_slice views-olivenite_lut
+	for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level && \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def build/handoff/$$level/ && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$$level*_*.lib build/handoff/$$level/ && \
+	  cp build/$$level/views/$$level*_*.spef build/handoff/$$level/ && \
+	  cp constraints/$$level.sdc constraints/$$level.shift.sdc build/handoff/$$level/ || exit 1; \
+	done
+	ls -l build/handoff/*
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's own checks;
 # a failure does not stop the rest, and the last line says whether all passed

@@ -33,3 +33,14 @@ build/olivenite_lut/final.gds: $(top_results)/6_final.gds
 
 build/olivenite_lut/final.v: $(top_results)/6_final.v
 	cp $< $@
+
+# views of the whole block for chip integration, one corner in each session
+.PHONY: views-olivenite_lut
+views-olivenite_lut: final-olivenite_lut
+	mkdir -p build/olivenite_lut/views
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner KIT_DIR=$(KIT_DIR) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/olivenite_lut/write_views.tcl \
+	    > build/olivenite_lut/views/$$corner.log 2>&1 \
+	    || { tail -n 20 build/olivenite_lut/views/$$corner.log; exit 1; }; \
+	done
