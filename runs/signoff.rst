@@ -1,6 +1,13 @@
 Sign-off
 ========
 
+``make signoff`` on a clean clone of commit c42087f, with an empty home
+folder and 8 threads, rebuilt both levels from the RTL, ran the whole
+sign-off at the slice and then at the top, and ran the project's own checks:
+SIGNOFF PASS at both levels and "every check passed" in 36 min 51 s, with
+the same figures as ``runs/signoff.csv``. The reports below are from the same
+runs made in the working tree before it.
+
 Both levels were signed off on the final outline, first the slice and then
 the top, with the whole sign-off command (``signoff run signoff/LEVEL.toml
 --record``) on the layouts that ``make final-lut_slice views-lut_slice
