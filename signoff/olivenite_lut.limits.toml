@@ -77,3 +77,8 @@ max = 14
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline: 3321.52 x 2090 um, set at RTL freeze from 62% utilization, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6942000
