@@ -21,7 +21,7 @@ help:
 	@echo "equiv-LEVEL        the last netlist of the flow against the RTL"
 	@echo "bench-LEVEL        sign-off's lock, design, bench and mutant checks"
 	@echo "early-LEVEL        sign-off's early checks on the placed DEF"
-	@echo "check-scan, check-reset-x, check-flat-timing, check-utilization, check-floorplan-LEVEL, flow-check-LEVEL"
+	@echo "check-cases, check-scan, check-reset-x, check-flat-timing, check-utilization, check-floorplan-LEVEL, flow-check-LEVEL"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "ci                 the test command that CI runs"
 	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
@@ -130,9 +130,18 @@ $(addprefix flow-check-,$(LEVELS)): flow-check-%:
 $(addprefix coverage-,$(LEVELS)): coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
 
+# generated test inputs against the model, and the proof that no grid color needs bit 0 of 29 * B
+.PHONY: check-cases
+check-cases:
+	python3 model/gen_cases.py --check
+	python3 model/gen_slice_tables.py --check
+	python3 model/luma_blue_bit.py
+
 # the test command of the README, run by CI on a clean clone
 ci:
+	$(MAKE) check-cases
 	$(MAKE) kit
+
 	$(MAKE) synth-lut_slice synth-olivenite_lut
 	$(MAKE) bench-lut_slice bench-olivenite_lut
 	$(MAKE) coverage-lut_slice coverage-olivenite_lut

@@ -27,37 +27,22 @@
     "sync": false
   },
   "bench": {
-    "top": "olivenite_lut_tb",
+    "top": "lut_slice_tb",
     "files": [
-      "rtl/sram_64x64.sv",
-      "rtl/pixel_front_end.sv",
-      "rtl/frame_control.sv",
-      "rtl/pixel_delay.sv",
-      "rtl/product_sum.sv",
-      "rtl/rebuild_sequencer.sv",
-      "rtl/qualifier_tables.sv",
-      "rtl/register_port.sv",
-      "rtl/register_core.sv",
-      "rtl/olivenite_lut.sv",
-      "tb/olivenite_lut_tb.sv"
+      "tb/clock_gate_watch.sv",
+      "tb/lut_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_slice0",
     "plusargs": [
-      "+case=workload",
-      "+case=tetra",
-      "+case=commit3",
-      "+case=staging",
-      "+case=registers",
-      "+case=bypass",
-      "+case=qualifiers",
-      "+case=core_reset",
-      "+test=reg_reset",
-      "+test=core_reset"
+      "+slice_id=0 +workload",
+      "+slice_id=0",
+      "+slice_id=1",
+      "+slice_id=2",
+      "+slice_id=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -414,6 +414,27 @@ rebuild sequencer     ``rebuild_busy`` or a commit is pending
 A buffer's gate follows activity, not the buffer's role, so at a swap both
 buffers are clocked for the edges on which old and new pixels overlap.
 
+A gate that is not enabled holds its clock low, and the buffer or unit behind
+it is then idle. Outside ``scan_mode``, the gated clocks of a slice rise at the
+edges below and at no other edge. Lookup edges are those of the pipeline, and
+pass edges count from the edge that samples ``rb_start``, as in the pass
+schedule.
+
+================  ============================================================
+gated clock       rising edges
+================  ============================================================
+buffer b          edges 5 and 6 of every valid lookup tagged b that the slice
+                  takes. In a pass into buffer b, edges ``3n + 14`` to
+                  ``3n + 16`` of every word ``n`` in passes after pass 0, and
+                  the edge of the macro write of every word (``3n + 28``)
+qualifier unit u  every edge of a pass from edge 1 to the edge that registers
+                  ``rb_done``, and every edge that samples ``rb_param_valid``
+                  high with ``rb_param_unit`` equal to u
+================  ============================================================
+
+An assertion of ``rst_n`` drops the lookups in flight and ends the pass, so
+their later edges are idle too.
+
 Floorplan
 ---------
 

@@ -1,10 +1,11 @@
 Olivenite-LUT verification
 ==========================
 
-The block is verified by one self-checking testbench of the top level,
+The block is verified by a self-checking testbench of the top level,
 ``tb/olivenite_lut_tb.sv``, against vectors that the reference model
-``model/`` writes into ``tests/cases/``. The testbench is written from
-:doc:`specification` and :doc:`interface`, not from the RTL.
+``model/`` writes into ``tests/cases/``, and the slice by a testbench of its
+own (see `Slice testbench`_). Both are written from :doc:`specification` and
+:doc:`interface`, not from the RTL.
 
 Vector files
 ------------
@@ -117,7 +118,9 @@ Results
 On the RTL all ten runs pass in about 4 s of simulation together (sign-off's
 ``bench`` check, 14 of 14 items). Coverage is 100% of lines and 99.7% of
 branches; the branch not reached is the scan-mode arm of ``reset_sync``.
-Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The
+Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic, as
+measured again with ``signoff run signoff/olivenite_lut.toml --only
+lock,design,bench,mutants``. The
 mutant that holds ``u_register_port.request`` low between acceptance and
 acknowledge is caught by ``+test=core_reset``, because it acknowledges
 requests accepted before a core reset 5 to 7 ``reg_clk`` edges after the core
@@ -142,20 +145,55 @@ falling ``clk`` edge, and it keeps every timed event off the clock edges.
 Slice testbench
 ---------------
 
-The slice is also tested alone at its ports by ``tb/lut_slice_tb.sv``, which
-is written from :doc:`specification` and :doc:`interface`. It covers what the
-top level cannot show: the products around a slice reset, the edge at which
-the slice takes its first lookup after release, and the slice addresses that
-hold no vertex.
+The slice is verified alone at its ports by ``tb/lut_slice_tb.sv``, which is
+the main bench in the slice's design file and is written from
+:doc:`specification` and :doc:`interface`. The top-level testbench still runs
+all four slices as RTL at the top level, but it is no longer a bench of the
+slice, because a bench of the slice must instantiate ``lut_slice`` itself.
 
 The testbench sends the parameters of every pass as :doc:`interface` states
-and builds two tables, one in each buffer. In the first, every qualifier is
-disabled with zero words, so every vertex holds its source color. In the
-second, every qualifier but one is disabled with random words, and that one
-has zero radii, -256 on the matrix diagonal and offsets of 1023, which turns
-every component ``c`` into ``1023 - c``. The two buffers therefore differ,
-and a lookup that reads the wrong buffer is seen. Each expected product is
-computed from the grid point of ``L = 4 A + slice_id``.
+and builds three tables, each checked against every slice address.
+
+==================  ==========================================================
+table               contents
+==================  ==========================================================
+source colors       every qualifier disabled with zero words, so every vertex
+                    holds its source color
+inverted            every qualifier but one disabled with random words, and
+                    that one with zero radii, -256 on the matrix diagonal and
+                    offsets of 1023, which turns every component ``c`` into
+                    ``1023 - c``
+reference model     the configuration and built vertices that
+                    ``model/gen_slice_tables.py`` writes for the run's slice
+==================  ==========================================================
+
+The source and inverted tables go into different buffers, so a lookup that
+reads the wrong buffer is seen. The third table is rebuilt over the first
+while the inverted one is looked up at full rate.
+
+Each folder ``tests/cases/slice_N/`` holds the reference table of slice N,
+read with ``$readmemh``. The generator uses fixed seeds, and ``--check``
+compares the folders with the model. It refuses a configuration that leaves
+any of the following unexercised in the slice's own vertices: the hue wrap, a
+partial membership in each qualifier unit, a clamp at 0 and at 1023, and a
+later qualifier overriding an earlier one. Each configuration has four fixed
+qualifiers (a soft one across the hue wrap, a hard one with a negative
+coefficient, a luma-only one whose offsets clamp and a saturation-only one
+that maps every component to the luma) and eight random ones drawn as in the
+vector case ``qualifiers``. Disabled qualifiers hold random words, and the
+unnamed bits of enabled ones are set at random.
+
+================  ============================================================
+file              contents
+================  ============================================================
+``words.hex``     64 table words of 64 bits, word ``w`` of qualifier ``q`` on
+                  line ``4 q + w``
+``enables.hex``   the 16 qualifier enables, one line
+``vertices.hex``  the built vertex at each slice address 0 to 1229, 30 bits,
+                  zero above the slice's last vertex
+================  ============================================================
+
+A run stops with ``BENCH FAIL`` when a file is missing or short.
 
 The following is checked in every clock:
 
@@ -171,49 +209,122 @@ The following is checked in every clock:
   1228 and 1229 in the others) must give zero products.
 * One buffer is looked up at full rate while the other is rebuilt.
 * ``rst_n`` is asserted at random phases for 1 to 8 clocks, six times while
-  lookups stream and once in a random pass of each table, which is then
-  rebuilt from pass 0. The outputs must be zero 0.1 ns after the assertion and
-  stay zero until the first new lookup comes out, and the pass cut short must
-  give no ``rb_done``. Lookups stream at full rate across most releases, so
-  that a lookup taken at the first or second edge after release, or one lost
-  at the third, is seen.
+  lookups stream and once in a random pass of each of the first two tables,
+  which are then rebuilt from pass 0. The outputs must be zero 0.1 ns after
+  the assertion and stay zero until the first new lookup comes out, and the
+  pass cut short must give no ``rb_done``. Lookups stream at full rate across
+  most releases, so that a lookup taken at the first or second edge after
+  release, or one lost at the third, is seen.
+* With ``+clock_gates``, each gated clock of the slice rises at the edges that
+  the specification lists under clock gates and at no other edge. A probe
+  bound to every ``sg13g2_slgcp_1`` counts the rises of its gate and finds
+  the gate by its instance name (``g_buffer[b]``, ``g_unit[u]``). This is the
+  one check that knows the RTL. A run with ``+clock_gates`` fails when a gate
+  has no probe or a probe finds no gate.
 
-=================  ===========================================================
-run                setting
-=================  ===========================================================
-``+slice_id=0``    slice 0, source table in buffer 0
-``+slice_id=1``    slice 1, source table in buffer 1
-``+slice_id=2``    slice 2, source table in buffer 0
-``+slice_id=3``    slice 3, source table in buffer 1
-=================  ===========================================================
+=========================  ===================================================
+run                        setting
+=========================  ===================================================
+``+slice_id=0 +workload``  the top's vector case ``workload`` as one slice sees
+                           it: a frame of pass-through with no lookup, the
+                           reference table rebuilt in the next frame, then two
+                           frames of lookups at 400 of 401 clocks. The slice's
+                           power is taken from this run.
+``+slice_id=0``            slice 0, first and third table in buffer 0
+``+slice_id=1``            slice 1, first and third table in buffer 1
+``+slice_id=2``            slice 2, first and third table in buffer 0
+``+slice_id=3``            slice 3, first and third table in buffer 1
+=========================  ===================================================
 
 ``slice_id`` is an input, so the testbench ties it from the plusarg. ``+seed=N``
 (default ``slice_id + 1``) draws the reset phases, the cut passes, the
-inverting qualifier and the random lookups. A run takes 40,000 to 53,000
-clocks and about 0.1 s. The runs are listed under ``[[extra_bench]]`` in the
-slice's sign-off configuration, which counts them for coverage and mutants but
-not at a release.
+inverting qualifier and the random lookups. A run takes 58,000 to 71,000
+clocks and about 0.4 s, and each prints ``FIGURE cycles``.
 
-With the slice testbench, sign-off catches 27 of 30 mutants over all modules
-and 19 of 20 in control logic, against 22 and 19 with the top-level testbench
-alone. The bars are 26 and 14.
+The probe is a ``bind`` into the design, which sign-off's design check refuses
+in the main bench (``bench/inside``). The four stress runs are therefore run
+again with ``+clock_gates`` as an ``[[extra_bench]]`` in the slice's sign-off
+configuration, which counts for coverage and mutants but not at a release.
+Sign-off's gate-level build flattens the netlist into its cells' logic, where
+no ``sg13g2_slgcp_1`` is left to bind to, so the probe runs at RTL only in
+sign-off. The ``+clock_gates`` runs of all four slices were also run once on
+the synthesized and the final netlist as written, with the kit's cell models
+and a random register start, and passed.
 
-==========================================  =================================
-survivor                                    reason no slice port shows it
-==========================================  =================================
-clock gate enable of buffer 0 stuck at 1    the buffer is clocked in idle
-                                            cycles, in which the macros are
-                                            not enabled and no valid lookup
-                                            reads the vertex register, so only
-                                            power changes
-clock gate enable of qualifier unit 1       the unit is clocked outside passes,
-stuck at 1                                  when nothing writes its result, so
-                                            only power changes
-bit 0 of ``29 * B`` in the luma stuck at 0  the luma is the same for all 4,913
-                                            source colors, because no sum of
-                                            the source values lands where the
-                                            missing 1 changes ``>> 8``
-luma delay line in the hue conversion       the line shifts in every clock and
-without reset                               is refilled before the first vertex
-                                            of a pass reads it
-==========================================  =================================
+Slice results
+~~~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/lut_slice.toml --only
+lock,design,bench,mutants`` and ``--only coverage`` and ``--only gatesim`` of
+the same configuration, with ``-j 4``. The earlier arrangement had the
+top-level testbench as the slice's main bench (instance ``dut.u_slice0``) and
+the slice testbench, without the reference table and the clock gate checks,
+as its extra bench.
+
+====================================  ====================  ====================
+figure                                before                after
+====================================  ====================  ====================
+mutants, all modules, main bench      22 of 30 (73.3%)      27 of 30 (90.0%)
+mutants, all modules, both benches    27 of 30              28 of 30 (93.3%)
+mutants, control logic, main bench    19 of 20 (95.0%)      19 of 20 (95.0%)
+mutants, control logic, both benches  19 of 20              20 of 20 (100%)
+RTL simulation of the main bench      6.8 s                 1.9 s
+====================================  ====================  ====================
+
+The bars are 26 of 30 and 14 of 20 with the main bench alone. The ``bench``
+check passes with 8 of 8 items. Coverage is 100% of lines (395 of 395) and
+99.4% of branches (155 of 156) with the main bench alone. The branch not
+reached is the scan-mode arm of ``reset_sync``. All five runs pass on the
+synthesized and the final netlist, from three random starts and from all ones
+(``gatesim``, 10 of 10 items).
+
+=============================================  ================================
+survivor                                       reason
+=============================================  ================================
+clock gate enable of buffer 0 stuck at 1       caught only with
+                                               ``+clock_gates`` (buffer 0
+                                               clocked while idle), so it
+                                               survives the main bench at a
+                                               release
+clock gate enable of qualifier unit 1 stuck    caught only with
+at 1 (control logic)                           ``+clock_gates`` (qualifier
+                                               unit 1 clocked while idle),
+                                               so it survives the main bench
+                                               at a release
+bit 0 of ``29 * B`` in the luma stuck at 0     no color that the slice can
+                                               present to the hue conversion
+                                               reaches it
+luma delay line in the hue conversion without  the line shifts in every clock
+reset                                          and is refilled before the
+                                               first vertex of a pass reads
+                                               it, and no port or specified
+                                               state shows its contents
+=============================================  ================================
+
+The hue conversion takes its colors only from the grid walker of the rebuild
+control, whose 15-bit register gives each component one of 17 values (``64 i``
+for ``i`` = 0 to 15, and 1023). ``model/luma_blue_bit.py`` enumerates all
+32,768 register values, which give 4,913 colors, and finds no color whose luma
+changes when bit 0 of ``29 * B`` is cleared. Only B = 1023 makes ``29 * B``
+odd, and then ``77 R + 150 G + 29 B + 128`` is never a multiple of 256. The
+script checks its luma against the reference model and exits non-zero when a
+color needs the bit. Adding the component value 17 with ``--component 17``
+makes it find 8 such colors and fail.
+
+Each new check was seen to fail. The two clock gate mutants (numbers 8 and 97
+of the draw) stop their repeated runs with ``buffer 0 clocked while idle`` and
+``qualifier unit 1 clocked while idle`` at edge 1. Built like sign-off's
+flattened gate-level runs, where the probes cannot bind, the ``+clock_gates``
+runs fail at the first lookup and parameter word with ``not clocked for a
+lookup or pass``. The reference tables catch the hue conversion and qualifier
+mutants that the slice testbench missed without them, when it caught 21 of 30
+and 12 of 20 alone. A shortened ``vertices.hex`` stops the run with ``missing
+or short table files``, and a changed ``enables.hex`` fails
+``gen_slice_tables.py --check``.
+
+The release bars were not applied. ``signoff run`` with ``--release`` and
+``--only`` stops with ``a release runs every check: drop --only``, and a full
+release run needs the layouts of both levels, which were not built here. The
+slice's power and its bench figures now come from its own ``workload`` run,
+so they differ from the slice's figures recorded with the top-level testbench
+until the next recorded sign-off.

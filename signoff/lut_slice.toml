@@ -7,11 +7,12 @@ synth = "build/lut_slice/synth.v"
 def = "build/lut_slice/final.def"
 gds = "build/lut_slice/final.gds"
 
-# slice testbench, one run per slice position
+# the slice testbench again, with a probe on every clock gate
 [[extra_bench]]
 top = "lut_slice_tb"
-files = ["tb/lut_slice_tb.sv"]
-plusargs = ["+slice_id=0", "+slice_id=1", "+slice_id=2", "+slice_id=3"]
+files = ["tb/clock_gate_watch.sv", "tb/clock_gate_probe.sv", "tb/lut_slice_tb.sv"]
+plusargs = ["+slice_id=0 +clock_gates", "+slice_id=1 +clock_gates", "+slice_id=2 +clock_gates", "+slice_id=3 +clock_gates"]
+
 
 [[mode]]
 name = "func"

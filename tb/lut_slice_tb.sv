@@ -9,10 +9,19 @@ module lut_slice_tb;
   // a lookup sampled at edge 4 reaches the product output register at edge 8
   localparam int PRODUCT_EDGES = 8 - 4;
   localparam int PASS_CLOCKS = 3 * (619 + (5 * QUAL_UNITS + 4) / 3) + 2;
+  // pass schedule, in edges after the one that samples rb_start
+  localparam int READ_EDGE = 14;
+  localparam int WRITE_EDGE = 16 + 3 * ((5 * QUAL_UNITS + 4) / 3);
+  localparam int LAST_EDGE = PASS_CLOCKS - 1;
   localparam int RELEASE_EDGES = 3;
   localparam int RING = 16;
   localparam int ERROR_LIMIT = 10;
   localparam int WATCHDOG_EDGES = 150_000;
+  // the top's workload vector case as one slice sees it
+  localparam int FRAME_CLOCKS = 17_708;
+  localparam int FIRST_FRAME_EDGE = 100;
+  localparam int LINE_LOOKUPS = 400;
+  localparam int FRAME_LINES = 44;
 
   typedef struct {
     bit valid;
@@ -91,11 +100,23 @@ module lut_slice_tb;
   int  errors = 0;
   bit  stopping = 1'b0;
   bit  checking = 1'b0;
+  bit  gate_checks = 1'b0;
+  bit  workload = 1'b0;
   int  edges = 0;
   int  released = 0;
   int  resets = 0;
   bit  built [2] = '{1'b0, 1'b0};
-  bit  inverted [2] = '{1'b0, 1'b0};
+
+  // tables: what the next rebuild sends and gives, and what each buffer holds
+  logic [63:0]           table_words [4 * QUALIFIERS];
+  bit [QUALIFIERS-1:0]   table_enables = '0;
+  logic [VERTEX_W-1:0]   table_vertices [ADDRESSES];
+  string                 table_name = "";
+  logic [VERTEX_W-1:0]   vertices [2][ADDRESSES];
+  // read with a spare top bit that a complete file clears
+  logic [64:0]           qualified_words [4 * QUALIFIERS];
+  logic [16:0]           qualified_enables [1];
+  logic [VERTEX_W:0]     qualified_vertices [ADDRESSES];
 
   // lookup stream
   lookup_t  lookup_queue [$];
@@ -109,6 +130,14 @@ module lut_slice_tb;
   int done_clock = -1;
   int passes_ended = 0;
   int passes_due = 0;
+
+  // what may clock each gate
+  int       reset_edge = -1;
+  bit [1:0] lookup_buffers [RING] = '{default: 2'b00};
+  bit [3:0] loaded_units [RING] = '{default: 4'h0};
+  int       pass_edge = -1;
+  bit       pass_buffer = 1'b0;
+  int       pass_number = 0;
 
   // what the run reached
   bit full_weight_seen [2][ADDRESSES];
@@ -141,27 +170,26 @@ module lut_slice_tb;
   endfunction
 
   // stored component, 1023 used as 1024
-  function automatic int scaled(bit buffer, int index);
-    int value = 64 * index;
-    if (value > 1023) value = 1023;
-    if (inverted[buffer]) value = 1023 - value;
-    return value == 1023 ? 1024 : value;
+  function automatic int scaled(logic [VCOMP_W-1:0] value);
+    return value == 10'd1023 ? 1024 : int'(value);
+  endfunction
+
+  function automatic int source(int index);
+    return index == 16 ? 1023 : 64 * index;
   endfunction
 
   function automatic product_t predict(bit buffer, int address, int weight);
     product_t result = '{default: 0};
-    int level = 4 * address + int'(slice_id);
+    logic [VERTEX_W-1:0] vertex = vertices[buffer][address];
 
     result.valid = 1'b1;
     result.known = built[buffer];
     result.buffer = buffer;
     result.address = address;
     result.weight = weight;
-    if (level <= LAST_LEVEL) begin
-      result.red = scaled(buffer, level / 289) * weight;
-      result.green = scaled(buffer, level / 17 % 17) * weight;
-      result.blue = scaled(buffer, level % 17) * weight;
-    end
+    result.red = scaled(vertex[29:20]) * weight;
+    result.green = scaled(vertex[19:10]) * weight;
+    result.blue = scaled(vertex[9:0]) * weight;
     return result;
   endfunction
 
@@ -192,17 +220,24 @@ module lut_slice_tb;
     if (rst_n === 1'b1) released++;
     else released = 0;
 
+    lookup_buffers[edges % RING] = 2'b00;
+    loaded_units[edges % RING] = 4'h0;
     if (lkp_valid && rst_n === 1'b1 && released == RELEASE_EDGES - 1) second_edge_drops++;
     if (lkp_valid && rst_n === 1'b1 && released >= RELEASE_EDGES) begin
       entry = predict(lkp_buffer, int'(lkp_addr), int'(lkp_weight));
+      lookup_buffers[edges % RING][lkp_buffer] = 1'b1;
       if (released == RELEASE_EDGES) third_edge_takes++;
     end
     entry.sampled = edges;
     expected[(edges + PRODUCT_EDGES) % RING] = entry;
+    if (rb_param_valid) loaded_units[edges % RING][rb_param_unit] = 1'b1;
 
     if (rb_start && rst_n === 1'b1 && released >= RELEASE_EDGES) begin
       start_edge = edges;
       done_clock = edges + PASS_CLOCKS;
+      pass_edge = edges;
+      pass_buffer = rb_buffer;
+      pass_number = int'(rb_pass);
     end
 
     if (edges > WATCHDOG_EDGES && !stopping) begin
@@ -252,10 +287,47 @@ module lut_slice_tb;
     end
   endfunction
 
+  // Activity from before an assertion of rst_n no longer counts after it,
+  // because the reset drops the lookups in flight and the pass that runs.
+  function automatic bit counts(int source_edge, int edge_number);
+    return !(source_edge <= reset_edge && edge_number > reset_edge);
+  endfunction
+
+  function automatic bit buffer_busy(int buffer, int edge_number);
+    int step = edge_number - pass_edge;
+
+    for (int back = 1; back <= 2; back++) begin
+      int source_edge = edge_number - back;
+      if (source_edge >= 0 && lookup_buffers[source_edge % RING][buffer] && counts(source_edge, edge_number)) return 1'b1;
+    end
+    if (pass_edge < 0 || pass_buffer != 1'(buffer) || !counts(pass_edge, edge_number)) return 1'b0;
+    if (pass_number != 0 && step >= READ_EDGE && step <= READ_EDGE + 3 * (WORDS - 1) + 2) return 1'b1;
+    return step >= WRITE_EDGE && step <= WRITE_EDGE + 3 * (WORDS - 1) && (step - WRITE_EDGE) % 3 == 0;
+  endfunction
+
+  function automatic bit unit_busy(int unit, int edge_number);
+    int step = edge_number - pass_edge;
+
+    if (loaded_units[edge_number % RING][unit]) return 1'b1;
+    return pass_edge >= 0 && counts(pass_edge, edge_number) && step >= 1 && step <= LAST_EDGE;
+  endfunction
+
+  function automatic void check_gates();
+    for (int gate = 0; gate < clock_gate_watch::GATES; gate++) begin
+      bit busy = gate < 2 ? buffer_busy(gate, edges) : unit_busy(gate - 2, edges);
+      string name = gate < 2 ? $sformatf("buffer %0d", gate) : $sformatf("qualifier unit %0d", gate - 2);
+
+      if (clock_gate_watch::rises[gate] != 0 && !busy) report_error($sformatf("%s clocked while idle", name));
+      if (clock_gate_watch::rises[gate] == 0 && busy) report_error($sformatf("%s not clocked for a lookup or pass", name));
+      clock_gate_watch::rises[gate] = 0;
+    end
+  endfunction
+
   always @(negedge clk) begin
     if (checking && !stopping) begin
       check_products(expected[edges % RING]);
       check_done();
+      if (gate_checks) check_gates();
     end
   end
 
@@ -263,6 +335,7 @@ module lut_slice_tb;
   always @(negedge rst_n) begin
     released = 0;
     done_clock = -1;
+    reset_edge = edges;
     for (int i = 0; i < RING; i++) expected[i] = '{sampled: -1, default: 0};
     resets++;
     #(0.1003);
@@ -299,33 +372,73 @@ module lut_slice_tb;
     rst_n = 1'b1;
   endtask
 
+  // tables
+  function automatic void source_table();
+    for (int i = 0; i < 4 * QUALIFIERS; i++) table_words[i] = '0;
+    table_enables = '0;
+    for (int address = 0; address < ADDRESSES; address++) begin
+      int level = 4 * address + int'(slice_id);
+
+      table_vertices[address] = '0;
+      if (level <= LAST_LEVEL)
+        table_vertices[address] = {10'(source(level / 289)), 10'(source(level / 17 % 17)), 10'(source(level % 17))};
+    end
+    table_name = "source colors";
+  endfunction
+
   // Zero radii put every vertex inside the ellipsoid, and the matrix -256 with
   // offset 1023 turns each component c into 1023 - c. This sets bits that the
   // source colors leave clear, also in the halves past the last vertex, which
   // must still be written as zero.
-  function automatic logic [63:0] inverting_word(int word);
-    case (word)
-      0: return {8'($urandom), 24'h0, 1'b0, 31'($urandom)};
-      1: return 64'h03FF_0000_0000_0F00;
-      2: return 64'h03FF_0000_0F00_0000;
-      default: return 64'h03FF_0F00_0000_0000;
-    endcase
+  function automatic void inverting_table(int inverting);
+    source_table();
+    for (int i = 0; i < 4 * QUALIFIERS; i++) table_words[i] = {$urandom, $urandom};
+    table_words[4 * inverting] = {8'($urandom), 24'h0, 1'b0, 31'($urandom)};
+    table_words[4 * inverting + 1] = 64'h03FF_0000_0000_0F00;
+    table_words[4 * inverting + 2] = 64'h03FF_0000_0F00_0000;
+    table_words[4 * inverting + 3] = 64'h03FF_0F00_0000_0000;
+    table_enables = QUALIFIERS'(1) << inverting;
+    for (int address = 0; address < ADDRESSES; address++) begin
+      if (4 * address + int'(slice_id) <= LAST_LEVEL) table_vertices[address] = ~table_vertices[address];
+    end
+    table_name = $sformatf("inverted by qualifier %0d", inverting);
   endfunction
 
+  function automatic void qualified_table();
+    for (int i = 0; i < 4 * QUALIFIERS; i++) table_words[i] = qualified_words[i][63:0];
+    table_enables = qualified_enables[0][15:0];
+    for (int address = 0; address < ADDRESSES; address++) table_vertices[address] = qualified_vertices[address][VERTEX_W-1:0];
+    table_name = $sformatf("qualifiers %04h of the reference model", table_enables);
+  endfunction
+
+  task automatic load_qualified(int id);
+    string folder = $sformatf("tests/cases/slice_%0d", id);
+    bit complete = 1'b1;
+
+    qualified_enables[0] = {1'b1, 16'h0};
+    for (int i = 0; i < 4 * QUALIFIERS; i++) qualified_words[i] = {1'b1, 64'h0};
+    for (int address = 0; address < ADDRESSES; address++) qualified_vertices[address] = {1'b1, 30'h0};
+    $readmemh({folder, "/words.hex"}, qualified_words);
+    $readmemh({folder, "/enables.hex"}, qualified_enables);
+    $readmemh({folder, "/vertices.hex"}, qualified_vertices);
+    complete &= !qualified_enables[0][16];
+    for (int i = 0; i < 4 * QUALIFIERS; i++) complete &= !qualified_words[i][64];
+    for (int address = 0; address < ADDRESSES; address++) complete &= !qualified_vertices[address][VERTEX_W];
+    if (!complete) stop_run({"missing or short table files in ", folder});
+  endtask
+
   // rebuild
-  task automatic send_parameters(int pass, int inverting);
+  task automatic send_parameters(int pass);
     for (int unit = 0; unit < QUAL_UNITS; unit++) begin
-      bit enable = pass * QUAL_UNITS + unit == inverting;
+      int number = pass * QUAL_UNITS + unit;
 
       for (int word = 0; word < 4; word++) begin
         @(negedge clk);
         rb_param_valid = 1'b1;
         rb_param_unit = 2'(unit);
         rb_param_word = 2'(word);
-        rb_param_enable = enable;
-        if (enable) rb_param_data = inverting_word(word);
-        else if (inverting >= 0) rb_param_data = {$urandom, $urandom};
-        else rb_param_data = '0;
+        rb_param_enable = number < QUALIFIERS && table_enables[number];
+        rb_param_data = number < QUALIFIERS ? table_words[4 * number + word] : '0;
       end
     end
   endtask
@@ -340,12 +453,12 @@ module lut_slice_tb;
     end
   endtask
 
-  task automatic rebuild(bit buffer, int inverting, int cut_pass = -1, int cut_clock = 0);
+  task automatic rebuild(bit buffer, int cut_pass = -1, int cut_clock = 0);
     built[buffer] = 1'b0;
     for (int pass = 0; pass < PASSES; pass++) begin
       int ended_before = passes_ended;
 
-      send_parameters(pass, inverting);
+      send_parameters(pass);
       @(negedge clk);
       rb_param_valid = 1'b0;
       rb_param_enable = 1'b0;
@@ -371,10 +484,9 @@ module lut_slice_tb;
       wait_pass(ended_before);
       passes_due++;
     end
+    vertices[buffer] = table_vertices;
     built[buffer] = 1'b1;
-    inverted[buffer] = inverting >= 0;
-    $display("buffer %0d rebuilt in %0d passes of %0d clocks%s", buffer, PASSES, PASS_CLOCKS,
-             inverting >= 0 ? $sformatf(", inverted by qualifier %0d", inverting) : "");
+    $display("buffer %0d rebuilt in %0d passes of %0d clocks, %s", buffer, PASSES, PASS_CLOCKS, table_name);
   endtask
 
   // lookups
@@ -394,24 +506,60 @@ module lut_slice_tb;
   endtask
 
   task automatic finish_run();
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      int seen = 0;
+    if (workload) begin
+      if (passes_ended != PASSES || products_checked < 2 * FRAME_LINES * LINE_LOOKUPS)
+        report_error($sformatf("%0d passes ended and %0d products checked", passes_ended, products_checked));
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        int seen = 0;
 
-      for (int address = 0; address < ADDRESSES; address++) seen += int'(full_weight_seen[buffer][address]);
-      if (seen != ADDRESSES)
-        report_error($sformatf("buffer %0d: %0d of %0d addresses checked at weight 256", buffer, seen, ADDRESSES));
+        for (int address = 0; address < ADDRESSES; address++) seen += int'(full_weight_seen[buffer][address]);
+        if (seen != ADDRESSES)
+          report_error($sformatf("buffer %0d: %0d of %0d addresses checked at weight 256", buffer, seen, ADDRESSES));
+      end
+      if (passes_ended != passes_due || passes_due < 3 * PASSES)
+        report_error($sformatf("%0d passes ended, expected %0d", passes_ended, passes_due));
+      if (empty_checked == 0) report_error("no address above the last vertex was checked");
+      if (second_edge_drops == 0 || third_edge_takes == 0)
+        report_error("no lookup was given at the second and third edges after a release");
     end
-    if (passes_ended != passes_due || passes_due < 2 * PASSES)
-      report_error($sformatf("%0d passes ended, expected %0d", passes_ended, passes_due));
-    if (empty_checked == 0) report_error("no address above the last vertex was checked");
-    if (second_edge_drops == 0 || third_edge_takes == 0)
-      report_error("no lookup was given at the second and third edges after a release");
+    if (gate_checks) begin
+      if (clock_gate_watch::strays != 0) report_error($sformatf("%0d clock gates of unknown use", clock_gate_watch::strays));
+      for (int gate = 0; gate < clock_gate_watch::GATES; gate++) begin
+        if (clock_gate_watch::probes[gate] != 1)
+          report_error($sformatf("clock gate %0d has %0d probes, expected 1", gate, clock_gate_watch::probes[gate]));
+      end
+    end else begin
+      $display("gated clocks not checked, because the run has no +clock_gates");
+    end
 
     $display("slice %0d: %0d products checked, %0d of them above the last vertex, %0d resets, %0d clocks",
              slice_id, products_checked, empty_checked, resets, edges);
+    $display("FIGURE cycles %0d", edges);
     if (errors == 0) $display("BENCH PASS");
     else stop_run($sformatf("%0d errors", errors));
     $finish;
+  endtask
+
+  // A frame of pass-through in which the slice sees no lookup, the rebuild of a
+  // qualified table in the next frame, then two frames of lookups of that table
+  // at 400 of 401 clocks. The slice's power is taken from this run.
+  task automatic run_workload(bit buffer);
+    qualified_table();
+    while (edges < FIRST_FRAME_EDGE + FRAME_CLOCKS) @(negedge clk);
+    rebuild(buffer);
+    while (edges < FIRST_FRAME_EDGE + 2 * FRAME_CLOCKS) @(negedge clk);
+
+    for (int line = 0; line < 2 * FRAME_LINES; line++) begin
+      for (int column = 0; column < LINE_LOOKUPS; column++) begin
+        int address = $urandom_range((LAST_LEVEL - int'(slice_id)) / 4);
+        lookup_queue.push_back('{1'b1, buffer, address, random_weight()});
+      end
+      lookup_queue.push_back('{default: 0});
+    end
+    while (lookup_queue.size() > 0) @(negedge clk);
+    repeat (PRODUCT_EDGES + 2) @(negedge clk);
+    finish_run();
   endtask
 
   // second watchdog on time, in case clk itself stalls
@@ -437,16 +585,18 @@ module lut_slice_tb;
 
   initial begin
     int id = -1;
-    int inverting;
     bit first;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("slice_id=%d", id));
     if (id < 0 || id > 3) stop_run("give +slice_id=0 to +slice_id=3");
     if (!$value$plusargs("seed=%d", seed)) seed = id + 1;
+    gate_checks = $test$plusargs("clock_gates");
+    workload = $test$plusargs("workload");
     void'($urandom(seed));
     slice_id = 2'(id);
     first = slice_id[0];
+    load_qualified(id);
     for (int i = 0; i < RING; i++) expected[i] = '{default: 0};
     $display("slice %0d, seed %0d, first table in buffer %0d", id, seed, first);
 
@@ -454,18 +604,21 @@ module lut_slice_tb;
     #(1.0003);
     rst_n = 1'b0;
     checking = 1'b1;
+    clock_gate_watch::rises = '{default: 0};
     repeat (4) @(posedge clk);
     #(offset(0.3));
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
+    if (workload) run_workload(first);
 
     // first table, with lookups of the unwritten buffer alongside
+    source_table();
     stream_buffers = first ? 2'b01 : 2'b10;
     stream_percent = 50;
     stream_on = 1'b1;
-    rebuild(first, -1, $urandom_range(PASSES - 1), $urandom_range(PASS_CLOCKS - 40, 10));
+    rebuild(first, $urandom_range(PASSES - 1), $urandom_range(PASS_CLOCKS - 40, 10));
     repeat ($urandom_range(30, 5)) @(negedge clk);
-    rebuild(first, -1);
+    rebuild(first);
     stream_on = 1'b0;
     repeat (PRODUCT_EDGES + 2) @(negedge clk);
 
@@ -489,16 +642,28 @@ module lut_slice_tb;
     stream_buffers = first ? 2'b10 : 2'b01;
     stream_percent = 100;
     stream_on = 1'b1;
-    inverting = $urandom_range(QUALIFIERS - 1);
-    rebuild(!first, inverting, $urandom_range(2), $urandom_range(PASS_CLOCKS - 40, 10));
+    inverting_table($urandom_range(QUALIFIERS - 1));
+    rebuild(!first, $urandom_range(2), $urandom_range(PASS_CLOCKS - 40, 10));
     repeat ($urandom_range(30, 5)) @(negedge clk);
-    rebuild(!first, inverting);
+    rebuild(!first);
     stream_on = 1'b0;
     repeat (PRODUCT_EDGES + 2) @(negedge clk);
 
     sweep(!first);
     stream(2'b11, 100, 500);
     stream(2'b11, 70, 300);
+
+    // table of the reference model over the first one, beside lookups of the inverted one
+    qualified_table();
+    stream_buffers = first ? 2'b01 : 2'b10;
+    stream_percent = 100;
+    stream_on = 1'b1;
+    rebuild(first);
+    stream_on = 1'b0;
+    repeat (PRODUCT_EDGES + 2) @(negedge clk);
+
+    sweep(first);
+    stream(2'b11, 100, 500);
     finish_run();
   end
 endmodule
