@@ -156,18 +156,8 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-1024
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-.PHONY: handoff
-handoff:
-	$(MAKE) views-lut_slice views-olivenite_lut
-	for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level && \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def build/handoff/$$level/ && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$$level*_*.lib build/handoff/$$level/ && \
-	  cp build/$$level/views/$$level*_*.spef build/handoff/$$level/ && \
-	  cp constraints/$$level.sdc constraints/$$level.shift.sdc build/handoff/$$level/ || exit 1; \
-	done
-	ls -l build/handoff/*
+# hand-off views of both levels
+-include scripts/handoff.mk
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's own checks;
 # a failure does not stop the rest, and the last line says whether all passed
