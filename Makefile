@@ -22,6 +22,8 @@ help:
 	@echo "bench-LEVEL        sign-off's lock, design, bench and mutant checks"
 	@echo "early-LEVEL        sign-off's early checks on the placed DEF"
 	@echo "check-cases, check-scan, check-reset-x, check-flat-timing, check-utilization, check-floorplan-LEVEL, flow-check-LEVEL"
+	@echo "power-sources      feed points of the static drop analysis from both layouts (check-power-sources, check-ir-sum)"
+	@echo "check-handoff      the hand-off SDC read back into a fresh timer"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "ci                 the test command that CI runs"
 	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
@@ -141,7 +143,6 @@ check-cases:
 ci:
 	$(MAKE) check-cases
 	$(MAKE) kit
-
 	$(MAKE) synth-lut_slice synth-olivenite_lut
 	$(MAKE) bench-lut_slice bench-olivenite_lut
 	$(MAKE) coverage-lut_slice coverage-olivenite_lut
@@ -159,8 +160,8 @@ ci:
 # hand-off views of both levels
 -include scripts/handoff.mk
 
-# every level from a clean checkout to GDS, then the whole sign-off and the project's own checks;
-# a failure does not stop the rest, and the last line says whether all passed
+# every level from a clean checkout to GDS, then the whole sign-off, the project's own checks and
+# the hand-off views; a failure does not stop the rest, and the last line says whether all passed
 SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) kit synth-lut_slice synth-olivenite_lut
@@ -169,7 +170,8 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || status=1; \
-	for check in check-scan check-reset-x check-flat-timing check-utilization check-1024; do \
+	for check in check-cases check-scan check-reset-x check-flat-timing check-utilization \
+	  check-power-sources check-ir-sum handoff check-1024; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failures above"; exit 1; fi

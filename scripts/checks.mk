@@ -124,6 +124,29 @@ check-utilization: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) 
 	@echo "parasitics: $(PARASITICS)"
 	@cat $(CHECK_DIR)/utilization/olivenite_lut.table
 
+# supply feed points of both levels, from the routed layouts
+POWER_DIR ?= build/power
+power-sources = SOURCES_OUT=$(1) SOURCES_TOP_DEF=$(LAYOUT_olivenite_lut)/final.def \
+	SOURCES_SLICE_DEF=$(LAYOUT_lut_slice)/final.def SOURCES_SLICE_LEF=$(LAYOUT_lut_slice)/views/lut_slice.lef \
+	KIT_DIR=$(CHECK_KIT) openroad -exit -no_init scripts/power_sources.tcl
+
+.PHONY: power-sources check-power-sources
+
+power-sources:
+	$(call power-sources,signoff)
+
+check-power-sources:
+	@rm -rf $(POWER_DIR)/sources && mkdir -p $(POWER_DIR)/sources
+	@$(call power-sources,$(POWER_DIR)/sources) > $(POWER_DIR)/sources/power_sources.log 2>&1 \
+	  || { tail -n 5 $(POWER_DIR)/sources/power_sources.log; exit 1; }
+	@status=0; \
+	for level in lut_slice olivenite_lut; do \
+	  diff -q signoff/$$level.sources.toml $(POWER_DIR)/sources/$$level.sources.toml \
+	    || { diff signoff/$$level.sources.toml $(POWER_DIR)/sources/$$level.sources.toml | head -n 10; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "feed points: both levels match their layouts"; else echo "feed points: run make power-sources"; fi; \
+	exit $$status
+
 # hand-off views read back into a fresh timer, with the hand-off SDC and with the project's
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check
@@ -166,3 +189,12 @@ check-handoff:
 	  tclsh scripts/compare_handoff.tcl > $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
 	cat $(HANDOFF_CHECK_DIR)/summary.txt; \
 	exit $$status
+
+# static drop of both levels added per rail, against the 3% of the supply that the rail may lose
+IR_SUM_SLICE ?= build/signoff/lut_slice/report.json
+IR_SUM_TOP ?= build/signoff/olivenite_lut/report.json
+
+.PHONY: check-ir-sum
+
+check-ir-sum:
+	scripts/check_ir_sum.py --slice $(IR_SUM_SLICE) --top $(IR_SUM_TOP)

@@ -1,4 +1,4 @@
-include = "signoff/lut_slice.limits.toml"
+include = ["signoff/lut_slice.limits.toml", "signoff/lut_slice.sources.toml"]  # feed points from scripts/power_sources.tcl
 design = "designs/lut_slice.json"
 patience = 3
 
@@ -12,7 +12,6 @@ gds = "build/lut_slice/final.gds"
 top = "lut_slice_tb"
 files = ["tb/clock_gate_watch.sv", "tb/clock_gate_probe.sv", "tb/lut_slice_tb.sv"]
 plusargs = ["+slice_id=0 +clock_gates", "+slice_id=1 +clock_gates", "+slice_id=2 +clock_gates", "+slice_id=3 +clock_gates"]
-
 
 [[mode]]
 name = "func"

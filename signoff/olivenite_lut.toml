@@ -1,4 +1,4 @@
-include = "signoff/olivenite_lut.limits.toml"
+include = ["signoff/olivenite_lut.limits.toml", "signoff/olivenite_lut.sources.toml"]  # feed points from scripts/power_sources.tcl
 design = "design.json"
 patience = 3
 

@@ -17,7 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 16.0 -offset 2.0 -snap_to_grid
+# The chip feeds the block only at both ends of each TopMetal2 strap, so the straps run out to the die edge.
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 16.0 -offset 2.0 -snap_to_grid -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
