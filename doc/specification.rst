@@ -470,15 +470,19 @@ registers.
 
 Inside a slice, each buffer's three 256x64 macros (784.48 x 118.78 um, pins
 on one long edge) form one column with aligned bit positions. From the bottom
-up: macro 0 (MX, pins up), an 80 um shared pin channel, macro 1 (R0, pins
-down), a 2 um gap, macro 2 (MX, pins up) and a 50 um pin channel, 488.3 um in
+up: macro 0 (MX, pins up), a 100 um shared pin channel, macro 1 (R0, pins
+down), a 2 um gap, macro 2 (MX, pins up) and a 30 um pin channel, 488.3 um in
 all. The shared channel takes the 692 pins of two facing macros, their
-tie-offs, the select logic and the hold delay cells. The buffer's select
-register sits in that channel, within about 300 um of every DOUT pin it
-collects. The A and B columns stand side by side near the west edge with a
-2 um gap, because the macros' edge shapes cannot abut. The lookup multiply
-sits east of the columns, the qualifier units fill the east part of the band,
-and the product output register sits at the east edge.
+tie-offs, the select logic, the hold delay cells and the vertex outputs on
+their way east. The buffer's select register sits in that channel, within
+about 300 um of every DOUT pin it collects. The top channel holds only the
+pin logic of macro 2. The A and B columns stand side by side near the west
+edge with a 60 um gap. The 128 DIN and DOUT nets of each macro 2 must cross
+macro 1, where only TopMetal1 runs upright, and the router counts one
+TopMetal1 track for each 7.2 um, which is 109 tracks across a column. The gap
+gives the nets that do not fit a way down on Metal2 and Metal4. The lookup
+multiply sits east of the columns, the qualifier units fill the east part of
+the band, and the product output register sits at the east edge.
 
 The macros block Metal1 to Metal4, so signals cross them vertically on
 TopMetal1 and horizontally on Metal5. Slices route on Metal1 to TopMetal1 and
@@ -538,12 +542,12 @@ Slice outline
 The slice's die is 3031.68 x 492.2 um, 6316 sites across. Rows are whole
 multiples of 3.78 um, so the core runs from y = 3.78 to 491.4 um (x = 0.48 to
 3031.2 um), and the via stack on the top rail needs the 0.8 um above it.
-Column A stands at x = 40 to 824.48 um and column B at x = 826.48 to 1610.96
+Column A stands at x = 40 to 824.48 um and column B at x = 884.48 to 1668.96
 um, 40 um from the west edge so that the strip west of the columns carries the
 ``rb_`` pins down to the channels. The column hangs from the core top, so
 macro 0 starts at y = 3.06 um. With 5 um of rows cut beside every macro, the
-shared channel has 70 um of rows, the top channel 45 um and the west strip 35
-um. Pins are on Metal3: ``scan_`` at the bottom of the west edge, then
+shared channel has 90 um of rows, the top channel 25 um, the gap between the
+columns 50 um and the west strip 35 um. Pins are on Metal3: ``scan_`` at the bottom of the west edge, then
 ``clk``, ``rst_n``, ``slice_id`` and ``lkp_`` level with the shared channel,
 and ``rb_`` above them; ``prod_`` is on the middle 60% of the east edge. The
 supply pins are vertical TopMetal1 straps, 2.2 um wide at a 72.96 um pitch,

@@ -14,7 +14,7 @@ set levels {
       {supply_layer TopMetal1}
       {utilization 0.55 0.72}
       {macro_count RM_IHPSG13_1P_256x64_c2_bm_bist 6}
-      {columns RM_IHPSG13_1P_256x64_c2_bm_bist {MX R0 MX} {80.0 2.0} 50.0 2.0}
+      {columns RM_IHPSG13_1P_256x64_c2_bm_bist {MX R0 MX} {100.0 2.0} 30.0 60.0}
       {keepout RM_IHPSG13_1P_256x64_c2_bm_bist 5.0}
       {pin_edges {prod_* east * west}}
     }

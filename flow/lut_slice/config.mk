@@ -53,7 +53,11 @@ export POST_DETAIL_PLACE_TCL = $(slice_dir)/place_reports.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Left to itself the tree builder keeps to the buf_1 family, which added a
+# quarter to the latency, and a distance between buffers made the tree deeper
+# still. Strong buffers and inverters with no set distance take the slice's
+# tree from 13 to 17 levels and 2.2 ns down to 9 to 13 levels and 1.5 ns.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export PRE_CTS_TCL = $(slice_dir)/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(slice_dir)/cts_repair.tcl

@@ -1,10 +1,17 @@
 # column geometry, um
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set column_origin_x 40.0
-set column_gap 2.0
 set stack_gap 2.0
-set shared_channel 80.0
-set top_channel 50.0
+
+# Every net to the top macro of a column crosses the middle macro, where only
+# TopMetal1 runs upright, one track for each 7.2 um gcell. That is fewer tracks
+# than the 128 DIN and DOUT nets of a top macro, so the 60 um gap between the
+# columns gives the rest a Metal2 and Metal4 way down. The shared channel also
+# carries the vertex outputs east and takes 20 um from the top channel, which
+# holds only the top macros' pin logic.
+set column_gap 60.0
+set shared_channel 100.0
+set top_channel 30.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
