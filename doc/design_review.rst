@@ -35,11 +35,16 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        take their 692 pins, the tie-offs, the select logic and the hold cells.
      - high
      - Shared channel 80 um, single channel 50 um, table macros moved to the
-       west strip, bands of 492 um with 20 um channels.
-     - Slice global route in every routed run (``runs/``, slice routing).
-       Detailed routing is clean, but global routing still ends 54 tracks over
-       the router's derated capacity on TopMetal1 and in column B's shared
-       channel, so zero overflow is not met and the item stays open.
+       west strip, bands of 492 um with 20 um channels. After routing: a
+       shared channel of 100 um, a top channel of 30 um and a 60 um gap
+       between the columns.
+     - Slice global route in every routed run (``runs/``, slice routing and
+       slice closure). A 60 um gap between the columns and a 100 um shared
+       channel (30 um top channel) took the overflow from 54 to 32 tracks at
+       the first global route and from 24 to 12 after repair. The 128 DIN and
+       DOUT nets of each macro 2 cross macro 1 on TopMetal1, which the router
+       counts at 109 tracks a column, so zero overflow is not met and the item
+       stays open in ``signoff/pending``. Detailed routing is clean.
    * - DR-03
      - A core reset during a transfer let an acknowledge already in the
        synchronizer reach ``reg_ack``, after which every acknowledge came one

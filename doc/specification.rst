@@ -487,9 +487,13 @@ the band, and the product output register sits at the east edge.
 The macros block Metal1 to Metal4, so signals cross them vertically on
 TopMetal1 and horizontally on Metal5. Slices route on Metal1 to TopMetal1 and
 have their supply pins on TopMetal1, with Metal5 straps over the macros to the
-macros' Metal4 supply pins. The top routes up to TopMetal2, whose straps join
-the slices' TopMetal1 pins. The static drop limit of 3% per rail is shared
-between the levels, whose drops add: 1.5% to the top and 1.5% to each slice.
+macros' Metal4 supply pins. The top routes up to TopMetal2, whose straps run from the west to
+the east die edge and join the slices' TopMetal1 pins. The chip feeds the
+block only at both ends of every TopMetal2 strap, so the static drop is
+analysed with those ends held at the supply at the top, and with the top's
+via stacks on its pins held at the supply in the slice. The limit of 3% per
+rail is shared between the levels, whose drops add: 1.5% to the top and 1.5%
+to each slice.
 
 Budgets
 -------

@@ -33,8 +33,17 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-22, top, finish, +0.268, 0, +0.217/+0.071, 0, 0, "152,420", :doc:`olivenite_lut_route`
    slice-route-27, slice, finish, +0.224, 0, +0.174/+0.063, gr 54, 0, "432,627", :doc:`outline`
    top-route-26, top, finish, +0.342, 0, +0.257/+0.096, 0, 0, "149,044", :doc:`outline`
+   slice-gr-1 to 17, slice, global route, n/a, n/a, n/a, "gr 28 to 139", n/a, n/a, :doc:`slice_closure`
+   slice-route-28, slice, finish, +0.265, 0, +0.178/+0.075, "gr 32, 12 after repair", 0, "432,464", :doc:`slice_closure`
+   top-route-27, top, finish, n/a, n/a, "flat +0.125 on pix_in", 0, n/a, n/a, :doc:`flat_timing`
+   top-route-28, top, finish, +0.218, 0, +0.233/+0.078, 0, 0, "144,130", :doc:`signoff`
+   top-route-29, top, finish, +0.392, 0, +0.258/+0.089, 0, 0, "138,471", :doc:`signoff`
 
-The slice's
+Slice run 28 and top run 28 are the layouts of release 1.0. Top run 27 put the
+top on slice run 28's views with its TopMetal2 straps still ending at the
+core, and was stopped before its drc once run 28 had carried them to the die
+edge. Top run 29 used views extracted with the technology LEF's cut
+resistances; its commit was reverted (run record *Sign-off*). The slice's
 placement runs use its synthesized netlist with 2,594 flops from run 7 on;
 the top's runs 1 to 4 use a stand-in view of the slice, and runs 5 to 7 the
 slice's own views written from slice-place-12.
