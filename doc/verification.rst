@@ -271,7 +271,9 @@ mutants, control logic, both benches  19 of 20              20 of 20 (100%)
 RTL simulation of the main bench      6.8 s                 1.9 s
 ====================================  ====================  ====================
 
-The bars are 26 of 30 and 14 of 20 with the main bench alone. The ``bench``
+The bars are 26 of 30 and 14 of 20 with the main bench alone, and the
+release runs of the slice (run record *Sign-off*) gave the same 90.0% and
+95.0% with the bars applied. The ``bench``
 check passes with 8 of 8 items. Coverage is 100% of lines (395 of 395) and
 99.4% of branches (155 of 156) with the main bench alone. The branch not
 reached is the scan-mode arm of ``reset_sync``. All five runs pass on the

@@ -1,0 +1,554 @@
+Olivenite-LUT chip integration
+==============================
+
+The chip takes ``olivenite_lut`` as one hard block on IHP SG13G2. It holds
+four hardened ``lut_slice`` partitions and two RM_IHPSG13_1P_64x64_c2_bm_bist
+table macros, and each slice holds six RM_IHPSG13_1P_256x64_c2_bm_bist buffer
+macros, so the block contains 26 SRAM macros and no RM_IHPSG13_1P_1024x64.
+Pixels enter on the west edge and leave on the east edge, the register port
+sits on the north edge and the scan ports on the south edge. Function and
+registers are defined in :doc:`specification` and :doc:`interface`.
+
+Unless a line says otherwise, figures come from the release run, a clean
+checkout of commit cde6026 built and signed off with ``make signoff`` (slice
+run 28, top run 28, run record *Sign-off*). Pin positions and chain lengths
+were read from its routed layouts, and clock latencies from its hand-off
+views.
+
+Outline
+-------
+
+The origin is the lower left corner of the die, and the block is placed in
+R0. The abstract declares no symmetry. All coordinates are in um.
+
+====================  ==============================================
+item                  value
+====================  ==============================================
+die                   (0, 0) to (3321.52, 2090.00), 6.94 mm2
+core                  (10.08, 11.34) to (3311.52, 2079.00)
+core margins          west 10.08, east 10.00, south 11.34, north 11.00
+site                  CoreSite, 0.48 x 3.78
+rows                  547 rows of 6878 sites, row 0 at y = 11.34 (N),
+                      cut around the slices and table macros
+routing tracks        Metal2 and Metal3 at 0.48 (x) and 0.42 (y),
+                      starting at 0.48 and 0.42
+manufacturing grid    0.005
+====================  ==============================================
+
+The pins lie on the Metal2 and Metal3 tracks. Where the chip's tracks and rows
+start on the same grids, an origin on a multiple of 0.48 in x and 3.78 in y
+keeps the pins on the chip's tracks and the block's rows on the chip's sites.
+
+==============================  ===============  ===========  ======================
+instance                        cell             orientation  origin
+==============================  ===============  ===========  ======================
+``u_slice0``                    lut_slice        R0           (199.68, 1548.54)
+``u_slice1``                    lut_slice        R0           (199.68, 1036.14)
+``u_slice2``                    lut_slice        R0           (199.68, 523.74)
+``u_slice3``                    lut_slice        R0           (199.68, 11.34)
+``u_tables.u_active.u_macro``   64x64 table      R90          (10.08, 1294.44)
+``u_tables.u_staged.u_macro``   64x64 table      R90          (10.08, 499.80)
+==============================  ===============  ===========  ======================
+
+A slice is 3031.68 x 492.2 um. The 20.2 um channels between the slices hold
+clock and repair buffers, the core reset synchronizer and 38 flops of the
+pixel delay line (``u_delay``).
+
+Layers
+~~~~~~
+
+Signals are routed on Metal1 to TopMetal1 at the top and inside the slices.
+TopMetal2 carries only the supply straps of the top (see `Supplies`_), which
+join the top's TopMetal1 straps and the slices' TopMetal1 supply pins. The
+abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so no layer is left free above the block and the chip must route
+around it. The block's own routing also uses the core margins to reach its
+pins.
+
+Pins
+----
+
+Signal pins are rectangles of 0.72 x 0.20 um that touch the die edge: Metal3
+on the west and east edges, 0.72 um deep in x, and Metal2 on the north and
+south edges, 0.72 um deep in y. Positions are pin centres along the edge. A
+bus runs with ascending bit numbers in the direction of ascending position,
+and the pitch is a mean because every pin is snapped to a track. The tables
+were read from the routed top with the command below, and the hand-off DEF
+has the same pins.
+
+::
+
+  sed -n '/^PINS/,/^END PINS/p' build/olivenite_lut/final.def | awk '
+    $1 == "-" { name = $2; signal = $0 !~ /USE (POWER|GROUND)/ }
+    signal && $2 == "LAYER" { layer = $3 }
+    signal && $2 == "FIXED" { x = $4 / 1000; y = $5 / 1000
+      edge = x < 1 ? "west" : y < 1 ? "south" : y > 2089 ? "north" : "east"
+      print edge, (edge ~ /west|east/ ? y : x), name, layer }' | sort -k1,1 -k2,2n
+
+West edge (Metal3, x = 0 to 0.72):
+
+=======================  ======  ======  =====
+pins                     y from  y to    pitch
+=======================  ======  ======  =====
+``pix_in_eol``           36.96
+``pix_in_rgb[0:18]``     47.88   244.44  10.92
+``clk``                  255.78
+``rst_n``                266.70
+``pix_in_rgb[19:35]``    277.62  452.34  10.92
+``pix_in_sof``           463.26
+``pix_in_valid``         474.18
+=======================  ======  ======  =====
+
+East edge (Metal3, x = 3320.80 to 3321.52):
+
+=======================  =======  =======  =====
+pins                     y from   y to     pitch
+=======================  =======  =======  =====
+``pix_out_eol``          850.08
+``pix_out_rgb[0:35]``    860.58   1219.26  10.25
+``pix_out_sof``          1229.76
+``pix_out_valid``        1239.84
+=======================  =======  =======  =====
+
+North edge (Metal2, y = 2089.28 to 2090.00):
+
+=======================  ======  ======  =====
+pins                     x from  x to    pitch
+=======================  ======  ======  =====
+``reg_ack``              86.88
+``reg_addr[0:11]``       91.68   146.40  4.97
+``reg_clk``              151.20
+``reg_rdata[0:31]``      156.00  309.12  4.94
+``reg_req``              313.92
+``reg_rst_n``            319.20
+``reg_wdata[0:31]``      324.00  477.12  4.94
+``reg_write``            481.92
+=======================  ======  ======  =====
+
+South edge (Metal2, y = 0 to 0.72):
+
+=======================  ======  ======  =====
+pins                     x from  x to    pitch
+=======================  ======  ======  =====
+``scan_en``              86.88
+``scan_in[0:8]``         91.68   129.60  4.74
+``scan_mode``            134.40
+``scan_out[0:8]``        139.20  177.12  4.74
+=======================  ======  ======  =====
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Both
+pins are the TopMetal2 straps of the top, 3.0 um wide, running east to west
+across the whole die (x = 0 to 3321.52) with the two nets alternating every
+8 um.
+
+=====  =========  ======  ==============================
+net    layer      straps  strap centre lines
+=====  =========  ======  ==============================
+VDD    TopMetal2  129     y = 22 + 16 k, k = 0 to 128
+VSS    TopMetal2  130     y = 14 + 16 k, k = 0 to 129
+=====  =========  ======  ==============================
+
+Inside, the straps reach the standard cells through TopMetal1 straps every
+37.8 um per net and the Metal1 rails. They reach each slice through TopVia2
+stacks on its TopMetal1 supply pins (2.2 um wide, 72.96 um pitch), and each
+slice reaches its buffer macros through Metal5 straps.
+
+Feed points
+~~~~~~~~~~~
+
+The static drop analysis takes the supply as ideal at the points listed in
+``signoff/olivenite_lut.sources.toml``, which ``make power-sources`` writes
+from the routed layout. The chip must feed the block at these places: both
+ends of every TopMetal2 strap, where the strap meets the west edge (x = 0) and
+the east edge (x = 3321.52) of the die, VDD to the VDD straps and VSS to the
+VSS straps. The analysis puts one point on each end, on the strap centre line
+1.5 um in from the edge (x = 1.5 and 3320.02), which gives 258 points on VDD
+and 260 on VSS. No supply enters from the north or south edge. The drop of the
+chip's own network up to the die edge is not part of the block's budget
+below.
+
+For the slice, the analysis takes as ideal every TopVia2 stack of the top
+over a slice supply pin, one every 16 um along each pin. Each of the four
+slices has 1326 such stacks on VDD and 1254 on VSS, and
+``signoff/lut_slice.sources.toml`` lists those of ``u_slice0``. These points
+belong to the top's own grid and ask nothing of the chip. ``make
+check-power-sources`` writes both files again from the routed layouts and
+fails on any difference.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop limit is 3% of the supply per rail (36 mV), shared between
+the levels because their drops add. ``make check-ir-sum`` adds the worst drop
+of each rail from the two sign-off reports and fails above 3%.
+
+==================  =============  ====================  ====================
+level               share          VDD                   VSS
+==================  =============  ====================  ====================
+olivenite_lut       1.5% (18 mV)   0.1388% (1.67 mV)     0.1424% (1.71 mV)
+lut_slice           1.5% (18 mV)   0.0650% (0.78 mV)     0.0659% (0.79 mV)
+sum                 3% (36 mV)     0.2038% (2.45 mV)     0.2083% (2.50 mV)
+==================  =============  ====================  ====================
+
+Both levels were analysed with the supply ideal at the feed points above.
+
+The power on the workload is 92.6 mW for the whole block, 19.0 mW of it in
+each slice. Activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+Clocks
+------
+
+====================  =========  ================================  =================================
+clock                 pin        functional mode                   shift mode
+====================  =========  ================================  =================================
+``clk``               west       6.666 ns (150 MHz)                40 ns (25 MHz)
+``reg_clk``           north      40 ns (25 MHz), asynchronous      40 ns (25 MHz)
+====================  =========  ================================  =================================
+
+Both clocks carry a setup uncertainty of 0.2 ns and a hold uncertainty of
+0.05 ns, and every cell and net delay a derate of 0.95 early and 1.05 late.
+Jitter at the pins must fit within that uncertainty. Every crossing between
+the clocks is a two-flop synchronizer or held data qualified by one. The
+register port's request crossing needs ``clk`` to run at least as fast as
+``reg_clk``, and the bound on ``reg_ack`` after a core reset assumes a
+``reg_clk`` period of at least five ``clk`` periods.
+
+The block contains its own clock trees, which start at the pins. The chip
+brings each clock to its pin and treats the pin as a sink with the block's
+insertion delay. The Liberty models carry that delay as minimum and maximum
+clock tree paths. The block was timed with an sg13g2_buf_2 driving each
+clock pin, so the chip's driver must give a transition no slower than that
+driver gives.
+
+The figures below were read from the hand-off views (netlist, SPEF and
+hand-off SDC of the functional mode) with the timer. Latencies are late
+arrivals from the pin, derate included.
+
+===========================================  ================  ================
+figure                                       slow              fast
+===========================================  ================  ================
+``clk`` pin transition                       0.086 ns          0.039 ns
+``clk`` pin capacitance                      22.7 fF           25.2 fF
+``clk`` to the top's 1,163 registers, mean   2.65 ns           1.07 ns
+``clk`` to the top's registers, range        2.55 to 2.92 ns   1.01 to 1.15 ns
+``clk`` to the slices' clock pins            1.05 to 1.07 ns   0.42 to 0.44 ns
+slice clock pin to its 2,594 registers       1.34 to 1.66 ns,  0.58 to 0.71 ns,
+                                             mean 1.43 ns      mean 0.62 ns
+``clk`` to the two table macros              1.97, 1.97 ns     0.78, 0.77 ns
+``reg_clk`` pin transition                   0.102 ns          0.044 ns
+``reg_clk`` to its 85 registers              0.40 ns           0.16 ns
+===========================================  ================  ================
+
+The table macros are clocked early on purpose, so that a table read meets the
+registers after it.
+
+Port budgets
+------------
+
+Each port delay counts from the clock as it arrives at the block's
+registers, not at the clock pin. The project's SDC takes the mean arrival
+over the registers of the clock. The hand-off SDC names a reference register
+instead (``-reference_pin``): ``u_delay.pixel_stage[6][33]`` for ``clk``,
+whose clock arrives at 2.663 ns (slow) and 1.056 ns (fast), and
+``u_register_port.reg_rdata[20]`` for ``reg_clk``. The chip's registers on
+these ports must therefore be clocked in step with the block's registers. An
+offset between them comes out of the chip's share.
+
+========================================================  ========  ==============  ==============
+ports                                                     clock     input max/min   output max/min
+========================================================  ========  ==============  ==============
+``pix_in_*``                                              clk       3.0 / 0.0 ns
+``pix_out_*``                                             clk                       2.7 / 0.0 ns
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``   reg_clk   20.0 / 0.0 ns
+``reg_ack``, ``reg_rdata``                                reg_clk                   20.0 / 0.0 ns
+``scan_in[0:7]``, ``scan_out[0:7]``                       clk       3.0 / 0.0 ns    2.7 / 0.0 ns
+``scan_in[8]``, ``scan_out[8]``                           reg_clk   20.0 / 0.0 ns   20.0 / 0.0 ns
+========================================================  ========  ==============  ==============
+
+An input delay of 3.0 ns gives the chip 3.0 ns from the clock edge at the
+block's registers to the pin, for its clock to output and wire. An output
+delay of 2.7 ns leaves the chip 2.7 ns from the pin to its capturing register,
+setup included. The minimum delays of 0.0 mean that an input must not change
+before the clock edge at the block's registers, and that an output may change
+right at that edge, so the chip's capturing register must meet its hold with
+its own wire and clock delays. The scan ports are idle in this mode
+and take the budgets of the other ports of their clock.
+
+In the shift mode every port has 10.0 ns in and out, and a minimum of 0.0 ns.
+``rst_n`` and chains 0 to 7 count from ``clk``, ``reg_rst_n`` and chain 8 from
+``reg_clk``, and ``scan_en`` from both.
+
+Every input is driven by an sg13g2_buf_2 and every output loads 10 fF. A
+weaker driver or a larger load changes the block's own delays, and the
+budgets hold only with these.
+
+Resets
+------
+
+=============  =========  =======================================  ========================================
+reset          clock      synchronizer                             release
+=============  =========  =======================================  ========================================
+``rst_n``      clk        ``u_core_reset``, then one in each       core at the second rising edge of
+                          slice (``u_reset``)                      ``clk`` after ``rst_n`` rises, first
+                                                                   pixel taken at the third
+``reg_rst_n``  reg_clk    ``u_port_reset``                         port at the second rising edge of
+                                                                   ``reg_clk``, first request once the
+                                                                   core is seen ready
+=============  =========  =======================================  ========================================
+
+Both resets are active low. An assertion acts at once, without a clock, and
+the pixel outputs are zero from the assertion until 12 clocks after the first
+input after release. The release passes through a two-flop synchronizer in
+its own domain, so it may come at any time relative to the clock. The wire
+from each reset pin to its first synchronizer stage is bounded to 6.666 ns,
+counted from the pin without clock latency, and has no hold check. The
+outcome of each reset alone and during a transfer is stated in
+:doc:`interface`.
+
+The chip must guarantee the following:
+
+* ``rst_n`` and ``reg_rst_n`` are free of glitches, because any low pulse
+  resets its domain.
+* Both are asserted after power-up, because the block has no power-on reset.
+* The clock of a domain runs for at least two edges after its release.
+* In a test mode both are held high while the chains shift.
+
+The resets do not clear the SRAM macros, whose contents are undefined after
+power-up. ``scan_mode`` bypasses the synchronizers and takes each reset
+straight from its pin.
+
+Test mode
+---------
+
+Scan is full, with every flop a scan flop. Chains run per clock domain and
+have no lockup latches, and no chain ends on a synchronizer's first stage.
+
+=============  ======================================================
+pin            use
+=============  ======================================================
+``scan_mode``  1 in every test mode: opens every clock gate and
+               bypasses the reset synchronizers. 0 in the functional
+               mode.
+``scan_en``    1 to shift, 0 to capture. It reaches the registers of
+               both clocks through a buffer tree.
+``scan_in``    chain inputs, 0 to 7 on ``clk``, 8 on ``reg_clk``
+``scan_out``   chain outputs, same numbering
+=============  ======================================================
+
+Both clocks shift at 40 ns (25 MHz). No chain crosses between them.
+
+Each of chains 0 to 7 runs through the top's own flops and then through two
+chains of one slice: chain 2s through chains 0 and 1 of slice s, and chain
+2s + 1 through its chains 2 and 3. Chain 8 holds the register port. The
+lengths below were counted from ``build/olivenite_lut/scan_chains.txt`` and
+``build/lut_slice/scan_chains.txt`` of the release run. These files list
+every chain's flops in shift order, are rewritten by each placement, and are
+the reference for the layout that they come with.
+
+=====  ========  =========  =============  =============  ======
+chain  clock     own flops  slice chains   slice flops    length
+=====  ========  =========  =============  =============  ======
+0      clk       140        u_slice0 0, 1  649 + 649      1438
+1      clk       140        u_slice0 2, 3  648 + 648      1436
+2      clk       140        u_slice1 0, 1  649 + 649      1438
+3      clk       182        u_slice1 2, 3  648 + 648      1478
+4      clk       140        u_slice2 0, 1  649 + 649      1438
+5      clk       142        u_slice2 2, 3  648 + 648      1438
+6      clk       140        u_slice3 0, 1  649 + 649      1438
+7      clk       139        u_slice3 2, 3  648 + 648      1435
+8      reg_clk   85                                       85
+=====  ========  =========  =============  =============  ======
+
+The 11,624 flops of the block are on these chains, and the longest takes
+1478 shift cycles (59.1 us at 40 ns). ``make check-scan`` shifts through
+every chain at both levels on the routed netlists.
+
+Hand-off
+--------
+
+``make handoff`` (``scripts/handoff.mk``) collects both levels in
+``build/handoff/LEVEL/``. It runs the layout flow only where a layout or a
+view is missing or older than its database, copies the layout and views,
+writes the netlist and one SDC per mode, copies ``scripts/setup_kit.sh`` and
+the rebank record to ``build/handoff/``, and ends with ``make check-handoff``.
+
+===========================  ==========================================================
+file                         contents
+===========================  ==========================================================
+``LEVEL.gds``                full layout, with the SRAM macros and, at the top, the
+                             slices merged in. Standard-cell fill, no metal fill.
+``LEVEL.lef``                abstract: outline, pins with antenna figures, every layer
+                             obstructed over the outline
+``LEVEL.def``                routed layout, the portable database
+``LEVEL.odb``                the layout tool's own database, which OpenROAD can't
+                             read. Use the DEF.
+``LEVEL.v``                  netlist from the final database, without fill cells and
+                             with the antenna diodes, so that it matches the SPEF
+``LEVEL_CORNER.lib``         timing model of one corner
+``LEVEL_CORNER.spef``        parasitics of one corner
+``LEVEL.func.sdc``           stand-alone SDC of the functional mode
+``LEVEL.shift.sdc``          stand-alone SDC of the shift mode
+===========================  ==========================================================
+
+=======  ===================  ================================  =====================
+corner   cells                SRAM macros                       wire capacitance
+=======  ===================  ================================  =====================
+slow     1.08 V, 125 C        1.08 V, 125 C                     1.12 x extracted
+typ      1.20 V, 25 C         1.20 V, 25 C                      1.0 x extracted
+fast     1.32 V, -40 C        1.32 V, -55 C                     0.88 x extracted
+=======  ===================  ================================  =====================
+
+Each timing model is written in a session of its own (``make views-LEVEL``,
+``flow/LEVEL/write_views.tcl``), because with several corners loaded the fast
+model took the slow clock to output. The session reads the final database,
+the corner's Liberty and the project's SDC without its ``set_driving_cell``
+lines, extracts the parasitics with the kit's one nominal model, scales their
+capacitance for the corner and propagates the clocks. The abstract is written
+in the slow session.
+
+The project's SDC files source the sign-off procedures and test
+``SIGNOFF_MODE``, so other timers can't read them. Each hand-off SDC is
+therefore written from the final database with ``SIGNOFF_MODE`` set for its
+mode, the parasitics of all three corners loaded and the clocks propagated,
+and ``scripts/write_handoff_sdc.tcl`` then makes it plain SDC. It holds one
+reference register for all corners (see `Port budgets`_). ``make
+check-handoff`` reads every level, mode and corner back in a fresh timer with
+the kit's Liberty and the hand-off files, 24 runs in all. It fails on any
+warning or unfound object, and requires the worst setup and hold slack to
+agree with the project's SDC within 0.010 ns.
+
+In the release run ``make signoff`` ran ``make handoff`` on the clean
+checkout after both sign-offs. All 24 runs passed with no unfound object and
+no ``check_setup`` finding, and the largest difference from the project's SDC
+was 0.008 ns (top, fast setup). The worst slack of the functional mode, as a
+fresh timer reads it from the hand-off views and as sign-off reads it:
+
+=============  ======  ===========  ===========  ===========  ===========
+level          corner  setup,       setup,       hold,        hold,
+                       views        sign-off     views        sign-off
+=============  ======  ===========  ===========  ===========  ===========
+olivenite_lut  slow    +0.363 ns    +0.218 ns    +0.212 ns    +0.233 ns
+olivenite_lut  typ     +2.164 ns    +2.121 ns    +0.119 ns    +0.136 ns
+olivenite_lut  fast    +2.703 ns    +2.664 ns    +0.058 ns    +0.078 ns
+lut_slice      slow    +0.248 ns    +0.265 ns    +0.175 ns    +0.178 ns
+lut_slice      typ     +1.670 ns    +1.589 ns    +0.118 ns    +0.128 ns
+lut_slice      fast    +2.146 ns    +2.042 ns    +0.064 ns    +0.075 ns
+=============  ======  ===========  ===========  ===========  ===========
+
+In the shift mode the views give at least +5.20 ns of setup slack and the same
+hold slack as in the functional mode. At the top the worst setup path of both
+readings is the same reset recovery check, from ``u_core_reset`` into
+``u_delay.pixel_stage[7][21]``. The two readings differ because of the
+parasitics (see `Open items`_).
+
+Antenna protection
+------------------
+
+The slice places an sg13g2_antennanp diode on every input net that it reads,
+beside the first cell that the net feeds (``flow/lut_slice/port_diodes.tcl``).
+That gives 107 diodes, and the router's antenna repair adds one on
+``scan_mode``, 108 in each slice. The top sees only the slice's abstract,
+which can lack antenna figures on some pins. It therefore places a diode
+beside every slice input pin and beside every load of a slice output
+(``flow/olivenite_lut/slice_diodes.tcl``). That gives 742 diodes, and with 3
+from the router's repair the hand-off layout of the top holds 745.
+
+The top's own ports have no diode. Their abstract carries the gate area
+behind each of the 100 inputs (0.18 to 1.93 um2) and the partial metal areas
+of the block's wires. The chip must check its wires into these pins against
+them and add diodes on its side where the ratio needs them. Sign-off's
+antenna check covered only the block's own wires.
+
+Fill, DRC and LVS
+-----------------
+
+The standard-cell rows are filled with sg13g2_fill_1 to sg13g2_fill_8 only.
+The kit's decap cells break rule M1.b and are not used. The block has no metal
+or active fill, and its density rules were not checked. The chip must fill
+the block's area and check density on its own layout. Because the abstract
+obstructs every layer, this is done on the merged GDS.
+
+Sign-off's ``drc`` and ``lvs`` passed at both levels with the SRAM macros as
+the kit's black boxes. The macros' interiors, and the density rules, are left
+to the chip's DRC and LVS, which read the macros' GDS and CDL from the derived
+kit.
+
+Derived kit
+-----------
+
+Every user of the views needs the derived kit, because the layouts, views and
+sign-off were made from it and because it holds no view of the withdrawn
+RM_IHPSG13_1P_1024x64_c2_bm_bist. ``scripts/setup_kit.sh [DIR]`` (``make
+kit``, default ``build/kit``) builds it from the installed kit:
+
+==================  ==================================================
+folder              source and files left out
+==================  ==================================================
+``DIR/platform``    ``$FLOW_HOME/platforms/ihp-sg13g2``, without the
+                    7 files of the 1024x64 and ``sg13g2_update.py``
+``DIR/sram``        ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``,
+                    without the 8 files of the 1024x64
+==================  ==================================================
+
+``sg13g2_update.py`` is left out because it would fetch the withdrawn macro
+again. The script stamps the sources' checksums in ``DIR/source.sha256``, and
+rebuilds only when a source file or the folder listing has changed, copying
+only what differs. ``make check-1024`` searches the kit and every netlist,
+DEF, database and GDS under ``build/`` for the withdrawn macro, after a
+self-test that plants it and must fail.
+
+Open items
+----------
+
+The items below are not signed off. Each figure names its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - item
+     - figure
+     - source
+   * - slice global route (review item DR-02)
+     - 32 tracks over the router's derated capacity at the end of the first
+       global route and 12 after repair, all but one of each on TopMetal1 in
+       the first gcell over the edges of the buffer macros. Detailed routing
+       is clean.
+     - slice run 28, ``signoff/pending``, run record *Slice closure*
+   * - density rules and macro interiors
+     - not checked
+     - whole sign-off
+   * - metal and active fill
+     - none in the block
+     - left to the chip
+   * - capture with ``scan_mode`` = 1 and ``scan_en`` = 0
+     - not timed, because only the functional and shift modes have an SDC
+     - constraints
+   * - test patterns
+     - none generated, only the shift was checked
+     - ``make check-scan``
+   * - hand-off parasitics
+     - one extraction by the layout flow, with the flow's cut resistances (a
+       tenth of the technology LEF's) and its capacitance scaled per corner.
+       Sign-off extracts with the LEF's cut resistances. At the slow corner a
+       fresh timer with the hand-off SPEF reads the slice's worst setup as
+       +0.248 ns against +0.265 ns at sign-off, and the top's reset recovery
+       check as +0.363 ns against +0.218 ns. The views are therefore about
+       0.15 ns optimistic at the top.
+     - ``make check-handoff`` and whole sign-off, release run
+   * - hand-off LEF, GDS and Liberty
+     - copied, not checked against the layout. ``make handoff`` writes the
+       top's views through the flow's finish target, which merged the top's
+       GDS again from the same database after the top's whole sign-off had
+       read it. The top's release run then checked the rewritten file and
+       passed, but the file that the whole sign-off read was overwritten, so
+       the two were not compared by content.
+     - run record *Sign-off*
+   * - scan chain files
+     - not collected by ``make handoff``. Take them from ``build/LEVEL/`` of
+       the same layout.
+     - ``scripts/handoff.mk``
