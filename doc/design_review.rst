@@ -126,7 +126,7 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        after the buffer's gate.
      - Select-stage slack at each slice placement and routing run; +0.224 ns
        after routing at the slow corner on the final outline (slice run 27),
-       with the macros clocked 0.47 and 0.30 ns early on the first die
+       with the macros clocked 0.47 and 0.30 ns early in slice runs 23 to 27
        (``doc/rebank.rst``).
    * - DR-13
      - R0 and MX macros abutting, and columns touching, broke Metal2 and NWell

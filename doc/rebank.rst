@@ -48,7 +48,7 @@ buffer    advance, slow    advance, fast
 1         0.310 ns         0.139 ns
 ========  ===============  ===============
 
-The advance is smaller than on the first die (0.465 and 0.298 ns at slow),
+The advance is smaller than in slice runs 23 to 27 (0.465 and 0.298 ns at slow),
 because the slice's clock tree is now built from strong buffers and inverters
 and the register branch is shallower, but the select stage gained 0.041 ns.
 

@@ -590,8 +590,8 @@ macros (um2)                559,083      100,978      2,337,310
 
 Standard cells and macros come to about 4.21 to 4.29 mm2. At 62% that needs a
 core of 6.79 to 6.92 mm2, which at 1.6:1 with the 10 um margin gives a die of
-6.90 to 7.03 mm2. A first die of 3340 x 2090 um (6.98 mm2) was used until the
-layouts measured the real growth.
+6.90 to 7.03 mm2. A first outline of 3340 x 2090 um (6.98 mm2) was used until
+the layouts measured the real growth (slice runs 1 to 26, top runs 1 to 22).
 
 The outline was set at RTL freeze from 62% utilization, which is the
 standard-cell and macro area of all levels over the top's core area (its
@@ -606,7 +606,7 @@ included, 16.4% over the synthesized cells with scan flops) and
 rerun on this outline measure the following.
 
 ====================  ==================  ==================
-figure                first die           outline
+figure                first outline       frozen outline
 ====================  ==================  ==================
 die (um)              3340 x 2090         3321.52 x 2090
 die area (mm2)        6.98                6.94

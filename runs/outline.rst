@@ -1,7 +1,7 @@
 Outline at RTL freeze
 =====================
 
-The first die of 3340 x 2090 um was kept until both levels were routed. At RTL
+The first outline of 3340 x 2090 um was kept until both levels were routed. At RTL
 freeze, ``make check-utilization`` on slice routing run 26 and top routing run
 22 measured the whole block at 61.7%: 1,894,426 um2 of cells (scan, clock tree
 and repair included) and 2,337,311 um2 of macros over a core of 6,863,970 um2.
@@ -16,7 +16,7 @@ against 51 in run 26. A probe at 6316 sites gave 54, so the difference is
 placement noise rather than a cost of the width, and 6316 sites were kept.
 
 ============================  ===================  ===================
-figure                        first die (26, 22)   outline (27, 26)
+figure                        first (26, 22)       outline (27, 26)
 ============================  ===================  ===================
 die (um)                      3340 x 2090          3321.52 x 2090
 slice setup, func slow (ns)   +0.215               +0.224
@@ -33,7 +33,7 @@ static drop, top VSS          0.066%               0.099%
 Setup and hold are sign-off's ``slack`` figures; the top's setup column is
 the worst setup-type check, which moved from the reset recovery (+0.268 ns) to
 the table read (+0.342 ns). The flat timing of the whole block, which missed
-hold by 0.115 ns on input ports on the first die, passes on the outline
+hold by 0.115 ns on input ports on the first outline, passes on the final one
 (+0.207 ns setup, +0.021 ns hold at the fast corner). The scan shift, reset,
 utilization, floorplan, flow, equivalence and 1024x64 checks pass on both
 levels.
