@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# scripts/check_scan.py --design design.json --netlist final.v --chains scan_chains.txt
-#   [--block MODULE=NETLIST,CHAINS] --models FILE... --work DIR --simulate 'COMMAND {files} {top}'
+# scripts/check_scan.py --design design.json --netlist final.v --description LEVEL.scan
+#   [--block MODULE=NETLIST,DESCRIPTION] --models FILE... --work DIR --simulate 'COMMAND {files} {top}'
 
 import argparse
 import json
@@ -13,6 +13,7 @@ import time
 from pathlib import Path
 
 SCAN_CELL = re.compile(r"sg13g2_sdf")
+SPARE_PREFIX = "spare_"
 PERIOD_NS = 40
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
@@ -69,10 +70,13 @@ class Netlist:
 
 
 class Chain:
-    def __init__(self, scan_in, scan_out, stated, where):
+    def __init__(self, index, scan_in, scan_out, clock, stated, lockups, where):
+        self.index = index
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.clock = clock
         self.stated = stated
+        self.lockups = lockups
         self.where = where
         self.items = []
         self.flops = []
@@ -81,42 +85,84 @@ class Chain:
         return f"{self.scan_in} -> {self.scan_out}"
 
 
-def read_chains(path):
+class Description:
+    def __init__(self, path):
+        self.path = Path(path)
+        self.design = None
+        self.modes = {}
+        self.chains = []
+        self.spares = {}
+
+
+# The format is described in the integration manual, section Test mode.
+def read_description(path):
     path = Path(path)
     if not path.is_file():
-        raise CheckError(f"{path}: no chain file")
-    header = re.compile(r"chain (?:\d+ )?(scan_in(?:\[\d+\])?) (scan_out(?:\[\d+\])?)(?: (\d+))?")
-    segment = re.compile(r"(\S+) (scan_in(?:\[\d+\])?) (scan_out(?:\[\d+\])?)(?: (\d+))?")
-    chains = []
+        raise CheckError(f"{path}: no scan description")
+    description = Description(path)
+    port = r"(scan_in|scan_out)\[(\d+)\]"
+    header = re.compile(r"chain (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) clock (\S+) length (\d+) lockups (\d+)")
+    mode = re.compile(r"mode (\S+) scan_mode ([01]) scan_en ([01])")
+    segment = re.compile(r"block (\S+) (\S+) (scan_in\[\d+\]) (scan_out\[\d+\]) (\d+)")
+    chain = None
     for number, raw in enumerate(path.read_text().splitlines(), 1):
         where = f"{path}:{number}"
         tokens = raw.split("#", 1)[0].split()
         if not tokens:
             continue
         line = " ".join(tokens)
-        if match := header.fullmatch(line):
-            scan_in, scan_out, stated = match.groups()
-            chains.append(Chain(scan_in, scan_out, int(stated) if stated else None, where))
-        elif not chains:
-            raise CheckError(f"{where}: '{line}' comes before the first chain")
-        elif len(tokens) == 1:
-            chains[-1].items.append(("flop", plain(tokens[0]), where))
+        if chain is None:
+            if tokens[0] == "design" and len(tokens) == 2 and description.design is None:
+                description.design = tokens[1]
+            elif match := mode.fullmatch(line):
+                name, scan_mode, scan_en = match.groups()
+                if name in description.modes:
+                    raise CheckError(f"{where}: mode {name} is given again")
+                description.modes[name] = {"scan_mode": int(scan_mode), "scan_en": int(scan_en)}
+            elif match := header.fullmatch(line):
+                index, scan_in, scan_out, clock, stated, lockups = match.groups()
+                chain = Chain(int(index), scan_in, scan_out, clock, int(stated), int(lockups), where)
+                description.chains.append(chain)
+            elif tokens[0] == "spare" and len(tokens) == 2:
+                description.spares[plain(tokens[1])] = where
+            else:
+                raise CheckError(f"{where}: can't read '{line}'")
+        elif line == "end":
+            chain = None
+        elif tokens[0] == "flop" and len(tokens) == 2:
+            chain.items.append(("flop", plain(tokens[1]), where))
         elif match := segment.fullmatch(line):
-            instance, scan_in, scan_out, stated = match.groups()
-            chains[-1].items.append(("block", (plain(instance), scan_in, scan_out, int(stated) if stated else None), where))
+            instance, module, scan_in, scan_out, stated = match.groups()
+            chain.items.append(("block", (plain(instance), module, scan_in, scan_out, int(stated)), where))
         else:
             raise CheckError(f"{where}: can't read '{line}'")
-    if not chains:
+    if chain is not None:
+        raise CheckError(f"{path}: chain {chain} has no end line")
+    if description.design is None:
+        raise CheckError(f"{path}: no design line")
+    for name in ("shift", "capture"):
+        if name not in description.modes:
+            raise CheckError(f"{path}: no settings for mode {name}")
+    if not description.chains:
         raise CheckError(f"{path}: no chains")
-    return chains
+    for chain in description.chains:
+        for text in (chain.scan_in, chain.scan_out):
+            if int(re.fullmatch(port, text).group(2)) != chain.index:
+                raise CheckError(f"{chain.where}: chain {chain.index} names port {text}")
+    return description
 
 
-def expand(chains, netlist, blocks):
+def expand(description, netlist, blocks):
     """Fill each chain's flops as (instance path, line of the file) and check the file against the netlist."""
     problems = []
     seen = {}
     used_segments = {}
+    chains = description.chains
+    if description.design != netlist.module:
+        problems.append(f"{description.path}: describes {description.design}, {netlist.path} holds {netlist.module}")
     for chain in chains:
+        if chain.lockups:
+            problems.append(f"{chain.where}: chain {chain} has {chain.lockups} lockup elements, which this check can't place")
         for kind, value, where in chain.items:
             if kind == "flop":
                 master = netlist.instances.get(value)
@@ -132,15 +178,18 @@ def expand(chains, netlist, blocks):
                 chain.flops.append(((value,), where))
                 continue
 
-            instance, scan_in, scan_out, stated = value
+            instance, named, scan_in, scan_out, stated = value
             module = netlist.instances.get(instance)
             if module is None:
                 problems.append(f"{where}: {instance} is not an instance of {netlist.path}")
                 continue
-            if module not in blocks:
-                problems.append(f"{where}: {instance} is a {module}, whose chains were not given")
+            if module != named:
+                problems.append(f"{where}: {instance} is a {module}, not a {named}")
                 continue
-            inner = [c for c in blocks[module]["chains"] if c.scan_in == scan_in]
+            if module not in blocks:
+                problems.append(f"{where}: {instance} is a {module}, whose scan description was not given")
+                continue
+            inner = [c for c in blocks[module].chains if c.scan_in == scan_in]
             if not inner or inner[0].scan_out != scan_out:
                 problems.append(f"{where}: {module} has no chain {scan_in} -> {scan_out}")
                 continue
@@ -148,20 +197,31 @@ def expand(chains, netlist, blocks):
             if key in used_segments:
                 problems.append(f"{where}: {instance} {scan_in} is used again (first at {used_segments[key]})")
             used_segments[key] = where
-            inner_flops = blocks[module]["flops"][scan_in]
-            if stated is not None and stated != len(inner_flops):
-                problems.append(f"{where}: {instance} {scan_in} is given {stated} flops, its chain file lists {len(inner_flops)}")
+            inner_flops = inner[0].flops
+            if stated != len(inner_flops):
+                problems.append(f"{where}: {instance} {scan_in} is given {stated} flops, its description lists {len(inner_flops)}")
             chain.flops.extend(((instance,) + path, inner_where) for path, inner_where in inner_flops)
 
-        if chain.stated is not None and chain.stated != len(chain.flops):
+        if chain.stated != len(chain.flops):
             problems.append(f"{chain.where}: chain {chain} is said to be {chain.stated} long, and lists {len(chain.flops)} flops")
 
-    missing = sorted(netlist.scan_flops() - set(seen))
+    # Spare cells (instance names starting with spare_) are the only scan flops allowed off the chains.
+    unchained = netlist.scan_flops() - set(seen)
+    spares = {name for name in unchained if name.startswith(SPARE_PREFIX)}
+    missing = sorted(unchained - spares)
     if missing:
-        problems.append(f"{netlist.path}: {len(missing)} scan flops are on no chain, e.g. " + ", ".join(missing[:5]))
+        problems.append(f"{netlist.path}: {len(missing)} scan flops are on no chain, e.g. " + ", ".join(missing[:5])
+                        + f" (only instances named {SPARE_PREFIX}* may be)")
+    for name, where in sorted(description.spares.items()):
+        if name not in spares:
+            problems.append(f"{where}: {name} is not an unchained scan flop named {SPARE_PREFIX}* of {netlist.path}")
+    unlisted = sorted(spares - set(description.spares))
+    if unlisted:
+        problems.append(f"{description.path}: {len(unlisted)} spare scan flops are not listed, e.g. " + ", ".join(unlisted[:5]))
+    description.exempt = sorted(spares)
     for instance, module in sorted(netlist.instances.items()):
         if module in blocks:
-            for inner in blocks[module]["chains"]:
+            for inner in blocks[module].chains:
                 if (instance, inner.scan_in) not in used_segments:
                     problems.append(f"{netlist.path}: chain {inner.scan_in} of {instance} is on no chain")
     return problems
@@ -180,10 +240,12 @@ def lfsr_bits(degree, start, count):
     return bits
 
 
-def write_bench(work, netlist, design, chains, rows, peeks):
+def write_bench(work, netlist, design, description, rows, peeks):
+    chains = description.chains
     clocks = [clock["port"] for clock in design["clocks"]]
     resets = [design["reset"]] + design.get("more_resets", [])
     inactive = {reset["port"]: (1 if reset["active"] == "low" else 0) for reset in resets}
+    shift = description.modes["shift"]
     width = netlist.ports["scan_in"][1]
 
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
@@ -195,8 +257,8 @@ def write_bench(work, netlist, design, chains, rows, peeks):
                 value = "1'b0"
             elif name in inactive:
                 value = f"1'b{inactive[name]}"
-            elif name in ("scan_mode", "scan_en"):
-                value = "1'b1"
+            elif name in shift:
+                value = f"1'b{shift[name]}"
             else:
                 value = "'0"
             lines.append(f"  logic {declared}{name} = {value};")
@@ -208,30 +270,48 @@ def write_bench(work, netlist, design, chains, rows, peeks):
     lines.append("")
     lines.append(f"  {netlist.module} dut ({', '.join(connections)});")
     lines.append("")
-    for clock in clocks:
-        lines.append(f"  always #{PERIOD_NS // 2} {clock} = ~{clock};")
-    lines.append("")
-    lines.append("  task automatic peek(input integer row);")
+    lines.append("  task automatic peek(input string tag);")
     for index, chain in enumerate(chains):
-        lines.append(f'    $fwrite(out, "P %0d {index} ", row);')
+        lines.append(f'    $fwrite(out, "P %0s {index} ", tag);')
         for path, _ in chain.flops:
             reference = ".".join(escaped(part) for part in path)
             lines.append(f'    $fwrite(out, "%b", dut.{reference}.Q);')
         lines.append('    $fwrite(out, "\\n");')
     lines.append("  endtask")
     lines.append("")
+    quarter = PERIOD_NS // 4
+    rise = " ".join(f"{clock} = 1'b1;" for clock in clocks)
+    fall = " ".join(f"{clock} = 1'b0;" for clock in clocks)
     lines += [
         "  initial begin",
         '    $readmemb("stimulus.mem", stimulus);',
         '    out = $fopen("observed.txt", "w");',
         f"    for (integer row = 0; row < {rows}; row++) begin",
         "      scan_in = stimulus[row];",
-        f"      #{PERIOD_NS // 4};",
+        f"      #{quarter};",
         '      $fwrite(out, "O %0d %b\\n", row, scan_out);',
-        f"      #{PERIOD_NS // 2};",
-        f"      if (row >= {rows - peeks}) peek(row);",
-        f"      #{PERIOD_NS // 4};",
+        f"      #{quarter};",
+        f"      {rise}",
+        f"      #{quarter};",
+        f'      if (row >= {rows - peeks}) peek($sformatf("%0d", row));',
+        f"      #{quarter};",
+        f"      {fall}",
         "    end",
+        "",
+        "    // one edge of each clock alone, to see which chains it moves",
+        "    scan_in = '0;",
+    ]
+    for clock in clocks:
+        lines += [
+            f"    #{2 * quarter};",
+            f'    peek("before_{clock}");',
+            f"    {clock} = 1'b1;",
+            f"    #{quarter};",
+            f'    peek("after_{clock}");',
+            f"    #{quarter};",
+            f"    {clock} = 1'b0;",
+        ]
+    lines += [
         '    $fwrite(out, "END\\n");',
         "    $fclose(out);",
         "    $finish;",
@@ -246,8 +326,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--block", action="append", default=[], help="MODULE=NETLIST,CHAINS")
+    parser.add_argument("--description", required=True)
+    parser.add_argument("--block", action="append", default=[], help="MODULE=NETLIST,DESCRIPTION")
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
@@ -273,29 +353,33 @@ def main():
     netlists = [netlist]
     for entry in args.block:
         module, _, files = entry.partition("=")
-        block_netlist, _, block_chains = files.partition(",")
+        block_netlist, _, block_description = files.partition(",")
         inner_netlist = Netlist(block_netlist)
         if inner_netlist.module != module:
             raise CheckError(f"{block_netlist} holds {inner_netlist.module}, not {module}")
-        inner_chains = read_chains(block_chains)
-        problems += expand(inner_chains, inner_netlist, {})
-        blocks[module] = {
-            "chains": inner_chains,
-            "flops": {c.scan_in: c.flops for c in inner_chains},
-        }
+        blocks[module] = read_description(block_description)
+        problems += expand(blocks[module], inner_netlist, {})
         netlists.append(inner_netlist)
 
-    chains = read_chains(args.chains)
-    problems += expand(chains, netlist, blocks)
+    description = read_description(args.description)
+    problems += expand(description, netlist, blocks)
+    chains = description.chains
+    clocks = [clock["port"] for clock in design["clocks"]]
+    for module, inner in blocks.items():
+        if inner.modes != description.modes:
+            problems.append(f"{inner.path}: the modes of {module} differ from those of {description.path}")
+    for chain in chains:
+        if chain.clock not in clocks:
+            problems.append(f"{chain.where}: chain {chain} is given clock {chain.clock}, which is not a clock of {args.design}")
 
     width = netlist.ports["scan_in"][1]
     ports = [f"scan_in[{i}]" if width > 1 else "scan_in" for i in range(width)]
     listed = [chain.scan_in for chain in chains]
     for port in ports:
         if listed.count(port) == 0:
-            problems.append(f"{args.chains}: no chain starts at {port}")
+            problems.append(f"{args.description}: no chain starts at {port}")
         elif listed.count(port) > 1:
-            problems.append(f"{args.chains}: {port} starts {listed.count(port)} chains")
+            problems.append(f"{args.description}: {port} starts {listed.count(port)} chains")
     for chain in chains:
         if chain.scan_in not in ports:
             problems.append(f"{chain.where}: {netlist.module} has no port {chain.scan_in}")
@@ -321,7 +405,7 @@ def main():
         stimulus.append(head + lfsr_bits(degree, draw.randrange(1, 2 ** degree), rows - len(head)))
     (work / "stimulus.mem").write_text("".join(
         "".join(str(stimulus[ports.index(port)][row]) for port in reversed(ports)) + "\n" for row in range(rows)))
-    write_bench(work, netlist, design, chains, rows, peeks)
+    write_bench(work, netlist, design, description, rows, peeks)
 
     files = [str(Path(model).resolve()) for model in args.models]
     files += [str(n.path.resolve()) for n in netlists[1:]] + [str(netlist.path.resolve()), str((work / "scan_shift_tb.sv").resolve())]
@@ -353,7 +437,7 @@ def main():
         elif len(fields) == 3 and fields[0] == "O":
             outputs[int(fields[1])] = fields[2][::-1]
         elif len(fields) in (3, 4) and fields[0] == "P":
-            peeked[(int(fields[1]), int(fields[2]))] = fields[3] if len(fields) == 4 else ""
+            peeked[(fields[1], int(fields[2]))] = fields[3] if len(fields) == 4 else ""
         else:
             raise CheckError(f"{observed_path}: can't read '{line}'")
     if not complete or len(outputs) != rows:
@@ -378,7 +462,7 @@ def main():
         for position in range(length):
             codes["".join(str(sent[row - position]) for row in range(rows - peeks, rows))] = position
         for position, (path, where) in enumerate(chain.flops):
-            code = "".join(peeked.get((row, index), "")[position:position + 1] for row in range(rows - peeks, rows))
+            code = "".join(peeked.get((str(row), index), "")[position:position + 1] for row in range(rows - peeks, rows))
             name = ".".join(path)
             if len(code) != peeks:
                 failures.append(f"chain {chain}: no value of {name} was recorded")
@@ -387,9 +471,27 @@ def main():
                 detail = f"the bit of position {holds} ({'.'.join(chain.flops[holds][0])})" if holds is not None else f"'{code}'"
                 failures.append(f"{where}: {name} is position {position} of chain {chain}, and holds {detail}")
 
+    # one edge of a clock alone moves exactly the chains that the description gives that clock
+    for clock in clocks:
+        for index, chain in enumerate(chains):
+            before = peeked.get((f"before_{clock}", index))
+            after = peeked.get((f"after_{clock}", index))
+            if before is None or after is None or len(before) != len(chain.flops) or len(after) != len(chain.flops):
+                failures.append(f"chain {chain}: its flops were not recorded around the edge of {clock} alone")
+                continue
+            moved = after == "0" + before[:-1]
+            kept = after == before
+            if chain.clock == clock and not moved:
+                failures.append(f"{chain.where}: chain {chain} is given clock {clock}, and did not shift on its edge alone")
+            elif chain.clock != clock and not kept:
+                failures.append(f"{chain.where}: chain {chain} is given clock {chain.clock}, and changed on an edge of {clock} alone")
+
     for chain in chains:
-        print(f"chain {chain}: {len(chain.flops)} flops")
-    print(f"simulated {rows} shift cycles in {seconds:.0f} s")
+        print(f"chain {chain}: clock {chain.clock}, {len(chain.flops)} flops")
+    for module, inner in list(blocks.items()) + [(netlist.module, description)]:
+        print(f"{module}: {len(inner.exempt)} scan flops named {SPARE_PREFIX}* exempt from the chains"
+              + (": " + ", ".join(inner.exempt[:5]) + (" ..." if len(inner.exempt) > 5 else "") if inner.exempt else ""))
+    print(f"simulated {rows} shift cycles and one edge of each clock in {seconds:.0f} s")
     if failures:
         shown = failures[:40]
         more = len(failures) - len(shown)

@@ -5,7 +5,7 @@ CHECK_TIMEOUT ?= 1800
 CHECK_RTL ?= rtl
 CHECK_KIT = $(if $(KIT_DIR),$(KIT_DIR),$(CURDIR)/build/kit)
 
-# folders with final.v, final.def and scan_chains.txt
+# folders with final.v and final.def
 LAYOUT_lut_slice ?= build/lut_slice
 LAYOUT_olivenite_lut ?= build/olivenite_lut
 
@@ -15,7 +15,7 @@ PARASITICS ?= extract
 # ideal for a layout from before the clock tree
 CHECK_CLOCKS ?= propagated
 
-.PHONY: check-scan check-reset-x check-flat-timing check-utilization
+.PHONY: check-scan check-reset-x check-flat-timing check-capture-timing check-utilization
 
 # models, views and libraries
 check-sram = $(CHECK_KIT)/sram/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist$(3)
@@ -32,18 +32,46 @@ CHECK_LIBS_fast = $(CHECK_KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(call check-sram,lib,256x64,_fast_1p32V_m55C.lib) $(call check-sram,lib,64x64,_fast_1p32V_m55C.lib)
 CHECK_SDC_func = constraints/$(1).sdc
 CHECK_SDC_shift = constraints/$(1).shift.sdc
+CHECK_SDC_capture = constraints/$(1).capture.sdc
 CHECK_DESIGN_lut_slice := designs/lut_slice.json
 CHECK_DESIGN_olivenite_lut := design.json
 
-# scan shift at both levels, with the slices as their netlists at the top
-check-scan:
+# scan description of each level, traced in its routed layout; the top's names the slice's chains
+SCAN_DESCRIPTION_lut_slice ?= build/lut_slice/lut_slice.scan
+SCAN_DESCRIPTION_olivenite_lut ?= build/olivenite_lut/olivenite_lut.scan
+SCAN_VIEWS_olivenite_lut = build/lut_slice/views/lut_slice_slow.lib
+SCAN_BLOCKS_olivenite_lut = lut_slice=$(SCAN_DESCRIPTION_lut_slice)
+
+.PHONY: $(addprefix scan-description-,$(CHECK_LEVELS)) $(addprefix scan-handoff-,$(CHECK_LEVELS))
+
+define scan-description
+scan-description-$(1): build/$(1)/$(1).scan
+
+build/$(1)/$(1).scan: $(LAYOUT_$(1))/final.def $(call CHECK_SDC_shift,$(1)) $(call CHECK_SDC_capture,$(1)) \
+	  scripts/write_scan_description.tcl $(if $(SCAN_BLOCKS_$(1)),$(SCAN_DESCRIPTION_lut_slice))
+	SCAN_LEVEL=$(1) SCAN_DEF=$(LAYOUT_$(1))/final.def SCAN_LEFS="$(CHECK_LEFS_$(1))" \
+	  SCAN_LIBS="$(CHECK_LIBS_slow) $(SCAN_VIEWS_$(1))" SCAN_SHIFT_SDC=$(call CHECK_SDC_shift,$(1)) \
+	  SCAN_CAPTURE_SDC=$(call CHECK_SDC_capture,$(1)) SCAN_BLOCKS="$(SCAN_BLOCKS_$(1))" SCAN_OUT=$$@ \
+	  $(PNR_EXE) -exit scripts/write_scan_description.tcl > build/$(1)/scan_description.log 2>&1 \
+	  || { tail -n 5 build/$(1)/scan_description.log; exit 1; }
+	tail -n 1 build/$(1)/scan_description.log
+
+# the hand-off takes the very file that check-scan shifts through
+scan-handoff-$(1): $(SCAN_DESCRIPTION_$(1))
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(SCAN_DESCRIPTION_$(1)) $(HANDOFF_DIR)/$(1)/$(1).scan
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan-description,$(level))))
+
+# scan shift at both levels as the descriptions give it, with the slices as their netlists at the top
+check-scan: $(SCAN_DESCRIPTION_lut_slice) $(SCAN_DESCRIPTION_olivenite_lut)
 	scripts/check_scan.py --design $(CHECK_DESIGN_lut_slice) \
-	  --netlist $(LAYOUT_lut_slice)/final.v --chains $(LAYOUT_lut_slice)/scan_chains.txt \
+	  --netlist $(LAYOUT_lut_slice)/final.v --description $(SCAN_DESCRIPTION_lut_slice) \
 	  --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/lut_slice --timeout $(CHECK_TIMEOUT) \
 	  --simulate '$(call simulate,{files},{top},1)'
 	scripts/check_scan.py --design $(CHECK_DESIGN_olivenite_lut) \
-	  --netlist $(LAYOUT_olivenite_lut)/final.v --chains $(LAYOUT_olivenite_lut)/scan_chains.txt \
-	  --block lut_slice=$(LAYOUT_lut_slice)/final.v,$(LAYOUT_lut_slice)/scan_chains.txt \
+	  --netlist $(LAYOUT_olivenite_lut)/final.v --description $(SCAN_DESCRIPTION_olivenite_lut) \
+	  --block lut_slice=$(LAYOUT_lut_slice)/final.v,$(SCAN_DESCRIPTION_lut_slice) \
 	  --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/olivenite_lut --timeout $(CHECK_TIMEOUT) \
 	  --simulate '$(call simulate,{files},{top},1)'
 
