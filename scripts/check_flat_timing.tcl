@@ -1,5 +1,6 @@
 # SIGNOFF_MODE=func CHECK_CORNER=slow CHECK_SDC=... CHECK_LIBS="..." CHECK_NETLISTS="block.v top.v" CHECK_TOP=olivenite_lut
 # CHECK_SPEF=top.spef CHECK_BLOCK_SPEF=block.spef CHECK_BLOCK_INSTANCES="u_slice0 ..." CHECK_OUT=dir PNR -exit scripts/check_flat_timing.tcl
+# A level alone is timed with CHECK_BLOCK_INSTANCES empty and its blocks' views in CHECK_LIBS.
 
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CHECK_CORNER)
@@ -45,6 +46,9 @@ if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 
+# recovery and removal are judged apart from setup and hold
+set sta_recovery_removal_checks_enabled 1
+
 # reports
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 3 > $out/$mode.$corner.setup.rpt
 report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 3 > $out/$mode.$corner.hold.rpt
@@ -55,6 +59,21 @@ set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
+
+# worst recovery and removal check, from the path group of the asynchronous pins
+proc async_slack {delay file} {
+  report_checks -path_delay $delay -path_group asynchronous -group_path_count 1 -format end -digits 3 > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set slacks [regexp -all -inline -line {\s[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((?:MET|VIOLATED)\)\s*$} $text]
+  if {![llength $slacks]} {
+    error "no [expr {$delay eq "max" ? "recovery" : "removal"}] check was timed (see $file)"
+  }
+  return [lindex $slacks 1]
+}
+set recovery_wns [async_slack max $out/$mode.$corner.recovery.rpt]
+set removal_wns [async_slack min $out/$mode.$corner.removal.rpt]
 
 # unconstrained endpoints, less the input ports without loads that check_setup lists too
 with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
@@ -123,6 +142,12 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
   lappend problems "hold slack [format %.3f $hold_wns]"
 }
+if {$recovery_wns < 0} {
+  lappend problems "recovery slack [format %.3f $recovery_wns]"
+}
+if {$removal_wns < 0} {
+  lappend problems "removal slack [format %.3f $removal_wns]"
+}
 if {[llength $unconstrained]} {
   lappend problems "[llength $unconstrained] unconstrained endpoints, e.g. [lrange $unconstrained 0 4]"
 }
@@ -130,8 +155,9 @@ if {[llength $unannotated]} {
   lappend problems "[llength $unannotated] loaded nets without parasitics, e.g. [lrange $unannotated 0 4]"
 }
 
-set line [format "%-6s %-5s %-10s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f  unconstrained %d  unannotated %d (%d unloaded or constant)" \
-  $mode $corner [expr {$ideal ? "ideal" : "propagated"}] $setup_wns $setup_tns $hold_wns $hold_tns [llength $unconstrained] [llength $unannotated] $excused]
+set line [format "%-7s %-5s %-10s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f  recovery %8.3f  removal %8.3f  unconstrained %d  unannotated %d (%d unloaded or constant)" \
+  $mode $corner [expr {$ideal ? "ideal" : "propagated"}] $setup_wns $setup_tns $hold_wns $hold_tns $recovery_wns $removal_wns \
+  [llength $unconstrained] [llength $unannotated] $excused]
 puts $line
 set file [open $result w]
 puts $file $line
@@ -144,6 +170,6 @@ foreach problem $problems {
 close $file
 
 if {[llength $problems]} {
-  puts "flat timing FAILED in $mode at $corner: [join $problems {; }]"
+  puts "timing of $::env(CHECK_TOP) FAILED in $mode at $corner: [join $problems {; }]"
   exit 1
 }

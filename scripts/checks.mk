@@ -114,6 +114,7 @@ check-fresh = $(foreach level,$(CHECK_LEVELS),$(foreach spef,$(call check-spefs,
 	[ $(spef) -nt $(LAYOUT_$(level))/final.def ] || { echo "$(spef) is older than the layout"; exit 1; };))
 
 # whole block, each mode and corner in its own session
+FLAT_MODES := func shift capture
 flat-timing = SIGNOFF_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(call CHECK_SDC_$(1),olivenite_lut) \
 	CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_TOP=olivenite_lut \
 	CHECK_NETLISTS="$(call check-netlist,lut_slice) $(call check-netlist,olivenite_lut)" \
@@ -127,11 +128,33 @@ check-flat-timing: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) 
 	@$(if $(filter signoff,$(PARASITICS)),$(check-fresh))
 	@rm -rf $(CHECK_DIR)/flat_timing && mkdir -p $(CHECK_DIR)/flat_timing
 	@status=0; \
-	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call flat-timing,$(mode),$(corner)))) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat-timing,$(mode),$(corner)))) \
 	echo "parasitics: $(PARASITICS), clocks: $(CHECK_CLOCKS)"; \
-	for run in func.slow func.fast shift.slow shift.fast; do \
+	for run in $(foreach mode,$(FLAT_MODES),$(addprefix $(mode).,$(CHECK_CORNERS))); do \
 	  cat $(CHECK_DIR)/flat_timing/$$run.result 2>/dev/null \
 	    || { echo "$$run: no result"; tail -n 5 $(CHECK_DIR)/flat_timing/$$run.log; status=1; }; \
+	done; \
+	exit $$status
+
+# capture mode of each level alone, the top with the slices as their views as sign-off times it
+CAPTURE_VIEWS_lut_slice =
+CAPTURE_VIEWS_olivenite_lut = build/lut_slice/views/lut_slice_$(1).lib
+capture-timing = SIGNOFF_MODE=capture CHECK_CORNER=$(2) CHECK_SDC=$(call CHECK_SDC_capture,$(1)) \
+	CHECK_LIBS="$(CHECK_LIBS_$(2)) $(call CAPTURE_VIEWS_$(1),$(2))" CHECK_TOP=$(1) \
+	CHECK_NETLISTS="$(call check-netlist,$(1))" CHECK_SPEF=$(call check-spef,$(1),$(2)) \
+	CHECK_BLOCK_INSTANCES= CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_OUT=$(CHECK_DIR)/capture_timing/$(1) NUM_CORES=$(NUM_CORES) \
+	timeout $(CHECK_TIMEOUT) $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/check_flat_timing.tcl \
+	> $(CHECK_DIR)/capture_timing/$(1)/capture.$(2).log 2>&1 || status=1;
+
+check-capture-timing: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) $(call check-netlist,$(level)))
+	@$(if $(filter signoff,$(PARASITICS)),$(check-fresh))
+	@rm -rf $(CHECK_DIR)/capture_timing && mkdir -p $(addprefix $(CHECK_DIR)/capture_timing/,$(CHECK_LEVELS))
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(call capture-timing,$(level),$(corner)))) \
+	echo "parasitics: $(PARASITICS), clocks: $(CHECK_CLOCKS)"; \
+	for run in $(foreach level,$(CHECK_LEVELS),$(addprefix $(level)/capture.,$(CHECK_CORNERS))); do \
+	  printf '%-14s ' $${run%%/*}; cat $(CHECK_DIR)/capture_timing/$$run.result 2>/dev/null \
+	    || { echo "$$run: no result"; tail -n 5 $(CHECK_DIR)/capture_timing/$$run.log; status=1; }; \
 	done; \
 	exit $$status
 

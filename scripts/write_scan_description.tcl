@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $lost]} {
-  error "[llength $lost] scan flops or block chains are on no chain, e.g. [lrange $lost 0 4]"
+  error "[llength $lost] scan flops or block chains are on no chain, e.g. [lrange $lost 0 4] (only scan flops named spare_* may be)"
 }
 
 set stream [open $out.new w]
