@@ -153,8 +153,9 @@ check-capture-timing: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level
 	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(call capture-timing,$(level),$(corner)))) \
 	echo "parasitics: $(PARASITICS), clocks: $(CHECK_CLOCKS)"; \
 	for run in $(foreach level,$(CHECK_LEVELS),$(addprefix $(level)/capture.,$(CHECK_CORNERS))); do \
-	  printf '%-14s ' $${run%%/*}; cat $(CHECK_DIR)/capture_timing/$$run.result 2>/dev/null \
-	    || { echo "$$run: no result"; tail -n 5 $(CHECK_DIR)/capture_timing/$$run.log; status=1; }; \
+	  if [ -f $(CHECK_DIR)/capture_timing/$$run.result ]; then \
+	    printf '%-14s ' $${run%%/*}; cat $(CHECK_DIR)/capture_timing/$$run.result; \
+	  else echo "$$run: no result"; tail -n 5 $(CHECK_DIR)/capture_timing/$$run.log; status=1; fi; \
 	done; \
 	exit $$status
 
