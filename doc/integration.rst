@@ -278,7 +278,8 @@ right at that edge, so the chip's capturing register must meet its hold with
 its own wire and clock delays. The scan ports are idle in this mode
 and take the budgets of the other ports of their clock.
 
-In the shift mode every port has 10.0 ns in and out, and a minimum of 0.0 ns.
+In the shift and capture modes every port has 10.0 ns in and out, and a
+minimum of 0.0 ns.
 ``rst_n`` and chains 0 to 7 count from ``clk``, ``reg_rst_n`` and chain 8 from
 ``reg_clk``, and ``scan_en`` from both.
 
@@ -339,15 +340,35 @@ pin            use
 ``scan_out``   chain outputs, same numbering
 =============  ======================================================
 
-Both clocks shift at 40 ns (25 MHz). No chain crosses between them.
+=========  =============  ===========  ===================================
+mode       ``scan_mode``  ``scan_en``  clocks
+=========  =============  ===========  ===================================
+shift      1              1            both at 40 ns (25 MHz)
+capture    1              0            both at 40 ns, one pulsed in a
+                                       capture
+=========  =============  ===========  ===================================
+
+No chain crosses between the clocks. In capture the two clocks are treated as
+unrelated. A capture pulse of one clock finds the other clock's registers
+holding what the last shift left in them, at least one tester period earlier,
+so the crossings keep the bound of one core period from the other modes and
+have no hold check. A pattern that pulses both clocks in one capture must
+mask the registers that capture a crossing. ``rst_n`` and ``reg_rst_n`` reach
+the reset pins through the bypass and are timed as inputs of their own
+clock, with the budgets of the shift mode, so that every reset pin has a
+recovery and a removal check.
+
+On the release layouts the capture mode was met at both levels alone and
+flat, with sign-off's parasitics at the slow and fast corners. Its worst
+figures over all runs were +5.186 ns of setup, +0.075 ns of hold, +14.970 ns
+of recovery and +0.131 ns of removal (commit 36fd34a, run record *Capture
+timing and scan descriptions*). Sign-off itself judges only the functional and
+shift modes.
 
 Each of chains 0 to 7 runs through the top's own flops and then through two
 chains of one slice: chain 2s through chains 0 and 1 of slice s, and chain
 2s + 1 through its chains 2 and 3. Chain 8 holds the register port. The
-lengths below were counted from ``build/olivenite_lut/scan_chains.txt`` and
-``build/lut_slice/scan_chains.txt`` of the release run. These files list
-every chain's flops in shift order, are rewritten by each placement, and are
-the reference for the layout that they come with.
+lengths below come from the scan descriptions of the release layouts.
 
 =====  ========  =========  =============  =============  ======
 chain  clock     own flops  slice chains   slice flops    length
@@ -364,8 +385,78 @@ chain  clock     own flops  slice chains   slice flops    length
 =====  ========  =========  =============  =============  ======
 
 The 11,624 flops of the block are on these chains, and the longest takes
-1478 shift cycles (59.1 us at 40 ns). ``make check-scan`` shifts through
-every chain at both levels on the routed netlists.
+1478 shift cycles (59.1 us at 40 ns).
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+Each level has a scan description, ``LEVEL.scan``, which ``make
+scan-description-LEVEL`` writes to ``build/LEVEL/`` by tracing the chains in
+the routed layout (``final.def``), and which ``make scan-handoff-LEVEL``
+copies unchanged to ``LEVEL/LEVEL.scan`` of the hand-off. ``make check-scan``
+shifts through the chains exactly as these files give them.
+
+The file is plain text, one record a line. Words are separated by spaces,
+and a ``#`` starts a comment that runs to the end of the line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - record
+     - meaning
+   * - ``design NAME``
+     - the module that the file describes, first
+   * - ``mode MODE scan_mode V scan_en V``
+     - the settings of a test mode, one line each for ``shift`` and
+       ``capture``
+   * - ``chain N scan_in[N] scan_out[N] clock CLOCK length L lockups 0``
+     - opens chain N: its ports, the clock port whose rising edge shifts it,
+       its length in shift cycles and its number of lockup elements (always 0)
+   * - ``flop INSTANCE``
+     - the next scan flop of the open chain
+   * - ``block INSTANCE MODULE scan_in[K] scan_out[K] L``
+     - the next piece of the open chain is chain K of a hard block, whose L
+       flops are listed in that module's own description
+   * - ``end``
+     - closes the open chain
+   * - ``spare INSTANCE``
+     - a spare scan flop on no chain
+
+Chains are listed by number, and within a chain the flops and block chains
+follow in shift order from ``scan_in`` to ``scan_out``. The first flop takes
+the bit shifted in on the first edge, and after L edges the bit shifted in
+first appears at ``scan_out``. An instance is named as in the hand-off
+netlist of its level, without Verilog's escape backslash and the space after
+it (``g_unit[1].u_unit.color_out[1]$_DFF_PP0_``). Buffers and delay cells on
+the way are not listed, and no chain passes an odd number of inverters.
+
+Every scan flop of a level is on exactly one chain, except spare cells.
+Instances whose names start with ``spare_`` are left unconnected for later
+repairs, with every input tied low. Their scan flops are listed as ``spare``
+and exempt from the chains. A scan flop of any other name on no chain stops
+both the writer and ``make check-scan``.
+
+The top's chains list only its own flops and name the slices' chains by
+``block`` records, so the two files are read together. An excerpt of the
+top's file::
+
+  design olivenite_lut
+  mode shift scan_mode 1 scan_en 1
+  mode capture scan_mode 1 scan_en 0
+  chain 0 scan_in[0] scan_out[0] clock clk length 1438 lockups 0
+  flop u_sequencer.rb_param_data[24]$_DFF_PP0_
+  ...
+  block u_slice0 lut_slice scan_in[0] scan_out[0] 649
+  block u_slice0 lut_slice scan_in[1] scan_out[1] 649
+  end
+
+The writer takes the clock of each flop from the shift mode's SDC, and the
+settings of both modes from the ``set_case_analysis`` lines of the shift and
+capture SDC. It stops on a chain that branches, ends elsewhere than at its
+own ``scan_out``, changes clock or inverts. The layout flow still writes its
+own ``scan_chains.txt`` at each placement, but the hand-off and the check use
+only the scan description.
 
 Hand-off
 --------
@@ -525,9 +616,6 @@ The items below are not signed off. Each figure names its source.
    * - metal and active fill
      - none in the block
      - left to the chip
-   * - capture with ``scan_mode`` = 1 and ``scan_en`` = 0
-     - not timed, because only the functional and shift modes have an SDC
-     - constraints
    * - test patterns
      - none generated, only the shift was checked
      - ``make check-scan``

@@ -383,13 +383,20 @@ synchronizer in their own domain (``reset_sync``). Each slice retimes the
 top's synchronized core reset with its own synchronizer. The outcome of each
 reset alone is stated in :doc:`interface`.
 
-=====  ===========================================================
-mode   settings
-=====  ===========================================================
-func   ``scan_mode`` = 0, ``scan_en`` = 0; ``clk`` at 6.666 ns,
-       ``reg_clk`` at 40 ns
-shift  ``scan_mode`` = 1, ``scan_en`` = 1; both clocks at 40 ns
-=====  ===========================================================
+=======  ===========================================================
+mode     settings
+=======  ===========================================================
+func     ``scan_mode`` = 0, ``scan_en`` = 0; ``clk`` at 6.666 ns,
+         ``reg_clk`` at 40 ns
+shift    ``scan_mode`` = 1, ``scan_en`` = 1; both clocks at 40 ns
+capture  ``scan_mode`` = 1, ``scan_en`` = 0; both clocks at 40 ns,
+         one of them pulsed in a capture
+=======  ===========================================================
+
+The capture mode is timed with its own SDC at both levels and flat, but
+sign-off judges only the functional and shift modes. In capture the resets
+reach every reset pin through the bypass of their synchronizers and are timed
+as inputs of their own clock, and the two clocks are unrelated.
 
 Scan is full: every flop is a scan flop. Chains are per clock domain with no
 lockup latches. Each slice has four chains, and the top has nine scan ports:

@@ -330,3 +330,34 @@ release run needs the layouts of both levels, which were not built here. The
 slice's power and its bench figures now come from its own ``workload`` run,
 so they differ from the slice's figures recorded with the top-level testbench
 until the next recorded sign-off.
+
+Scan and test-mode timing
+-------------------------
+
+``make check-scan`` simulates the routed netlist of each level, the top with
+the slices as their netlists, with the kit's cell models. It reads the chains
+from the level's scan description (``build/LEVEL/LEVEL.scan``, described in
+:doc:`integration`), which ``make scan-description-LEVEL`` traces in the
+routed layout first, and sets ``scan_mode`` and ``scan_en`` as the
+description gives them for the shift mode. A walking 1 and then a
+maximal-length sequence are shifted into every chain at 40 ns. Each
+``scan_out`` must repeat its input after exactly the chain's length, and over
+the last cycles every flop must hold the one window of the sequence that its
+position gives. One edge of each clock alone must then move exactly the
+chains that the description gives that clock and leave the others. The check
+fails on a description that names an instance the netlist lacks, lists a
+flop twice, states a wrong length or clock, or leaves a scan flop off the
+chains. Only scan flops whose instance names start with ``spare_`` are
+exempt, and the check prints how many there are.
+
+``make check-capture-timing`` times the capture mode of the slice alone and
+of the top with the slices as their Liberty views, and ``make
+check-flat-timing`` times the functional, shift and capture modes of the
+whole block with both netlists. Each run reads the level's netlist and
+parasitics at the slow and fast corner with propagated clocks, and fails on
+negative setup, hold, recovery or removal slack, on any unconstrained
+endpoint, on a loaded net without parasitics, on a run without a recovery or
+a removal check, and on a missing input or result. ``PARASITICS=signoff``
+takes sign-off's parasitics and the netlist that sign-off read, and fails
+when they are older than the layout. The figures and the failures seen are in
+the run record *Capture timing and scan descriptions*.
