@@ -119,8 +119,13 @@ Not checked
 The capture settings of the descriptions come from the capture SDC and were
 not simulated. ``check-scan`` shifts the routed netlists of the flow, whose
 instance names were not compared with those of the hand-off netlist. No
-test patterns were generated. The hand-off SDC writer stops on the slice's
-capture SDC with ``the written SDC has no bounds on crossings and resets,
-hold exceptions``, because that file has one clock and a clocked reset and
-therefore no exception at all. The top's capture SDC was written by it with
-558 constraints.
+test patterns were generated.
+
+The hand-off does not yet carry a capture SDC. Run by hand on the release
+databases, ``scripts/write_handoff_sdc.tcl`` wrote the top's capture SDC with
+558 constraints, and ``scripts/check_handoff.tcl`` read it back in a fresh
+timer at the slow corner with no unfound object and no ``check_setup``
+finding, at +5.201 ns of setup and +0.212 ns of hold, as with the project's
+SDC. On the slice's capture SDC the writer stops with ``the written SDC has no
+bounds on crossings and resets, hold exceptions``, because that file has one
+clock and a clocked reset and so no exception at all.
