@@ -21,7 +21,8 @@ help:
 	@echo "equiv-LEVEL        the last netlist of the flow against the RTL"
 	@echo "bench-LEVEL        sign-off's lock, design, bench and mutant checks"
 	@echo "early-LEVEL        sign-off's early checks on the placed DEF"
-	@echo "check-cases, check-scan, check-reset-x, check-flat-timing, check-utilization, check-floorplan-LEVEL, flow-check-LEVEL"
+	@echo "check-cases, check-scan, check-reset-x, check-flat-timing, check-capture-timing, check-utilization,"
+	@echo "  check-floorplan-LEVEL, flow-check-LEVEL, scan-description-LEVEL"
 	@echo "power-sources      feed points of the static drop analysis from both layouts (check-power-sources, check-ir-sum)"
 	@echo "check-handoff      the hand-off SDC read back into a fresh timer"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
@@ -170,8 +171,8 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || status=1; \
-	for check in check-cases check-scan check-reset-x check-flat-timing check-utilization \
-	  check-power-sources check-ir-sum handoff check-1024; do \
+	for check in check-cases check-scan check-reset-x check-flat-timing check-capture-timing \
+	  check-utilization check-power-sources check-ir-sum handoff check-1024; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failures above"; exit 1; fi
