@@ -34,6 +34,27 @@ read_sdc $views/lut_slice.views.sdc
 # parasitics: extracted once routed, estimated before
 set routed [expr {[string index $stage 0] >= 5}]
 if {$routed} {
+  # The flow's database prices each cut at a tenth of the technology LEF's
+  # resistance, which read the top's reset tree 0.15 ns fast. The cuts are set
+  # from the LEF before extraction, as sign-off extracts.
+  set stream [open $kit/platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      lappend cuts $layer $ohms
+    }
+  }
+  close $stream
+  if {![info exists cuts]} {
+    error "no cut resistance in $kit/platform/lef/sg13g2_tech.lef"
+  }
+  puts "cut resistances from the technology LEF: $cuts"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/platform/rcx_patterns.rules
   set spef $views/lut_slice_$corner.spef
