@@ -10,9 +10,16 @@ final-lut_slice: finish-lut_slice
 	cp $(slice_results)/6_final.gds build/lut_slice/final.gds
 	cp $(slice_results)/6_final.v build/lut_slice/final.v
 
-# abstract and timing views for the top, one corner in each session
+# Abstract and timing views for the top, one corner in each session. The parasitics are
+# extracted from the final DEF as sign-off extracts them, because the router's own extraction
+# gave 4.6% more wire capacitance than sign-off's.
 views-lut_slice: final-lut_slice
 	mkdir -p build/lut_slice/views
+	VIEW_LEVEL=lut_slice VIEW_DIR=build/lut_slice/views VIEW_DEF=build/lut_slice/final.def KIT_DIR=$(KIT_DIR) \
+	  VIEW_LEFS="$(addprefix $(KIT_DIR)/,platform/lef/sg13g2_tech.lef platform/lef/sg13g2_stdcell.lef \
+	    sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)" \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_views.tcl > build/lut_slice/views/extract.log 2>&1 \
+	  || { tail -n 20 build/lut_slice/views/extract.log; exit 1; }
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner ABSTRACT_SOURCE=6_final KIT_DIR=$(KIT_DIR) \
 	    $(slice_run) flow/lut_slice/write_views.tcl > build/lut_slice/views/$$corner.log 2>&1 \

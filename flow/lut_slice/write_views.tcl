@@ -13,8 +13,6 @@ set corner_libs {
   typ {platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib}
   fast {platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib}
 }
-# wire capacitance against the extracted value, as sign-off takes it
-set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $kit/$lib
@@ -31,42 +29,10 @@ puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $stream
 read_sdc $views/lut_slice.views.sdc
 
-# parasitics: extracted once routed, estimated before
+# parasitics: sign-off's extraction once routed (make views-lut_slice), estimates before
 set routed [expr {[string index $stage 0] >= 5}]
 if {$routed} {
-  # The flow's database prices each cut at a tenth of the technology LEF's
-  # resistance, which read the top's reset tree 0.15 ns fast. The cuts are set
-  # from the LEF before extraction, as sign-off extracts.
-  set stream [open $kit/platform/lef/sg13g2_tech.lef]
-  set layer ""
-  set cut 0
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      lappend cuts $layer $ohms
-    }
-  }
-  close $stream
-  if {![info exists cuts]} {
-    error "no cut resistance in $kit/platform/lef/sg13g2_tech.lef"
-  }
-  puts "cut resistances from the technology LEF: $cuts"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/platform/rcx_patterns.rules
-  set spef $views/lut_slice_$corner.spef
-  write_spef $spef
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  regsub -line {^\*C_UNIT .*$} $text "*C_UNIT [dict get $corner_capacitance $corner] PF" text
-  set stream [open $spef w]
-  puts -nonewline $stream $text
-  close $stream
-  read_spef $spef
+  read_spef $views/lut_slice_$corner.spef
 } else {
   source $kit/platform/setRC.tcl
   estimate_parasitics -placement

@@ -34,10 +34,19 @@ build/olivenite_lut/final.gds: $(top_results)/6_final.gds
 build/olivenite_lut/final.v: $(top_results)/6_final.v
 	cp $< $@
 
-# views of the whole block for chip integration, one corner in each session
+# Views of the whole block for chip integration, one corner in each session, with parasitics
+# extracted as for the slice's. They are written from the final layout and never run the flow,
+# whose finish step would merge the GDS again after sign-off has read it. Run
+# final-olivenite_lut first.
 .PHONY: views-olivenite_lut
-views-olivenite_lut: final-olivenite_lut
+views-olivenite_lut:
+	@[ -f $(top_results)/6_final.odb ] || { echo "views-olivenite_lut: no final database, run make final-olivenite_lut"; exit 1; }
 	mkdir -p build/olivenite_lut/views
+	VIEW_LEVEL=olivenite_lut VIEW_DIR=build/olivenite_lut/views VIEW_DEF=build/olivenite_lut/final.def KIT_DIR=$(KIT_DIR) \
+	  VIEW_LEFS="$(addprefix $(KIT_DIR)/,platform/lef/sg13g2_tech.lef platform/lef/sg13g2_stdcell.lef \
+	    sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef) build/lut_slice/views/lut_slice.lef" \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_views.tcl > build/olivenite_lut/views/extract.log 2>&1 \
+	  || { tail -n 20 build/olivenite_lut/views/extract.log; exit 1; }
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner KIT_DIR=$(KIT_DIR) \
 	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/olivenite_lut/write_views.tcl \
