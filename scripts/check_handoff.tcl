@@ -122,10 +122,36 @@ foreach line [split $text \n] {
   lappend problems "check_setup: $heading: $name"
 }
 
+# checks that sign-off times as well
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/$run.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/$run.hold.rpt
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+
+# worst slack of each kind of check, named as in sign-off's report
+set roles {setup output_setup recovery hold output_hold removal}
+set worst [dict create]
+set others [dict create]
+foreach side {max min} {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set role [string map {" " _} [$end check_role]]
+    set slack [expr {[$end slack] * 1e9}]
+    if {$role ni $roles} {
+      dict incr others $role
+      continue
+    }
+    if {![dict exists $worst $role] || $slack < [dict get $worst $role]} {
+      dict set worst $role $slack
+    }
+  }
+}
+dict for {role count} $others {
+  lappend notes "$count endpoints of $role checks, not compared"
+}
+set figures {}
+foreach role $roles {
+  lappend figures $role [expr {[dict exists $worst $role] ? [format %.4f [dict get $worst $role]] : "none"}]
+}
 
 # the reference run only records its figures
 if {$source eq "project"} {
@@ -133,8 +159,7 @@ if {$source eq "project"} {
 }
 set status [expr {[llength $problems] ? "FAIL" : "PASS"}]
 set stream [open $result w]
-puts $stream [format "%s %s %s %s setup %.4f hold %.4f not_found %d findings %d %s" \
-  $level $mode $corner $source $setup $hold [llength $missing] $findings $status]
+puts $stream "$level $mode $corner $source $figures not_found [llength $missing] findings $findings $status"
 foreach note $notes {
   puts $stream "  note: $note"
 }
@@ -146,7 +171,7 @@ foreach problem $problems {
 }
 close $stream
 
-puts [join [list "$run: setup [format %.3f $setup] hold [format %.3f $hold]" {*}$notes {*}$problems] "\n  "]
+puts [join [list "$run: $figures" {*}$notes {*}$problems] "\n  "]
 if {$status eq "FAIL"} {
   puts "hand-off check FAILED: $run"
   exit 1

@@ -147,49 +147,6 @@ check-power-sources:
 	if [ $$status -eq 0 ]; then echo "feed points: both levels match their layouts"; else echo "feed points: run make power-sources"; fi; \
 	exit $$status
 
-# hand-off views read back into a fresh timer, with the hand-off SDC and with the project's
-HANDOFF_DIR ?= build/handoff
-HANDOFF_CHECK_DIR ?= build/handoff_check
-HANDOFF_TIMER ?= sta
-# The hand-off SDC keeps one reference register for every corner, while the project's SDC picks
-# the one nearest the mean clock arrival at the corner that is read. Port paths can therefore
-# differ by a few picoseconds.
-HANDOFF_TOLERANCE ?= 0.010
-HANDOFF_CHECK_CORNERS := slow typ fast
-CHECK_LIBS_typ = $(CHECK_KIT)/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(call check-sram,lib,256x64,_typ_1p20V_25C.lib) $(call check-sram,lib,64x64,_typ_1p20V_25C.lib)
-HANDOFF_BLOCK_LIB_lut_slice =
-HANDOFF_BLOCK_LIB_olivenite_lut = $(HANDOFF_DIR)/lut_slice/lut_slice_$(1).lib
-HANDOFF_CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
-	$(foreach source,handoff project,$(HANDOFF_CHECK_DIR)/runs/$(level).$(mode).$(corner).$(source).result))))
-
-.PHONY: check-handoff
-
-# a run is named LEVEL.MODE.CORNER.SOURCE
-run-level = $(word 1,$(subst ., ,$*))
-run-mode = $(word 2,$(subst ., ,$*))
-run-corner = $(word 3,$(subst ., ,$*))
-run-source = $(word 4,$(subst ., ,$*))
-run-sdc = $(strip $(if $(filter handoff,$(run-source)),$(HANDOFF_DIR)/$(run-level)/$(run-level).$(run-mode).sdc,\
-	$(call CHECK_SDC_$(run-mode),$(run-level))))
-
-$(HANDOFF_CHECK_DIR)/runs/%.result: FORCE
-	@CHECK_LEVEL=$(run-level) CHECK_MODE=$(run-mode) CHECK_CORNER=$(run-corner) CHECK_SOURCE=$(run-source) \
-	  CHECK_SDC=$(run-sdc) CHECK_LIBS="$(CHECK_LIBS_$(run-corner)) $(call HANDOFF_BLOCK_LIB_$(run-level),$(run-corner))" \
-	  CHECK_NETLIST=$(HANDOFF_DIR)/$(run-level)/$(run-level).v \
-	  CHECK_SPEF=$(HANDOFF_DIR)/$(run-level)/$(run-level)_$(run-corner).spef CHECK_OUT=$(dir $@) \
-	  timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) -no_init -exit scripts/check_handoff.tcl > $(@:.result=.log) 2>&1 \
-	  || { echo "$*: failed"; tail -n 3 $(@:.result=.log); exit 1; }
-
-check-handoff:
-	@rm -rf $(HANDOFF_CHECK_DIR)/runs && mkdir -p $(HANDOFF_CHECK_DIR)/runs
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(NUM_CORES) $(HANDOFF_CHECK_RUNS) || status=1; \
-	HANDOFF_RUNS="$(HANDOFF_CHECK_RUNS)" HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
-	  tclsh scripts/compare_handoff.tcl > $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
-	cat $(HANDOFF_CHECK_DIR)/summary.txt; \
-	exit $$status
-
 # static drop of both levels added per rail, against the 3% of the supply that the rail may lose
 IR_SUM_SLICE ?= build/signoff/lut_slice/report.json
 IR_SUM_TOP ?= build/signoff/olivenite_lut/report.json

@@ -1,37 +1,25 @@
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(SIGNOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_SDC)
-set corners {slow typ fast}
 
-foreach corner $corners {
-  foreach file [concat $::env(HANDOFF_LIBS_$corner) $::env(HANDOFF_SPEF_$corner)] {
-    if {![file readable $file]} {
-      error "$file can't be read"
-    }
-  }
-}
-foreach file [list $::env(HANDOFF_DB) $::env(HANDOFF_SOURCE_SDC)] {
+foreach file [concat $::env(HANDOFF_LIBS) $::env(HANDOFF_SPEF) $::env(HANDOFF_DB) $::env(HANDOFF_SOURCE_SDC)] {
   if {![file readable $file]} {
     error "$file can't be read"
   }
 }
 
-# final layout at every corner
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(HANDOFF_LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+# final layout at one corner
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
-foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
-}
+read_spef $::env(HANDOFF_SPEF)
 
-# The port budgets are resolved against the routed tree. Sign-off reads one corner in a session
-# and takes the register nearest the mean clock arrival there. With all three corners loaded the
-# same procedure takes the register that stays nearest at every corner, as one SDC for all of
-# them needs.
+# The port budgets are resolved against the routed tree. The sign-off procedure takes the
+# register nearest the mean clock arrival at the corner that is loaded, which need not be the
+# same register at every corner, so each corner gets its own SDC from a session with that
+# corner alone, as sign-off reads it.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SOURCE_SDC)
 set_propagated_clock [all_clocks]
@@ -52,9 +40,9 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
 }
 
 # The writer folds equal cell and net derates into one line without a type. Timers differ on what
-# such a line covers, so each type gets its own line again. With several corners loaded it also
-# names the slow library in set_driving_cell, which a session at another corner can't find, so the
-# library is dropped. Bare clock names and Tcl lists of single ports become plain object queries.
+# such a line covers, so each type gets its own line again. The library in set_driving_cell is
+# dropped, so that a timer finds the cell in whatever library of the corner it has loaded. Bare
+# clock names and Tcl lists of single ports become plain object queries.
 set fixed {}
 foreach command $commands {
   if {[regexp {^set_timing_derate (-early|-late) ([0-9.]+)$} $command -> side factor]} {
@@ -101,11 +89,11 @@ foreach {pattern what} {
   }
 }
 if {[llength $lost]} {
-  error "$level $mode: the written SDC has no [join $lost {, }]"
+  error "$level $mode $corner: the written SDC has no [join $lost {, }]"
 }
 
 set stream [open $out w]
 puts $stream "set_units -time ns -capacitance pF"
 puts $stream [join $fixed \n]
 close $stream
-puts "$level $mode: [llength $fixed] constraints written to $out"
+puts "$level $mode $corner: [llength $fixed] constraints written to $out"
