@@ -371,79 +371,109 @@ Hand-off
 --------
 
 ``make handoff`` (``scripts/handoff.mk``) collects both levels in
-``build/handoff/LEVEL/``. It runs the layout flow only where a layout or a
-view is missing or older than its database, copies the layout and views,
-writes the netlist and one SDC per mode, copies ``scripts/setup_kit.sh`` and
-the rebank record to ``build/handoff/``, and ends with ``make check-handoff``.
+``build/handoff/LEVEL/`` from the layouts and views that sign-off judged. It
+never runs the layout flow. It stops when a file is missing, when a view is
+older than its level's final database, or when the top's views are older
+than the slice's. It copies the layout and views, writes the netlist and one
+SDC for each mode and corner, copies ``scripts/setup_kit.sh`` and the rebank
+record to ``build/handoff/``, and writes the checksums.
 
-===========================  ==========================================================
-file                         contents
-===========================  ==========================================================
-``LEVEL.gds``                full layout, with the SRAM macros and, at the top, the
-                             slices merged in. Standard-cell fill, no metal fill.
-``LEVEL.lef``                abstract: outline, pins with antenna figures, every layer
-                             obstructed over the outline
-``LEVEL.def``                routed layout, the portable database
-``LEVEL.odb``                the layout tool's own database, which OpenROAD can't
-                             read. Use the DEF.
-``LEVEL.v``                  netlist from the final database, without fill cells and
-                             with the antenna diodes, so that it matches the SPEF
-``LEVEL_CORNER.lib``         timing model of one corner
-``LEVEL_CORNER.spef``        parasitics of one corner
-``LEVEL.func.sdc``           stand-alone SDC of the functional mode
-``LEVEL.shift.sdc``          stand-alone SDC of the shift mode
-===========================  ==========================================================
+===============================  ==========================================================
+file                             contents
+===============================  ==========================================================
+``LEVEL.gds``                    full layout, with the SRAM macros and, at the top, the
+                                 slices merged in. Standard-cell fill, no metal fill.
+``LEVEL.lef``                    abstract: outline, pins with antenna figures, every layer
+                                 obstructed over the outline
+``LEVEL.def``                    routed layout, the portable database
+``LEVEL.odb``                    the layout tool's own database, which OpenROAD can't
+                                 read. Use the DEF.
+``LEVEL.v``                      netlist from the final database, without fill cells and
+                                 with the antenna diodes, so that it matches the SPEF
+``LEVEL_CORNER.lib``             timing model of one corner
+``LEVEL_CORNER.spef``            parasitics of one corner
+``LEVEL.MODE.CORNER.sdc``        stand-alone SDC of one mode at one corner
+``SHA256SUMS``                   checksum of every file of the hand-off
+``gds.sha256``                   each level's GDS as sign-off recorded it and as handed off
+===============================  ==========================================================
 
-=======  ===================  ================================  =====================
-corner   cells                SRAM macros                       wire capacitance
-=======  ===================  ================================  =====================
-slow     1.08 V, 125 C        1.08 V, 125 C                     1.12 x extracted
-typ      1.20 V, 25 C         1.20 V, 25 C                      1.0 x extracted
-fast     1.32 V, -40 C        1.32 V, -55 C                     0.88 x extracted
-=======  ===================  ================================  =====================
+=======  =================  =============  ================  ==================
+corner   sign-off corner    cells          SRAM macros       wire capacitance
+=======  =================  =============  ================  ==================
+slow     slow_1p08V_125C    1.08 V, 125 C  1.08 V, 125 C     1.12 x extracted
+typ      typ_1p20V_25C      1.20 V, 25 C   1.20 V, 25 C      1.0 x extracted
+fast     fast_1p32V_m40C    1.32 V, -40 C  1.32 V, -55 C     0.88 x extracted
+=======  =================  =============  ================  ==================
 
-Each timing model is written in a session of its own (``make views-LEVEL``,
-``flow/LEVEL/write_views.tcl``), because with several corners loaded the fast
-model took the slow clock to output. The session reads the final database,
-the corner's Liberty and the project's SDC without its ``set_driving_cell``
-lines, extracts the parasitics with the kit's one nominal model, scales their
-capacitance for the corner and propagates the clocks. The abstract is written
+=======  ==========================  ===============================================
+mode     project SDC                 use
+=======  ==========================  ===============================================
+func     ``LEVEL.sdc``               functional, ``scan_mode`` = 0, ``scan_en`` = 0
+shift    ``LEVEL.shift.sdc``         scan shift, ``scan_mode`` = 1, ``scan_en`` = 1
+=======  ==========================  ===============================================
+
+The modes are the list ``HANDOFF_MODES`` in ``scripts/handoff.mk``. A mode
+``MODE`` takes its project SDC from ``constraints/LEVEL.MODE.sdc``, so the
+capture mode is added to the hand-off by adding its name to that list.
+
+The parasitics are extracted as sign-off extracts them (``make
+views-LEVEL``, ``scripts/extract_views.tcl``). The final DEF is read with the
+kit's LEFs, every cut layer takes the resistance of the technology LEF, and
+one extraction with the kit's rules is written three times with the
+capacitance scaled per corner. Each timing model is then written in a session
+of its own from the project's SDC without its ``set_driving_cell`` lines and
+the corner's SPEF, with the clocks propagated, because with several corners
+loaded the fast model took the slow clock to output. The abstract is written
 in the slow session.
 
 The project's SDC files source the sign-off procedures and test
 ``SIGNOFF_MODE``, so other timers can't read them. Each hand-off SDC is
-therefore written from the final database with ``SIGNOFF_MODE`` set for its
-mode, the parasitics of all three corners loaded and the clocks propagated,
-and ``scripts/write_handoff_sdc.tcl`` then makes it plain SDC. It holds one
-reference register for all corners (see `Port budgets`_). ``make
-check-handoff`` reads every level, mode and corner back in a fresh timer with
-the kit's Liberty and the hand-off files, 24 runs in all. It fails on any
-warning or unfound object, and requires the worst setup and hold slack to
-agree with the project's SDC within 0.010 ns.
+therefore written from the final database with ``SIGNOFF_MODE`` set, one
+corner's Liberty and SPEF loaded and the clocks propagated, and
+``scripts/write_handoff_sdc.tcl`` then makes it plain SDC. The port budgets
+name the reference register that sign-off picks at that corner, which differs
+from corner to corner at both levels, so the chip must read the SDC of the
+corner that it times.
 
-In the release run ``make signoff`` ran ``make handoff`` on the clean
-checkout after both sign-offs. All 24 runs passed with no unfound object and
-no ``check_setup`` finding, and the largest difference from the project's SDC
-was 0.008 ns (top, fast setup). The worst slack of the functional mode, as a
-fresh timer reads it from the hand-off views and as sign-off reads it:
+``gds.sha256`` holds, for each level, the checksum of ``build/LEVEL/final.gds``
+that sign-off recorded in ``build/signoff/LEVEL/report.json`` and the
+checksum of the handed-off GDS. ``make handoff`` fails when they differ or
+when the report records no GDS, as a run of single sign-off checks does not.
+``SHA256SUMS`` can be checked with ``sha256sum -c`` in ``build/handoff``.
+
+``make check-handoff`` reads every level, mode and corner back in a fresh
+timer with the kit's Liberty and the hand-off files alone. It fails on any
+warning or unfound object, on a line that is no plain SDC command, on an
+ideal clock and on any ``check_setup`` finding. It then compares the worst
+setup, output setup, recovery, hold, output hold and removal slack with
+sign-off's items of the same names for the modes that sign-off times, and
+with the project's SDC in the same timer for every mode, within 0.010 ns.
+The sign-off report must be of the same layout, by the checksums of the DEF,
+of the GDS where the run read it and of the slice views that the top's run
+read, and a kind of check found on one side only fails.
+
+All 24 runs passed on the rebuilt layouts of release 1.1 against ``--only
+slack`` runs of sign-off on them (run record *Hand-off views*). The worst
+slack of the functional mode, as a fresh timer reads it from the hand-off and
+as sign-off reads it:
 
 =============  ======  ===========  ===========  ===========  ===========
 level          corner  setup,       setup,       hold,        hold,
-                       views        sign-off     views        sign-off
+                       hand-off     sign-off     hand-off     sign-off
 =============  ======  ===========  ===========  ===========  ===========
-olivenite_lut  slow    +0.363 ns    +0.218 ns    +0.212 ns    +0.233 ns
-olivenite_lut  typ     +2.164 ns    +2.121 ns    +0.119 ns    +0.136 ns
-olivenite_lut  fast    +2.703 ns    +2.664 ns    +0.058 ns    +0.078 ns
-lut_slice      slow    +0.248 ns    +0.265 ns    +0.175 ns    +0.178 ns
-lut_slice      typ     +1.670 ns    +1.589 ns    +0.118 ns    +0.128 ns
-lut_slice      fast    +2.146 ns    +2.042 ns    +0.064 ns    +0.075 ns
+olivenite_lut  slow    +0.2655 ns   +0.2655 ns   +0.2790 ns   +0.2790 ns
+olivenite_lut  typ     +1.8357 ns   +1.8352 ns   +0.1626 ns   +0.1626 ns
+olivenite_lut  fast    +2.4341 ns   +2.4334 ns   +0.0846 ns   +0.0846 ns
+lut_slice      slow    +0.2655 ns   +0.2655 ns   +0.1778 ns   +0.1781 ns
+lut_slice      typ     +1.5889 ns   +1.5889 ns   +0.1283 ns   +0.1283 ns
+lut_slice      fast    +2.0416 ns   +2.0415 ns   +0.0753 ns   +0.0753 ns
 =============  ======  ===========  ===========  ===========  ===========
 
-In the shift mode the views give at least +5.20 ns of setup slack and the same
-hold slack as in the functional mode. At the top the worst setup path of both
-readings is the same reset recovery check, from ``u_core_reset`` into
-``u_delay.pixel_stage[7][21]``. The two readings differ because of the
-parasitics (see `Open items`_).
+Setup here is the worst of setup and recovery, as in sign-off's summary
+figures. At the top it is the reset recovery check from ``u_core_reset`` into
+``u_front_end.in_rgb[5]`` at the slow corner. No figure of any kind differs
+from sign-off's by more than 0.002 ns. The top's layout was rebuilt with the
+new slice views, and it has been through the slack check of sign-off only.
 
 Antenna protection
 ------------------
@@ -531,23 +561,17 @@ The items below are not signed off. Each figure names its source.
    * - test patterns
      - none generated, only the shift was checked
      - ``make check-scan``
-   * - hand-off parasitics
-     - one extraction by the layout flow, with the flow's cut resistances (a
-       tenth of the technology LEF's) and its capacitance scaled per corner.
-       Sign-off extracts with the LEF's cut resistances. At the slow corner a
-       fresh timer with the hand-off SPEF reads the slice's worst setup as
-       +0.248 ns against +0.265 ns at sign-off, and the top's reset recovery
-       check as +0.363 ns against +0.218 ns. The views are therefore about
-       0.15 ns optimistic at the top.
-     - ``make check-handoff`` and whole sign-off, release run
-   * - hand-off LEF, GDS and Liberty
-     - copied, not checked against the layout. ``make handoff`` writes the
-       top's views through the flow's finish target, which merged the top's
-       GDS again from the same database after the top's whole sign-off had
-       read it. The top's release run then checked the rewritten file and
-       passed, but the file that the whole sign-off read was overwritten, so
-       the two were not compared by content.
-     - run record *Sign-off*
+   * - hand-off GDS of the rebuilt layouts
+     - The slice's views now carry sign-off's parasitics, and the top's layout
+       was rebuilt with them. ``make handoff`` checks each GDS against the
+       checksum in sign-off's report, and the rebuilt layouts have been through
+       the slack check of sign-off only, so their hand-off waits for the whole
+       sign-off of ``make signoff``.
+     - run record *Hand-off views*
+   * - hand-off LEF and Liberty
+     - copied, not checked against the layout, beyond the checksums of the
+       slice's views that the top's sign-off recorded
+     - ``make check-handoff``
    * - scan chain files
      - not collected by ``make handoff``. Take them from ``build/LEVEL/`` of
        the same layout.

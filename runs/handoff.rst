@@ -2,190 +2,266 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the routed layout, views, netlist, parasitics and
-constraints of both levels in ``build/handoff/LEVEL/`` and reads them back
-into a fresh OpenSTA session (``make check-handoff``). The figures below are
-from the release run, where ``make signoff`` ran ``make handoff`` on a clean
-checkout of commit cde6026 after the whole sign-off of both levels.
+constraints of both levels in ``build/handoff/LEVEL/`` from the files that
+sign-off judged, and ``make check-handoff`` reads them back into a fresh
+OpenSTA session and compares the worst slack of every kind with sign-off's
+report of the same layout. This record covers the change from one nominal
+extraction of the flow's database to sign-off's own extraction, the SDC for
+each mode and corner, and the checks on the GDS. Unless a line says
+otherwise, the figures come from the rebuilt layouts of this change (slice
+DEF ``fa13bfb4``, top DEF ``9e459267``) and from ``--only slack`` runs of
+sign-off on them.
+
+Parasitics
+----------
+
+Release 1.0 extracted the views' SPEF in the layout tool from the flow's
+database, which prices each cut at a tenth of the technology LEF's
+resistance. Sign-off sets every cut layer from the LEF (Cont 22, Via1 to
+Via4 20, TopVia1 4 and TopVia2 2.2 ohm) and extracts the DEF with the kit's
+rules, so a fresh timer with the hand-off read the top's reset recovery path
+0.145 ns better than sign-off.
+
+Three extractions were tried:
+
+1. The cut resistances read from the derived kit's technology LEF, extraction
+   still in the router. The top's reset recovery then read 0.064 ns worse than
+   sign-off and the slice's setup 0.022 ns worse. The slice's SPEF held 4.6%
+   more wire capacitance than sign-off's, with the total resistance within
+   0.5%.
+2. The router's extraction with sign-off's limits on resistor merging and
+   coupling (tools, *Steps*). The slice's wire capacitance did not move.
+3. ``scripts/extract_views.tcl`` in OpenROAD: the final DEF with the kit's
+   LEFs, the cut layers set from the technology LEF (not typed in), one
+   extraction with the kit's rules, and the slow, typ and fast SPEF written
+   with ``*C_UNIT`` 1.12, 1 and 0.88, as sign-off writes them. The slice's
+   slow SPEF equals sign-off's net for net in capacitance and resistance.
+
+The third is now ``make views-LEVEL``. Each corner's Liberty view is written
+from that SPEF in a session with that corner alone.
+
+Because the slice's views feed the top's layout flow, every new set of views
+restarted the top from its floorplan. Each extraction therefore has a top
+layout of its own, and each was timed by its own sign-off run.
+
+======================================  ===========  ============  ============
+top layout, slice views                 top DEF      recovery      recovery
+                                                     hand-off      sign-off
+======================================  ===========  ============  ============
+release 1.0, flow's cut resistances     645b13a4     +0.363 ns     +0.218 ns
+extraction 1, LEF cuts in the router    e08c4af3     +0.328 ns     +0.392 ns
+extraction 3, sign-off's extraction     9e459267     +0.2655 ns    +0.2655 ns
+======================================  ===========  ============  ============
+
+The recovery figures are the top's worst reset recovery check in the
+functional mode at the slow corner, ``u_core_reset.u_sync.q`` into
+``u_delay.pixel_stage[7][21]`` in release 1.0, into
+``u_delay.pixel_stage[8][25]`` after extraction 1 and into
+``u_front_end.in_rgb[5]`` now.
 
 Constraints
 -----------
 
 The project's SDC files source the sign-off procedures and test
 ``SIGNOFF_MODE``, so a chip team's timer can't read them. Each hand-off SDC is
-therefore written by ``write_sdc`` from the final database, once per mode,
-with ``SIGNOFF_MODE`` set as sign-off sets it, ``clock_tree_built`` set, the
-extracted parasitics of all three corners loaded and the clocks propagated.
-The port budgets then carry the reference register that the sign-off
-procedure picks. ``scripts/write_handoff_sdc.tcl`` repairs what the writer
-changes:
+written by ``write_sdc`` from the final database with ``SIGNOFF_MODE`` set,
+``clock_tree_built`` set, one corner's Liberty and SPEF loaded and the clocks
+propagated. ``scripts/write_handoff_sdc.tcl`` then makes it plain SDC: derates
+on one line each for cells and nets, the library dropped from
+``set_driving_cell``, clock names and port lists as object queries, and
+``set_units`` in place of the writer's header.
 
-=========================  ===========================================  ==========================================
-setting                    as written                                   in the hand-off SDC
-=========================  ===========================================  ==========================================
-clocks, uncertainty        per clock, uncertainty on a bare clock name  ``[get_clocks {...}]``
-propagated clocks          only if set in the session, which the        set before writing, so every clock is
-                           project's SDC leaves to sign-off             propagated
-derates                    equal cell and net derates folded into one   one line each for ``-cell_delay`` and
-                           line without a type                          ``-net_delay``, early and late
-case analysis              kept, per port                               unchanged
-port delays                per port with ``-add_delay`` and             unchanged
-                           ``-reference_pin``
-bounds and hold paths      kept with ``-ignore_clock_latency``,         ``[get_ports {reg_rst_n rst_n}]``
-                           several ports as a Tcl ``list``
-driving cells              per port, naming the slow library once       library dropped
-                           several corners are loaded
-loads                      per port as ``-pin_load``                    unchanged
-header                     comments with the writer and its libraries   dropped, ``set_units -time ns
-                                                                        -capacitance pF`` added
-=========================  ===========================================  ==========================================
+One SDC for all corners kept one reference register for the port budgets,
+while the sign-off procedure picks the register nearest the mean clock
+arrival at the corner that it reads. With the LEF's cut resistances that
+moved the top's fast setup 0.018 ns off the project's SDC (top run 29, run
+record *Sign-off*). Written per corner, the reference registers differ at
+every corner, in both modes:
 
-The library in ``set_driving_cell`` was found by the check itself: the first
-SDC written with three corners loaded stopped every typical and fast run with
-``library 'sg13g2_stdcell_slow_1p08V_125C' not found``.
+======  ====================================  ================================  =================================
+corner  slice ``clk``                         top ``clk``                       top ``reg_clk``
+======  ====================================  ================================  =================================
+slow    ``g_unit[0].u_unit.sat_c[4]``         ``u_delay.pixel_stage[2][36]``    ``u_register_port.``
+                                                                                ``u_acknowledge_sync.stage1``
+typ     ``g_unit[0].u_unit.row_sum[0][7]``    ``u_front_end.sort_weight[30]``   ``u_register_port.reg_rdata[4]``
+fast    ``g_unit[0].u_unit.step[2][0]``       ``u_front_end.sort_weight[10]``   ``u_register_port.reg_rdata[29]``
+======  ====================================  ================================  =================================
 
-The hand-off SDC keeps one reference register for all corners, while sign-off
-picks the register nearest the mean clock arrival at the one corner that it
-reads. Written from the slow corner alone, the top's SDC gave 30 ps less
-setup slack than the project's SDC at the fast corner, on an input port. With
-all three corners loaded the procedure picks the register that stays nearest
-the mean at every corner: ``u_register_core.access_wdata[4]`` for ``clk`` and
-``u_register_port.hold_wdata[4]`` for ``reg_clk`` at the top, and
-``g_unit[1].u_unit.distance[0][1]`` in the slice.
+The modes are one list,
+``HANDOFF_MODES`` in ``scripts/handoff.mk``, and the project SDC of a mode is
+``constraints/LEVEL.MODE.sdc`` (``LEVEL.sdc`` for ``func``). A scratch copy
+of the shift SDC with ``scan_en`` held at 0, as a stand-in for the capture
+mode, was written and checked with ``HANDOFF_MODES="func shift capture"``:
+36 runs passed and the capture runs agreed with the scratch SDC within
+0.006 ns. The scratch files were deleted and are not in the repository.
 
-Netlist
--------
+GDS
+---
 
-The flow's ``final.v`` leaves out the antenna diodes on the ports (108 in the
-slice, 726 at the top), which the extracted SPEF still names. Read with
-``final.v``, the slow SPEF gave 370 warnings at the slice and 5,018 at the top
-(``instance ... not found``, ``net ... not found``), and each diode's pin load
-was lost. The hand-off netlist is written from the final database without the
-fill and decap cells only. Compared statement by statement, it holds every
-statement of ``final.v`` and the diode instances, nothing else.
+In release 1.0 ``make handoff`` built the top's views through the flow's
+finish target, which merged the top's GDS again after the whole sign-off had
+read it. ``make views-olivenite_lut`` no longer runs the flow, and ``make
+handoff`` only collects. It stops when a file is missing, when a view is
+older than its level's final database, or when a top view is older than the
+slice's views. It writes ``SHA256SUMS`` over the hand-off and
+``gds.sha256`` with each level's GDS as sign-off recorded it in
+``report.json`` and as handed off, and fails when the two differ or the
+report records no GDS.
+
+Each flow run wrote the slice's GDS with other bytes although the DEF stayed
+the same (``07400c43``, ``18e3a606``, ``57f3a30f`` for DEF ``fa13bfb4``). The
+GDS is therefore compared with the checksum that sign-off recorded, not with
+a rebuilt file.
 
 Check
 -----
 
-For each level, mode and corner, the check reads the kit's Liberty, the
-hand-off netlist, Liberty and SPEF, and then the hand-off SDC, in a session of
-its own. It fails on any warning while reading the hand-off's files, on any
-object of the SDC that is not found, on a line that is not a plain SDC
-command or that calls the sign-off procedures, on an ideal clock, and on any
-``check_setup -verbose`` finding. A port whose only bound is a
-``set_max_delay -from`` (``rst_n``, ``reg_rst_n``) is listed as a note. The
-same session is then repeated with the project's SDC, with ``SIGNOFF_MODE``
-set and the clocks propagated after it as at sign-off, and the worst setup
-and hold slack of the two must agree within 0.010 ns. A run that does not
-finish leaves no result, which fails the check.
+For each level, mode and corner the check reads the kit's Liberty, the
+hand-off netlist, SPEF and (at the top) the slice's Liberty, then the
+hand-off SDC, in a session of its own. It fails on any warning while reading
+the hand-off's files, an unfound object, a line that is no plain SDC command
+or that calls the sign-off procedures, an ideal clock and any ``check_setup
+-verbose`` finding, as before. The same session is repeated with the
+project's SDC.
 
-::
+The worst slack of each kind of check is then compared with sign-off's item
+of the same name in ``HANDOFF_REPORT_LEVEL`` (default
+``build/signoff/LEVEL/report.json``) for the modes that sign-off times, and
+with the project's SDC for every mode, within 0.010 ns:
 
-  lut_slice.func.slow.handoff        PASS, 0 not found, 0 check_setup findings
-    note: rst_n has no input delay, only set_max_delay -from
-  olivenite_lut.func.fast.handoff    PASS, 0 not found, 0 check_setup findings
-    note: reg_rst_n has no input delay, only set_max_delay -from
-    note: rst_n has no input delay, only set_max_delay -from
-  olivenite_lut.shift.fast.handoff   PASS, 0 not found, 0 check_setup findings
-  hand-off check passed: 24 runs, slack within 0.010 ns of the project's SDC
+================  ======================================================
+check-handoff     sign-off item
+================  ======================================================
+setup             ``setup/MODE/CORNER``, register and macro endpoints
+output setup      ``output_setup/MODE/CORNER``, output ports
+recovery          ``recovery/MODE/CORNER``
+hold              ``hold/MODE/CORNER``
+output hold       ``output_hold/MODE/CORNER``
+removal           ``removal/MODE/CORNER``
+================  ======================================================
 
-Worst slack in ns with the hand-off SDC against the project's SDC, on the same
-netlist and SPEF:
+Setup and output setup are kept apart, and so are hold and output hold, so
+that a port path can't hide behind a register path or the reverse. A kind
+found on one side only fails, which covers an item missing from the report.
+The report must be of the hand-off's layout: the ``inputs`` checksums of
+``build/LEVEL/final.def``, of ``build/LEVEL/final.gds`` where the run read
+it, and of any slice view that the top's run read must equal the hand-off's
+copies. A run of the slack check alone reads no GDS, so only its DEF and
+views are compared.
 
-=============  =====  ======  ======  =======  ======  ======  ======
-level          mode   corner  setup   project  diff    hold    diff
-=============  =====  ======  ======  =======  ======  ======  ======
-lut_slice      func   slow    0.248   0.248    +0.000  0.175   +0.000
-lut_slice      func   typ     1.670   1.670    +0.000  0.118   +0.000
-lut_slice      func   fast    2.146   2.146    +0.001  0.064   +0.000
-lut_slice      shift  slow    15.218  15.218   +0.000  0.175   +0.000
-lut_slice      shift  typ     17.097  17.097   +0.000  0.118   +0.000
-lut_slice      shift  fast    18.146  18.146   +0.000  0.064   +0.000
-olivenite_lut  func   slow    0.363   0.363    +0.000  0.212   +0.000
-olivenite_lut  func   typ     2.164   2.165    -0.001  0.119   +0.000
-olivenite_lut  func   fast    2.703   2.695    +0.008  0.058   +0.000
-olivenite_lut  shift  slow    5.201   5.201    +0.000  0.212   +0.000
-olivenite_lut  shift  typ     5.792   5.792    +0.000  0.119   +0.000
-olivenite_lut  shift  fast    6.116   6.116    +0.000  0.058   +0.000
-=============  =====  ======  ======  =======  ======  ======  ======
+Results
+-------
 
-Hold agrees exactly. The small setup differences are input port paths,
-where the two SDC files measure from different reference registers: the
-hand-off SDC keeps one register for every corner, and the project's SDC picks
-the one nearest the mean clock arrival at the corner that is read.
+``make check-handoff
+HANDOFF_REPORT_lut_slice=build/signoff/lut_slice.slack/report.json
+HANDOFF_REPORT_olivenite_lut=build/signoff/olivenite_lut.slack/report.json``
+passed all 24 runs with no unfound object and no ``check_setup`` finding::
 
-Before and after:
+  olivenite_lut.func.slow.handoff    PASS, 0 not found, 0 check_setup findings
+  hand-off check passed: 24 runs, slack within 0.010 ns of sign-off and of the project's SDC
 
-=========================================  ================  ================
-figure                                     before            after
-=========================================  ================  ================
-SPEF warnings with the hand-off netlist    370 / 5,018       0 / 0
-top func setup difference, typ / fast      +0.023 / -0.030   0.000 / +0.006
-typical and fast runs of the check         stopped by the    pass
-                                           library named in
-                                           set_driving_cell
-=========================================  ================  ================
+Worst slack in ns of the functional mode, hand-off against sign-off:
 
-The setup difference before was with the SDC written at the slow corner only.
+=============  ======  ================  ================  ================  ================
+level          corner  setup             recovery          hold              removal
+=============  ======  ================  ================  ================  ================
+lut_slice      slow    0.2655 / 0.2655   1.5937 / 1.5937   0.1778 / 0.1781   1.4280 / 1.4280
+lut_slice      typ     1.5889 / 1.5889   3.0831 / 3.0831   0.1283 / 0.1283   0.8342 / 0.8342
+lut_slice      fast    2.0416 / 2.0415   3.1710 / 3.1710   0.0753 / 0.0753   0.5195 / 0.5195
+olivenite_lut  slow    0.4332 / 0.4332   0.2655 / 0.2655   0.2790 / 0.2790   0.9102 / 0.9102
+olivenite_lut  typ     1.8357 / 1.8352   2.6193 / 2.6193   0.1626 / 0.1626   0.5279 / 0.5279
+olivenite_lut  fast    2.4341 / 2.4334   3.9073 / 3.9073   0.0846 / 0.0846   0.3208 / 0.3207
+=============  ======  ================  ================  ================  ================
 
-The check was seen to fail on a copy of the hand-off
-(``make check-handoff HANDOFF_DIR=build/handoff_check/bad
-HANDOFF_CHECK_DIR=build/handoff_check/bad_check``) with one fault in each SDC:
+Across both modes and all six kinds the largest difference from sign-off is
+0.0015 ns (top, output setup, slow). The largest difference from the
+project's SDC is 0.0056 ns, on the top's port paths (shift recovery and
+output hold at the slow corner), where the project's SDC takes the mean clock
+arrival in the check's own session.
 
-=================================================  ==========================================================
-fault                                              reported
-=================================================  ==========================================================
-slice func: input delay on a port ``lkp_bogus``    ``not found: Warning 366: lut_slice.func.sdc line 522,
-                                                   port 'lkp_bogus' not found.``
-slice shift: output delays of ``rb_done`` removed  ``check_setup: output port missing set_output_delay:
-                                                   rb_done`` and ``unconstrained endpoint: rb_done``
-top func: ``source /opt/signoff/sdc.tcl`` added    ``SDC line 2: source is no plain SDC command``
-top shift: case analysis on ``scan_en`` removed    setup -10.981 ns against +5.162 ns, ``slack differs from
-                                                   the project's SDC``
-=================================================  ==========================================================
+Before and after, as hand-off / sign-off on the same layout:
 
-A first version of the make rule passed an empty SDC name to the project's
-runs. They left no result and the check failed on each of them.
+============================================  ====================  ======================
+figure                                        before (release 1.0)  after
+============================================  ====================  ======================
+top's reset recovery, func slow               +0.363 / +0.218 ns    +0.2655 / +0.2655 ns
+slice's worst setup, func slow                +0.248 / +0.265 ns    +0.2655 / +0.2655 ns
+largest difference from sign-off, any kind    not compared          0.0015 ns
+top's GDS against the one sign-off read       merged again, not     checksum against
+                                              compared              sign-off's report
+============================================  ====================  ======================
 
-Layout flow
------------
+Faults
+------
 
-The earlier hand-off rule ran ``views-lut_slice`` every time. The slice's views
-came out byte for byte the same, but with new dates, and the top's floorplan
-step depends on those dates, so the first ``make handoff`` on the built
-layouts restarted the top's layout flow from its first stage. Its
-``6_final.odb``, DEF and netlist came out identical. The merged GDS files of
-both levels were written again with other bytes, which were not compared
-further. The rule now runs the flow only where a layout or view is
-missing or older than its database, and a repeated ``make handoff`` leaves
-``build/lut_slice`` and ``build/olivenite_lut`` untouched.
+Each new part of the check was seen to fail once on a planted fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - reported
+   * - top report of another layout (release 1.0's whole sign-off) as ``HANDOFF_REPORT_olivenite_lut``
+     - ``olivenite_lut/olivenite_lut.def is not the build/olivenite_lut/final.def that build/signoff/olivenite_lut/report.json was made from``, the same for the GDS and the three slice views
+   * - slice report without ``recovery/func/slow_1p08V_125C``
+     - ``lut_slice func slow against sign-off: recovery is 1.5937 with the hand-off, missing in the reference``
+   * - copy of the hand-off with the slice's slow SPEF at ``*C_UNIT 1 PF``
+     - ``lut_slice func slow against sign-off: recovery differs by +0.1417 ns, more than 0.010 ns`` and six more, while the project's SDC agreed within 0.001 ns
+   * - ``make handoff`` against release 1.0's whole sign-off reports
+     - ``handoff: olivenite_lut.gds is not the GDS in build/signoff/olivenite_lut/report.json``, the same for the slice
+   * - slice's ``6_final.odb`` touched after its views were written
+     - ``handoff: build/lut_slice/views/lut_slice.lef is older than the final database`` and six more
+   * - ``make handoff`` against the ``--only slack`` reports
+     - ``handoff: build/signoff/lut_slice.slack/report.json records no GDS, so it is no whole sign-off``, the same for the top
+
+The faults ran in ``build/handoff_check/faults/`` with ``HANDOFF_DIR`` and
+``HANDOFF_CHECK_DIR`` pointed there, and the date of ``6_final.odb`` was set
+back afterwards.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - run
+     - outcome
+   * - ``make final-lut_slice views-lut_slice``, then ``make final-olivenite_lut views-olivenite_lut``, with extraction 1
+     - top rebuilt, DEF ``e08c4af3``
+   * - ``signoff run signoff/LEVEL.toml --only slack -j 4 --out build/signoff/LEVEL.slack``
+     - slice setup +0.26545 ns, top recovery +0.392 ns
+   * - ``make handoff`` and ``make check-handoff``
+     - check failed, up to 0.157 ns from sign-off
+   * - extraction 2, slice only
+     - wire capacitance unchanged, 4.6% over sign-off's
+   * - extraction 3, then the same builds at both levels
+     - top rebuilt, DEF ``9e459267``
+   * - ``signoff run ... --only slack`` at both levels
+     - slice setup +0.26545 ns, top recovery +0.26552 ns
+   * - ``make handoff``
+     - collected, then failed on the GDS check, since a slack-only report records no GDS
+   * - ``make check-handoff``
+     - passed, 24 runs
+   * - capture stand-in, ``HANDOFF_MODES="func shift capture"``
+     - passed, 36 runs
+   * - the faults above
+     - each failed as listed
 
 Not checked
 -----------
 
+* No whole sign-off has been run on the rebuilt layouts, so ``make handoff``
+  has not been seen to pass its GDS check on them. It needs ``make signoff``,
+  which signs off both levels before it hands off.
+* The top's layout changed with the slice's views, so the top's figures in
+  the run record *Sign-off* and in the integration manual are of the release
+  layout until the top is signed off again.
 * The ``.odb`` files are the layout tool's own databases, which OpenROAD
   can't read. The DEF is included for that reason.
-* The three SPEF files are one nominal extraction of the flow's database,
-  whose capacitance is scaled by 1.12, 1.0 and 0.88, with resistance
-  unscaled and with the flow's cut resistances, a tenth of the technology
-  LEF's. Sign-off extracts with the LEF's values. With the same netlist and
-  SDC, a plain timer reads the slice's slow setup as +0.248 ns with the
-  hand-off SPEF and +0.265 ns, sign-off's own figure, with sign-off's SPEF.
-  At the top the hand-off views read the worst setup, the reset recovery
-  path from ``u_core_reset.u_sync.q`` to ``u_delay.pixel_stage[7][21]``, as
-  +0.363 ns against +0.218 ns at sign-off, because the reset tree is many
-  vias deep. The views are therefore optimistic, and the item is open in
-  ``signoff/pending``. Extracting the views with the LEF's values (top run
-  29, run record *Sign-off*) made the hand-off SDC's single reference
-  register read the top's fast setup 0.018 ns below the project's SDC, so
-  that fix also needs a hand-off SDC for each corner.
-* Only the worst setup and hold slack are compared. A constraint whose loss
-  changes neither ``check_setup`` nor the worst slack would pass, for example
-  the hold exception on ``rst_n``, which has no input delay. The writer
-  itself fails if a kind of constraint of the source SDC is missing from its
-  output.
-* LEF, GDS and the Liberty models were copied, not checked against the
-  layout.
-* ``make handoff`` builds the top's views through the flow's finish target,
-  which merged the top's GDS again from the same database in the release
-  run, so the top's ``final.gds`` got new dates after the top's whole
-  sign-off had read it.
+* LEF and the Liberty models are copied, not checked against the layout
+  beyond the checksums that the top's sign-off recorded for the slice's
+  views.
+* A constraint whose loss changes neither ``check_setup`` nor any worst
+  slack would still pass, for example the hold exception on ``rst_n``.
