@@ -82,7 +82,7 @@ foreach level $::env(HANDOFF_LEVELS) {
 # Worst slack of each kind against sign-off's item of the same name, and against the project's
 # SDC in the same timer. A kind that only one side has fails.
 proc compare {what ours theirs} {
-  upvar tolerance tolerance
+  global tolerance
   set gaps {}
   foreach role $::roles {
     set mine [dict get $ours $role]
