@@ -564,8 +564,9 @@ The items below are not signed off. Each figure names its source.
    * - hand-off GDS of the rebuilt layouts
      - The slice's views now carry sign-off's parasitics, and the top's layout
        was rebuilt with them. ``make handoff`` checks each GDS against the
-       checksum in sign-off's report, and the rebuilt layouts have been through
-       the slack check of sign-off only, so their hand-off waits for the whole
+       checksum in sign-off's report. The rebuilt slice passed its whole
+       sign-off and its GDS matched. The rebuilt top has been through the
+       slack check of sign-off only, so its hand-off waits for the whole
        sign-off of ``make signoff``.
      - run record *Hand-off views*
    * - hand-off LEF and Liberty

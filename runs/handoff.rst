@@ -10,7 +10,8 @@ extraction of the flow's database to sign-off's own extraction, the SDC for
 each mode and corner, and the checks on the GDS. Unless a line says
 otherwise, the figures come from the rebuilt layouts of this change (slice
 DEF ``fa13bfb4``, top DEF ``9e459267``) and from ``--only slack`` runs of
-sign-off on them.
+sign-off on them. The slice's whole sign-off of the same layout gives the
+same slack items.
 
 Parasitics
 ----------
@@ -248,13 +249,20 @@ Runs
      - passed, 36 runs
    * - the faults above
      - each failed as listed
+   * - ``signoff run signoff/lut_slice.toml -j 4``, whole sign-off of the rebuilt slice
+     - SIGNOFF PASS, 28 passed, setup +0.26545 ns, hold +0.075318 ns
+   * - ``make handoff`` and ``make check-handoff`` with that report and the top's slack-only report
+     - slice's GDS equal to sign-off's record (``57f3a30f``), top's failed for want of a GDS in its report, 24 runs passed
 
 Not checked
 -----------
 
-* No whole sign-off has been run on the rebuilt layouts, so ``make handoff``
-  has not been seen to pass its GDS check on them. It needs ``make signoff``,
-  which signs off both levels before it hands off.
+* The rebuilt top has had no whole sign-off, so ``make handoff`` has not been
+  seen to pass its GDS check at the top. The slice's whole sign-off passed,
+  and its line of ``gds.sha256`` matched::
+
+    lut_slice 57f3a30fbb5b...645a9ed1 57f3a30fbb5b...645a9ed1
+    olivenite_lut none 00ea7ce64857...92863c43
 * The top's layout changed with the slice's views, so the top's figures in
   the run record *Sign-off* and in the integration manual are of the release
   layout until the top is signed off again.
