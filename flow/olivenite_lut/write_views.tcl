@@ -14,7 +14,6 @@ set corner_libs {
   typ {platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib}
   fast {platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib}
 }
-set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $kit/$lib
@@ -31,19 +30,8 @@ puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $stream
 read_sdc $views/olivenite_lut.views.sdc
 
-# extracted parasitics, scaled per corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/platform/rcx_patterns.rules
-set spef $views/olivenite_lut_$corner.spef
-write_spef $spef
-set stream [open $spef]
-set text [read $stream]
-close $stream
-regsub -line {^\*C_UNIT .*$} $text "*C_UNIT [dict get $corner_capacitance $corner] PF" text
-set stream [open $spef w]
-puts -nonewline $stream $text
-close $stream
-read_spef $spef
+# parasitics of the corner, from make views-olivenite_lut
+read_spef $views/olivenite_lut_$corner.spef
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
