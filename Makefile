@@ -167,12 +167,12 @@ SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) kit synth-lut_slice synth-olivenite_lut
 	$(MAKE) final-lut_slice views-lut_slice
-	$(MAKE) final-olivenite_lut
+	$(MAKE) final-olivenite_lut views-olivenite_lut
 	status=0; \
 	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || status=1; \
 	for check in check-cases check-scan check-reset-x check-flat-timing check-capture-timing \
-	  check-utilization check-power-sources check-ir-sum handoff check-1024; do \
+	  check-utilization check-power-sources check-ir-sum handoff check-handoff check-1024; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failures above"; exit 1; fi

@@ -1,6 +1,6 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow typ fast
 
 # project SDC of a mode: LEVEL.sdc for func, LEVEL.MODE.sdc for every other mode
@@ -53,7 +53,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR) $(handoff_logs)
 	mkdir -p $(HANDOFF_DIR) $(handoff_logs)
 	cp scripts/setup_kit.sh doc/rebank.rst $(HANDOFF_DIR)/
-	$(MAKE) --no-print-directory $(addprefix handoff-,$(LEVELS))
+	$(MAKE) --no-print-directory $(addprefix handoff-,$(LEVELS)) $(addprefix scan-handoff-,$(LEVELS))
 	$(handoff-checksums)
 	ls -l $(HANDOFF_DIR)/*
 

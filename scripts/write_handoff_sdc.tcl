@@ -66,6 +66,11 @@ foreach command $commands {
 }
 
 # what the source SDC sets and the written one must hold
+# Exceptions are written in the project's SDC itself, so they are required only where its
+# text has them. The slice's capture SDC has one clock and a clocked reset, and none.
+set stream [open $::env(HANDOFF_SOURCE_SDC)]
+set source [read $stream]
+close $stream
 set lost {}
 foreach {pattern what} {
   {^create_clock }                          "clocks"
@@ -84,6 +89,8 @@ foreach {pattern what} {
   {^set_driving_cell }                      "driving cells"
   {^set_load }                              "loads"
 } {
+  if {$what eq "bounds on crossings and resets" && ![regexp -line {^\s*set_max_delay } $source]} continue
+  if {$what eq "hold exceptions" && ![regexp -line {^\s*set_false_path -hold } $source]} continue
   if {[lsearch -regexp $fixed $pattern] < 0} {
     lappend lost $what
   }
