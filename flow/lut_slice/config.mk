@@ -58,7 +58,16 @@ export CTS_CLUSTER_SIZE = 8
 # still. Strong buffers and inverters with no set distance take the slice's
 # tree from 13 to 17 levels and 2.2 ns down to 9 to 13 levels and 1.5 ns.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-export PRE_CTS_TCL = $(slice_dir)/macro_clocks.tcl
+export PRE_CTS_TCL = $(project_dir)/flow/pre_cts.tcl
+export PRE_CTS_SCRIPTS = $(slice_dir)/macro_clocks.tcl $(project_dir)/flow/spares.tcl
+
+# spares, one group on each 170 x 244 um of a lattice, topped up to reach every row within 150 um
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1 \
+  sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1
+export SPARE_TIE_FANOUT = 6
+export SPARE_PITCH = 170 244
+export SPARE_REACH = 150
+export SPARE_MARGIN = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(slice_dir)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1

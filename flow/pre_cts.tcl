@@ -1,0 +1,3 @@
+foreach script $::env(PRE_CTS_SCRIPTS) {
+  source $script
+}
