@@ -1,20 +1,28 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# spares by master, each still dont_touch with every input on a spare tie net
+# spares by master, gates still dont_touch, every input on a spare tie net but a flop's clock
+set clock_pin $::env(SPARE_CLOCK_PIN)
 set counts [dict create]
 set faults 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
-  dict incr counts [[$inst getMaster] getName]
-  if {![$inst isDoNotTouch]} {
+  set master [$inst getMaster]
+  dict incr counts [$master getName]
+  set flop [$master isSequential]
+  if {!$flop && ![$inst isDoNotTouch]} {
     puts "spare count: [$inst getName] is not dont_touch"
     incr faults
   }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
+    if {$flop && [[$iterm getMTerm] getName] eq $clock_pin} {
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        puts "spare count: [$inst getName]/$clock_pin is not on a clock net"
+        incr faults
+      }
+    } elseif {$net eq "NULL" || ![string match spare_*_tie* [$net getName]]} {
       puts "spare count: [$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie net"
       incr faults
     }

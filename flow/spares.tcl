@@ -1,5 +1,4 @@
 set spare_cells $::env(SPARE_CELLS)
-set tie_master sg13g2_tielo
 set tie_fanout $::env(SPARE_TIE_FANOUT)
 set reach $::env(SPARE_REACH)
 set sample_step 10.0
@@ -117,22 +116,43 @@ while {[llength [set open [uncovered $samples $sites $plan_reach]]] > 0} {
 }
 puts "spares: $lattice_sites groups on the lattice, [expr {[llength $sites] - $lattice_sites}] added for reach"
 
-# groups: the cells side by side in one row, every input on a tie net
-set tie [$db findMaster $tie_master]
-set input_count 0
+# groups: the cells side by side in one row
+set tie_low [$db findMaster sg13g2_tielo]
+set tie_high [$db findMaster sg13g2_tiehi]
+set flop_cells $::env(SPARE_FLOPS)
+set clock_pin $::env(SPARE_CLOCK_PIN)
+set high_pins $::env(SPARE_TIE_HIGH)
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+
+set low_count 0
+set high_count 0
 set group_width 0.0
-foreach cell $spare_cells {
+foreach cell [concat $spare_cells $flop_cells] {
   set master [$db findMaster $cell]
   if {$master eq "NULL"} {
     utl::error FLW 952 "spares: no master $cell"
   }
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr input_count }
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    set pin [$mterm getName]
+    if {$cell in $flop_cells && $pin eq $clock_pin} continue
+    if {$pin in $high_pins} { incr high_count } else { incr low_count }
   }
   set group_width [expr {$group_width + [microns [$master getWidth]]}]
 }
-set tie_count [expr {($input_count + $tie_fanout - 1) / $tie_fanout}]
-set group_width [expr {$group_width + $tie_count * [microns [$tie getWidth]]}]
+
+# Liberty allows a tie output a fanout of 8, kept below that with room to spare
+set low_ties [expr {($low_count + $tie_fanout - 1) / $tie_fanout}]
+set high_ties [expr {($high_count + $tie_fanout - 1) / $tie_fanout}]
+set group_width [expr {$group_width + $low_ties * [microns [$tie_low getWidth]] + $high_ties * [microns [$tie_high getWidth]]}]
+
+proc place_at {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 set created [dict create]
 set groups {}
 set index 0
@@ -140,46 +160,84 @@ foreach site $sites {
   lassign $site site_x site_y row_y orient
   set group [format "spare_g%02d" $index]
   set x [expr {$site_x - $group_width / 2.0}]
-  set inputs {}
+  set low {}
+  set high {}
   set members {}
-  foreach cell $spare_cells {
+  set flops {}
+  foreach cell [concat $spare_cells $flop_cells] {
     set master [$db findMaster $cell]
     set inst [odb::dbInst_create $block $master "${group}_[string map {sg13g2_ {}} $cell]"]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
-    $inst setPlacementStatus PLACED
+    place_at $inst $x $row_y $orient
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$cell in $flop_cells && $pin eq $clock_pin} {
+        $iterm connect $clock_net
+      } elseif {$pin in $high_pins} {
+        lappend high $iterm
+      } else {
+        lappend low $iterm
+      }
     }
-    lappend members $inst
+    if {$cell in $flop_cells} { lappend flops $inst } else { lappend members $inst }
     dict incr created $cell
     set x [expr {$x + [microns [$master getWidth]]}]
   }
 
-  # Liberty allows a tie output a fanout of 8, kept below that with room to spare
-  for {set tie_index 0} {$tie_index < $tie_count} {incr tie_index} {
-    set inst [odb::dbInst_create $block $tie "${group}_tielo_$tie_index"]
-    set net [odb::dbNet_create $block "${group}_tie_$tie_index"]
-    [$inst findITerm L_LO] connect $net
-    foreach iterm [lrange $inputs [expr {$tie_index * $tie_fanout}] [expr {($tie_index + 1) * $tie_fanout - 1}]] {
-      $iterm connect $net
+  foreach master [list $tie_low $tie_high] pins [list $low $high] suffix {lo hi} {
+    for {set start 0} {$start < [llength $pins]} {incr start $tie_fanout} {
+      set tie_index [expr {$start / $tie_fanout}]
+      set inst [odb::dbInst_create $block $master "${group}_tie${suffix}_$tie_index"]
+      set net [odb::dbNet_create $block "${group}_tie${suffix}_${tie_index}_net"]
+      [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
+      foreach iterm [lrange $pins $start [expr {$start + $tie_fanout - 1}]] {
+        $iterm connect $net
+      }
+      place_at $inst $x $row_y $orient
+      $net setDoNotTouch 1
+      lappend members $inst
+      dict incr created [$master getName]
+      set x [expr {$x + [microns [$master getWidth]]}]
     }
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    $net setDoNotTouch 1
-    lappend members $inst
-    dict incr created $tie_master
-    set x [expr {$x + [microns [$tie getWidth]]}]
   }
-  # set last, because a dont_touch instance refuses new connections
+
+  # Set last, because a dont_touch instance refuses new connections. The flops
+  # stay free, because the tree builder stops at a dont_touch register.
   foreach inst $members { $inst setDoNotTouch 1 }
-  lappend groups $members
+  lappend groups [concat $members $flops]
   incr index
 }
 global_connect
 
+# The legalizer pushes new cells out of soft blockages, which keep logic out of
+# the top's channels. They are lifted while the spares are legalized and put back
+# after, and a spare inside one is set FIRM, so that later legalizations leave it.
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
 detailed_placement
+foreach soft $soft_boxes {
+  lassign $soft lx ly ux uy density
+  set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+  $blockage setSoft
+  $blockage setMaxDensity $density
+}
+set firm 0
+foreach members $groups {
+  foreach inst $members {
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    if {[inside [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}] \
+        [lmap soft $soft_boxes { lmap value [lrange $soft 0 3] { microns $value } }]]} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+  }
+}
 check_placement -verbose
 
 # reach: the farthest sample of the standard-cell area from a group's centre
@@ -218,6 +276,7 @@ foreach members $groups {
 foreach cell [lsort [dict keys $created]] {
   puts [format "spares: %-16s %4d" $cell [dict get $created $cell]]
 }
+puts "spares: $firm cells FIRM in [llength $soft_boxes] soft blockages"
 puts [format "spares: %d groups, %d cells, %.1f um2, farthest point %.1f um from a group at (%.1f, %.1f)" \
   [llength $groups] [tcl::mathop::+ {*}[dict values $created]] $area $farthest {*}$farthest_at]
 if {$farthest > $reach} {

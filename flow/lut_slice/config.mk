@@ -64,6 +64,11 @@ export PRE_CTS_SCRIPTS = $(slice_dir)/macro_clocks.tcl $(project_dir)/flow/spare
 # spares, one group on each 170 x 244 um of a lattice, topped up to reach every row within 150 um
 export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1 \
   sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1
+# scan flops with reset, clocked by the tree with the reset held off
+export SPARE_FLOPS = sg13g2_sdfrbpq_1
+export SPARE_CLOCK = clk
+export SPARE_CLOCK_PIN = CLK
+export SPARE_TIE_HIGH = RESET_B
 export SPARE_TIE_FANOUT = 6
 export SPARE_PITCH = 170 244
 export SPARE_REACH = 150

@@ -51,6 +51,21 @@ export POST_RESIZE_TCL = $(top_dir)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(top_dir)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(top_dir)/place_reports.tcl
 
+# spares, topped up from a 280 x 512 um lattice so that every row, the channels'
+# two rows included, lies within 150 um of a group
+export PRE_CTS_TCL = $(project_dir)/flow/spares.tcl
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1 \
+  sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1
+# scan flops with reset, clocked by the tree with the reset held off
+export SPARE_FLOPS = sg13g2_sdfrbpq_1
+export SPARE_CLOCK = clk
+export SPARE_CLOCK_PIN = CLK
+export SPARE_TIE_HIGH = RESET_B
+export SPARE_TIE_FANOUT = 6
+export SPARE_PITCH = 280 512
+export SPARE_REACH = 150
+export SPARE_MARGIN = 3
+
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
