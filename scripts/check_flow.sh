@@ -65,6 +65,20 @@ setup_lines=$(sed -n '/^FLOW_SETUP_BEGIN/,/^FLOW_SETUP_END/p' "$out" | grep -cE 
 nomatch=$(grep -ci 'not found\|matches nothing\|no objects' "$out")
 [ "$nomatch" -eq 0 ] || fail "$level: $nomatch constraint names match nothing (see $out)"
 
+# spares that the level's config.mk asks for, counted once the clock tree step has placed them
+case $database in
+  */3_place.odb) ;;
+  *)
+    if grep -q '^export SPARE_CELLS' flow/$level/config.mk; then
+      make -s --no-print-directory -f flow/$level/config.mk \
+        --eval "spares: ; @DATABASE=$database $PNR_EXE -exit -no_init flow/spare_count.tcl" spares > "$out.spares" 2>&1
+      status=$?
+      grep '^spare count' "$out.spares" | tail -n 1
+      [ $status -eq 0 ] || fail "$level: spare cells missing, resized or untied in $database (see $out.spares)"
+    fi
+    ;;
+esac
+
 # router violations and slack from the flow's own reports
 figures=$(python3 - "$logs" "$routed" <<'PYTHON'
 import json, os, sys
