@@ -477,6 +477,50 @@ the kit's black boxes. The macros' interiors, and the density rules, are left
 to the chip's DRC and LVS, which read the macros' GDS and CDL from the derived
 kit.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only changes. Every spare
+cell, tie cell and tie net is named with the prefix ``spare_``: instance
+``spare_gNN_TYPE`` (for example ``spare_g07_nand2_1``), tie cells
+``spare_gNN_tielo_K`` and ``spare_gNN_tiehi_0``, and their nets
+``spare_gNN_tielo_K_net`` and ``spare_gNN_tiehi_0_net``. The slice's spares
+appear in every slice instance under the same names (``u_slice2`` holds its
+own ``spare_g07_nand2_1``).
+
+==================  ==========  ==========  ===========
+cell                each slice  top         whole block
+==================  ==========  ==========  ===========
+sg13g2_inv_2        44          62          238
+sg13g2_inv_8        44          62          238
+sg13g2_buf_2        44          62          238
+sg13g2_buf_8        44          62          238
+sg13g2_nand2_1      44          62          238
+sg13g2_nor2_1       44          62          238
+sg13g2_a21o_1       44          62          238
+sg13g2_o21ai_1      44          62          238
+sg13g2_mux2_1       44          62          238
+sg13g2_sdfrbpq_1    44          62          238
+sg13g2_tielo        176         248         952
+sg13g2_tiehi        44          62          238
+==================  ==========  ==========  ===========
+
+Every gate input is tied low, at most six pins on one sg13g2_tielo. The
+flop's ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high, and
+its ``CLK`` is on the ``clk`` tree of its level, so it holds 0 and toggles
+nothing. The spare flops are on no scan chain. The gates and tie cells are
+dont_touch in the layout database, and the flops are not, because the clock
+tree must connect them. Every group lies within 150 um of every row of its
+level, the top's channels between the slices included (see the specification,
+section *Floorplan*, *Spare cells*).
+
+To use a spare, its input is moved from the tie net to the new net and its
+output is connected, in metal only. The database refuses to reconnect a
+dont_touch cell or net, so the ECO script clears dont_touch on the spare and
+on its tie net first. The instances and their places are
+found by name in the final DEF of each level or in its database (a search for
+``spare_g`` lists them), and each group's cells sit side by side in one row.
+
 Derived kit
 -----------
 

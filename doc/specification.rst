@@ -495,6 +495,86 @@ via stacks on its pins held at the supply in the slice. The limit of 3% per
 rail is shared between the levels, whose drops add: 1.5% to the top and 1.5%
 to each slice.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes. They are placed in
+groups, and a group contains one cell of each logic type below, side by side
+in one row, with the tie cells that hold its inputs. Every spare and its tie
+cells and nets are named ``spare_gNN_TYPE`` at their level, where ``NN``
+counts the groups.
+
+==================  =============================  ===============================
+cell                function                       inputs
+==================  =============================  ===============================
+sg13g2_inv_2        inverter                       low
+sg13g2_inv_8        inverter, strong               low
+sg13g2_buf_2        buffer                         low
+sg13g2_buf_8        buffer, strong                 low
+sg13g2_nand2_1      two-input NAND                 low
+sg13g2_nor2_1       two-input NOR                  low
+sg13g2_a21o_1       AND-OR                         low
+sg13g2_o21ai_1      OR-AND-invert                  low
+sg13g2_mux2_1       two-input mux                  low
+sg13g2_sdfrbpq_1    scan flop with reset           ``D``, ``SCD``, ``SCE`` low,
+                                                   ``RESET_B`` high, ``CLK`` on
+                                                   ``clk``
+sg13g2_tielo (4)    tie low                        none
+sg13g2_tiehi (1)    tie high                       none
+==================  =============================  ===============================
+
+The 20 inputs held low share four sg13g2_tielo, at most six on one tie net,
+which leaves room under Liberty's fanout limit of 8. The flop's reset is held
+off by the sg13g2_tiehi. Its clock pin is joined to ``clk`` before the clock
+tree is built, so the tree reaches it like any other register. A group holds
+15 cells and 212.3 um2, of which 176.0 um2 are the ten logic cells.
+
+The groups are spread so that every point of a level's rows lies within
+150 um of the middle of a group. A lattice of a x b um covers the plane when
+its half-diagonal, sqrt((a/2)^2 + (b/2)^2), is at most 150 um. A long strip of
+width w is covered by groups on its centre line at a spacing of
+2 sqrt(150^2 - (w/2)^2).
+
+The slice's rows fill a core of 3030.72 x 487.62 um around the macro
+columns. Two lattice rows of 244 um leave b/2 = 122 um, so a may be at most
+2 sqrt(150^2 - 122^2) = 174.6 um and is set to 170 um (half-diagonal
+148.7 um). That gives 18 x 2 = 36 points, and each is moved to the nearest
+free place in a row. The macro columns and their channels leave some row
+area out of reach of the lattice, and groups are added there until every
+point lies within 147 um of a planned group, which keeps 3 um for
+legalization. The slice gets 8 more, 44 groups in all.
+
+The top's rows are long thin strips: the west strip (189.6 um), the east strip
+(80.16 um), the north strip (40 um) and the three channels between the
+slices, which hold two rows (7.56 um) over the 3031.68 um of the bands. The
+spacing formula gives about 300 um in a channel and in the north strip
+(11 groups each), 232 um in the west strip and 289 um in the east strip (9
+and 8 groups over their 2068 um), about 61 groups in all. The top's groups
+are found by the same script from a lattice of 280 x 512 um, which places
+8, and the additions bring it to 62.
+
+A spread by reach and a share of 1% of the placed cells give different
+counts. One percent would be 303 cells at the slice (20 groups) and 82 at
+the top (5 groups), which would leave most of the top's channels and strips
+without a gate within 150 um. The
+reach is kept at both levels, because a spare serves a metal-only change
+only where the new wires to it stay short.
+
+============================  ============  ============  ============
+figure                        lut_slice     top alone     whole block
+============================  ============  ============  ============
+groups                        44            62            238
+logic cells (flop included)   440           620           2,380
+cells with tie cells          660           930           3,570
+spare area (um2)              9,340.5       13,161.7      50,523.7
+share of placed cells         2.2%          11.4%
+logic share of placed cells   1.5%          7.6%
+============================  ============  ============  ============
+
+The shares count against the placed cells of release 1.0 (30,270 in the
+slice, 8,184 at the top). The whole block's spares take 0.74% of the top's
+core area, which is the rise of the outline's utilization figure.
+
 Budgets
 -------
 
