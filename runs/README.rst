@@ -38,8 +38,11 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-27, top, finish, n/a, n/a, "flat +0.125 on pix_in", 0, n/a, n/a, :doc:`flat_timing`
    top-route-28, top, finish, +0.218, 0, +0.233/+0.078, 0, 0, "144,130", :doc:`signoff`
    top-route-29, top, finish, +0.392, 0, +0.258/+0.089, 0, 0, "138,471", :doc:`signoff`
+   slice-route-29, slice, finish, +0.209, 0, +0.121/+0.037, "gr 42, 19 after repair", 0, "443,450", :doc:`spares`
+   top-route-30, top, finish, +0.352, 0, +0.241/+0.091, 0, 0, "153,622", :doc:`spares`
 
-Slice run 28 and top run 28 are the layouts of release 1.0. Top run 27 put the
+Slice run 28 and top run 28 are the layouts of release 1.0, and slice run 29
+and top run 30 add the spare cells of release 1.1. Top run 27 put the
 top on slice run 28's views with its TopMetal2 straps still ending at the
 core, and was stopped before its drc once run 28 had carried them to the die
 edge. Top run 29 used views extracted with the technology LEF's cut
