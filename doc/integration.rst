@@ -486,7 +486,9 @@ cell, tie cell and tie net is named with the prefix ``spare_``: instance
 ``spare_gNN_tielo_K`` and ``spare_gNN_tiehi_0``, and their nets
 ``spare_gNN_tielo_K_net`` and ``spare_gNN_tiehi_0_net``. The slice's spares
 appear in every slice instance under the same names (``u_slice2`` holds its
-own ``spare_g07_nand2_1``).
+own ``spare_g07_nand2_1``). The counts below were read from the final
+databases of slice run 29 and top run 30 (run record *Spare cells*), which
+passed the whole sign-off with them.
 
 ==================  ==========  ==========  ===========
 cell                each slice  top         whole block
