@@ -171,8 +171,9 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || status=1; \
-	for check in check-cases check-scan check-reset-x check-flat-timing check-capture-timing \
-	  check-utilization check-power-sources check-ir-sum handoff check-handoff check-1024; do \
+	for check in flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
+	  check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
+	  check-power-sources check-ir-sum handoff check-handoff check-1024; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failures above"; exit 1; fi
