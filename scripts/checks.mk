@@ -58,8 +58,8 @@ build/$(1)/$(1).scan: $(LAYOUT_$(1))/final.def $(call CHECK_SDC_shift,$(1)) $(ca
 
 # the hand-off takes the very file that check-scan shifts through
 scan-handoff-$(1): $(SCAN_DESCRIPTION_$(1))
-	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(SCAN_DESCRIPTION_$(1)) $(HANDOFF_DIR)/$(1)/$(1).scan
+	mkdir -p $$(HANDOFF_DIR)/$(1)
+	cp $(SCAN_DESCRIPTION_$(1)) $$(HANDOFF_DIR)/$(1)/$(1).scan
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan-description,$(level))))
 
