@@ -22,6 +22,10 @@ export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/sram/lib/$(sram)_fast_1p32V_m55C.lib $(
 
 # corners
 export CORNERS = slow fast
+# The slice's estimates, with the technology LEF's cut resistances, so that repair
+# sees the vias of the reset tree as sign-off extracts them. With the platform's
+# values the top's reset recovery read 0.2 ns better in the flow than at sign-off.
+export LAYER_PARASITICS_FILE = $(project_dir)/flow/lut_slice/layer_rc.tcl
 
 # floorplan
 # set at RTL freeze from 62% utilization, 6878 sites between the margins
@@ -68,9 +72,16 @@ export SPARE_MARGIN = 3
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
+# The tree is held to 0.2 ns of skew. Left free, it spread the top's registers
+# over 1 ns at slow once the spare flops joined it, and the port registers then
+# missed hold in the flat timing of the whole block.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_enable -repair_clock_nets -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(top_dir)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# The port budgets count from the mean clock arrival of the top's own registers
+# here, and from that of every register of the block in the flat timing, which
+# lies up to about 0.1 ns away. Hold is therefore repaired 0.25 ns past zero.
+export HOLD_SLACK_MARGIN = 0.25
 # Repair aims 0.2 ns past zero. Without the margin, the fan-out of a slice's
 # prod_valid (57 register enables) was left as a chain of 15 sg13g2_buf_1 and
 # met by 28 ps at global route.
