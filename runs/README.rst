@@ -40,9 +40,21 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-29, top, finish, +0.392, 0, +0.258/+0.089, 0, 0, "138,471", :doc:`signoff`
    slice-route-29, slice, finish, +0.209, 0, +0.121/+0.037, "gr 42, 19 after repair", 0, "443,450", :doc:`spares`
    top-route-30, top, finish, +0.352, 0, +0.241/+0.091, 0, 0, "153,622", :doc:`spares`
+   top-route-31, top, finish, +0.220, 0, "flat -0.218/-0.010", n/a, 0, n/a, :doc:`flat_timing`
+   top-route-32, top, finish, +0.479, 0, "flat +0.024/+0.061", n/a, 0, n/a, :doc:`flat_timing`
+   top-route-33, top, finish, n/a, n/a, "flat +0.075/-0.008", n/a, n/a, n/a, :doc:`flat_timing`
+   top-route-34, top, finish, +0.036, 0, "flat +0.093/+0.033", n/a, 0, n/a, :doc:`flat_timing`
+   top-route-35, top, finish, -0.117, n/a, "flat -0.043/+0.056", n/a, n/a, n/a, :doc:`flat_timing`
+   top-route-36, top, finish, +0.595, 0, "flat +0.093/-0.062", n/a, n/a, n/a, :doc:`flat_timing`
+   top-route-37, top, finish, -0.473, n/a, "flat +0.022/+0.061", n/a, n/a, n/a, :doc:`flat_timing`
+   top-route-38, top, finish, +0.512, 0, "flat +0.093/+0.061", n/a, 0, n/a, :doc:`flat_timing`
+   top-route-39, top, finish, +0.414, 0, "flat +0.093/+0.022", n/a, 0, n/a, :doc:`flat_timing`
 
 Slice run 28 and top run 28 are the layouts of release 1.0, and slice run 29
-and top run 30 add the spare cells of release 1.1. Top run 27 put the
+and top run 30 add the spare cells of release 1.1. Top runs 31 to 39 put the
+top on slice run 29 with its views extracted as sign-off extracts them; their
+WNS is sign-off's worst setup-type slack and their hold column the flat
+timing's at slow and fast. Run 38's settings are those of release 1.1. Top run 27 put the
 top on slice run 28's views with its TopMetal2 straps still ending at the
 core, and was stopped before its drc once run 28 had carried them to the die
 edge. Top run 29 used views extracted with the technology LEF's cut
