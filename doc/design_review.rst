@@ -44,7 +44,8 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        the first global route and from 24 to 12 after repair. The 128 DIN and
        DOUT nets of each macro 2 cross macro 1 on TopMetal1, which the router
        counts at 109 tracks a column, so zero overflow is not met and the item
-       stays open in ``signoff/pending``. Detailed routing is clean.
+       stays open in ``signoff/pending``. The spare cells of release 1.1 raised
+       it to 42 and 19 tracks (slice run 29). Detailed routing is clean.
    * - DR-03
      - A core reset during a transfer let an acknowledge already in the
        synchronizer reach ``reg_ack``, after which every acknowledge came one

@@ -681,11 +681,12 @@ The items below are not signed off. Each figure names its source.
      - figure
      - source
    * - slice global route (review item DR-02)
-     - 32 tracks over the router's derated capacity at the end of the first
-       global route and 12 after repair, all but one of each on TopMetal1 in
-       the first gcell over the edges of the buffer macros. Detailed routing
-       is clean.
-     - slice run 28, ``signoff/pending``, run record *Slice closure*
+     - 42 tracks over the router's derated capacity at the end of the first
+       global route and 19 after repair with the spare cells in place (32 and
+       12 before them), on TopMetal1 in the first gcell over the edges of the
+       buffer macros. Detailed routing is clean.
+     - slice run 29, ``signoff/pending``, run records *Slice closure* and
+       *Spare cells*
    * - density rules and macro interiors
      - not checked
      - whole sign-off
@@ -693,21 +694,10 @@ The items below are not signed off. Each figure names its source.
      - none in the block
      - left to the chip
    * - test patterns
-     - none generated, only the shift was checked
-     - ``make check-scan``
-   * - hand-off GDS of the rebuilt layouts
-     - The slice's views now carry sign-off's parasitics, and the top's layout
-       was rebuilt with them. ``make handoff`` checks each GDS against the
-       checksum in sign-off's report. The rebuilt slice passed its whole
-       sign-off and its GDS matched. The rebuilt top has been through the
-       slack check of sign-off only, so its hand-off waits for the whole
-       sign-off of ``make signoff``.
-     - run record *Hand-off views*
+     - none generated. The shift was simulated through every chain and the
+       capture mode was timed, but no capture was simulated.
+     - ``make check-scan``, ``make check-capture-timing``
    * - hand-off LEF and Liberty
      - copied, not checked against the layout, beyond the checksums of the
        slice's views that the top's sign-off recorded
      - ``make check-handoff``
-   * - scan chain files
-     - not collected by ``make handoff``. Take them from ``build/LEVEL/`` of
-       the same layout.
-     - ``scripts/handoff.mk``
