@@ -574,12 +574,12 @@ groups                        44            62            238
 logic cells (flop included)   440           620           2,380
 cells with tie cells          660           930           3,570
 spare area (um2)              9,340.5       13,161.7      50,523.7
-share of placed cells         2.2%          11.4%
-logic share of placed cells   1.5%          7.6%
+share of placed cells         2.1%          9.5%
+logic share of placed cells   1.4%          6.3%
 ============================  ============  ============  ============
 
-The shares count against the placed cells of release 1.0 (30,270 in the
-slice, 8,184 at the top). The whole block's spares take 0.74% of the top's
+The shares count against the placed cells of release 1.1, spares included
+(30,976 in the slice and 9,797 at the top, slice run 40 and top run 40). The whole block's spares take 0.74% of the top's
 core area, which is the rise of the outline's utilization figure.
 
 Budgets

@@ -257,15 +257,13 @@ Runs
 Not checked
 -----------
 
-* The rebuilt top has had no whole sign-off, so ``make handoff`` has not been
-  seen to pass its GDS check at the top. The slice's whole sign-off passed,
-  and its line of ``gds.sha256`` matched::
-
-    lut_slice 57f3a30fbb5b...645a9ed1 57f3a30fbb5b...645a9ed1
-    olivenite_lut none 00ea7ce64857...92863c43
-* The top's layout changed with the slice's views, so the top's figures in
-  the run record *Sign-off* and in the integration manual are of the release
-  layout until the top is signed off again.
+* The layouts above are those of this change, not the release's. The
+  release build (slice run 40, top run 40, with spare cells and the top's
+  new tree settings) passed ``make handoff`` with both GDS equal to sign-off's
+  record and ``make check-handoff`` with 36 runs (capture included), worst
+  difference 0.001 ns from sign-off and 0.007 ns from the project's SDC. The
+  top's reset recovery read +0.9311 ns through the hand-off and at sign-off,
+  and the slice's worst setup +0.2085 ns at both (run record *Sign-off*).
 * The ``.odb`` files are the layout tool's own databases, which OpenROAD
   can't read. The DEF is included for that reason.
 * LEF and the Liberty models are copied, not checked against the layout

@@ -1,34 +1,34 @@
 name,figure,value
 lut_slice,bench_cycles,70810
-lut_slice,cell_area_um2,432464
+lut_slice,cell_area_um2,443450
 lut_slice,core_area_um2,1.47784e+06
 lut_slice,die_area_um2,1.49219e+06
 lut_slice,excepted_endpoints,5198
 lut_slice,exceptions,8
-lut_slice,hold_slack_ns,0.075318
+lut_slice,hold_slack_ns,0.036631
 lut_slice,max_delays_ns,23.333
 lut_slice,period_ns,6.666
-lut_slice,power_mw,18.9967
-lut_slice,setup_slack_ns,0.265451
+lut_slice,power_mw,19.7159
+lut_slice,setup_slack_ns,0.208529
 lut_slice,synth_cells,25024
 lut_slice,timed_endpoints,16537
-lut_slice,wire_length_um,1.46974e+06
+lut_slice,wire_length_um,1.48851e+06
 olivenite_lut,bench_cycles,70894
 olivenite_lut,bench_latency_cycles,12
 olivenite_lut,bench_mpixel_per_s,149.37
 olivenite_lut,bench_workload_end_ns,472036
 olivenite_lut,bench_workload_start_ns,669.9
-olivenite_lut,cell_area_um2,144130
+olivenite_lut,cell_area_um2,166894
 olivenite_lut,core_area_um2,6.82626e+06
 olivenite_lut,die_area_um2,6.94198e+06
 olivenite_lut,excepted_endpoints,332
 olivenite_lut,exceptions,14
-olivenite_lut,hold_slack_ns,0.077518
+olivenite_lut,hold_slack_ns,0.181879
 olivenite_lut,latency_spread_cycles,0
 olivenite_lut,max_delays_ns,6.666
 olivenite_lut,period_ns,6.666
-olivenite_lut,power_mw,92.6206
-olivenite_lut,setup_slack_ns,0.217986
+olivenite_lut,power_mw,96.8969
+olivenite_lut,setup_slack_ns,0.511918
 olivenite_lut,synth_cells,4494
 olivenite_lut,timed_endpoints,8724
-olivenite_lut,wire_length_um,981758
+olivenite_lut,wire_length_um,1.03183e+06

@@ -179,3 +179,17 @@ wrote the figures to ``runs/signoff.csv`` and compared nothing. The hand-off
 (``make handoff``, ``make check-handoff``), the feed-point checks, ``make
 check-reset-x``, the release bars (``--release``) and ``make signoff`` from a
 clean checkout were not run for these layouts.
+
+Release
+-------
+
+The top of run 30 failed the flat timing once it was put on the slice's views
+extracted as sign-off extracts them (top run 31): the tree that reached its
+62 spare flops spread its registers and the pixel ports missed hold by
+0.218 ns. The spare flops were kept. The top's tree is now held to 0.2 ns of
+skew, and its hold is repaired 0.25 ns past zero (top run 38, run record
+*Flat timing across the hierarchy*). The release build (slice run 40, top run
+40) holds the same spares as runs 29 and 38, with the counts above, and
+``make check-scan`` now exempts exactly the 44 and 62 spare flops by name and
+shifts through every chain. Every check of the release run passed with them
+(run record *Sign-off*).
