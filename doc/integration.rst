@@ -9,11 +9,10 @@ Pixels enter on the west edge and leave on the east edge, the register port
 sits on the north edge and the scan ports on the south edge. Function and
 registers are defined in :doc:`specification` and :doc:`interface`.
 
-Unless a line says otherwise, figures come from the release run, a clean
-checkout of commit cde6026 built and signed off with ``make signoff`` (slice
-run 28, top run 28, run record *Sign-off*). Pin positions and chain lengths
-were read from its routed layouts, and clock latencies from its hand-off
-views.
+Unless a line says otherwise, figures come from the release 1.1 build, a
+clean checkout of commit dff35d9 (slice run 40, top run 40). Pin positions,
+chain lengths and cell counts were read from its routed layouts, and clock
+latencies from its final netlists and views.
 
 Outline
 -------
@@ -51,8 +50,9 @@ instance                        cell             orientation  origin
 ==============================  ===============  ===========  ======================
 
 A slice is 3031.68 x 492.2 um. The 20.2 um channels between the slices hold
-clock and repair buffers, the core reset synchronizer and 38 flops of the
-pixel delay line (``u_delay``).
+clock and repair buffers, the core reset synchronizer, 40 flops of the pixel
+delay line (``u_delay``), 15 flops of the product sum (``u_product_sum``) and
+32 whole spare groups of the top.
 
 Layers
 ~~~~~~
@@ -224,24 +224,31 @@ clock tree paths. The block was timed with an sg13g2_buf_2 driving each
 clock pin, so the chip's driver must give a transition no slower than that
 driver gives.
 
-The figures below were read from the hand-off views (netlist, SPEF and
-hand-off SDC of the functional mode) with the timer. Latencies are late
-arrivals from the pin, derate included.
+The figures below were read with the timer (OpenSTA) at each level, one
+corner at a time, from the SPEF of the level's views and the project's SDC
+with ``SIGNOFF_MODE`` = func and ``clock_tree_built`` set. The netlist was
+written from the final DEF with the fill cells left out, because the flow's
+``final.v`` lacks the port diodes that the SPEF names. The pin capacitance is
+the total load on the pin's net, pin and wire. Latencies are late arrivals
+from the pin, derate included.
 
-===========================================  ================  ================
-figure                                       slow              fast
-===========================================  ================  ================
-``clk`` pin transition                       0.086 ns          0.039 ns
-``clk`` pin capacitance                      22.7 fF           25.2 fF
-``clk`` to the top's 1,163 registers, mean   2.65 ns           1.07 ns
-``clk`` to the top's registers, range        2.55 to 2.92 ns   1.01 to 1.15 ns
-``clk`` to the slices' clock pins            1.05 to 1.07 ns   0.42 to 0.44 ns
-slice clock pin to its 2,594 registers       1.34 to 1.66 ns,  0.58 to 0.71 ns,
-                                             mean 1.43 ns      mean 0.62 ns
-``clk`` to the two table macros              1.97, 1.97 ns     0.78, 0.77 ns
-``reg_clk`` pin transition                   0.102 ns          0.044 ns
-``reg_clk`` to its 85 registers              0.40 ns           0.16 ns
-===========================================  ================  ================
+=============================================  ================  ================
+figure                                         slow              fast
+=============================================  ================  ================
+``clk`` pin transition, rise / fall            0.094 / 0.080 ns  0.042 / 0.036 ns
+``clk`` pin capacitance                        25.2 fF           27.1 fF
+``clk`` to the top's 1,225 registers, mean     2.80 ns           1.26 ns
+``clk`` to the top's registers, range          2.64 to 3.03 ns   1.19 to 1.32 ns
+``clk`` to the slices' clock pins              1.23 to 1.26 ns   0.62 to 0.64 ns
+slice clock pin to its 2,638 registers         1.43 to 1.81 ns,  0.70 to 0.86 ns,
+                                               mean 1.54 ns      mean 0.75 ns
+``clk`` to the active and staged table macros  2.21, 2.06 ns     1.01, 0.96 ns
+``reg_clk`` pin transition, rise / fall        0.105 / 0.089 ns  0.046 / 0.039 ns
+``reg_clk`` to its 85 registers                0.40 to 0.41 ns   0.18 ns
+=============================================  ================  ================
+
+The register counts include the spare flops, 62 at the top and 44 in each
+slice, which are clocked by the ``clk`` tree of their level.
 
 The table macros are clocked early on purpose, so that a table read meets the
 registers after it.
@@ -358,12 +365,13 @@ the reset pins through the bypass and are timed as inputs of their own
 clock, with the budgets of the shift mode, so that every reset pin has a
 recovery and a removal check.
 
-On the release layouts the capture mode was met at both levels alone and
-flat, with sign-off's parasitics at the slow and fast corners. Its worst
-figures over all runs were +5.186 ns of setup, +0.075 ns of hold, +14.970 ns
-of recovery and +0.131 ns of removal (commit 36fd34a, run record *Capture
-timing and scan descriptions*). Sign-off itself judges only the functional and
-shift modes.
+On the layouts of release 1.1 the capture mode was met at both levels alone
+and flat, at the slow and fast corners, with the parasitics that ``make
+check-capture-timing`` and ``make check-flat-timing`` extract from the final
+DEFs. Its worst figures over all runs were +5.221 ns of setup, +0.061 ns of
+hold, +15.160 ns of recovery and +0.098 ns of removal. Release 1.0's figures
+are in the run record *Capture timing and scan descriptions*. Sign-off itself
+judges only the functional and shift modes.
 
 Each of chains 0 to 7 runs through the top's own flops and then through two
 chains of one slice: chain 2s through chains 0 and 1 of slice s, and chain
@@ -571,15 +579,15 @@ Antenna protection
 
 The slice places an sg13g2_antennanp diode on every input net that it reads,
 beside the first cell that the net feeds (``flow/lut_slice/port_diodes.tcl``).
-That gives 107 diodes, and the router's antenna repair adds one on
-``scan_mode``, 108 in each slice. The top sees only the slice's abstract,
+That gives 107 diodes in each slice, and in slice run 40 the router's
+antenna repair added none. The top sees only the slice's abstract,
 which can lack antenna figures on some pins. It therefore places a diode
 beside every slice input pin and beside every load of a slice output
-(``flow/olivenite_lut/slice_diodes.tcl``). That gives 742 diodes, and with 3
-from the router's repair the hand-off layout of the top holds 745.
+(``flow/olivenite_lut/slice_diodes.tcl``). In top run 40 that gives 719 diodes,
+and the router's repair added none.
 
 The top's own ports have no diode. Their abstract carries the gate area
-behind each of the 100 inputs (0.18 to 1.93 um2) and the partial metal areas
+behind each of the 100 inputs (0.11 to 1.93 um2) and the partial metal areas
 of the block's wires. The chip must check its wires into these pins against
 them and add diodes on its side where the ratio needs them. Sign-off's
 antenna check covered only the block's own wires.
@@ -608,8 +616,9 @@ cell, tie cell and tie net is named with the prefix ``spare_``: instance
 ``spare_gNN_tielo_K_net`` and ``spare_gNN_tiehi_0_net``. The slice's spares
 appear in every slice instance under the same names (``u_slice2`` holds its
 own ``spare_g07_nand2_1``). The counts below were read from the final
-databases of slice run 29 and top run 30 (run record *Spare cells*), which
-passed the whole sign-off with them.
+DEFs of slice run 40 and top run 40 and match the ``spares:`` lines of their
+flow logs (44 groups of 15 cells in the slice, 62 at the top). Slice run 29
+and top run 30 had the same counts (run record *Spare cells*).
 
 ==================  ==========  ==========  ===========
 cell                each slice  top         whole block
@@ -682,10 +691,10 @@ The items below are not signed off. Each figure names its source.
      - source
    * - slice global route (review item DR-02)
      - 42 tracks over the router's derated capacity at the end of the first
-       global route and 19 after repair with the spare cells in place (32 and
-       12 before them), on TopMetal1 in the first gcell over the edges of the
-       buffer macros. Detailed routing is clean.
-     - slice run 29, ``signoff/pending``, run records *Slice closure* and
+       global route, 36 of them on TopMetal1, and 19 after repair, the same as
+       slice run 29 with the spare cells in place (32 and 12 before them).
+       Detailed routing is clean.
+     - slice run 40, ``signoff/pending``, run records *Slice closure* and
        *Spare cells*
    * - density rules and macro interiors
      - not checked
