@@ -5,9 +5,10 @@ The memory release withdraws the single-port RM_IHPSG13_1P_1024x64_c2_bm_bist
 that the first architecture used, one per table buffer. Each buffer is now
 three RM_IHPSG13_1P_256x64_c2_bm_bist macros, with a registered three-way and
 half select that fits in the two clocks that the old macro's read took. The
-figures below come from the release run: a clean checkout of commit cde6026,
-built and signed off by ``make signoff`` (slice run 28, top run 28), whose
-record is the run record *Sign-off*.
+figures below come from the release 1.1 build, a clean checkout of commit
+dff35d9 (slice run 40, top run 40), and from sign-off's reports on its
+layouts. Release 1.0's figures, where they are kept for comparison, come from
+slice run 28 and top run 28 (run record *Sign-off*).
 
 Macros
 ------
@@ -33,37 +34,47 @@ Select stage
 ------------
 
 The select stage runs from a buffer macro's A_CLK through A_DOUT and the
-AND-OR select to the vertex register (edge 5 to edge 6). After routing, at the
-slow corner with extracted parasitics and the 5% derates, its slack is
-+0.265 ns (buffer 0, macro 2 to ``vertex[18]``), and it is the slice's worst
-setup path. Each buffer's gate drives its three macro clock pins through one
-buffer and its registers through one more buffer and their own tree, so the
-macros are clocked ahead of the registers behind the same gate. With
-sign-off's parasitics (``scripts/report_clock_tree.tcl``):
+AND-OR select to the vertex register (edge 5 to edge 6). In sign-off's timing
+of slice run 40, at the slow corner with extracted parasitics and the 5%
+derates, its slack is +0.209 ns (buffer 1, macro 2 ``A_DOUT[16]`` to
+``vertex[8]``), and it is the slice's worst setup path. In slice run 28 it had
++0.265 ns. The spare flops of release 1.1 spread the slice's clock arrivals
+and cost the stage 0.056 ns, as they did in slice run 29 (run record *Spare
+cells*).
+
+Each buffer's gate drives its three macro clock pins through one buffer and
+its registers through one more buffer and their own tree, so the macros are
+clocked ahead of the registers behind the same gate. The advance below was
+read with ``scripts/report_clock_tree.tcl`` on slice run 40, from sign-off's
+parasitics of each corner and the database that sign-off builds from the
+final DEF:
 
 ========  ===============  ===============
 buffer    advance, slow    advance, fast
 ========  ===============  ===============
-0         0.279 ns         0.123 ns
-1         0.310 ns         0.139 ns
+0         0.275 ns         0.122 ns
+1         0.296 ns         0.133 ns
 ========  ===============  ===============
 
-The advance is smaller than in slice runs 23 to 27 (0.465 and 0.298 ns at slow),
-because the slice's clock tree is now built from strong buffers and inverters
-and the register branch is shallower, but the select stage gained 0.041 ns.
+Slice run 28 gave 0.279 and 0.310 ns at slow and 0.123 and 0.139 ns at fast,
+so the spare cells moved the advance by no more than 0.014 ns.
 
 Macro-input hold
 ----------------
 
+The slice's rows come from sign-off's hold reports of the functional mode on
+slice run 40, where the macro inputs hold the slice's worst hold slack at both
+corners. The top's rows are still those of top run 28.
+
 =============  ==============================================  ==========
 level, corner  worst macro input                               hold slack
 =============  ==============================================  ==========
-slice, slow    buffer 1 macro 2 ``A_DIN[5]``                   +0.201 ns
-slice, fast    buffer 0 macro 0 ``A_MEN``                      +0.075 ns
+slice, slow    buffer 1 macro 0 ``A_DIN[51]``                  +0.121 ns
+slice, fast    buffer 1 macro 1 ``A_DIN[45]``                  +0.037 ns
 top, slow      active table ``A_DIN[46]``                      +0.233 ns
 top, fast      active table ``A_DIN[46]``                      +0.078 ns
 =============  ==============================================  ==========
 
-Each slice has 200 hold buffers, 121 of them delay cells, so 800 in the four
-slices against the plan's estimate of about 2000, because the early macro
-clock removed most of the slow-corner need.
+Each slice of run 40 has 198 hold buffers, 133 of them delay cells, so 792 in
+the four slices against the plan's estimate of about 2000, because the early
+macro clock removed most of the slow-corner need.
