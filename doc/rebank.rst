@@ -62,17 +62,19 @@ so the spare cells moved the advance by no more than 0.014 ns.
 Macro-input hold
 ----------------
 
-The slice's rows come from sign-off's hold reports of the functional mode on
-slice run 40, where the macro inputs hold the slice's worst hold slack at both
-corners. The top's rows are still those of top run 28.
+The figures below come from sign-off's hold reports of the functional mode on
+slice run 40 and top run 40. In the slice the macro inputs hold the worst hold
+slack at both corners. At the top the hold is repaired 0.25 ns past zero, so
+its table macros keep far more margin than in top run 28 (+0.233 ns at slow,
++0.078 ns at fast).
 
 =============  ==============================================  ==========
 level, corner  worst macro input                               hold slack
 =============  ==============================================  ==========
 slice, slow    buffer 1 macro 0 ``A_DIN[51]``                  +0.121 ns
 slice, fast    buffer 1 macro 1 ``A_DIN[45]``                  +0.037 ns
-top, slow      active table ``A_DIN[46]``                      +0.233 ns
-top, fast      active table ``A_DIN[46]``                      +0.078 ns
+top, slow      active table ``A_DIN[60]``                      +0.536 ns
+top, fast      active table ``A_DIN[60]``                      +0.223 ns
 =============  ==============================================  ==========
 
 Each slice of run 40 has 198 hold buffers, 133 of them delay cells, so 792 in
