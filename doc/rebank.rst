@@ -64,9 +64,9 @@ Macro-input hold
 
 The figures below come from sign-off's hold reports of the functional mode on
 slice run 40 and top run 40. In the slice the macro inputs hold the worst hold
-slack at both corners. At the top the hold is repaired 0.25 ns past zero, so
-its table macros keep far more margin than in top run 28 (+0.233 ns at slow,
-+0.078 ns at fast).
+slack at both corners. The top's hold is repaired 0.25 ns past zero in
+release 1.1, and its table macros have more margin than in top run 28
+(+0.233 ns at slow, +0.078 ns at fast).
 
 =============  ==============================================  ==========
 level, corner  worst macro input                               hold slack
