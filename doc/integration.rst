@@ -188,15 +188,18 @@ of each rail from the two sign-off reports and fails above 3%.
 ==================  =============  ====================  ====================
 level               share          VDD                   VSS
 ==================  =============  ====================  ====================
-olivenite_lut       1.5% (18 mV)   0.1388% (1.67 mV)     0.1424% (1.71 mV)
-lut_slice           1.5% (18 mV)   0.0650% (0.78 mV)     0.0659% (0.79 mV)
-sum                 3% (36 mV)     0.2038% (2.45 mV)     0.2083% (2.50 mV)
+olivenite_lut       1.5% (18 mV)   0.1827% (2.19 mV)     0.1893% (2.27 mV)
+lut_slice           1.5% (18 mV)   0.0676% (0.81 mV)     0.0612% (0.73 mV)
+sum                 3% (36 mV)     0.2503% (3.00 mV)     0.2504% (3.00 mV)
 ==================  =============  ====================  ====================
 
-Both levels were analysed with the supply ideal at the feed points above.
+The levels' figures are the ``ir`` items of sign-off's reports on slice run 40
+and top run 40, and the sums are those of ``make check-ir-sum``'s script on
+the two reports. Both levels were analysed with the supply ideal at the feed
+points above.
 
-The power on the workload is 92.6 mW for the whole block, 19.0 mW of it in
-each slice. Activity comes from a simulation without cell delays, so glitch
+The power on the workload is 96.9 mW for the whole block, 19.7 mW of it in
+each slice (the same reports). Activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 Clocks
