@@ -259,14 +259,30 @@ registers after it.
 Port budgets
 ------------
 
-Each port delay counts from the clock as it arrives at the block's
-registers, not at the clock pin. The project's SDC takes the mean arrival
-over the registers of the clock. The hand-off SDC names a reference register
-instead (``-reference_pin``): ``u_delay.pixel_stage[6][33]`` for ``clk``,
-whose clock arrives at 2.663 ns (slow) and 1.056 ns (fast), and
-``u_register_port.reg_rdata[20]`` for ``reg_clk``. The chip's registers on
-these ports must therefore be clocked in step with the block's registers. An
-offset between them comes out of the chip's share.
+Each port delay counts from the clock as it arrives at the block's registers,
+not at the clock pin. The project's SDC takes the mean arrival over the
+registers of the clock. Each hand-off SDC names one register near that mean
+at its own corner instead (``-reference_pin``), so the SDC files of the three
+corners name different registers:
+
+=========  ========  ==================================================  ==============
+clock      corner    reference clock pin                                 clock arrival
+=========  ========  ==================================================  ==============
+clk        slow      ``u_front_end.in_rgb[22]$_DFF_PP0_/CLK``            2.799 ns
+clk        typ       ``u_delay.pixel_stage[5][5]$_DFF_PP0_/CLK``         1.811 ns
+clk        fast      ``spare_g22_sdfrbpq_1/CLK``                         1.260 ns
+reg_clk    slow      ``u_register_port.hold_wdata[22]$_DFFE_PP_/CLK``    0.407 ns
+reg_clk    typ       ``u_register_port.reg_rdata[8]$_DFFE_PP0P_/CLK``    0.263 ns
+reg_clk    fast      ``u_register_port.reg_rdata[8]$_DFFE_PP0P_/CLK``    0.182 ns
+=========  ========  ==================================================  ==============
+
+The pins are those of ``olivenite_lut.func.CORNER.sdc`` in the release 1.1
+hand-off. The arrivals are late arrivals at each corner, read as the figures
+of `Clocks`_ are. At the fast corner the ``clk`` reference is a spare flop,
+which is clocked by the tree like the functional registers. The chip's
+registers on these ports must therefore be clocked in step with the block's
+registers at the corner that it times. An offset between them comes out of
+the chip's share.
 
 ========================================================  ========  ==============  ==============
 ports                                                     clock     input max/min   output max/min
