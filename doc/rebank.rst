@@ -21,14 +21,15 @@ RM_IHPSG13_1P_64x64_c2_bm_bist     2          top    1       2
 RM_IHPSG13_1P_1024x64_c2_bm_bist   0          both   n/a     0
 =================================  =========  =====  ======  ===========
 
-The derived kit that ``scripts/setup_kit.sh`` builds holds no view of the
+The counts per level were read from the final DEFs of slice run 40 and top
+run 40. The derived kit that ``scripts/setup_kit.sh`` builds holds no view of the
 1024x64 (LEF, Liberty at each corner, GDS, CDL, Verilog), and the flow and
 every sign-off macro entry read that kit. On the release 1.1 build, after its
 hand-off, ``make check-1024`` searched the 367 files of the kit and, under
 ``build/``, 130 netlists, 15 DEF files, 46 databases and 14 GDS files, the
-hand-off views among them, and found no view or instance of it. Its self-test plants the
-macro in a copy of a netlist and of the kit listing and must see the check
-fail, which it does.
+hand-off views among them, and found no view or instance of it. Its self-test
+plants the macro in a copy of a netlist and of the kit listing and must see
+the check fail, which it does.
 
 Select stage
 ------------
