@@ -395,7 +395,7 @@ judges only the functional and shift modes.
 Each of chains 0 to 7 runs through the top's own flops and then through two
 chains of one slice: chain 2s through chains 0 and 1 of slice s, and chain
 2s + 1 through its chains 2 and 3. Chain 8 holds the register port. The
-lengths below come from the scan descriptions of the release layouts.
+lengths below come from the scan descriptions of slice run 40 and top run 40.
 
 =====  ========  =========  =============  =============  ======
 chain  clock     own flops  slice chains   slice flops    length
