@@ -636,8 +636,9 @@ cell, tie cell and tie net is named with the prefix ``spare_``: instance
 appear in every slice instance under the same names (``u_slice2`` holds its
 own ``spare_g07_nand2_1``). The counts below were read from the final
 DEFs of slice run 40 and top run 40 and match the ``spares:`` lines of their
-flow logs (44 groups of 15 cells in the slice, 62 at the top). Slice run 29
-and top run 30 had the same counts (run record *Spare cells*).
+flow logs (44 groups of 15 cells in the slice, 62 at the top), and both
+layouts passed sign-off with them. Slice run 29 and top run 30 had the same
+counts (run record *Spare cells*).
 
 ==================  ==========  ==========  ===========
 cell                each slice  top         whole block
