@@ -9,11 +9,10 @@ Pixels enter on the west edge and leave on the east edge, the register port
 sits on the north edge and the scan ports on the south edge. Function and
 registers are defined in :doc:`specification` and :doc:`interface`.
 
-Unless a line says otherwise, figures come from the release run, a clean
-checkout of commit cde6026 built and signed off with ``make signoff`` (slice
-run 28, top run 28, run record *Sign-off*). Pin positions and chain lengths
-were read from its routed layouts, and clock latencies from its hand-off
-views.
+Unless a line says otherwise, figures come from the release 1.1 build, a
+clean checkout of commit dff35d9 (slice run 40, top run 40). Pin positions,
+chain lengths and cell counts were read from its routed layouts, and clock
+latencies from its final netlists and views.
 
 Outline
 -------
@@ -51,8 +50,9 @@ instance                        cell             orientation  origin
 ==============================  ===============  ===========  ======================
 
 A slice is 3031.68 x 492.2 um. The 20.2 um channels between the slices hold
-clock and repair buffers, the core reset synchronizer and 38 flops of the
-pixel delay line (``u_delay``).
+clock and repair buffers, the core reset synchronizer, 40 flops of the pixel
+delay line (``u_delay``), 15 flops of the product sum (``u_product_sum``) and
+32 whole spare groups of the top.
 
 Layers
 ~~~~~~
@@ -188,15 +188,18 @@ of each rail from the two sign-off reports and fails above 3%.
 ==================  =============  ====================  ====================
 level               share          VDD                   VSS
 ==================  =============  ====================  ====================
-olivenite_lut       1.5% (18 mV)   0.1388% (1.67 mV)     0.1424% (1.71 mV)
-lut_slice           1.5% (18 mV)   0.0650% (0.78 mV)     0.0659% (0.79 mV)
-sum                 3% (36 mV)     0.2038% (2.45 mV)     0.2083% (2.50 mV)
+olivenite_lut       1.5% (18 mV)   0.1827% (2.19 mV)     0.1893% (2.27 mV)
+lut_slice           1.5% (18 mV)   0.0676% (0.81 mV)     0.0612% (0.73 mV)
+sum                 3% (36 mV)     0.2503% (3.00 mV)     0.2504% (3.00 mV)
 ==================  =============  ====================  ====================
 
-Both levels were analysed with the supply ideal at the feed points above.
+The levels' figures are the ``ir`` items of sign-off's reports on slice run 40
+and top run 40, and the sums are those of ``make check-ir-sum``'s script on
+the two reports. Both levels were analysed with the supply ideal at the feed
+points above.
 
-The power on the workload is 92.6 mW for the whole block, 19.0 mW of it in
-each slice. Activity comes from a simulation without cell delays, so glitch
+The power on the workload is 96.9 mW for the whole block, 19.7 mW of it in
+each slice (the same reports). Activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 Clocks
@@ -224,24 +227,31 @@ clock tree paths. The block was timed with an sg13g2_buf_2 driving each
 clock pin, so the chip's driver must give a transition no slower than that
 driver gives.
 
-The figures below were read from the hand-off views (netlist, SPEF and
-hand-off SDC of the functional mode) with the timer. Latencies are late
-arrivals from the pin, derate included.
+The figures below were read with the timer (OpenSTA) at each level, one
+corner at a time, from the SPEF of the level's views and the project's SDC
+with ``SIGNOFF_MODE`` = func and ``clock_tree_built`` set. The netlist was
+written from the final DEF with the fill cells left out, because the flow's
+``final.v`` lacks the port diodes that the SPEF names. The pin capacitance is
+the total load on the pin's net, pin and wire. Latencies are late arrivals
+from the pin, derate included.
 
-===========================================  ================  ================
-figure                                       slow              fast
-===========================================  ================  ================
-``clk`` pin transition                       0.086 ns          0.039 ns
-``clk`` pin capacitance                      22.7 fF           25.2 fF
-``clk`` to the top's 1,163 registers, mean   2.65 ns           1.07 ns
-``clk`` to the top's registers, range        2.55 to 2.92 ns   1.01 to 1.15 ns
-``clk`` to the slices' clock pins            1.05 to 1.07 ns   0.42 to 0.44 ns
-slice clock pin to its 2,594 registers       1.34 to 1.66 ns,  0.58 to 0.71 ns,
-                                             mean 1.43 ns      mean 0.62 ns
-``clk`` to the two table macros              1.97, 1.97 ns     0.78, 0.77 ns
-``reg_clk`` pin transition                   0.102 ns          0.044 ns
-``reg_clk`` to its 85 registers              0.40 ns           0.16 ns
-===========================================  ================  ================
+=============================================  ================  ================
+figure                                         slow              fast
+=============================================  ================  ================
+``clk`` pin transition, rise / fall            0.094 / 0.080 ns  0.042 / 0.036 ns
+``clk`` pin capacitance                        25.2 fF           27.1 fF
+``clk`` to the top's 1,225 registers, mean     2.80 ns           1.26 ns
+``clk`` to the top's registers, range          2.64 to 3.03 ns   1.19 to 1.32 ns
+``clk`` to the slices' clock pins              1.23 to 1.26 ns   0.62 to 0.64 ns
+slice clock pin to its 2,638 registers         1.43 to 1.81 ns,  0.70 to 0.86 ns,
+                                               mean 1.54 ns      mean 0.75 ns
+``clk`` to the active and staged table macros  2.21, 2.06 ns     1.01, 0.96 ns
+``reg_clk`` pin transition, rise / fall        0.105 / 0.089 ns  0.046 / 0.039 ns
+``reg_clk`` to its 85 registers                0.40 to 0.41 ns   0.18 ns
+=============================================  ================  ================
+
+The register counts include the spare flops, 62 at the top and 44 in each
+slice, which are clocked by the ``clk`` tree of their level.
 
 The table macros are clocked early on purpose, so that a table read meets the
 registers after it.
@@ -249,14 +259,30 @@ registers after it.
 Port budgets
 ------------
 
-Each port delay counts from the clock as it arrives at the block's
-registers, not at the clock pin. The project's SDC takes the mean arrival
-over the registers of the clock. The hand-off SDC names a reference register
-instead (``-reference_pin``): ``u_delay.pixel_stage[6][33]`` for ``clk``,
-whose clock arrives at 2.663 ns (slow) and 1.056 ns (fast), and
-``u_register_port.reg_rdata[20]`` for ``reg_clk``. The chip's registers on
-these ports must therefore be clocked in step with the block's registers. An
-offset between them comes out of the chip's share.
+Each port delay counts from the clock as it arrives at the block's registers,
+not at the clock pin. The project's SDC takes the mean arrival over the
+registers of the clock. Each hand-off SDC names one register near that mean
+at its own corner instead (``-reference_pin``), so the SDC files of the three
+corners name different registers:
+
+=========  ========  ==================================================  ==============
+clock      corner    reference clock pin                                 clock arrival
+=========  ========  ==================================================  ==============
+clk        slow      ``u_front_end.in_rgb[22]$_DFF_PP0_/CLK``            2.799 ns
+clk        typ       ``u_delay.pixel_stage[5][5]$_DFF_PP0_/CLK``         1.811 ns
+clk        fast      ``spare_g22_sdfrbpq_1/CLK``                         1.260 ns
+reg_clk    slow      ``u_register_port.hold_wdata[22]$_DFFE_PP_/CLK``    0.407 ns
+reg_clk    typ       ``u_register_port.reg_rdata[8]$_DFFE_PP0P_/CLK``    0.263 ns
+reg_clk    fast      ``u_register_port.reg_rdata[8]$_DFFE_PP0P_/CLK``    0.182 ns
+=========  ========  ==================================================  ==============
+
+The pins are those of ``olivenite_lut.func.CORNER.sdc`` in the release 1.1
+hand-off. The arrivals are late arrivals at each corner, read as the figures
+of `Clocks`_ are. At the fast corner the ``clk`` reference is a spare flop,
+which is clocked by the tree like the functional registers. The chip's
+registers on these ports must therefore be clocked in step with the block's
+registers at the corner that it times. An offset between them comes out of
+the chip's share.
 
 ========================================================  ========  ==============  ==============
 ports                                                     clock     input max/min   output max/min
@@ -358,17 +384,18 @@ the reset pins through the bypass and are timed as inputs of their own
 clock, with the budgets of the shift mode, so that every reset pin has a
 recovery and a removal check.
 
-On the release layouts the capture mode was met at both levels alone and
-flat, with sign-off's parasitics at the slow and fast corners. Its worst
-figures over all runs were +5.186 ns of setup, +0.075 ns of hold, +14.970 ns
-of recovery and +0.131 ns of removal (commit 36fd34a, run record *Capture
-timing and scan descriptions*). Sign-off itself judges only the functional and
-shift modes.
+On the layouts of release 1.1 the capture mode was met at both levels alone
+and flat, at the slow and fast corners, with the parasitics that ``make
+check-capture-timing`` and ``make check-flat-timing`` extract from the final
+DEFs. Its worst figures over all runs were +5.221 ns of setup, +0.061 ns of
+hold, +15.160 ns of recovery and +0.098 ns of removal. Release 1.0's figures
+are in the run record *Capture timing and scan descriptions*. Sign-off itself
+judges only the functional and shift modes.
 
 Each of chains 0 to 7 runs through the top's own flops and then through two
 chains of one slice: chain 2s through chains 0 and 1 of slice s, and chain
 2s + 1 through its chains 2 and 3. Chain 8 holds the register port. The
-lengths below come from the scan descriptions of the release layouts.
+lengths below come from the scan descriptions of slice run 40 and top run 40.
 
 =====  ========  =========  =============  =============  ======
 chain  clock     own flops  slice chains   slice flops    length
@@ -571,15 +598,15 @@ Antenna protection
 
 The slice places an sg13g2_antennanp diode on every input net that it reads,
 beside the first cell that the net feeds (``flow/lut_slice/port_diodes.tcl``).
-That gives 107 diodes, and the router's antenna repair adds one on
-``scan_mode``, 108 in each slice. The top sees only the slice's abstract,
+That gives 107 diodes in each slice, and in slice run 40 the router's
+antenna repair added none. The top sees only the slice's abstract,
 which can lack antenna figures on some pins. It therefore places a diode
 beside every slice input pin and beside every load of a slice output
-(``flow/olivenite_lut/slice_diodes.tcl``). That gives 742 diodes, and with 3
-from the router's repair the hand-off layout of the top holds 745.
+(``flow/olivenite_lut/slice_diodes.tcl``). In top run 40 that gives 719 diodes,
+and the router's repair added none.
 
 The top's own ports have no diode. Their abstract carries the gate area
-behind each of the 100 inputs (0.18 to 1.93 um2) and the partial metal areas
+behind each of the 100 inputs (0.11 to 1.93 um2) and the partial metal areas
 of the block's wires. The chip must check its wires into these pins against
 them and add diodes on its side where the ratio needs them. Sign-off's
 antenna check covered only the block's own wires.
@@ -608,8 +635,10 @@ cell, tie cell and tie net is named with the prefix ``spare_``: instance
 ``spare_gNN_tielo_K_net`` and ``spare_gNN_tiehi_0_net``. The slice's spares
 appear in every slice instance under the same names (``u_slice2`` holds its
 own ``spare_g07_nand2_1``). The counts below were read from the final
-databases of slice run 29 and top run 30 (run record *Spare cells*), which
-passed the whole sign-off with them.
+DEFs of slice run 40 and top run 40 and match the ``spares:`` lines of their
+flow logs (44 groups of 15 cells in the slice, 62 at the top), and both
+layouts passed sign-off with them. Slice run 29 and top run 30 had the same
+counts (run record *Spare cells*).
 
 ==================  ==========  ==========  ===========
 cell                each slice  top         whole block
@@ -682,10 +711,10 @@ The items below are not signed off. Each figure names its source.
      - source
    * - slice global route (review item DR-02)
      - 42 tracks over the router's derated capacity at the end of the first
-       global route and 19 after repair with the spare cells in place (32 and
-       12 before them), on TopMetal1 in the first gcell over the edges of the
-       buffer macros. Detailed routing is clean.
-     - slice run 29, ``signoff/pending``, run records *Slice closure* and
+       global route, 36 of them on TopMetal1, and 19 after repair, the same as
+       slice run 29 with the spare cells in place (32 and 12 before them).
+       Detailed routing is clean.
+     - slice run 40, ``signoff/pending``, run records *Slice closure* and
        *Spare cells*
    * - density rules and macro interiors
      - not checked
