@@ -528,11 +528,14 @@ mode     project SDC                 use
 =======  ==========================  ===============================================
 func     ``LEVEL.sdc``               functional, ``scan_mode`` = 0, ``scan_en`` = 0
 shift    ``LEVEL.shift.sdc``         scan shift, ``scan_mode`` = 1, ``scan_en`` = 1
+capture  ``LEVEL.capture.sdc``       scan capture, ``scan_mode`` = 1,
+                                     ``scan_en`` = 0
 =======  ==========================  ===============================================
 
 The modes are the list ``HANDOFF_MODES`` in ``scripts/handoff.mk``. A mode
-``MODE`` takes its project SDC from ``constraints/LEVEL.MODE.sdc``, so the
-capture mode is added to the hand-off by adding its name to that list.
+``MODE`` takes its project SDC from ``constraints/LEVEL.MODE.sdc``. The scan
+description of each level (``LEVEL.scan``, section *Scan description*) is
+copied in as well.
 
 The parasitics are extracted as sign-off extracts them (``make
 views-LEVEL``, ``scripts/extract_views.tcl``). The final DEF is read with the
@@ -570,28 +573,36 @@ The sign-off report must be of the same layout, by the checksums of the DEF,
 of the GDS where the run read it and of the slice views that the top's run
 read, and a kind of check found on one side only fails.
 
-All 24 runs passed on the rebuilt layouts of release 1.1 against ``--only
-slack`` runs of sign-off on them (run record *Hand-off views*). The worst
-slack of the functional mode, as a fresh timer reads it from the hand-off and
-as sign-off reads it:
+All 36 runs passed on the release build (slice run 40, top run 40, run
+record *Sign-off*), against sign-off's whole runs of the same layouts. The
+worst slack of the functional mode, as a fresh timer reads it from the
+hand-off and as sign-off reads it:
 
 =============  ======  ===========  ===========  ===========  ===========
 level          corner  setup,       setup,       hold,        hold,
                        hand-off     sign-off     hand-off     sign-off
 =============  ======  ===========  ===========  ===========  ===========
-olivenite_lut  slow    +0.2655 ns   +0.2655 ns   +0.2790 ns   +0.2790 ns
-olivenite_lut  typ     +1.8357 ns   +1.8352 ns   +0.1626 ns   +0.1626 ns
-olivenite_lut  fast    +2.4341 ns   +2.4334 ns   +0.0846 ns   +0.0846 ns
-lut_slice      slow    +0.2655 ns   +0.2655 ns   +0.1778 ns   +0.1781 ns
-lut_slice      typ     +1.5889 ns   +1.5889 ns   +0.1283 ns   +0.1283 ns
-lut_slice      fast    +2.0416 ns   +2.0415 ns   +0.0753 ns   +0.0753 ns
+olivenite_lut  slow    +0.5119 ns   +0.5119 ns   +0.5355 ns   +0.5355 ns
+olivenite_lut  typ     +1.8135 ns   +1.8127 ns   +0.3353 ns   +0.3353 ns
+olivenite_lut  fast    +2.3850 ns   +2.3838 ns   +0.1819 ns   +0.1819 ns
+lut_slice      slow    +0.2085 ns   +0.2085 ns   +0.1214 ns   +0.1214 ns
+lut_slice      typ     +1.5539 ns   +1.5540 ns   +0.0621 ns   +0.0621 ns
+lut_slice      fast    +2.0750 ns   +2.0750 ns   +0.0366 ns   +0.0366 ns
 =============  ======  ===========  ===========  ===========  ===========
 
-Setup here is the worst of setup and recovery, as in sign-off's summary
-figures. At the top it is the reset recovery check from ``u_core_reset`` into
-``u_front_end.in_rgb[5]`` at the slow corner. No figure of any kind differs
-from sign-off's by more than 0.002 ns. The top's layout was rebuilt with the
-new slice views, and it has been through the slack check of sign-off only.
+Setup here is register setup alone. The top's worst recovery check, from
+``u_core_reset`` into ``u_delay.pixel_stage[6][34]``, reads +0.9311 ns on
+both sides at the slow corner. No figure of any kind differs from sign-off's
+by more than 0.002 ns, or from the project's SDC by more than 0.007 ns.
+
+The reference register that a hand-off SDC names is the one nearest the mean
+clock arrival in the session that wrote it. At the top, four of the six
+(clock and corner) differ from the register that sign-off's own session
+picked, because several registers lie within a picosecond of the mean, and
+the slack still agrees as above. At the fast corner the top's ``clk``
+reference is a spare flop (``spare_g22_sdfrbpq_1``). A metal-only change that
+uses that spare must keep its clock pin on ``clk`` where it is, or the SDC of
+that corner must be written again.
 
 Antenna protection
 ------------------

@@ -49,12 +49,15 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-37, top, finish, -0.473, n/a, "flat +0.022/+0.061", n/a, n/a, n/a, :doc:`flat_timing`
    top-route-38, top, finish, +0.512, 0, "flat +0.093/+0.061", n/a, 0, n/a, :doc:`flat_timing`
    top-route-39, top, finish, +0.414, 0, "flat +0.093/+0.022", n/a, 0, n/a, :doc:`flat_timing`
+   slice-route-40, slice, finish, +0.209, 0, +0.121/+0.037, "gr 42, 19 after repair", 0, "443,450", :doc:`signoff`
+   top-route-40, top, finish, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
 
 Slice run 28 and top run 28 are the layouts of release 1.0, and slice run 29
 and top run 30 add the spare cells of release 1.1. Top runs 31 to 39 put the
 top on slice run 29 with its views extracted as sign-off extracts them; their
 WNS is sign-off's worst setup-type slack and their hold column the flat
-timing's at slow and fast. Run 38's settings are those of release 1.1. Top run 27 put the
+timing's at slow and fast. Run 38's settings are those of release 1.1, whose
+clean-checkout build gave slice run 40 and top run 40. Top run 27 put the
 top on slice run 28's views with its TopMetal2 straps still ending at the
 core, and was stopped before its drc once run 28 had carried them to the die
 edge. Top run 29 used views extracted with the technology LEF's cut

@@ -23,7 +23,7 @@ The release bars were applied to the same build with ``signoff run
 signoff/NAME.toml --release --out build/signoff/NAME.release``, the slice's
 beside the top's recorded run and the top's after it. ``runs/signoff.csv`` is
 the record that the two ``--record`` runs wrote and the release runs
-compared. The whole took from 20:09 to about 21:50, of which the flows were
+compared. The whole took from 20:09 to 21:40, of which the flows were
 11 minutes.
 
 The slice's report:
@@ -112,10 +112,12 @@ The release runs:
 ::
 
   SIGNOFF PASS lut_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-  TOP_RELEASE
+  SIGNOFF PASS olivenite_lut: 31 passed; not applicable: frozen, rebuilt, faults
 
 At the release the slice's mutants are caught by its own testbench alone
-(its extra bench with the clock-gate probes does not count there).
+(its extra bench with the clock-gate probes does not count there): 27 of 30,
+and 19 of 20 in control logic. The top's bench catches 30 of 30 and 20 of
+20.
 
 The project's own checks on the same layouts:
 
