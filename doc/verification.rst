@@ -324,12 +324,11 @@ and 12 of 20 alone. A shortened ``vertices.hex`` stops the run with ``missing
 or short table files``, and a changed ``enables.hex`` fails
 ``gen_slice_tables.py --check``.
 
-The release bars were not applied. ``signoff run`` with ``--release`` and
-``--only`` stops with ``a release runs every check: drop --only``, and a full
-release run needs the layouts of both levels, which were not built here. The
-slice's power and its bench figures now come from its own ``workload`` run,
-so they differ from the slice's figures recorded with the top-level testbench
-until the next recorded sign-off.
+``signoff run`` with ``--release`` and ``--only`` stops with ``a release runs
+every check: drop --only``, so the release bars are seen only in whole
+release runs. Release 1.1's gave the slice 27 of 30 and 19 of 20 with its own
+testbench alone. The slice's power and its bench figures come from its own
+``workload`` run.
 
 Scan and test-mode timing
 -------------------------
