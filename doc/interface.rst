@@ -87,7 +87,8 @@ address        name        type  contents
 0x001          STATUS      RO    bit 0 ``commit_pending``, bit 1
                                  ``rebuild_busy``, bit 2 ``swap_pending``, bit
                                  3 ``table_valid``, bit 4 ``active_buf``, bit 5
-                                 ``stage_error``
+                                 ``stage_error``, bit 6 ``bypass_active``
+                                 (release 1.2 on, zero before)
 0x002          COMMAND     WO    write 1 to bit 0 to commit, 1 to bit 1 to
                                  clear ``stage_error``; reads zero
 0x003          IDENT       RO    0x4F4C0000 plus ``QUAL_UNITS``
@@ -101,6 +102,46 @@ address        name        type  contents
 ``bypass`` takes effect at the next frame start. ``stage_error`` is set by a
 write to STAGED or STAGED_EN that is refused (see below) and is cleared only
 by COMMAND bit 1 or the core reset.
+
+Bypass in effect
+~~~~~~~~~~~~~~~~
+
+CONTROL ``bypass`` reads back as written, so it does not tell software when
+the pass-through has begun or ended. STATUS bit 6, ``bypass_active``, reads
+the pass-through as the pixel path applies it. It is 1 while the pixels of
+the current frame leave unchanged, which is ``frame_bypass | !table_valid`` in
+the terms of :doc:`specification`, section "Frames, commit and swap": CONTROL
+``bypass`` as it stood at the last frame start, or no built table swapped in
+since the core reset. The current frame is the one whose pixels enter the
+pipeline, and its outputs follow 12 clocks later.
+
+If the frame-start pixel is sampled at rising edge ``n``, bit 6 takes its new
+value at edge ``n + 1``, together with ``table_valid``, ``active_buf`` and
+``swap_pending``. Only a frame start changes it, apart from the core reset.
+
+===========================================  ==================================
+event                                        ``bypass_active`` after it
+===========================================  ==================================
+``rst_n`` alone                              1, since no table is valid, until
+                                             the first frame start that swaps
+                                             in a built table with ``bypass``
+                                             clear
+``reg_rst_n`` alone                          unchanged, like all core state
+frame start with a swap                      CONTROL ``bypass``
+frame start without a swap, table valid      CONTROL ``bypass``
+frame start without a swap, no valid table   1
+frame start during a rebuild                 as without a swap
+CONTROL write in mid-frame                   unchanged until the next frame
+                                             start
+===========================================  ==================================
+
+A read takes STATUS in one ``clk`` cycle between the rise of ``reg_req`` and
+the rise of ``reg_ack``, and which cycle is not visible at the port. A read
+whose transfer spans a frame start therefore returns the value of either
+frame, and the order is free. Bits 2 to 4 behave alike. Software that must see
+the new value waits for a read that starts after the frame start, plus one
+``clk`` cycle. A read in the first cycle after either reset ends is performed
+as described under "Resets" and returns bit 6 as the table above gives it.
 
 Qualifier registers
 ~~~~~~~~~~~~~~~~~~~
