@@ -160,6 +160,7 @@ ci:
 
 # hand-off views of both levels
 -include scripts/handoff.mk
+-include eco/eco.mk
 
 # every level from a clean checkout to GDS, then the whole sign-off, the project's own checks and
 # the hand-off views; a failure does not stop the rest, and the last line says whether all passed
