@@ -11,8 +11,8 @@ gds = "build/olivenite_lut_eco/final.gds"
 [frozen]
 start = "build/olivenite_lut/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "STATUS bit 6 is wired from the spare cells that release 1.1 placed, so cells, places, clock tree, pins and outline stay as released."
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "STATUS bit 6 is wired from spare cells that release 1.1 placed, so cells, places, clock tree, pins and outline stay as released. The patch's nets lie within about 150 um of the register core and route on Metal1 to Metal4, so Via4 and every layer above it, the grid's straps among them, stay as released."
 
 # the change itself: no cell added, removed, moved or resized
 [[goal]]
@@ -30,6 +30,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Eleven nets change pins: the patch's two new nets, the five signal nets that it reads or drives, and
+# four tie nets that spare inputs leave or the freed inverter joins. The router may move at most one
+# neighbour for each of them.
+[[goal]]
+figure = "nets_rerouted"
+max = 22
 
 [[mode]]
 name = "func"
