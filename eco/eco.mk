@@ -6,7 +6,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests design.json designs
 
-.PHONY: eco-source synth-$(ECO_LEVEL) eco-olivenite_lut final-$(ECO_LEVEL)
+.PHONY: eco-source synth-$(ECO_LEVEL) eco-olivenite_lut views-$(ECO_LEVEL)
 
 # patched copy of the sources
 eco-source: $(ECO_SRC)/applied
@@ -91,3 +91,19 @@ $(ECO_DIR)/final.v: $(ECO_RESULTS)/6_final.v
 
 $(ECO_DIR)/spares_used.txt: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_DIR)/stage/spares_used.txt $@
+
+# views of the top after the ECO, from its final layout, as for the release top
+views-$(ECO_LEVEL):
+	@[ -f $(ECO_RESULTS)/6_final.odb ] || { echo "views-$(ECO_LEVEL): no final database, run make eco-olivenite_lut"; exit 1; }
+	mkdir -p $(ECO_DIR)/views
+	VIEW_LEVEL=olivenite_lut VIEW_DIR=$(ECO_DIR)/views VIEW_DEF=$(ECO_DIR)/final.def KIT_DIR=$(KIT_DIR) \
+	  VIEW_LEFS="$(addprefix $(KIT_DIR)/,platform/lef/sg13g2_tech.lef platform/lef/sg13g2_stdcell.lef \
+	    sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef) build/lut_slice/views/lut_slice.lef" \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_views.tcl > $(ECO_DIR)/views/extract.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/views/extract.log; exit 1; }
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner KIT_DIR=$(KIT_DIR) \
+	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/olivenite_lut_eco/write_views.tcl \
+	    > $(ECO_DIR)/views/$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/views/$$corner.log; exit 1; }; \
+	done
