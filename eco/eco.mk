@@ -107,3 +107,8 @@ views-$(ECO_LEVEL):
 	    > $(ECO_DIR)/views/$$corner.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/views/$$corner.log; exit 1; }; \
 	done
+
+# the ECO's wires around the register core
+.PHONY: picture-$(ECO_LEVEL)
+picture-$(ECO_LEVEL):
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/olivenite_lut_eco/picture.tcl
