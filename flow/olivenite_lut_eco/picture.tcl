@@ -47,6 +47,9 @@ set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {
 }]
 puts "picture: area $area um"
 
+# cells as outlines, without pins, names and blockages
 save_image -width 480 -area $area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false} \
+  -display_option {Misc/Instances/Blockages false} \
   $out
