@@ -112,3 +112,19 @@ views-$(ECO_LEVEL):
 .PHONY: picture-$(ECO_LEVEL)
 picture-$(ECO_LEVEL):
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/olivenite_lut_eco/picture.tcl
+
+# paths of the patch at sign-off's parasitics: LAYOUT=release for the release top, eco for the ECO
+.PHONY: patch-timing-$(ECO_LEVEL)
+patch-timing-$(ECO_LEVEL): LAYOUT ?= eco
+patch-timing-$(ECO_LEVEL): $(ECO_DIR)/patch.txt
+	@status=0; \
+	for corner in slow fast; do \
+	  ECO_CORNER=$$corner ECO_OUT=$(ECO_DIR)/timing/$(LAYOUT) KIT_DIR=$(KIT_DIR) ECO_SLICE_VIEWS=build/lut_slice/views \
+	    ECO_DATABASE=$(if $(filter release,$(LAYOUT)),$(ECO_BASE),$(ECO_RESULTS))/6_final.odb ECO_SDC=$(SDC_olivenite_lut) \
+	    ECO_PARASITICS=build/signoff/$(if $(filter release,$(LAYOUT)),olivenite_lut,$(ECO_LEVEL))/parasitics \
+	    ECO_PATCH=$(ECO_DIR)/patch.txt \
+	    $(PNR_EXE) -threads $(NUM_CORES) -exit flow/olivenite_lut_eco/patch_timing.tcl \
+	    > $(ECO_DIR)/patch_timing.$(LAYOUT).$$corner.log 2>&1 || { tail -n 5 $(ECO_DIR)/patch_timing.$(LAYOUT).$$corner.log; status=1; }; \
+	  grep '^eco timing:' $(ECO_DIR)/patch_timing.$(LAYOUT).$$corner.log; \
+	done; \
+	exit $$status
