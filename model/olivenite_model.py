@@ -47,6 +47,9 @@ IDENT_VALUE = 0x4F4C0000 + QUAL_UNITS
 COMMIT = 0x1
 CLEAR_ERROR = 0x2
 
+# register maps of the releases, where 1.2 adds STATUS bit 6 (bypass_active)
+RELEASES = ("1.1", "1.2")
+
 MASK32 = 0xFFFFFFFF
 
 
@@ -395,9 +398,12 @@ def output_word(valid, sof, eol, rgb):
 
 
 class Core:
-    def __init__(self, rebuild_clocks=REBUILD_CLOCKS, copy_clocks=COPY_CLOCKS):
+    def __init__(self, rebuild_clocks=REBUILD_CLOCKS, copy_clocks=COPY_CLOCKS, release="1.1"):
         if copy_clocks < 64:
             raise ValueError("the copy lasts at least 64 clocks")
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.rebuild_clocks = rebuild_clocks
         self.copy_clocks = copy_clocks
         self.cycle = 0
@@ -433,9 +439,16 @@ class Core:
         return not self.started or self.reset_edges > 0
 
     @property
+    def bypass_active(self):
+        return self.frame_bypass | (self.table_valid ^ 1)
+
+    @property
     def status(self):
-        return (self.commit_pending | (self.rebuild_busy << 1) | (self.swap_pending << 2)
-                | (self.table_valid << 3) | (self.active_buf << 4) | (self.stage_error << 5))
+        value = (self.commit_pending | (self.rebuild_busy << 1) | (self.swap_pending << 2)
+                 | (self.table_valid << 3) | (self.active_buf << 4) | (self.stage_error << 5))
+        if self.release != "1.1":
+            value |= self.bypass_active << 6
+        return value
 
     # one rising edge, returns the outputs after it
     def clock(self, rst=0, valid=0, sof=0, eol=0, rgb=0):
@@ -587,11 +600,11 @@ class Timing:
     poll: int = 48
 
 
-def simulate(lines, operations, timing=Timing()):
+def simulate(lines, operations, timing=Timing(), release="1.1"):
     """lines are (rst, valid, sof, eol, rgb); operations are [cycle, kind, address, data].
 
     Returns the expected output of every line and the value of every read."""
-    core = Core(timing.rebuild_clocks, timing.copy_clocks)
+    core = Core(timing.rebuild_clocks, timing.copy_clocks, release)
     outputs = []
     reads = [None] * len(operations)
     index = 0
@@ -823,6 +836,8 @@ def self_test():
     core_passed = _core_self_test(words, enables, reference)
     _check(results, "frame start, commit and swap", core_passed)
 
+    _check(results, "STATUS bit 6 by release", _bypass_active_self_test(words, enables))
+
     failed = [name for name, passed in results if not passed]
     print("FAIL" if failed else "PASS")
     return not failed
@@ -865,6 +880,77 @@ def _core_self_test(words, enables, table):
     passed &= outputs[1200] == expected | start and outputs[2400] == expected | start
     passed &= all(out == expected for n, out in enumerate(outputs[1201:], 1201) if n != 2400)
     passed &= core.read(STATUS) == 0x18
+    return passed
+
+
+def _bypass_active_self_test(words, enables):
+    passed = True
+    for release in RELEASES:
+        core = Core(rebuild_clocks=1000, release=release)
+        bit = 0x40 if release == "1.2" else 0
+        seen = []
+
+        def line(sof=0):
+            core.clock(valid=1, sof=sof, rgb=0x123456789)
+
+        def frame(length=300):
+            line(sof=1)
+            for _ in range(length - 1):
+                line()
+
+        for _ in range(4):
+            core.clock(rst=1)
+        for _ in range(3):
+            line()
+        seen.append(core.read(STATUS) == bit)
+
+        # no table yet, with bypass clear and then set
+        frame()
+        seen.append(core.read(STATUS) == bit)
+        core.write(CONTROL, 1)
+        frame()
+        seen.append(core.read(STATUS) == bit)
+        core.write(CONTROL, 0)
+
+        for number, word in enumerate(words):
+            if word is not None:
+                core.write(STAGED + 2 * number, word & MASK32)
+                core.write(STAGED + 2 * number + 1, word >> 32)
+        core.write(STAGED_EN, enables)
+        core.write(COMMAND, COMMIT)
+        frame()
+        seen.append(core.read(STATUS) == (0x02 | bit))
+
+        # a frame start during the rebuild, then the swap with bypass clear
+        frame()
+        seen.append(core.read(STATUS) == (0x02 | bit))
+        frame(800)
+        seen.append(core.read(STATUS) == (0x04 | bit))
+        frame()
+        seen.append(core.read(STATUS) == 0x18)
+
+        # bypass written in mid-frame acts at the next frame start
+        core.write(CONTROL, 1)
+        for _ in range(100):
+            line()
+        seen.append(core.read(STATUS) == 0x18)
+        frame()
+        seen.append(core.read(STATUS) == (0x18 | bit))
+        core.write(CONTROL, 0)
+        for _ in range(100):
+            line()
+        seen.append(core.read(STATUS) == (0x18 | bit))
+        frame()
+        seen.append(core.read(STATUS) == 0x18)
+
+        # the core reset leaves no valid table
+        core.clock(rst=1)
+        for _ in range(3):
+            core.clock()
+        seen.append(core.read(STATUS) == bit)
+        frame()
+        seen.append(core.read(STATUS) == bit)
+        passed &= all(seen)
     return passed
 
 
