@@ -28,8 +28,9 @@ VARIANTS = (
 )
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, release):
         self.name = name
+        self.release = release
         self.rng = random.Random(seed)
         self.lines = []
         self.operations = []
@@ -120,6 +121,10 @@ class Case:
     def poll(self, address, value, settle, at=None):
         return self.operation(POLL, address, value, at, settle)
 
+    # STATUS as the release reads it: bit 6 exists from release 1.2 on
+    def status(self, value, bypass_active):
+        return value | (bypass_active << 6 if self.release != "1.1" else 0)
+
     def commit(self, at=None):
         return self.write(COMMAND, COMMIT, at)
 
@@ -157,7 +162,7 @@ class Case:
 
 
 def simulate_case(case):
-    outputs, reads = model.simulate(case.lines, case.operations)
+    outputs, reads = model.simulate(case.lines, case.operations, release=case.release)
     problems = []
 
     for index, expect in case.intents:
@@ -197,7 +202,8 @@ def simulate_case(case):
 
     for timing in VARIANTS:
         try:
-            other_outputs, other_reads = model.simulate(case.lines, case.operations, timing)
+            other_outputs, other_reads = model.simulate(case.lines, case.operations, timing,
+                                                        case.release)
         except model.CaseError as error:
             problems.append(f"{timing}: {error}")
             continue
@@ -327,21 +333,25 @@ def qualifier_configurations(rng):
     return first, second, third
 
 
+def later(case, gap=100):
+    return max(case.next_operation, case.now) + gap
+
+
 def start(case):
     case.reset(8)
     case.idle(24)
     case.next_operation = 300
 
 
-def build_workload():
-    case = Case("workload", 11)
+def build_workload(release):
+    case = Case("workload", 11, release)
     start(case)
     rows, width, vblank = 44, 400, 64
     configuration = workload_configuration()
 
     case.stage(configuration, enables_of(configuration), at=400)
     case.commit()
-    case.read(STATUS, expect=0x01)
+    case.read(STATUS, expect=case.status(0x01, 1))
 
     # frame 1 runs straight into frame 2, so the swap has pixels in flight
     starts = [100]
@@ -357,16 +367,16 @@ def build_workload():
         starts.append(case.now)
 
         if frame == 1:
-            case.poll(STATUS, 0x02, settle=starts[1] + COPY_SETTLE, at=starts[1] + 100)
+            case.poll(STATUS, case.status(0x02, 1), settle=starts[1] + COPY_SETTLE, at=starts[1] + 100)
             case.read(ACTIVE_EN, expect=case.enables)
         elif frame == 2:
-            case.read(STATUS, expect=0x18, at=starts[2] + COPY_SETTLE)
+            case.read(STATUS, expect=case.status(0x18, 0), at=starts[2] + COPY_SETTLE)
     case.finish()
     return case
 
 
-def build_tetra():
-    case = Case("tetra", 12)
+def build_tetra(release):
+    case = Case("tetra", 12, release)
     start(case)
     pixels = tetra_pixels(case.rng)
     width = 256
@@ -374,7 +384,7 @@ def build_tetra():
 
     case.read(STAGED_EN, expect=0)
     case.commit()
-    case.read(STATUS, expect=0x01)
+    case.read(STATUS, expect=case.status(0x01, 1))
     identity = case.configuration()
 
     first = case.next_operation + 200
@@ -388,10 +398,10 @@ def build_tetra():
         11: Qualifier(hue_c=900, sat_c=300, hue_k=32, sat_k=20, soft=5,
                       matrix=((300, -44, 0), (-44, 300, 0), (0, 0, 256)), offset=(0, 0, 0)),
     }
-    case.poll(STATUS, 0x02, settle=first + COPY_SETTLE, at=first + 100)
+    case.poll(STATUS, case.status(0x02, 1), settle=first + COPY_SETTLE, at=first + 100)
     case.stage(configuration, enables_of(configuration))
     case.commit()
-    case.read(STATUS, expect=0x03)
+    case.read(STATUS, expect=case.status(0x03, 1))
     table = case.configuration()
 
     second = first + FRAME_AFTER_REBUILD
@@ -410,8 +420,8 @@ def build_tetra():
     return case
 
 
-def build_commit3():
-    case = Case("commit3", 13)
+def build_commit3(release):
+    case = Case("commit3", 13, release)
     start(case)
     rng = case.rng
     source = random_source(rng)
@@ -426,50 +436,50 @@ def build_commit3():
     begin = case.frame(frame0, 4, 300, source)
     case.stage(configurations[0], enables_of(configurations[0]))
     case.commit()
-    case.read(STATUS, expect=0x01)
+    case.read(STATUS, expect=case.status(0x01, 1))
     first = case.configuration()
 
     frame1 = case.next_operation + 200
     case.tail(frame1, 2, 300, source)
     case.region("pass", begin)
     begin = case.frame(frame1, 4, 300, source)
-    case.poll(STATUS, 0x02, settle=frame1 + COPY_SETTLE, at=frame1 + 100)
+    case.poll(STATUS, case.status(0x02, 1), settle=frame1 + COPY_SETTLE, at=frame1 + 100)
     case.stage(configurations[1], enables_of(configurations[1]))
     case.commit()
-    case.read(STATUS, expect=0x03)
+    case.read(STATUS, expect=case.status(0x03, 1))
     second = case.configuration()
 
     frame2 = frame1 + FRAME_AFTER_REBUILD
     case.tail(frame2, 2, 300, source)
     case.region("pass", begin)
     begin = case.frame(frame2, 4, 300, source)
-    case.poll(STATUS, 0x1A, settle=frame2 + COPY_SETTLE, at=frame2 + 100)
+    case.poll(STATUS, case.status(0x1A, 0), settle=frame2 + COPY_SETTLE, at=frame2 + 100)
     case.stage(configurations[2], enables_of(configurations[2]))
     third = case.configuration()
 
     # this commit finds swap_pending set
-    case.read(STATUS, expect=0x1C, at=frame2 + model.REBUILD_MAX + 20)
+    case.read(STATUS, expect=case.status(0x1C, 0), at=frame2 + model.REBUILD_MAX + 20)
     case.commit()
-    case.read(STATUS, expect=0x1D)
+    case.read(STATUS, expect=case.status(0x1D, 0))
 
     frame3 = case.next_operation + 100
     case.tail(frame3, 2, 300, source)
     case.region("table", begin, configuration=first)
     begin = case.frame(frame3, 4, 300, source)
-    case.poll(STATUS, 0x0A, settle=frame3 + COPY_SETTLE, at=frame3 + 100)
+    case.poll(STATUS, case.status(0x0A, 0), settle=frame3 + COPY_SETTLE, at=frame3 + 100)
 
     frame4 = frame3 + FRAME_AFTER_REBUILD
     case.tail(frame4, 2, 300, source)
     case.region("table", begin, configuration=second)
     begin = case.frame(frame4, 4, 300, source)
     case.region("table", begin, configuration=third)
-    case.read(STATUS, expect=0x18, at=frame4 + COPY_SETTLE)
+    case.read(STATUS, expect=case.status(0x18, 0), at=frame4 + COPY_SETTLE)
     case.finish()
     return case
 
 
-def build_staging():
-    case = Case("staging", 14)
+def build_staging(release):
+    case = Case("staging", 14, release)
     start(case)
     rng = case.rng
     first = {0: random_qualifier(rng), 2: random_qualifier(rng, hard=True)}
@@ -479,24 +489,24 @@ def build_staging():
     case.commit()
     configuration_first = case.configuration()
     case.write(ACTIVE + 3, 0x12345678)
-    case.read(STATUS, expect=0x01)
+    case.read(STATUS, expect=case.status(0x01, 1))
     for offset, value in enumerate(second[0].registers()):
         case.write(STAGED + offset, value)
-    case.read(STATUS, expect=0x21)
+    case.read(STATUS, expect=case.status(0x21, 1))
     case.write(STAGED_EN, enables_of(second))
     for offset in (0, 5):
         case.read(STAGED + offset, expect=case.staged_register(0, offset))
     case.read(STAGED_EN, expect=enables_of(first))
     case.commit()
-    case.read(STATUS, expect=0x21)
+    case.read(STATUS, expect=case.status(0x21, 1))
     case.write(COMMAND, CLEAR_ERROR)
-    case.read(STATUS, expect=0x01)
+    case.read(STATUS, expect=case.status(0x01, 1))
 
     frame0 = case.next_operation + 200
     begin = case.frame(frame0, 3, 300, random_source(rng))
     case.region("pass", begin)
 
-    case.poll(STATUS, 0x02, settle=frame0 + COPY_SETTLE, at=frame0 + 100)
+    case.poll(STATUS, case.status(0x02, 1), settle=frame0 + COPY_SETTLE, at=frame0 + 100)
     case.stage(second, enables_of(second))
     configuration_second = case.configuration()
     for number, offset in ((0, 0), (0, 7), (3, 2), (4, 6)):
@@ -506,13 +516,13 @@ def build_staging():
         word = configuration_first[0][offset >> 1]
         case.read(ACTIVE + offset, expect=(word >> (32 * (offset & 1))) & model.MASK32)
     case.read(ACTIVE_EN, expect=enables_of(first))
-    case.read(STATUS, expect=0x02)
+    case.read(STATUS, expect=case.status(0x02, 1))
     case.commit()
     case.write(STAGED + 8 * 3 + 1, 0xFFFFFFFF)
-    case.read(STATUS, expect=0x23)
+    case.read(STATUS, expect=case.status(0x23, 1))
     case.read(STAGED + 8 * 3 + 1, expect=case.staged_register(3, 1))
     case.write(COMMAND, CLEAR_ERROR)
-    case.read(STATUS, expect=0x03)
+    case.read(STATUS, expect=case.status(0x03, 1))
 
     frame1 = frame0 + FRAME_AFTER_REBUILD
     case.tail(frame1, 2, 300, random_source(rng))
@@ -525,29 +535,29 @@ def build_staging():
     case.region("table", begin, configuration=configuration_first)
     begin = case.frame(frame2, 4, 300, random_source(rng))
     case.region("table", begin, configuration=configuration_second)
-    case.read(STATUS, expect=0x08, at=frame2 + COPY_SETTLE)
+    case.read(STATUS, expect=case.status(0x08, 0), at=frame2 + COPY_SETTLE)
     case.finish()
     return case
 
 
-def build_registers():
-    case = Case("registers", 15)
+def build_registers(release):
+    case = Case("registers", 15, release)
     start(case)
     rng = case.rng
 
-    for address, value in ((CONTROL, 0), (STATUS, 0), (COMMAND, 0), (IDENT, IDENT_VALUE),
-                           (STAGED_EN, 0), (ACTIVE_EN, 0)):
+    for address, value in ((CONTROL, 0), (STATUS, case.status(0, 1)), (COMMAND, 0),
+                           (IDENT, IDENT_VALUE), (STAGED_EN, 0), (ACTIVE_EN, 0)):
         case.read(address, expect=value)
     for address in (0x004, 0x00F, 0x012, 0x0FF, 0x180, 0x1FF, 0x280, 0x2FF, 0x800, 0xFFF):
         case.read(address, expect=0)
 
-    for address, value, expect in ((STATUS, 0xFFFFFFFF, 0), (IDENT, 0, IDENT_VALUE),
+    for address, value, expect in ((STATUS, 0xFFFFFFFF, case.status(0, 1)), (IDENT, 0, IDENT_VALUE),
                                    (ACTIVE_EN, 0xFFFF, 0), (COMMAND, 0xFFFFFFFC, 0),
                                    (0x004, 0xFFFFFFFF, 0), (0x180, 0xA5A5A5A5, 0),
                                    (0xFFF, 0x5A5A5A5A, 0)):
         case.write(address, value)
         case.read(address, expect=expect)
-    case.read(STATUS, expect=0)
+    case.read(STATUS, expect=case.status(0, 1))
 
     for value, expect in ((0xFFFFFFFE, 0), (1, 1), (0xFFFFFFFF, 1), (0, 0)):
         case.write(CONTROL, value)
@@ -568,7 +578,7 @@ def build_registers():
     for number, offset in ((0, 1), (3, 2)):
         case.read(STAGED + 8 * number + offset, expect=case.staged_register(number, offset))
     case.commit()
-    case.read(STATUS, expect=0x01)
+    case.read(STATUS, expect=case.status(0x01, 1))
     case.read(STAGED + 8 * 3 + 7, expect=case.staged_register(3, 7))
     table = case.configuration()
 
@@ -579,7 +589,7 @@ def build_registers():
     # the old word is undefined here, so the copy is polled until the new word shows
     case.poll(ACTIVE + 8 * 3 + 7, case.staged_register(3, 7), settle=frame0 + COPY_SETTLE,
               at=frame0 + 10)
-    case.poll(STATUS, 0x02, settle=frame0 + COPY_SETTLE)
+    case.poll(STATUS, case.status(0x02, 1), settle=frame0 + COPY_SETTLE)
     for number in (0, 3):
         for offset in range(8):
             case.read(ACTIVE + 8 * number + offset, expect=case.staged_register(number, offset))
@@ -598,7 +608,7 @@ def build_registers():
     case.block(3, 300, random_source(rng))
     case.region("table", begin, configuration=table)
     case.read(CONTROL, expect=1)
-    case.read(STATUS, expect=0x18)
+    case.read(STATUS, expect=case.status(0x18, 0))
 
     frame2 = frame1 + 2500
     begin = case.frame(frame2, 3, 300, random_source(rng))
@@ -611,7 +621,7 @@ def build_registers():
     frame3 = frame2 + 2500
     begin = case.frame(frame3, 2, 300, random_source(rng))
     case.commit(at=case.now + 100)
-    case.read(STATUS, expect=0x19)
+    case.read(STATUS, expect=case.status(0x19, 0))
 
     # old and new words are equal, so a read during the copy has one answer
     frame4 = frame3 + 2000
@@ -621,14 +631,14 @@ def build_registers():
     case.region("table", begin, configuration=table)
     case.read(ACTIVE + 8 * 3 + 7, expect=case.staged_register(3, 7), at=frame4 + 10)
     case.read(ACTIVE_EN, expect=enables_of(configuration))
-    case.poll(STATUS, 0x1A, settle=frame4 + COPY_SETTLE)
+    case.poll(STATUS, case.status(0x1A, 0), settle=frame4 + COPY_SETTLE)
     case.read(ACTIVE, expect=case.staged_register(0, 0))
     case.finish()
     return case
 
 
-def build_bypass():
-    case = Case("bypass", 16)
+def build_bypass(release):
+    case = Case("bypass", 16, release)
     start(case)
     rng = case.rng
     source = random_source(rng)
@@ -647,18 +657,18 @@ def build_bypass():
     # a frame start during the rebuild neither swaps nor takes the repeated commit
     frame2 = case.next_operation + 200
     begin = case.frame(frame2, 2, 150, source)
-    case.poll(STATUS, 0x02, settle=frame2 + COPY_SETTLE, at=frame2 + 100)
+    case.poll(STATUS, case.status(0x02, 1), settle=frame2 + COPY_SETTLE, at=frame2 + 100)
     case.commit(at=frame2 + 1000)
     frame3 = frame2 + 3000
     case.frame(frame3, 2, 150, source, holes=0.05)
-    case.read(STATUS, expect=0x03, at=frame3 + 400)
+    case.read(STATUS, expect=case.status(0x03, 1), at=frame3 + 400)
     case.write(CONTROL, 1, at=frame3 + 1000)
 
     # the swap happens with bypass set
     frame4 = frame2 + FRAME_AFTER_REBUILD
     case.tail(frame4, 2, 150, source)
     case.frame(frame4, 3, 150, source, holes=0.05)
-    case.read(STATUS, expect=0x1A, at=frame4 + COPY_SETTLE)
+    case.read(STATUS, expect=case.status(0x1A, 1), at=frame4 + COPY_SETTLE)
     case.read(CONTROL, expect=1)
     written = case.operations[case.write(CONTROL, 0)][0]
     case.idle_past(written + 100)
@@ -690,13 +700,13 @@ def build_bypass():
     frame7 = case.now + 200
     begin = case.frame(frame7, 4, 150, source, holes=0.1)
     case.region("table", begin, configuration=table)
-    case.read(STATUS, expect=0x1A)
+    case.read(STATUS, expect=case.status(0x1A, 1))
     case.finish()
     return case
 
 
-def build_qualifiers():
-    case = Case("qualifiers", 17)
+def build_qualifiers(release):
+    case = Case("qualifiers", 17, release)
     start(case)
     rng = case.rng
     configurations = qualifier_configurations(rng)
@@ -709,7 +719,7 @@ def build_qualifiers():
     case.region("pass", begin)
     tables = [case.configuration()]
 
-    copied = (0x02, 0x1A, 0x0A)
+    copied = (case.status(0x02, 1), case.status(0x1A, 0), case.status(0x0A, 0))
     for frame in range(1, 4):
         case.poll(STATUS, copied[frame - 1], settle=starts[-1] + COPY_SETTLE,
                   at=starts[-1] + 100)
@@ -747,8 +757,8 @@ def report_qualifiers(configurations):
           f"{overridden} overridden by a later qualifier")
 
 
-def build_core_reset():
-    case = Case("core_reset", 18)
+def build_core_reset(release):
+    case = Case("core_reset", 18, release)
     start(case)
     rng = case.rng
     source = random_source(rng)
@@ -761,12 +771,12 @@ def build_core_reset():
     begin = case.frame(frame0, 2, 300, source)
 
     # a second table is still being built when the reset comes
-    case.poll(STATUS, 0x02, settle=frame0 + COPY_SETTLE, at=frame0 + 100)
+    case.poll(STATUS, case.status(0x02, 1), settle=frame0 + COPY_SETTLE, at=frame0 + 100)
     table = case.configuration()
     case.stage(second, enables_of(first) | enables_of(second))
     case.commit()
     case.write(STAGED + 8 * 2, 0)
-    case.read(STATUS, expect=0x23)
+    case.read(STATUS, expect=case.status(0x23, 1))
 
     frame1 = frame0 + FRAME_AFTER_REBUILD
     case.tail(frame1, 2, 300, source)
@@ -791,7 +801,8 @@ def build_core_reset():
     case.region("zero", blank + 1, released)
 
     case.next_operation = max(case.next_operation, released + 300)
-    for address, value in ((STATUS, 0), (CONTROL, 0), (STAGED_EN, 0), (ACTIVE_EN, 0)):
+    for address, value in ((STATUS, case.status(0, 1)), (CONTROL, 0), (STAGED_EN, 0),
+                           (ACTIVE_EN, 0)):
         case.read(address, expect=value)
     case.read(STAGED + 8 * 2 + 3, expect=case.staged_register(2, 3))
     case.read(ACTIVE + 1, expect=case.staged_register(0, 1))
@@ -800,7 +811,103 @@ def build_core_reset():
     case.tail(frame2, 2, 300, source)
     case.frame(frame2, 3, 300, source)
     case.region("pass", released)
-    case.read(STATUS, expect=0, at=frame2 + 300)
+    case.read(STATUS, expect=case.status(0, 1), at=frame2 + 300)
+    case.finish()
+    return case
+
+
+def build_bypass_active(release):
+    case = Case("bypass_active", 19, release)
+    start(case)
+    rng = case.rng
+    source = random_source(rng)
+
+    # no table yet: passed through with bypass clear and set
+    case.read(STATUS, expect=case.status(0, 1))
+    frame0 = 600
+    begin = case.frame(frame0, 2, 200, source)
+    case.read(STATUS, expect=case.status(0, 1), at=frame0 + 300)
+    case.write(CONTROL, 1)
+    frame1 = later(case)
+    case.frame(frame1, 2, 200, source)
+    case.read(STATUS, expect=case.status(0, 1), at=frame1 + 300)
+    case.write(CONTROL, 0)
+
+    configuration = {1: random_qualifier(rng), 4: random_qualifier(rng, hard=True)}
+    case.stage(configuration, enables_of(configuration))
+    case.commit()
+    table = case.configuration()
+
+    # a frame start during the rebuild does not swap
+    frame2 = case.next_operation + 200
+    case.frame(frame2, 2, 200, source)
+    case.poll(STATUS, case.status(0x02, 1), settle=frame2 + COPY_SETTLE, at=frame2 + 100)
+    frame3 = frame2 + 3000
+    case.frame(frame3, 2, 200, source)
+    case.read(STATUS, expect=case.status(0x02, 1), at=frame3 + 300)
+    case.read(STATUS, expect=case.status(0x04, 1), at=frame2 + model.REBUILD_MAX + 20)
+
+    # the swap with bypass clear, then bypass set and cleared in mid-frame
+    frame4 = later(case)
+    case.tail(frame4, 1, 200, source)
+    case.region("pass", begin)
+    begin = case.frame(frame4, 2, 200, source)
+    case.read(STATUS, expect=case.status(0x18, 0), at=frame4 + 300)
+    written = case.operations[case.write(CONTROL, 1)][0]
+    case.idle_past(written + 100)
+    case.block(2, 200, source)
+    case.read(STATUS, expect=case.status(0x18, 0))
+    case.region("table", begin, configuration=table)
+
+    frame5 = later(case)
+    begin = case.frame(frame5, 2, 200, source)
+    case.read(STATUS, expect=case.status(0x18, 1), at=frame5 + 300)
+    written = case.operations[case.write(CONTROL, 0)][0]
+    case.idle_past(written + 100)
+    case.block(2, 200, source)
+    case.read(STATUS, expect=case.status(0x18, 1))
+    case.region("pass", begin)
+
+    frame6 = later(case)
+    begin = case.frame(frame6, 2, 200, source)
+    case.read(STATUS, expect=case.status(0x18, 0), at=frame6 + 300)
+    case.region("table", begin, configuration=table)
+
+    # a rebuild that starts with bypass set, and a frame start during it without bypass
+    case.write(CONTROL, 1)
+    case.commit()
+    frame7 = case.next_operation + 200
+    begin = case.frame(frame7, 2, 200, source)
+    case.region("pass", begin)
+    case.poll(STATUS, case.status(0x1A, 1), settle=frame7 + COPY_SETTLE, at=frame7 + 100)
+    case.write(CONTROL, 0)
+    frame8 = later(case)
+    width = 200
+    begin = case.frame(frame8, 3, width, source)
+    case.read(STATUS, expect=case.status(0x1A, 0), at=frame8 + 300)
+
+    # the core reset in mid-traffic, read as soon as the core is out of it
+    blank = case.now - 1
+    for column in range(11):
+        case.add(valid=1, rgb=source(0, column))
+    case.reset(3, source=lambda: rng.getrandbits(36))
+    case.add(valid=1, rgb=rng.getrandbits(36))
+    case.add(valid=1, sof=1, rgb=rng.getrandbits(36))
+    released = case.now
+    case.region("table", begin, blank + 1, configuration=table)
+    case.region("zero", blank + 1, released)
+    case.read(STATUS, expect=case.status(0, 1), at=released)
+    case.block(3, width, source)
+    case.read(CONTROL, expect=0)
+
+    # first frames after the reset: no valid table, bypass clear
+    frame9 = later(case)
+    case.frame(frame9, 2, width, source)
+    case.read(STATUS, expect=case.status(0, 1), at=frame9 + 300)
+    frame10 = later(case)
+    case.frame(frame10, 2, width, source)
+    case.region("pass", released)
+    case.read(STATUS, expect=case.status(0, 1), at=frame10 + 300)
     case.finish()
     return case
 
@@ -814,42 +921,67 @@ BUILDERS = {
     "bypass": build_bypass,
     "qualifiers": build_qualifiers,
     "core_reset": build_core_reset,
+    "bypass_active": build_bypass_active,
+}
+
+# cases of each release and their folders under tests/cases
+RELEASE_CASES = {
+    "1.1": ("", [name for name in BUILDERS if name != "bypass_active"]),
+    "1.2": ("release_1_2", list(BUILDERS)),
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*", default=list(BUILDERS))
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--release", choices=model.RELEASES, action="append",
+                        help="one release's cases only (default: every release)")
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("--check", action="store_true",
                         help="compare with the folders instead of writing them")
     arguments = parser.parse_args()
 
+    runs = []
+    for release in arguments.release or model.RELEASES:
+        subfolder, names = RELEASE_CASES[release]
+        for name in arguments.names or names:
+            if name not in names:
+                parser.error(f"release {release} has no case {name}")
+            runs.append((release, subfolder, name))
+
     failed = False
     total_cycles = 0
     total_bytes = 0
-    for name in arguments.names:
-        case = BUILDERS[name]()
+    for release, subfolder, name in runs:
+        case = BUILDERS[name](release)
         outputs = simulate_case(case)
         files = case_files(case, outputs)
-        folder = arguments.out / name
+        folder = arguments.out / subfolder / name
         size = sum(len(text) for text in files.values())
         total_cycles += len(case.lines)
         total_bytes += size
-        if arguments.check:
-            for file_name, text in files.items():
-                path = folder / file_name
-                if not path.exists() or path.read_text() != text:
+
+        # a later release keeps only the files that differ from the first release's folder
+        base = arguments.out / name if subfolder else None
+        for file_name, text in files.items():
+            path = folder / file_name
+            shared = base is not None and (base / file_name).exists() and (base / file_name).read_text() == text
+            if arguments.check:
+                if shared and path.exists():
+                    print(f"{path} repeats {base / file_name}")
+                    failed = True
+                elif not shared and (not path.exists() or path.read_text() != text):
                     print(f"{path} differs from the model")
                     failed = True
-        else:
-            folder.mkdir(parents=True, exist_ok=True)
-            for file_name, text in files.items():
-                (folder / file_name).write_text(text)
+            elif shared:
+                path.unlink(missing_ok=True)
+            else:
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
         pixels = sum(line[1] for line in case.lines)
-        print(f"{name:12s} {len(case.lines):7d} cycles {pixels:7d} pixels "
+        print(f"{release} {name:14s} {len(case.lines):7d} cycles {pixels:7d} pixels "
               f"{len(case.operations):4d} operations {size / 1e6:6.2f} MB")
-    print(f"{'total':12s} {total_cycles:7d} cycles {total_bytes / 1e6:24.2f} MB")
+    print(f"{'total':18s} {total_cycles:7d} cycles {total_bytes / 1e6:24.2f} MB")
     return 1 if failed else 0
 
 
