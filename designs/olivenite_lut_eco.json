@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [
-      "build/olivenite_lut_eco/src/tests/cases"
+      "build/olivenite_lut_eco/src/tests/cases/release_1_2"
     ],
     "seconds": 40,
     "plusargs": [
@@ -67,8 +67,10 @@
       "+case=bypass",
       "+case=qualifiers",
       "+case=core_reset",
+      "+case=bypass_active",
       "+test=reg_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=bypass_active"
     ]
   },
   "spec": "doc/specification.rst",
