@@ -142,6 +142,91 @@ The testbench works around two behaviours of the simulator: it changes
 register-port inputs 2 ns after the ``reg_clk`` edge and pixel inputs at the
 falling ``clk`` edge, and it keeps every timed event off the clock edges.
 
+Release 1.2 testbench
+---------------------
+
+Release 1.2 adds STATUS bit 6, ``bypass_active`` (:doc:`interface`, section
+"Bypass in effect"). The release 1.1 testbench, RTL and cases are kept as
+released, so the release 1.2 testbench is the patch ``eco/02_bench.patch``,
+which ``make eco-source`` applies after the RTL patch to the copy under
+``build/olivenite_lut_eco/src``. The design file
+``designs/olivenite_lut_eco.json`` names the patched copy.
+
+The patched testbench reads its cases from ``tests/cases/release_1_2``, where
+the model writes STATUS with bit 6. Each directed run keeps the bit's value
+as its frame model has it in every ``clk`` cycle. The new value of a frame
+start counts from the edge after the one that sampled the frame-start pixel,
+and a core reset counts from the cycle before the model sees it, because
+``rst_n`` can fall anywhere in that cycle. Every STATUS read of a directed
+run must return a value that the model held between the rise of ``reg_req``
+and the rise of ``reg_ack``. The other bits are compared as in release 1.1.
+A read in the middle of a frame thus fails if bit 6 follows CONTROL at once,
+and a read between a core reset and the next frame start fails if bit 6 is
+``frame_bypass`` alone.
+
+Two runs are added to the ten of release 1.1:
+
+========================  ====================================================
+run                       covers
+========================  ====================================================
+``+case=bypass_active``   bit 6 before the first table with ``bypass`` clear
+                          and set, at a frame start during a rebuild, at the
+                          swap, after ``bypass`` is set and cleared in
+                          mid-frame, at a rebuild started with ``bypass`` set,
+                          and after ``rst_n`` in mid-traffic, read as soon as
+                          the core leaves reset and in the first frames after
+                          it
+``+test=bypass_active``   the same events with the read timed to the
+                          ``reg_clk`` cycle, 32 reads into which a frame start
+                          that changes the bit may fall, and ``reg_rst_n`` and
+                          ``rst_n`` alone in mid-traffic, each followed by a
+                          STATUS read in the first cycle after the reset ends
+========================  ====================================================
+
+Where a read of ``+test=bypass_active`` names bit 6 itself, the frame model
+must also hold that value over the whole read, so the test and the model
+check each other.
+
+Release 1.2 results
+~~~~~~~~~~~~~~~~~~~
+
+On the patched RTL all twelve runs pass, in about 13 s of simulation together
+(``signoff run signoff/olivenite_lut_eco.toml --only
+lock,design,bench,mutants``, ``bench`` 16 of 16 items). The directed runs
+judge bit 6 on 1,206 STATUS reads, and 20 of the 32 reads of
+``+test=bypass_active`` spanned a frame start that changed it.
+
+Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. None
+of the drawn mutants lies on the lines that the RTL patch adds, and neither do
+those of the draws with ``--seed 2`` and ``--seed 3``. The new logic was
+therefore checked with two faults planted in a copy of the patched sources:
+
+=============================================  ================================
+fault in ``frame_control``                     runs that fail
+=============================================  ================================
+``bypass_active = frame_bypass``               8 of 12: five cases and all
+                                               three directed runs, each on a
+                                               read before the first frame
+                                               start after a core reset
+``bypass_active = bypass | ~table_valid``      4 of 12: ``registers``,
+                                               ``bypass``, ``bypass_active``
+                                               and ``+test=bypass_active``, on
+                                               reads after a CONTROL write in
+                                               mid-frame
+=============================================  ================================
+
+The draws with other seeds leave survivors in logic that release 1.2 does not
+change: 25 of 30 and 18 of 20 with ``--seed 2``, 27 of 30 and 19 of 20 with
+``--seed 3``. They lie in the slices' hue conversion, clock gates and reset
+synchronizers, the slice buffer's write data, the register core's copy of
+``hold_write`` and the sequencer's ``stage_valid`` reset.
+
+In the four-state simulator of the project's scripts, every lookup after the
+first swap reads X, in release 1.1 as well (``+test=core_reset``), so the runs
+that build a table fail there before their end. ``+test=reg_reset`` of
+release 1.2 passes. Sign-off's bench runs in a two-state simulator and does
+not see this.
+
 Slice testbench
 ---------------
 
