@@ -153,7 +153,9 @@ which ``make eco-source`` applies after the RTL patch to the copy under
 ``designs/olivenite_lut_eco.json`` names the patched copy.
 
 The patched testbench reads its cases from ``tests/cases/release_1_2``, where
-the model writes STATUS with bit 6. Each directed run keeps the bit's value
+the model writes STATUS with bit 6. A release 1.2 folder holds only the files
+that differ from release 1.1 (``regs.hex`` of the eight older cases), and the
+testbench takes the others from the release 1.1 folder of the same case. Each directed run keeps the bit's value
 as its frame model has it in every ``clk`` cycle. The new value of a frame
 start counts from the edge after the one that sampled the frame-start pixel,
 and a core reset counts from the cycle before the model sees it, because
@@ -198,22 +200,27 @@ judge bit 6 on 1,206 STATUS reads, and 20 of the 32 reads of
 
 Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. None
 of the drawn mutants lies on the lines that the RTL patch adds, and neither do
-those of the draws with ``--seed 2`` and ``--seed 3``. The new logic was
-therefore checked with two faults planted in a copy of the patched sources:
+those of the draws with ``--seed 2`` and ``--seed 3``. The new logic is
+therefore covered by four faults of its own, which the release 1.2 sign-off
+configuration lists as ``[[fault]]`` entries. Each is a patch of
+``eco/01_rtl.patch`` in ``tests/faults``, applied to a copy of the project
+before ``make eco-source``, and must fail the bench:
 
 =============================================  ================================
-fault in ``frame_control``                     runs that fail
+fault                                          first failing read
 =============================================  ================================
-``bypass_active = frame_bypass``               8 of 12: five cases and all
-                                               three directed runs, each on a
-                                               read before the first frame
-                                               start after a core reset
-``bypass_active = bypass | ~table_valid``      4 of 12: ``registers``,
-                                               ``bypass``, ``bypass_active``
-                                               and ``+test=bypass_active``, on
-                                               reads after a CONTROL write in
-                                               mid-frame
+``bypass_active = frame_bypass``               before the first frame start
+                                               after a core reset (``tetra``)
+``bypass_active = bypass | ~table_valid``      after a CONTROL write in
+                                               mid-frame (``registers``)
+``bypass_active = frame_bypass | table_valid`` with a valid table and
+                                               ``bypass`` clear (``workload``)
+STATUS bit 6 tied to 0                         the first STATUS read after
+                                               reset (``workload``)
 =============================================  ================================
+
+By hand, on a copy of the patched sources, the first of these failed 8 of the
+12 runs and the second 4 of them.
 
 The draws with other seeds leave survivors in logic that release 1.2 does not
 change: 25 of 30 and 18 of 20 with ``--seed 2``, 27 of 30 and 19 of 20 with

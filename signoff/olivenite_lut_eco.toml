@@ -131,3 +131,24 @@ lib = { slow = "build/lut_slice/views/lut_slice_slow.lib", typical = "build/lut_
 [[retimed]]
 registers = ["u_delay.*", "u_product_sum.*"]
 reason = "Synthesis merges lookup flags of the delay line that are equal from reset on and re-encodes the product sum's output registers, so these registers do not pair with the RTL one to one. The equivalence tool proves the netlist equal to the RTL from reset (make equiv-olivenite_lut)."
+
+# faults of the new logic, each planted in the RTL patch and applied again
+[[fault]]
+patch = "tests/faults/bypass_active_frame_only.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_active_control.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_active_table_inverted.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit6_zero.patch"
+build = "make eco-source"
+fails = "bench"
