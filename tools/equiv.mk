@@ -20,47 +20,55 @@ equiv-empty :=
 equiv-space := $(equiv-empty) $(equiv-empty)
 equiv-comma := ,
 equiv-list = $(subst $(equiv-space),$(equiv-comma)$(equiv-space),$(strip $(1)))
-equiv-databases = $(foreach stage,$(EQUIV_STAGES),$(call PNR_RESULTS,$(1))/$(stage).odb)
+# A level may be held in a folder other than its top module's name, with its stage databases elsewhere
+# (EQUIV_TOP_LEVEL and EQUIV_RESULTS_LEVEL). Clocks, macros and box pins then follow the module.
+equiv-top = $(or $(EQUIV_TOP_$(1)),$(1))
+equiv-databases = $(foreach stage,$(EQUIV_STAGES),$(or $(EQUIV_RESULTS_$(1)),$(call PNR_RESULTS,$(1)))/$(stage).odb)
 
 # EQUIV_NETLIST=FILE, a netlist or a database, stands in for the flow output
 equiv-%: flow_netlist = $(firstword $(EQUIV_NETLIST) $(wildcard build/$*/final.v $(call equiv-databases,$*)))
 equiv-%: folder = $(or $(realpath build),$(error build is missing))/equiv/$*
+equiv-%: top = $(call equiv-top,$*)
 equiv-%: liberty = $(realpath $(KIT_DIR))/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(EQUIV_MACROS_$*),$(realpath $(KIT_DIR))/sram/lib/$(macro)_slow_1p08V_125C.lib)
+	$(foreach macro,$(EQUIV_MACROS_$(top)),$(realpath $(KIT_DIR))/sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: $(addprefix equiv-,$(EQUIV_LEVELS))
-$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
+# Reference without the scan outputs, a netlist copy without physical-only cells and scan outputs, and
+# only exit 0 is a proof. The recipe stands apart so that a level of another makefile can take it by a
+# static pattern rule of its own.
+define equiv-recipe
 	@test -n "$(flow_netlist)" || { echo "equiv-$*: no final.v and no database of the flow"; exit 1; }
 	@$(if $(EQUIV_NETLIST),true,for database in $(call equiv-databases,$*); do \
 	  if [ $$database -nt $(flow_netlist) ]; then echo "equiv-$*: $(flow_netlist) is older than $$database"; exit 1; fi; \
 	done)
 	@echo "equiv-$*: $(flow_netlist)"
 	rm -rf $(folder) && mkdir -p $(folder)/in
-# reference without the scan outputs
-	$(SYNTH) ref --top $* --threads $(EQUIV_THREADS) $(foreach file,$(liberty),--lib $(file)) \
-	  $(foreach module,$(BLACKBOXES_$*),--blackbox $(module)) \
+	$(SYNTH) ref --top $(top) --threads $(EQUIV_THREADS) $(foreach file,$(liberty),--lib $(file)) \
+	  $(foreach module,$(BLACKBOXES_$(top)),--blackbox $(module)) \
 	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
 	  -o $(folder)/in/reference.v --findings $(folder)/reference.findings $(RTL_$*) \
 	  > $(folder)/reference.log 2>&1 || { tail -n 20 $(folder)/reference.log; exit 1; }
-# netlist copy without physical-only cells and scan outputs
 	$(if $(filter %.odb,$(flow_netlist)), \
 	  EQUIV_DATABASE=$(flow_netlist) EQUIV_OUTPUT=$(folder)/in/flow.v \
 	  $(PNR_EXE) -exit $(EQUIV_TOOLS)/equiv/write_netlist.tcl > $(folder)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(folder)/write_netlist.log; exit 1; }, \
 	  cp $(flow_netlist) $(folder)/in/flow.v)
-	python3 $(EQUIV_TOOLS)/equiv/strip_scan.py $(folder)/in/flow.v $(folder)/in/netlist.v $* \
+	python3 $(EQUIV_TOOLS)/equiv/strip_scan.py $(folder)/in/flow.v $(folder)/in/netlist.v $(top) \
 	  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove $(port)) \
-	  $(foreach pin,$(EQUIV_BOX_SCAN_INPUTS_$*),--tie $(pin)) \
+	  $(foreach pin,$(EQUIV_BOX_SCAN_INPUTS_$(top)),--tie $(pin)) \
 	  --boxes $(folder)/in/reference.v.boxes
 	cp -r build/$*/stages $(folder)/in/stages
-	sed -e 's|@TOP@|$*|' \
+	sed -e 's|@TOP@|$(top)|' \
 	  -e "s|@LIBERTY@|$(call equiv-list,$(foreach file,$(liberty),'$(file)'))|" \
-	  -e 's|@CLOCKS@|$(call equiv-list,$(EQUIV_CLOCKS_$*))|' \
+	  -e 's|@CLOCKS@|$(call equiv-list,$(EQUIV_CLOCKS_$(top)))|' \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  $(EQUIV_TOOLS)/equiv/job.yaml.in > $(folder)/job.yaml
-# only exit 0 is a proof
 	@start=$$(date +%s); \
 	$(call check-equivalence,$(folder),job.yaml) > $(folder)/run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' $(folder)/run.log || tail -n 20 $(folder)/run.log; \
 	echo "equiv-$*: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
+endef
+
+.PHONY: $(addprefix equiv-,$(EQUIV_LEVELS))
+$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
+	$(equiv-recipe)
