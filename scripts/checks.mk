@@ -44,36 +44,38 @@ SCAN_BLOCKS_olivenite_lut = lut_slice=$(SCAN_DESCRIPTION_lut_slice)
 
 .PHONY: $(addprefix scan-description-,$(CHECK_LEVELS)) $(addprefix scan-handoff-,$(CHECK_LEVELS))
 
+# $(1) top module, $(2) its folder under build/, which holds a layout of another name than the module's
+# when a change of the top is laid out beside the release
 define scan-description
-scan-description-$(1): build/$(1)/$(1).scan
+scan-description-$(2): build/$(2)/$(1).scan
 
-build/$(1)/$(1).scan: $(LAYOUT_$(1))/final.def $(call CHECK_SDC_shift,$(1)) $(call CHECK_SDC_capture,$(1)) \
+build/$(2)/$(1).scan: $(LAYOUT_$(2))/final.def $(call CHECK_SDC_shift,$(1)) $(call CHECK_SDC_capture,$(1)) \
 	  scripts/write_scan_description.tcl $(if $(SCAN_BLOCKS_$(1)),$(SCAN_DESCRIPTION_lut_slice))
-	SCAN_LEVEL=$(1) SCAN_DEF=$(LAYOUT_$(1))/final.def SCAN_LEFS="$(CHECK_LEFS_$(1))" \
+	SCAN_LEVEL=$(1) SCAN_DEF=$(LAYOUT_$(2))/final.def SCAN_LEFS="$(CHECK_LEFS_$(1))" \
 	  SCAN_LIBS="$(CHECK_LIBS_slow) $(SCAN_VIEWS_$(1))" SCAN_SHIFT_SDC=$(call CHECK_SDC_shift,$(1)) \
 	  SCAN_CAPTURE_SDC=$(call CHECK_SDC_capture,$(1)) SCAN_BLOCKS="$(SCAN_BLOCKS_$(1))" SCAN_OUT=$$@ \
-	  $(PNR_EXE) -exit scripts/write_scan_description.tcl > build/$(1)/scan_description.log 2>&1 \
-	  || { tail -n 5 build/$(1)/scan_description.log; exit 1; }
-	tail -n 1 build/$(1)/scan_description.log
+	  $(PNR_EXE) -exit scripts/write_scan_description.tcl > build/$(2)/scan_description.log 2>&1 \
+	  || { tail -n 5 build/$(2)/scan_description.log; exit 1; }
+	tail -n 1 build/$(2)/scan_description.log
 
 # the hand-off takes the very file that check-scan shifts through
-scan-handoff-$(1): $(SCAN_DESCRIPTION_$(1))
+scan-handoff-$(2): $(SCAN_DESCRIPTION_$(2))
 	mkdir -p $$(HANDOFF_DIR)/$(1)
-	cp $(SCAN_DESCRIPTION_$(1)) $$(HANDOFF_DIR)/$(1)/$(1).scan
+	cp $(SCAN_DESCRIPTION_$(2)) $$(HANDOFF_DIR)/$(1)/$(1).scan
 endef
-$(foreach level,$(CHECK_LEVELS),$(eval $(call scan-description,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan-description,$(level),$(level))))
+
+# shift through every chain of one layout, $(1) top module and $(2) folder as above
+SCAN_SHIFT_BLOCKS_olivenite_lut = --block lut_slice=$(LAYOUT_lut_slice)/final.v,$(SCAN_DESCRIPTION_lut_slice)
+scan-shift = scripts/check_scan.py --design $(CHECK_DESIGN_$(2)) \
+	--netlist $(LAYOUT_$(2))/final.v --description $(SCAN_DESCRIPTION_$(2)) $(SCAN_SHIFT_BLOCKS_$(1)) \
+	--models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/$(2) --timeout $(CHECK_TIMEOUT) \
+	--simulate '$(call simulate,{files},{top},1)'
 
 # scan shift at both levels as the descriptions give it, with the slices as their netlists at the top
 check-scan: $(SCAN_DESCRIPTION_lut_slice) $(SCAN_DESCRIPTION_olivenite_lut)
-	scripts/check_scan.py --design $(CHECK_DESIGN_lut_slice) \
-	  --netlist $(LAYOUT_lut_slice)/final.v --description $(SCAN_DESCRIPTION_lut_slice) \
-	  --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/lut_slice --timeout $(CHECK_TIMEOUT) \
-	  --simulate '$(call simulate,{files},{top},1)'
-	scripts/check_scan.py --design $(CHECK_DESIGN_olivenite_lut) \
-	  --netlist $(LAYOUT_olivenite_lut)/final.v --description $(SCAN_DESCRIPTION_olivenite_lut) \
-	  --block lut_slice=$(LAYOUT_lut_slice)/final.v,$(SCAN_DESCRIPTION_lut_slice) \
-	  --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/olivenite_lut --timeout $(CHECK_TIMEOUT) \
-	  --simulate '$(call simulate,{files},{top},1)'
+	$(call scan-shift,lut_slice,lut_slice)
+	$(call scan-shift,olivenite_lut,olivenite_lut)
 
 # top RTL from X, with both resets
 check-reset-x:
@@ -89,9 +91,11 @@ check-reset-x:
 # parasitics of a level, one file for both corners unless sign-off wrote them
 CHECK_SIGNOFF_slow := slow_1p08V_125C
 CHECK_SIGNOFF_fast := fast_1p32V_m40C
+# SIGNOFF_OUT_LEVEL names the sign-off folder of a layout that stands in for the level's own
+check-signoff = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1))
 ifeq ($(PARASITICS),signoff)
-check-spef = build/signoff/$(1)/parasitics/$(CHECK_SIGNOFF_$(2)).spef
-check-netlist = build/signoff/$(1)/layout/final.v
+check-spef = $(check-signoff)/parasitics/$(CHECK_SIGNOFF_$(2)).spef
+check-netlist = $(check-signoff)/layout/final.v
 else
 check-spef = $(CHECK_DIR)/parasitics/$(PARASITICS)/$(1).spef
 check-netlist = $(LAYOUT_$(1))/final.v

@@ -46,6 +46,14 @@ foreach path $::env(HANDOFF_RUNS) {
 proc digest {file} {
   lindex [exec sha256sum $file] 0
 }
+set owners {}
+foreach level $::env(HANDOFF_LEVELS) {
+  set folder($level) build/$level
+  if {[info exists ::env(HANDOFF_BUILD_$level)]} {
+    set folder($level) $::env(HANDOFF_BUILD_$level)
+  }
+  dict set owners [file tail $folder($level)] $level
+}
 foreach level $::env(HANDOFF_LEVELS) {
   set path $::env(HANDOFF_REPORT_$level)
   if {[catch {
@@ -62,16 +70,17 @@ foreach level $::env(HANDOFF_LEVELS) {
     continue
   }
   set inputs [dict get $report($level) inputs]
-  if {![dict exists $inputs build/$level/final.def]} {
-    lappend problems "$level: $path records no build/$level/final.def"
+  if {![dict exists $inputs $folder($level)/final.def]} {
+    lappend problems "$level: $path records no $folder($level)/final.def"
   }
   dict for {recorded sum} $inputs {
-    if {[regexp "^build/$level/final\\.(def|gds)\$" $recorded -> kind]} {
+    if {[regexp "^$folder($level)/final\\.(def|gds)\$" $recorded -> kind]} {
       set copy $level/$level.$kind
-    } elseif {![regexp {^build/(\w+)/views/(.+)$} $recorded -> owner name] || ![file exists $handoff/$owner/$name]} {
+    } elseif {![regexp {^build/(\w+)/views/(.+)$} $recorded -> owner name] || ![dict exists $owners $owner]
+        || ![file exists $handoff/[dict get $owners $owner]/$name]} {
       continue
     } else {
-      set copy $owner/$name
+      set copy [dict get $owners $owner]/$name
     }
     if {$sum ne [digest $handoff/$copy]} {
       lappend problems "$level: $copy is not the $recorded that $path was made from"

@@ -6,9 +6,15 @@ HANDOFF_CORNERS := slow typ fast
 # project SDC of a mode: LEVEL.sdc for func, LEVEL.MODE.sdc for every other mode
 handoff-project-sdc = constraints/$(1)$(if $(filter func,$(2)),,.$(2)).sdc
 
+# Folder under build/ of the top that is handed off. A release whose top is a change of the routed
+# layout in a folder of its own sets it in an include read after this one. Every use is deferred.
+HANDOFF_TOP ?= olivenite_lut
+handoff-folder = $(if $(filter olivenite_lut,$(1)),$(HANDOFF_TOP),$(1))
+handoff-database = $(or $(HANDOFF_DATABASE_$(call handoff-folder,$(1))),$(call PNR_RESULTS,$(call handoff-folder,$(1)))/6_final.odb)
+
 # sign-off's report of each level, and the modes and corners that it times
 HANDOFF_REPORT_lut_slice ?= build/signoff/lut_slice/report.json
-HANDOFF_REPORT_olivenite_lut ?= build/signoff/olivenite_lut/report.json
+HANDOFF_REPORT_olivenite_lut ?= build/signoff/$(HANDOFF_TOP)/report.json
 HANDOFF_SIGNOFF_MODES := func shift
 HANDOFF_SIGNOFF_CORNERS := slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
 
@@ -30,8 +36,8 @@ handoff_logs = $(HANDOFF_CHECK_DIR)/logs
 .PHONY: handoff check-handoff $(addprefix handoff-,$(LEVELS))
 
 # what the hand-off copies, each level's views newer than its final database
-handoff-views = $(addprefix build/$(1)/views/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
-handoff-sources = $(call PNR_RESULTS,$(1))/6_final.odb $(addprefix build/$(1)/final.,def gds v) $(call handoff-views,$(1))
+handoff-views = $(addprefix build/$(call handoff-folder,$(1))/views/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+handoff-sources = $(call handoff-database,$(1)) $(addprefix build/$(call handoff-folder,$(1))/final.,def gds v) $(call handoff-views,$(1))
 
 # Collects what sign-off judged and never runs the layout flow, so a missing or stale file stops
 # it. The top's views must also be newer than the slice's, which its timing model reads.
@@ -40,10 +46,8 @@ handoff:
 	for file in $(foreach level,$(LEVELS),$(call handoff-sources,$(level)) $(HANDOFF_REPORT_$(level))); do \
 	  [ -f $$file ] || { echo "handoff: $$file is missing"; status=1; }; \
 	done; \
-	for view in $(foreach level,$(LEVELS),$(call handoff-views,$(level))); do \
-	  level=$${view#build/}; level=$${level%%/*}; \
-	  [ $$view -nt $(call PNR_RESULTS,$$level)/6_final.odb ] || { echo "handoff: $$view is older than the final database"; status=1; }; \
-	done; \
+	$(foreach level,$(LEVELS),$(foreach view,$(call handoff-views,$(level)),\
+	  [ $(view) -nt $(call handoff-database,$(level)) ] || { echo "handoff: $(view) is older than the final database"; status=1; };)) \
 	for view in $(filter %.lib,$(call handoff-views,olivenite_lut)); do \
 	  for slice in $(filter %.lib,$(call handoff-views,lut_slice)); do \
 	    [ $$view -nt $$slice ] || { echo "handoff: $$view is older than $$slice"; status=1; }; \
@@ -53,14 +57,15 @@ handoff:
 	rm -rf $(HANDOFF_DIR) $(handoff_logs)
 	mkdir -p $(HANDOFF_DIR) $(handoff_logs)
 	cp scripts/setup_kit.sh doc/rebank.rst $(HANDOFF_DIR)/
-	$(MAKE) --no-print-directory $(addprefix handoff-,$(LEVELS)) $(addprefix scan-handoff-,$(LEVELS))
+	$(MAKE) --no-print-directory $(addprefix handoff-,$(LEVELS)) \
+	  $(foreach level,$(LEVELS),scan-handoff-$(call handoff-folder,$(level)))
 	$(handoff-checksums)
 	ls -l $(HANDOFF_DIR)/*
 
 # Each level's GDS as sign-off recorded it in its report, against the one handed off. A
 # report without the GDS fails.
 handoff-signed = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
-	$(HANDOFF_REPORT_$(1)) build/$(1)/final.gds
+	$(HANDOFF_REPORT_$(1)) build/$(call handoff-folder,$(1))/final.gds
 define handoff-checksums
 @cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS ! -name gds.sha256 | sort | xargs sha256sum > SHA256SUMS
 @echo "# level, GDS read by sign-off, GDS handed off" > $(HANDOFF_DIR)/gds.sha256
@@ -78,11 +83,11 @@ endef
 define handoff-level
 handoff-$(1):
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(call PNR_RESULTS,$(1))/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
-	cp build/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(1).def
-	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(call handoff-views,$(1)) $(HANDOFF_DIR)/$(1)/
-	HANDOFF_LIBS="$(call handoff-libs,$(1),slow)" HANDOFF_DB=$(call PNR_RESULTS,$(1))/6_final.odb \
+	cp $$(call handoff-database,$(1)) $(HANDOFF_DIR)/$(1)/$(1).odb
+	cp build/$$(call handoff-folder,$(1))/final.def $(HANDOFF_DIR)/$(1)/$(1).def
+	cp build/$$(call handoff-folder,$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $$(call handoff-views,$(1)) $(HANDOFF_DIR)/$(1)/
+	HANDOFF_LIBS="$(call handoff-libs,$(1),slow)" HANDOFF_DB=$$(call handoff-database,$(1)) \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	  $(handoff_run) scripts/write_handoff_netlist.tcl > $(handoff_logs)/$(1).netlist.log 2>&1 \
 	  || { tail -n 20 $(handoff_logs)/$(1).netlist.log; exit 1; }
@@ -90,7 +95,7 @@ handoff-$(1):
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  SIGNOFF_MODE=$(mode) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(corner) \
 	  HANDOFF_SOURCE_SDC=$(call handoff-project-sdc,$(1),$(mode)) HANDOFF_LIBS="$(call handoff-libs,$(1),$(corner))" \
-	  HANDOFF_SPEF=build/$(1)/views/$(1)_$(corner).spef HANDOFF_DB=$(call PNR_RESULTS,$(1))/6_final.odb \
+	  HANDOFF_SPEF=build/$$(call handoff-folder,$(1))/views/$(1)_$(corner).spef HANDOFF_DB=$$(call handoff-database,$(1)) \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc \
 	  $(handoff_run) scripts/write_handoff_sdc.tcl > $(handoff_logs)/$(1).$(mode).$(corner).sdc.log 2>&1 \
 	  || { tail -n 20 $(handoff_logs)/$(1).$(mode).$(corner).sdc.log; exit 1; }; \
@@ -129,7 +134,8 @@ check-handoff:
 	HANDOFF_RUNS="$(HANDOFF_CHECK_RUNS)" HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_LEVELS="$(LEVELS)" HANDOFF_SIGNOFF_MODES="$(HANDOFF_SIGNOFF_MODES)" \
 	  HANDOFF_SIGNOFF_CORNERS="$(HANDOFF_SIGNOFF_CORNERS)" \
-	  $(foreach level,$(LEVELS),HANDOFF_REPORT_$(level)=$(HANDOFF_REPORT_$(level))) \
+	  $(foreach level,$(LEVELS),HANDOFF_REPORT_$(level)=$(HANDOFF_REPORT_$(level)) \
+	    HANDOFF_BUILD_$(level)=build/$(call handoff-folder,$(level))) \
 	  tclsh scripts/compare_handoff.tcl > $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
 	cat $(HANDOFF_CHECK_DIR)/summary.txt; \
 	exit $$status
