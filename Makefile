@@ -26,6 +26,10 @@ help:
 	@echo "power-sources      feed points of the static drop analysis from both layouts (check-power-sources, check-ir-sum)"
 	@echo "check-handoff      the hand-off SDC read back into a fresh timer"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "                   (release 1.2: the slice and the ECO top from build/olivenite_lut_eco)"
+	@echo "eco-source, synth-olivenite_lut_eco   patched RTL and its netlist"
+	@echo "check-olivenite_lut_eco  every own check of the ECO top: equiv-, check-scan-, check-flat-timing-,"
+	@echo "  check-capture-timing-, check-ir-sum- and check-spares-olivenite_lut_eco"
 	@echo "ci                 the test command that CI runs"
 	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -161,6 +165,7 @@ ci:
 # hand-off views of both levels
 -include scripts/handoff.mk
 -include eco/eco.mk
+-include eco/checks.mk
 
 # every level from a clean checkout to GDS, then the whole sign-off, the project's own checks and
 # the hand-off views; a failure does not stop the rest, and the last line says whether all passed
