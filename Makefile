@@ -167,19 +167,35 @@ ci:
 -include eco/eco.mk
 -include eco/checks.mk
 
-# every level from a clean checkout to GDS, then the whole sign-off, the project's own checks and
-# the hand-off views; a failure does not stop the rest, and the last line says whether all passed
+# Every level and the ECO top from a clean checkout, the whole sign-off of each, its release bars,
+# the own checks and the hand-off. A failure does not stop the rest, and the last line says whether
+# all passed. The ECO stage starts from the top's sign-off parasitics, so it runs after that sign-off.
+# Failures are collected in a file, because make -n runs every line that names $(MAKE), and the
+# sign-off runs must stay on lines of their own to keep make -n from starting them.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_NAMES := lut_slice olivenite_lut olivenite_lut_eco
+SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
+	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
+	check-power-sources check-ir-sum $(ECO_CHECKS) handoff check-handoff check-1024
+SIGNOFF_FAILURES := build/signoff.failures
+
 signoff:
 	$(MAKE) kit synth-lut_slice synth-olivenite_lut
 	$(MAKE) final-lut_slice views-lut_slice
 	$(MAKE) final-olivenite_lut views-olivenite_lut
-	status=0; \
-	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || status=1; \
-	for check in flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
-	  check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
-	  check-power-sources check-ir-sum handoff check-handoff check-1024; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failures above"; exit 1; fi
+	$(MAKE) eco-source synth-olivenite_lut_eco
+	@rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
+	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || echo "sign-off of lut_slice" >> $(SIGNOFF_FAILURES)
+	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || echo "sign-off of olivenite_lut" >> $(SIGNOFF_FAILURES)
+	$(MAKE) eco-olivenite_lut views-olivenite_lut_eco || echo "ECO stage" >> $(SIGNOFF_FAILURES)
+	$(SIGNOFF) run signoff/olivenite_lut_eco.toml $(SIGNOFF_RECORD) || echo "sign-off of olivenite_lut_eco" >> $(SIGNOFF_FAILURES)
+	for name in $(SIGNOFF_NAMES); do \
+	  $(SIGNOFF) run signoff/$$name.toml --release --out build/signoff/$$name.release \
+	    || echo "release sign-off of $$name" >> $(SIGNOFF_FAILURES); \
+	done
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILURES); \
+	done
+	@if [ -s $(SIGNOFF_FAILURES) ]; then \
+	  echo "make signoff: failed: $$(paste -s -d ',' $(SIGNOFF_FAILURES) | sed 's/,/, /g')"; exit 1; \
+	else echo "make signoff: every check passed"; fi
