@@ -160,6 +160,8 @@ ci:
 	$(MAKE) final-olivenite_lut
 	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
 	$(MAKE) check-scan
+	$(MAKE) eco-source synth-olivenite_lut_eco
+	$(SIGNOFF) run signoff/olivenite_lut_eco.toml --only lock,design,bench --out build/signoff/olivenite_lut_eco.bench
 	$(MAKE) check-1024
 
 # hand-off views of both levels
