@@ -130,7 +130,7 @@ lib = { slow = "build/lut_slice/views/lut_slice_slow.lib", typical = "build/lut_
 # registers that synthesis merged or re-encoded
 [[retimed]]
 registers = ["u_delay.*", "u_product_sum.*"]
-reason = "Synthesis merges lookup flags of the delay line that are equal from reset on and re-encodes the product sum's output registers, so these registers do not pair with the RTL one to one. The equivalence tool proves the netlist equal to the RTL from reset (make equiv-olivenite_lut)."
+reason = "Synthesis merges lookup flags of the delay line that are equal from reset on and re-encodes the product sum's output registers, so these registers do not pair with the RTL one to one. The equivalence tool proves the netlist equal to the patched RTL from reset (make equiv-olivenite_lut_eco)."
 
 # faults of the new logic, each planted in the RTL patch and applied again
 [[fault]]
