@@ -7,7 +7,7 @@ ECO_IR_REPORT ?= build/signoff/$(ECO_LEVEL)/report.json
 ECO_CHECKS := equiv-$(ECO_LEVEL) check-scan-$(ECO_LEVEL) check-flat-timing-$(ECO_LEVEL) \
 	check-capture-timing-$(ECO_LEVEL) check-ir-sum-$(ECO_LEVEL) check-spares-$(ECO_LEVEL)
 
-.PHONY: $(ECO_CHECKS) check-$(ECO_LEVEL)
+.PHONY: $(ECO_CHECKS) check-$(ECO_LEVEL) scan-description-$(ECO_LEVEL) scan-handoff-$(ECO_LEVEL)
 
 # release 1.2 hands off this top with the unchanged slice
 HANDOFF_TOP := $(ECO_LEVEL)
