@@ -171,33 +171,36 @@ ci:
 
 # Every level and the ECO top from a clean checkout, the whole sign-off of each, its release bars,
 # the own checks and the hand-off. A failure does not stop the rest, and the last line says whether
-# all passed. The ECO stage starts from the top's sign-off parasitics, so it runs after that sign-off.
-# Failures are collected in a file, because make -n runs every line that names $(MAKE), and the
-# sign-off runs must stay on lines of their own to keep make -n from starting them.
+# all passed. The top's sign-off reads the slice's report and the ECO stage the top's parasitics, so
+# each level waits for the one before it, and the release bars of a level run beside the recorded
+# run of the next. Failures are collected in a file, because make -n runs every line that names
+# $(MAKE), and the sign-off runs must stay on lines of their own to keep make -n from starting them.
+# The own checks run beside the last release run through CHECK_MAKE, for the same reason.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_NAMES := lut_slice olivenite_lut olivenite_lut_eco
 SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
 	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
 	check-power-sources check-ir-sum $(ECO_CHECKS) handoff check-handoff check-1024
 SIGNOFF_FAILURES := build/signoff.failures
+CHECK_MAKE = $(MAKE)
+signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) > build/signoff/$(1).log 2>&1 \
+	|| echo "sign-off of $(1)" >> $(SIGNOFF_FAILURES); tail -n 1 build/signoff/$(1).log
+signoff-release = $(SIGNOFF) run signoff/$(1).toml --release --out build/signoff/$(1).release \
+	> build/signoff/$(1).release.log 2>&1 || echo "release sign-off of $(1)" >> $(SIGNOFF_FAILURES); \
+	tail -n 1 build/signoff/$(1).release.log
 
 signoff:
 	$(MAKE) kit synth-lut_slice synth-olivenite_lut
 	$(MAKE) final-lut_slice views-lut_slice
 	$(MAKE) final-olivenite_lut views-olivenite_lut
 	$(MAKE) eco-source synth-olivenite_lut_eco
-	@rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
-	$(SIGNOFF) run signoff/lut_slice.toml $(SIGNOFF_RECORD) || echo "sign-off of lut_slice" >> $(SIGNOFF_FAILURES)
-	$(SIGNOFF) run signoff/olivenite_lut.toml $(SIGNOFF_RECORD) || echo "sign-off of olivenite_lut" >> $(SIGNOFF_FAILURES)
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
+	$(call signoff-record,lut_slice)
+	{ $(call signoff-record,olivenite_lut); } & { $(call signoff-release,lut_slice); } & wait
 	$(MAKE) eco-olivenite_lut views-olivenite_lut_eco || echo "ECO stage" >> $(SIGNOFF_FAILURES)
-	$(SIGNOFF) run signoff/olivenite_lut_eco.toml $(SIGNOFF_RECORD) || echo "sign-off of olivenite_lut_eco" >> $(SIGNOFF_FAILURES)
-	for name in $(SIGNOFF_NAMES); do \
-	  $(SIGNOFF) run signoff/$$name.toml --release --out build/signoff/$$name.release \
-	    || echo "release sign-off of $$name" >> $(SIGNOFF_FAILURES); \
-	done
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILURES); \
-	done
+	{ $(call signoff-record,olivenite_lut_eco); } & { $(call signoff-release,olivenite_lut); } & wait
+	{ $(call signoff-release,olivenite_lut_eco); } & \
+	{ for check in $(SIGNOFF_CHECKS); do $(CHECK_MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILURES); done; } & wait
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "make signoff: failed: $$(paste -s -d ',' $(SIGNOFF_FAILURES) | sed 's/,/, /g')"; exit 1; \
 	else echo "make signoff: every check passed"; fi
