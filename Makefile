@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-NUM_CORES := 4
+NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := ihp-sg13g2
 FLOW_VARIANT := base

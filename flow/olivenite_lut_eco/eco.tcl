@@ -159,8 +159,7 @@ proc neighbours {block name assigned} {
 
 # nearest spare for each patch cell, the cell with most placed neighbours first
 set assigned {}
-set report [open $out/spares_used.txt w]
-puts $report "# spare master x_um y_um distance_um joins"
+set distances {}
 while {[dict size $assigned] < [dict size $cells]} {
   set best {}
   set best_count -1
@@ -195,9 +194,7 @@ while {[dict size $assigned] < [dict size $cells]} {
   lassign [lindex [lsort -integer -index 0 [lsort -index 1 $candidates]] 0] distance spare_name spare
   dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $spare]
   dict set assigned $best $spare
-  lassign [center $spare] spare_x spare_y
-  puts $report [format "%s %s %.2f %.2f %.2f %s" $spare_name [[$spare getMaster] getName] \
-    [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] [expr {double($distance) / $dbu}] $best]
+  dict set distances $best [expr {double($distance) / $dbu}]
   puts "eco: $best ([dict get $cells $best]) on $spare_name, [format %.1f [expr {double($distance) / $dbu}]] um from the logic it joins"
 }
 
@@ -273,6 +270,20 @@ foreach move $moves {
   if {$kind eq "patch"} { continue }
   set iterm [[$block findInst $inst] findITerm $pin]
   rewire $iterm [source_net $block $kind $source $source_pin $assigned]
+}
+
+# spares used, with the nets they join
+set report [open $out/spares_used.txt w]
+puts $report "# spare master x_um y_um distance_um nets"
+dict for {name spare} $assigned {
+  lassign [center $spare] x y
+  set nets {}
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+  }
+  puts $report [format "%s %s %.2f %.2f %.2f %s" [$spare getName] [[$spare getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $distances $name] [join $nets]]
 }
 
 # A freed cell is left in place as a spare: its inputs go to the tie-low net of the nearest spare
