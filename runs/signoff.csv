@@ -32,3 +32,22 @@ olivenite_lut,setup_slack_ns,0.511918
 olivenite_lut,synth_cells,4494
 olivenite_lut,timed_endpoints,8724
 olivenite_lut,wire_length_um,1.03183e+06
+olivenite_lut_eco,bench_cycles,70894
+olivenite_lut_eco,bench_latency_cycles,12
+olivenite_lut_eco,bench_mpixel_per_s,149.37
+olivenite_lut_eco,bench_workload_end_ns,472036
+olivenite_lut_eco,bench_workload_start_ns,669.9
+olivenite_lut_eco,cell_area_um2,166894
+olivenite_lut_eco,core_area_um2,6.82626e+06
+olivenite_lut_eco,die_area_um2,6.94198e+06
+olivenite_lut_eco,excepted_endpoints,332
+olivenite_lut_eco,exceptions,14
+olivenite_lut_eco,hold_slack_ns,0.181881
+olivenite_lut_eco,latency_spread_cycles,0
+olivenite_lut_eco,max_delays_ns,6.666
+olivenite_lut_eco,period_ns,6.666
+olivenite_lut_eco,power_mw,96.8961
+olivenite_lut_eco,setup_slack_ns,0.51196
+olivenite_lut_eco,synth_cells,4502
+olivenite_lut_eco,timed_endpoints,8724
+olivenite_lut_eco,wire_length_um,1.03246e+06
