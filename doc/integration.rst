@@ -12,7 +12,45 @@ registers are defined in :doc:`specification` and :doc:`interface`.
 Unless a line says otherwise, figures come from the release 1.1 build, a
 clean checkout of commit dff35d9 (slice run 40, top run 40). Pin positions,
 chain lengths and cell counts were read from its routed layouts, and clock
-latencies from its final netlists and views.
+latencies from its final netlists and views. Release 1.2 changes only what
+the next section lists, and the figures of release 1.1 hold for it too.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit 6, ``bypass_active`` (:doc:`interface`, section
+"Bypass in effect"). It is a metal-only change of the release 1.1 top, wired
+from three of its spare cells (run record *Release 1.2 ECO*). The slice is
+the release 1.1 slice, and its GDS, LEF, Liberty, netlist and SPEF are the
+same files.
+
+=====================  ========================================================
+view of the top        change from release 1.1
+=====================  ========================================================
+registers              STATUS bit 6 reads the bypass in effect, where release
+                       1.1 read 0. Every other register and port is unchanged.
+cells and placement    none: no cell added, removed, moved or resized
+GDS layers             Metal1 to Metal4 and Via1 to Via3, only within x = 104
+                       to 212 um and y = 1267 to 1573 um (the register core
+                       in the west strip). Via4, Metal5, TopVia1, TopMetal1,
+                       TopVia2 and TopMetal2 are as released, the supply
+                       straps among them.
+LEF                    the same file, byte for byte
+netlist                spare_g04_inv_8, spare_g04_o21ai_1 and
+                       spare_g04_nand2_1 are wired into the register core;
+                       the inverter ``_03895_`` is left with its output open
+                       and its input tied low
+SPEF                   15 nets rerouted, two of them new
+Liberty                the same arcs, with figures that differ by at most
+                       6 ps at slow, 4 ps at typical and 3 ps at fast
+scan                   the same chains, in the same order
+=====================  ========================================================
+
+The group g04 at (129 to 150, 1291) um has no inv_8, o21ai or nand2 left.
+Every other group is complete, so 61 groups of the top remain whole for a
+later change. ``make handoff`` of release 1.2 collects the ECO top from
+``build/olivenite_lut_eco`` with the unchanged slice, and ``make handoff
+HANDOFF_TOP=olivenite_lut`` collects the release 1.1 top.
 
 Outline
 -------

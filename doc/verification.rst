@@ -206,18 +206,18 @@ configuration lists as ``[[fault]]`` entries. Each is a patch of
 ``eco/01_rtl.patch`` in ``tests/faults``, applied to a copy of the project
 before ``make eco-source``, and must fail the bench:
 
-=============================================  ================================
-fault                                          first failing read
-=============================================  ================================
-``bypass_active = frame_bypass``               before the first frame start
-                                               after a core reset (``tetra``)
-``bypass_active = bypass | ~table_valid``      after a CONTROL write in
-                                               mid-frame (``registers``)
-``bypass_active = frame_bypass | table_valid`` with a valid table and
-                                               ``bypass`` clear (``workload``)
-STATUS bit 6 tied to 0                         the first STATUS read after
-                                               reset (``workload``)
-=============================================  ================================
+================================================  ================================
+fault                                             first failing read
+================================================  ================================
+``bypass_active = frame_bypass``                  before the first frame start
+                                                  after a core reset (``tetra``)
+``bypass_active = bypass | ~table_valid``         after a CONTROL write in
+                                                  mid-frame (``registers``)
+``bypass_active = frame_bypass | table_valid``    with a valid table and
+                                                  ``bypass`` clear (``workload``)
+STATUS bit 6 tied to 0                            the first STATUS read after
+                                                  reset (``workload``)
+================================================  ================================
 
 By hand, on a copy of the patched sources, the first of these failed 8 of the
 12 runs and the second 4 of them.
