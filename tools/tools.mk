@@ -24,3 +24,13 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
 # eqcheck refuses --threads beside --config, so the job file must hold threads: 4 and budget_wall_s.
 # $(1) folder, $(2) job file inside it
 check-equivalence = cd $(1) && $(EQUIV) --config $(2)
+
+# Simulation of a testbench from a start state: x in four states, or ones, zeros or random:N.
+# RTL runs the module $(4) in two states, which fills every register and memory word. A netlist
+# runs in four states with every cell's register started so, and the bench fills the macros' words.
+# $(1) file list, $(2) testbench top, $(3) start state, $(4) module, $(5) plusargs, $(6) rtl or cells
+sim-start-value = $(patsubst zeros,0,$(patsubst ones,1,$(1)))
+simulate-start = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_START_THREADS) -nospecify \
+	$(if $(filter x,$(3)),,$(if $(filter rtl,$(6)),--two-state=$(call sim-start-value,$(3)) --two-state-module $(4),\
+	-initreg $(call sim-start-value,$(3)))) $(5)
+SIM_START_THREADS := 2
