@@ -25,11 +25,14 @@ help:
 	@echo "  check-floorplan-LEVEL, flow-check-LEVEL, scan-description-LEVEL"
 	@echo "power-sources      feed points of the static drop analysis from both layouts (check-power-sources, check-ir-sum)"
 	@echo "check-handoff      the hand-off SDC read back into a fresh timer"
+	@echo "check-start-state-TOP, check-four-state-TOP   every run of a top from random, all-ones and X starts,"
+	@echo "  RTL and routed netlists (-rtl- or -netlists- for one of them); TOP is olivenite_lut or olivenite_lut_eco"
+	@echo "trace-first-x      first X of each stage in a four-state run of the release top's RTL (TRACE_RUN)"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "                   (release 1.2: the slice and the ECO top from build/olivenite_lut_eco)"
 	@echo "eco-source, synth-olivenite_lut_eco   patched RTL and its netlist"
 	@echo "check-olivenite_lut_eco  every own check of the ECO top: equiv-, check-scan-, check-flat-timing-,"
-	@echo "  check-capture-timing-, check-ir-sum- and check-spares-olivenite_lut_eco"
+	@echo "  check-capture-timing-, check-ir-sum-, check-spares-, check-start-state- and check-four-state-olivenite_lut_eco"
 	@echo "ci                 the test command that CI runs"
 	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -160,7 +163,9 @@ ci:
 	$(MAKE) final-olivenite_lut
 	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
 	$(MAKE) check-scan
+	$(MAKE) check-four-state-olivenite_lut check-start-state-rtl-olivenite_lut
 	$(MAKE) eco-source synth-olivenite_lut_eco
+	$(MAKE) check-start-state-rtl-olivenite_lut_eco
 	$(SIGNOFF) run signoff/olivenite_lut_eco.toml --only lock,design,bench --out build/signoff/olivenite_lut_eco.bench
 	$(MAKE) check-1024
 

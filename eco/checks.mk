@@ -5,7 +5,8 @@ ECO_SPARES_USED ?= $(ECO_DIR)/spares_used.txt
 ECO_IR_REPORT ?= build/signoff/$(ECO_LEVEL)/report.json
 
 ECO_CHECKS := equiv-$(ECO_LEVEL) check-scan-$(ECO_LEVEL) check-flat-timing-$(ECO_LEVEL) \
-	check-capture-timing-$(ECO_LEVEL) check-ir-sum-$(ECO_LEVEL) check-spares-$(ECO_LEVEL)
+	check-capture-timing-$(ECO_LEVEL) check-ir-sum-$(ECO_LEVEL) check-spares-$(ECO_LEVEL) \
+	check-start-state-$(ECO_LEVEL) check-four-state-$(ECO_LEVEL)
 
 .PHONY: $(ECO_CHECKS) check-$(ECO_LEVEL) scan-description-$(ECO_LEVEL) scan-handoff-$(ECO_LEVEL)
 
@@ -60,3 +61,8 @@ check-$(ECO_LEVEL):
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# the release top from every start state, with its own runs
+$(eval $(call start-state-checks,$(ECO_LEVEL),$(CHECK_DESIGN_$(ECO_LEVEL)),$(RTL_$(ECO_LEVEL)),\
+	$(LAYOUT_lut_slice)/final.v $(LAYOUT_$(ECO_LEVEL))/final.v,\
+	$(FOUR_STATE_RTL_MISSES) case=bypass_active test=bypass_active,eco-source))

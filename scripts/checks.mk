@@ -211,3 +211,57 @@ IR_SUM_TOP ?= build/signoff/olivenite_lut/report.json
 
 check-ir-sum:
 	scripts/check_ir_sum.py --slice $(IR_SUM_SLICE) --top $(IR_SUM_TOP)
+
+# every run of a top design file from chosen start states, with the kit's models for the macros,
+# whose words the bench fills in netlist runs
+# $(1) label, $(2) design file, $(3) sources, $(4) start states, $(5) rtl or cells, $(6) further options
+START_STATES ?= random:1 random:2 random:3 ones
+START_JOBS ?= 5
+start-words = $(if $(filter random:%,$(1)),+start_seed=$(patsubst random:%,%,$(1)) +start_words=random,\
+	$(if $(filter x,$(1)),,+start_words=$(1)))
+start-state = scripts/check_start_state.py --design $(2) --label $(1) --sources $(3) \
+	--models $(CHECK_MODELS) $(if $(filter cells,$(5)),tb/macro_start_state.sv) \
+	--work $(CHECK_DIR)/start_state/$(1) --jobs $(START_JOBS) --timeout $(CHECK_TIMEOUT) \
+	$(foreach start,$(4),--start '$(start)=$(call simulate-start,{files},{top},$(start),olivenite_lut,{plusargs} \
+	$(call start-words,$(start)),$(5))') $(6)
+
+# A top from random and all-ones starts of every register, latch and macro word, on the RTL and the
+# routed netlists: every pixel must stay exact. Then from X in four states: the routed netlists must
+# pass, and the RTL runs that fail on the qualifier blend's multiply by a zero weight are listed
+# misses (signoff/pending, four_state_rtl_lookups). With every macro word zero from the start, as after
+# software has written every staged word, the RTL runs must pass in four states too.
+# $(1) level, $(2) design file, $(3) RTL, $(4) netlists, $(5) RTL runs listed as four-state misses, $(6) prerequisites
+define start-state-checks
+.PHONY: check-start-state-$(1) check-start-state-rtl-$(1) check-start-state-netlists-$(1) check-four-state-$(1)
+check-start-state-$(1): check-start-state-rtl-$(1) check-start-state-netlists-$(1)
+
+check-start-state-rtl-$(1): $(6)
+	$$(call start-state,$(1)/rtl,$(2),$(3),$$(START_STATES),rtl)
+
+check-start-state-netlists-$(1): $(6)
+	mkdir -p $$(CHECK_DIR)/start_state
+	python3 scripts/count_start_state.py --netlist $(4) > $$(CHECK_DIR)/start_state/$(1).count
+	cat $$(CHECK_DIR)/start_state/$(1).count
+	$$(call start-state,$(1)/netlists,$(2),$(4),$$(START_STATES),cells)
+
+check-four-state-$(1): $(6)
+	$$(call start-state,$(1)/netlists_x,$(2),$(4),x,cells)
+	$$(call start-state,$(1)/rtl_x,$(2),$(3),x,rtl,--expect-fail $$(addsuffix @x,$(5)))
+	$$(call start-state,$(1)/rtl_x_zero_words,$(2),$(3) tb/macro_start_state.sv,x,rtl,--plusargs +start_words=zeros)
+endef
+
+FOUR_STATE_RTL_MISSES := case=workload case=tetra case=commit3 case=staging case=registers case=bypass \
+	case=qualifiers case=core_reset test=core_reset
+$(eval $(call start-state-checks,olivenite_lut,$(CHECK_DESIGN_olivenite_lut),$(RTL_olivenite_lut),\
+	$(LAYOUT_lut_slice)/final.v $(LAYOUT_olivenite_lut)/final.v,$(FOUR_STATE_RTL_MISSES)))
+
+# first unknown value of each stage in a four-state run of the release top's RTL (TRACE_RUN)
+TRACE_RUN ?= +test=core_reset
+.PHONY: trace-first-x
+trace-first-x: eco-source
+	mkdir -p $(CHECK_DIR)/trace
+	printf '%s\n' $(RTL_olivenite_lut_eco) $(CHECK_MODELS) $(ECO_SRC)/tb/olivenite_lut_tb.sv tb/first_x_trace.sv \
+	  > $(CHECK_DIR)/trace/files.f
+	$(call simulate-start,$(CHECK_DIR)/trace/files.f,olivenite_lut_tb --top first_x_trace,x,olivenite_lut,$(TRACE_RUN),rtl) \
+	  > $(CHECK_DIR)/trace/trace.log 2>&1 || true
+	grep -E '^(first X|X parameter|ERROR|BENCH)' $(CHECK_DIR)/trace/trace.log | head -n 20
