@@ -4,7 +4,9 @@ Olivenite-LUT design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case worked through the plan, and the plan was changed as
-stated. A second review of the plan added R2-1 to R2-3. The last column names
+stated. A second review of the plan added R2-1 to R2-3. R3-1 and the rows after
+it come from release 1.3's simulations of the start state and its mutant
+draws. The last column names
 the bench run, script or layout run that covers the finding, and says where
 that run does not exist yet.
 
@@ -170,3 +172,20 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        rounded result is clamped to 4095.
      - ``+case=tetra`` (R = G = B = 4079 and 4095 on an identity table) and
        the model's self-test.
+   * - R3-1
+     - In a four-state simulation of the RTL, every lookup after the first
+       swap read X on ``pix_out_rgb`` (``+test=core_reset`` and every run that
+       builds a table), so a chip team could not tell a real dependence on the
+       power-up state from the simulator's pessimism.
+     - medium
+     - No design change. The X starts in the qualifier blend, where a zero
+       weight multiplies a step that is X for a disabled qualifier with
+       unwritten words; the product is zero in the netlist and in silicon. The
+       interface states that a disabled qualifier's words are never needed,
+       and the integration notes tell a chip team what its simulations show.
+     - ``make check-four-state-olivenite_lut_eco`` (netlists pass from X; the
+       RTL runs are listed misses in ``signoff/pending``) and ``make
+       check-start-state-olivenite_lut_eco`` (random and all-ones starts,
+       RTL and netlists bit-exact); run record *Four-state lookups and start
+       state*.
+

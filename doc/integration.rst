@@ -523,6 +523,45 @@ own ``scan_out``, changes clock or inverts. The layout flow still writes its
 own ``scan_chains.txt`` at each placement, but the hand-off and the check use
 only the scan description.
 
+Simulation of the block
+-----------------------
+
+The hand-off netlists simulate with the kit's cell models and the kit's SRAM
+models, without timing. The block's own testbench was run on the release top
+with the four slices' routed netlists and on its RTL, with every run of the
+release top's design file, from these start states:
+
+=============================  ============  ============  ====================
+start                          RTL           netlists      pixels
+=============================  ============  ============  ====================
+X, four states                 1 of 12 pass  12 of 12      RTL: X after the
+                                             pass          first swap
+every register, latch and      48 of 48      48 of 48      exact
+macro word random (three       pass          pass
+seeds) or all ones
+X, with every macro word zero  12 of 12      not run       exact
+                               pass
+=============================  ============  ============  ====================
+
+A four-state gate-level simulation of the block therefore shows no unknown
+value on a pixel output after ``rst_n``, whatever the macros hold, and the
+outputs do not depend on the power-up state of any register or macro word.
+
+A four-state simulation of the RTL does show X on ``pix_out_rgb`` once a
+table is swapped in that was built with a disabled qualifier whose words were
+never written after power-up. The X starts in the blend of the qualifier unit
+(``blend_next``, the product of the membership weight and the step toward the
+corrected color). A disabled qualifier has a weight of zero, but its step is
+unknown because its matrix and offset come from unwritten macro words, and
+the simulator's multiply returns X when any operand bit is X. The netlist
+forms that product from AND gates with a zero input, so it gives zero, as the
+silicon does. A chip-level RTL simulation avoids the X by writing all 64
+staged words once after power-up (zeros for the qualifiers that stay
+disabled) before the first commit, as the last row shows with every word
+zero from the start. The silicon does not need those writes (:doc:`interface`,
+section "Qualifier registers"). The runs and the trace of the X are in the run
+record *Four-state lookups and start state*.
+
 Hand-off
 --------
 

@@ -168,6 +168,15 @@ The staged and active tables are each one RM_IHPSG13_1P_64x64_c2_bm_bist. A
 are undefined after power-up, and the core reset does not clear them; the
 enables are flops and the core reset clears both sets.
 
+A rebuild sends the four words of all 16 qualifiers, enabled or not, but a
+qualifier whose enable is clear has a membership weight of zero, so the built
+table does not depend on its words. Software therefore does not need to write
+the words of a qualifier that it leaves disabled, and after power-up it can
+commit a configuration in which only the enabled qualifiers were written. An
+enabled qualifier uses every named field of its four words, and a field that
+was never written after power-up gives an undefined table. A read of a
+staged or active word that was never written returns an undefined value.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

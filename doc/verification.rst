@@ -228,11 +228,10 @@ change: 25 of 30 and 18 of 20 with ``--seed 2``, 27 of 30 and 19 of 20 with
 synchronizers, the slice buffer's write data, the register core's copy of
 ``hold_write`` and the sequencer's ``stage_valid`` reset.
 
-In the four-state simulator of the project's scripts, every lookup after the
-first swap reads X, in release 1.1 as well (``+test=core_reset``), so the runs
-that build a table fail there before their end. ``+test=reg_reset`` of
-release 1.2 passes. Sign-off's bench runs in a two-state simulator and does
-not see this.
+In four states from X, every lookup after the first swap of the RTL reads X,
+in release 1.1 as well, so the runs that build a table fail there. The cause
+is a multiply by a zero weight, and the routed netlists pass (section "Start
+state and four-state runs" below).
 
 Slice testbench
 ---------------
@@ -452,3 +451,50 @@ a removal check, and on a missing input or result. ``PARASITICS=signoff``
 takes sign-off's parasitics and the netlist that sign-off read, and fails
 when they are older than the layout. The figures and the failures seen are in
 the run record *Capture timing and scan descriptions*.
+
+Start state and four-state runs
+-------------------------------
+
+``make check-start-state-LEVEL`` runs every run of the top's design file
+(``design.json`` for ``olivenite_lut``, ``designs/olivenite_lut_eco.json`` for
+the release top) from four start states: three random seeds and all ones.
+The RTL runs in two states with every register and every macro word started
+so by the simulator. The routed netlists (the top's and the slice's
+``final.v``) run in four states with every flop and latch of the kit's cell
+models started so by the simulator, and ``tb/macro_start_state.sv``, bound
+into the kit's SRAM model, fills every word and the read register of each of
+the 26 macros from the same seed before the first edge. A run passes on its
+own ``BENCH PASS`` line with no ``ERROR`` or ``BENCH FAIL``, so every pixel
+must stay bit-exact with the latency of 12 clocks. The check first counts
+what the start state covers in the netlists (``scripts/count_start_state.py``):
+flops, those whose reset pin is tied high by a tie cell, clock gate latches,
+macros and words.
+
+``make check-four-state-LEVEL`` runs the same runs in four states from X.
+Every netlist run must pass. The RTL runs that fail on the qualifier blend's
+multiply by a zero weight are listed misses (``signoff/pending``, key
+``four_state_rtl_lookups``): the check fails when one of them passes, when a
+listed run does not exist, or when any other run fails. A third part runs the
+RTL from X with every macro word zero at the start, as after software has
+written every staged word, and every run must pass. A listed miss that fails
+for a second reason beside the known one is not told apart from it, so the
+netlist runs are the ones that guard against a real unknown.
+
+===================================  ====  ============  =============
+release top (``olivenite_lut_eco``)  runs  passed        listed misses
+===================================  ====  ============  =============
+RTL, random 1 to 3 and ones          48    48            0
+netlists, random 1 to 3 and ones     48    48            0
+netlists from X                      12    12            0
+RTL from X                           12    1             11
+RTL from X, macro words zero         12    12            0
+===================================  ====  ============  =============
+
+Both checks were seen to fail. With the reset of ``table_valid`` taken out
+of a copy of the release top's RTL, the start-state check failed
+``case=workload`` and ``+test=core_reset`` from all ones, and
+``+test=core_reset`` from random seed 1, each at its first lookup that used
+the unbuilt buffer. Given a run that passes as a listed miss
+(``test=reg_reset``) and a listed name that is no run, the four-state check
+failed on both.
+
