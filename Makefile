@@ -185,7 +185,7 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_NAMES := lut_slice olivenite_lut olivenite_lut_eco
 SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
 	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
-	check-power-sources check-ir-sum $(ECO_CHECKS) handoff check-handoff check-1024
+	check-power-sources check-ir-sum check-four-state-olivenite_lut $(ECO_CHECKS) handoff check-handoff check-1024
 SIGNOFF_FAILURES := build/signoff.failures
 CHECK_MAKE = $(MAKE)
 signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) > build/signoff/$(1).log 2>&1 \

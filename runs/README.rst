@@ -75,3 +75,8 @@ resistances; its commit was reverted (run record *Sign-off*). The slice's
 placement runs use its synthesized netlist with 2,594 flops from run 7 on;
 the top's runs 1 to 4 use a stand-in view of the slice, and runs 5 to 7 the
 slice's own views written from slice-place-12.
+
+The run record :doc:`start_state` changes no layout. It traces the unknown
+values of the four-state simulations of the release 1.2 top and runs its
+testbench from random and all-ones start states, on the RTL and on the routed
+netlists of slice run 41 and ECO run 2.
