@@ -297,8 +297,15 @@ and ``lkp_buffer`` follow the pixel stream also while ``lkp_valid`` is low, so
 the slice must qualify them with ``lkp_valid``. The top loads each slice's
 products only in clocks in which its ``prod_valid`` is high.
 
-An assertion of ``rst_n`` clears ``prod_valid`` and the products at once,
-drops every lookup in flight and ends a running pass without ``rb_done``. The
-slice leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises,
-so lookups sampled at that edge or earlier are not taken and the first lookup
+An assertion of ``rst_n`` clears ``rb_done``, ``prod_valid`` and the
+products at once, also in the clock in which ``rb_done`` is high. It drops
+every lookup in flight and ends a running pass without ``rb_done``. The slice
+leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, so
+lookups sampled at that edge or earlier are not taken and the first lookup
 taken is the one sampled at the third edge.
+
+In the capture mode (``scan_mode`` high, ``scan_en`` low) the slice's
+synchronizer is bypassed and ``rst_n`` is timed as an input of ``clk``. The
+slice then leaves reset when ``rst_n`` rises, and the first lookup taken is
+the one sampled at the first rising edge after the release. Lookups and passes
+give the same results, on the same edges, as in the functional mode.
