@@ -15,6 +15,11 @@ TABLES = ROOT / "tests" / "cases"
 ADDRESSES = 2 * model.WORDS
 UNUSED_WORD_BITS = model.registers_to_words(model.UNUSED_BITS)
 
+# Targets next to a clamp bound, each with the ten-bit component that is left
+# when its clamp decision goes the wrong way: 1 and 1022 clamped to the bound,
+# -1 and 1024 taken unclamped and wrapped.
+EDGE_TARGETS = {-1: 1023, 1: 0, 1022: 1023, 1024: 0}
+
 
 class ConfigurationError(Exception):
     pass
@@ -38,7 +43,11 @@ def configuration(slice_number):
         hue_c=rng.randrange(1536), sat_c=rng.randrange(300, 1024), hue_k=24, sat_k=12, soft=255,
         matrix=random_matrix(rng, 150), offset=tuple(rng.randint(-300, 300) for _ in range(3)))
 
-    # disabled qualifiers carry junk, and every unnamed bit is set at random
+    return configuration_words(rng, qualifiers)
+
+
+# disabled qualifiers carry junk, and every unnamed bit is set at random
+def configuration_words(rng, qualifiers):
     words = []
     enables = 0
     for number in range(QUALIFIERS):
@@ -50,6 +59,52 @@ def configuration(slice_number):
             own = [rng.getrandbits(64) for _ in range(4)]
         words += own
     return words, enables
+
+
+# Qualifiers 8 to 15 act on every vertex with an identity matrix, so each
+# component runs alone through the offsets below, one qualifier after the
+# other. Starting from 0 or 1023, the steps form every edge target in both
+# units, and no later step clamps a wrong result back to the right one.
+CLAMP_OFFSETS = ((-1, 1, -1), (-1, 1, -1), (1, -1, 1), (0, 0, 0), (2, -2, 2), (1, -1, 1), (-1, 1, -1), (0, 0, 0))
+
+
+def clamp_configuration(slice_number):
+    rng = random.Random(60 + slice_number)
+    qualifiers = {8 + step: Qualifier(soft=rng.randrange(256), offset=offset)
+                  for step, offset in enumerate(CLAMP_OFFSETS)}
+    return configuration_words(rng, qualifiers)
+
+
+def clamp_edges(words, enables, slice_number):
+    chain = [(number, q) for number, q in enumerate(model.decode_configuration(words, enables)) if q is not None]
+    counts = {(unit, row, target): 0 for unit in range(model.QUAL_UNITS) for row in range(3) for target in EDGE_TARGETS}
+    for index in range(slice_number, model.VERTICES, 4):
+        source = model.source_color(*model.vertex_coordinates(index))
+        hue, saturation, luma = model.hsl(*source)
+
+        def finish(color, start):
+            for _, q in chain[start:]:
+                color = model.apply_qualifier(q, True, color, hue, saturation, luma)
+            return color
+
+        final = finish(source, 0)
+        color = source
+        for position, (number, q) in enumerate(chain):
+            corrected = model.apply_qualifier(q, True, color, hue, saturation, luma)
+            if model.membership(q, hue, saturation, luma) == 256:
+                for row, (coefficients, offset) in enumerate(zip(q.matrix, q.offset)):
+                    target = ((sum(k * c for k, c in zip(coefficients, color)) + 128) >> 8) + offset
+                    if target not in EDGE_TARGETS:
+                        continue
+                    wrong = list(corrected)
+                    wrong[row] = EDGE_TARGETS[target]
+                    if finish(tuple(wrong), position + 1) != final:
+                        counts[(number % model.QUAL_UNITS, row, target)] += 1
+            color = corrected
+    missing = [f"{target} in unit {unit} row {row}" for (unit, row, target), count in counts.items() if count == 0]
+    if missing:
+        raise ConfigurationError(f"slice {slice_number}: clamp edge not seen in the table: {', '.join(missing)}")
+    return {"clamp edges": len(counts), "fewest vertices at a clamp edge": min(counts.values())}
 
 
 def exercised(words, enables, slice_number):
@@ -84,19 +139,27 @@ def exercised(words, enables, slice_number):
     return counts
 
 
-def slice_files(slice_number):
-    words, enables = configuration(slice_number)
-    counts = exercised(words, enables, slice_number)
+def table_files(words, enables, slice_number):
     table = model.build_table(words, enables)
     vertices = []
     for address in range(ADDRESSES):
         index = 4 * address + slice_number
         vertices.append(table[index] if index < model.VERTICES else 0)
-    files = {
+    return {
         "words.hex": "".join(f"{word:016x}\n" for word in words),
         "enables.hex": f"{enables:04x}\n",
         "vertices.hex": "".join(f"{vertex:08x}\n" for vertex in vertices),
     }
+
+
+# the reference table in slice_N, the clamp edge table in slice_N/clamp
+def slice_files(slice_number):
+    words, enables = configuration(slice_number)
+    counts = exercised(words, enables, slice_number)
+    files = table_files(words, enables, slice_number)
+    words, enables = clamp_configuration(slice_number)
+    counts.update(clamp_edges(words, enables, slice_number))
+    files.update({f"clamp/{name}": text for name, text in table_files(words, enables, slice_number).items()})
     return files, counts
 
 
@@ -123,7 +186,7 @@ def main():
                     print(f"{path} differs from the model")
                     failed = True
             else:
-                folder.mkdir(parents=True, exist_ok=True)
+                path.parent.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
         print(f"slice {slice_number}: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
     return 1 if failed else 0
