@@ -14,6 +14,8 @@ module lut_slice_tb;
   localparam int WRITE_EDGE = 16 + 3 * ((5 * QUAL_UNITS + 4) / 3);
   localparam int LAST_EDGE = PASS_CLOCKS - 1;
   localparam int RELEASE_EDGES = 3;
+  // scan_mode bypasses the reset synchronizer
+  localparam int CAPTURE_RELEASE_EDGES = 1;
   localparam int RING = 16;
   localparam int ERROR_LIMIT = 10;
   localparam int WATCHDOG_EDGES = 150_000;
@@ -117,6 +119,7 @@ module lut_slice_tb;
   logic [64:0]           qualified_words [4 * QUALIFIERS];
   logic [16:0]           qualified_enables [1];
   logic [VERTEX_W:0]     qualified_vertices [ADDRESSES];
+  string                 qualified_folder = "";
 
   // lookup stream
   lookup_t  lookup_queue [$];
@@ -138,6 +141,7 @@ module lut_slice_tb;
   int       pass_edge = -1;
   bit       pass_buffer = 1'b0;
   int       pass_number = 0;
+  bit       capture_edges [RING] = '{default: 1'b0};
 
   // what the run reached
   bit full_weight_seen [2][ADDRESSES];
@@ -145,6 +149,7 @@ module lut_slice_tb;
   int empty_checked = 0;
   int second_edge_drops = 0;
   int third_edge_takes = 0;
+  int capture_first_takes = 0;
 
   function automatic void report_error(string text);
     if (stopping) return;
@@ -215,6 +220,7 @@ module lut_slice_tb;
   // sampling model
   always @(posedge clk) begin
     automatic product_t entry = '{default: 0};
+    automatic int first_taken = scan_mode ? CAPTURE_RELEASE_EDGES : RELEASE_EDGES;
 
     edges++;
     if (rst_n === 1'b1) released++;
@@ -222,17 +228,19 @@ module lut_slice_tb;
 
     lookup_buffers[edges % RING] = 2'b00;
     loaded_units[edges % RING] = 4'h0;
-    if (lkp_valid && rst_n === 1'b1 && released == RELEASE_EDGES - 1) second_edge_drops++;
-    if (lkp_valid && rst_n === 1'b1 && released >= RELEASE_EDGES) begin
+    capture_edges[edges % RING] = scan_mode === 1'b1;
+    if (lkp_valid && rst_n === 1'b1 && !scan_mode && released == RELEASE_EDGES - 1) second_edge_drops++;
+    if (lkp_valid && rst_n === 1'b1 && released >= first_taken) begin
       entry = predict(lkp_buffer, int'(lkp_addr), int'(lkp_weight));
       lookup_buffers[edges % RING][lkp_buffer] = 1'b1;
-      if (released == RELEASE_EDGES) third_edge_takes++;
+      if (released == first_taken && scan_mode) capture_first_takes++;
+      else if (released == first_taken) third_edge_takes++;
     end
     entry.sampled = edges;
     expected[(edges + PRODUCT_EDGES) % RING] = entry;
     if (rb_param_valid) loaded_units[edges % RING][rb_param_unit] = 1'b1;
 
-    if (rb_start && rst_n === 1'b1 && released >= RELEASE_EDGES) begin
+    if (rb_start && rst_n === 1'b1 && released >= first_taken) begin
       start_edge = edges;
       done_clock = edges + PASS_CLOCKS;
       pass_edge = edges;
@@ -317,8 +325,12 @@ module lut_slice_tb;
       bit busy = gate < 2 ? buffer_busy(gate, edges) : unit_busy(gate - 2, edges);
       string name = gate < 2 ? $sformatf("buffer %0d", gate) : $sformatf("qualifier unit %0d", gate - 2);
 
-      if (clock_gate_watch::rises[gate] != 0 && !busy) report_error($sformatf("%s clocked while idle", name));
-      if (clock_gate_watch::rises[gate] == 0 && busy) report_error($sformatf("%s not clocked for a lookup or pass", name));
+      if (capture_edges[edges % RING]) begin
+        if (clock_gate_watch::rises[gate] == 0) report_error($sformatf("%s not clocked with scan_mode high", name));
+      end else begin
+        if (clock_gate_watch::rises[gate] != 0 && !busy) report_error($sformatf("%s clocked while idle", name));
+        if (clock_gate_watch::rises[gate] == 0 && busy) report_error($sformatf("%s not clocked for a lookup or pass", name));
+      end
       clock_gate_watch::rises[gate] = 0;
     end
   endfunction
@@ -339,9 +351,9 @@ module lut_slice_tb;
     for (int i = 0; i < RING; i++) expected[i] = '{sampled: -1, default: 0};
     resets++;
     #(0.1003);
-    if (prod_valid !== 1'b0 || prod_r !== '0 || prod_g !== '0 || prod_b !== '0)
-      report_error($sformatf("outputs not cleared by rst_n: prod_valid=%b products %0d %0d %0d",
-                             prod_valid, prod_r, prod_g, prod_b));
+    if (rb_done !== 1'b0 || prod_valid !== 1'b0 || prod_r !== '0 || prod_g !== '0 || prod_b !== '0)
+      report_error($sformatf("outputs not cleared by rst_n: rb_done=%b prod_valid=%b products %0d %0d %0d",
+                             rb_done, prod_valid, prod_r, prod_g, prod_b));
   end
 
   // lookup driver, also junk while lkp_valid is low
@@ -362,12 +374,16 @@ module lut_slice_tb;
     end
   end
 
-  // resets
-  task automatic pulse_reset(int low_edges);
+  // resets, and scan_mode changed only while rst_n is low
+  task automatic pulse_reset(int low_edges, int mode = -1);
     @(negedge clk);
     #(offset(0.03 + $urandom_range(940) / 1000.0));
     rst_n = 1'b0;
     repeat (low_edges) @(posedge clk);
+    if (mode >= 0) begin
+      #(offset(0.01));
+      scan_mode = 1'(mode);
+    end
     #(offset(0.03 + $urandom_range(940) / 1000.0));
     rst_n = 1'b1;
   endtask
@@ -408,13 +424,13 @@ module lut_slice_tb;
     for (int i = 0; i < 4 * QUALIFIERS; i++) table_words[i] = qualified_words[i][63:0];
     table_enables = qualified_enables[0][15:0];
     for (int address = 0; address < ADDRESSES; address++) table_vertices[address] = qualified_vertices[address][VERTEX_W-1:0];
-    table_name = $sformatf("qualifiers %04h of the reference model", table_enables);
+    table_name = $sformatf("qualifiers %04h of the reference model from %s", table_enables, qualified_folder);
   endfunction
 
-  task automatic load_qualified(int id);
-    string folder = $sformatf("tests/cases/slice_%0d", id);
+  task automatic load_qualified(string folder);
     bit complete = 1'b1;
 
+    qualified_folder = folder;
     qualified_enables[0] = {1'b1, 16'h0};
     for (int i = 0; i < 4 * QUALIFIERS; i++) qualified_words[i] = {1'b1, 64'h0};
     for (int address = 0; address < ADDRESSES; address++) qualified_vertices[address] = {1'b1, 30'h0};
@@ -473,6 +489,19 @@ module lut_slice_tb;
       rb_pass = '0;
       rb_buffer = 1'b0;
 
+      // rst_n in the second half of the clock in which rb_done is high
+      if (pass == cut_pass && cut_clock == PASS_CLOCKS) begin
+        while (edges < start_edge + PASS_CLOCKS - 1) @(negedge clk);
+        #(offset(0.03 + $urandom_range(400) / 1000.0));
+        if (rb_done !== 1'b1) report_error("rb_done low in its clock, before the reset meant to meet it");
+        rst_n = 1'b0;
+        repeat ($urandom_range(4, 1)) @(posedge clk);
+        #(offset(0.03 + $urandom_range(940) / 1000.0));
+        rst_n = 1'b1;
+        passes_due++;
+        $display("pass %0d into buffer %0d cut by rst_n in the clock of its rb_done", pass, buffer);
+        return;
+      end
       if (pass == cut_pass) begin
         repeat (cut_clock) @(negedge clk);
         pulse_reset($urandom_range(4, 1));
@@ -522,6 +551,7 @@ module lut_slice_tb;
       if (empty_checked == 0) report_error("no address above the last vertex was checked");
       if (second_edge_drops == 0 || third_edge_takes == 0)
         report_error("no lookup was given at the second and third edges after a release");
+      if (capture_first_takes == 0) report_error("no lookup was given at the first edge after a release with scan_mode high");
     end
     if (gate_checks) begin
       if (clock_gate_watch::strays != 0) report_error($sformatf("%0d clock gates of unknown use", clock_gate_watch::strays));
@@ -596,7 +626,7 @@ module lut_slice_tb;
     void'($urandom(seed));
     slice_id = 2'(id);
     first = slice_id[0];
-    load_qualified(id);
+    load_qualified($sformatf("tests/cases/slice_%0d", id));
     for (int i = 0; i < RING; i++) expected[i] = '{default: 0};
     $display("slice %0d, seed %0d, first table in buffer %0d", id, seed, first);
 
@@ -664,6 +694,40 @@ module lut_slice_tb;
 
     sweep(first);
     stream(2'b11, 100, 500);
+
+    // capture mode, entered under rst_n while lookups stream
+    stream_buffers = 2'b11;
+    stream_percent = 100;
+    stream_on = 1'b1;
+    repeat ($urandom_range(12, 3)) @(negedge clk);
+    pulse_reset($urandom_range(4, 1), 1);
+    repeat (24) @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      stream_percent = i < 3 ? 100 : 60;
+      pulse_reset(i + 1);
+      repeat (24) @(negedge clk);
+    end
+
+    // clamp edge table over the inverted one, once cut by rst_n while rb_done is high
+    load_qualified($sformatf("tests/cases/slice_%0d/clamp", id));
+    qualified_table();
+    stream_buffers = first ? 2'b10 : 2'b01;
+    rebuild(!first, $urandom_range(1), PASS_CLOCKS);
+    repeat ($urandom_range(30, 5)) @(negedge clk);
+    rebuild(!first);
+    stream_on = 1'b0;
+    repeat (PRODUCT_EDGES + 2) @(negedge clk);
+
+    sweep(!first);
+    stream_buffers = 2'b11;
+    stream_on = 1'b1;
+    repeat (200) @(negedge clk);
+
+    // back to functional mode under rst_n
+    pulse_reset($urandom_range(4, 1), 0);
+    repeat (200) @(negedge clk);
+    stream_on = 1'b0;
+    repeat (PRODUCT_EDGES + 2) @(negedge clk);
     finish_run();
   end
 endmodule
