@@ -243,7 +243,7 @@ all four slices as RTL at the top level, but it is no longer a bench of the
 slice, because a bench of the slice must instantiate ``lut_slice`` itself.
 
 The testbench sends the parameters of every pass as :doc:`interface` states
-and builds three tables, each checked against every slice address.
+and builds four tables, each checked against every slice address.
 
 ==================  ==========================================================
 table               contents
@@ -256,23 +256,52 @@ inverted            every qualifier but one disabled with random words, and
                     ``1023 - c``
 reference model     the configuration and built vertices that
                     ``model/gen_slice_tables.py`` writes for the run's slice
+clamp edges         a second configuration from the same generator, whose
+                    targets lie next to the clamp bounds in every row of both
+                    qualifier units
 ==================  ==========================================================
 
 The source and inverted tables go into different buffers, so a lookup that
 reads the wrong buffer is seen. The third table is rebuilt over the first
-while the inverted one is looked up at full rate.
+while the inverted one is looked up at full rate, and the fourth over the
+inverted one, in the capture mode, while the third is looked up.
 
 Each folder ``tests/cases/slice_N/`` holds the reference table of slice N,
-read with ``$readmemh``. The generator uses fixed seeds, and ``--check``
-compares the folders with the model. It refuses a configuration that leaves
-any of the following unexercised in the slice's own vertices: the hue wrap, a
-partial membership in each qualifier unit, a clamp at 0 and at 1023, and a
-later qualifier overriding an earlier one. Each configuration has four fixed
-qualifiers (a soft one across the hue wrap, a hard one with a negative
-coefficient, a luma-only one whose offsets clamp and a saturation-only one
-that maps every component to the luma) and eight random ones drawn as in the
-vector case ``qualifiers``. Disabled qualifiers hold random words, and the
+and its subfolder ``clamp`` the clamp edge table, both read with
+``$readmemh``. The generator uses fixed seeds, and ``--check`` compares the
+folders with the model. For the reference table it refuses a configuration
+that leaves any of the following unexercised in the slice's own vertices: the
+hue wrap, a partial membership in each qualifier unit, a clamp at 0 and at
+1023, and a later qualifier overriding an earlier one. Each reference
+configuration has four fixed qualifiers (a soft one across the hue wrap, a
+hard one with a negative coefficient, a luma-only one whose offsets clamp and
+a saturation-only one that maps every component to the luma) and eight random
+ones drawn as in the vector case ``qualifiers``. Disabled qualifiers hold random words, and the
 unnamed bits of enabled ones are set at random.
+
+The clamp edge table enables qualifiers 8 to 15 only, each with zero radii,
+so that every vertex has full membership, and with an identity matrix and the
+offsets below. Each component therefore runs alone through eight steps.
+
+=========  ====  ================
+qualifier  unit  offsets R, G, B
+=========  ====  ================
+8          0     -1, +1, -1
+9          1     -1, +1, -1
+10         0     +1, -1, +1
+11         1     0, 0, 0
+12         0     +2, -2, +2
+13         1     +1, -1, +1
+14         0     -1, +1, -1
+15         1     0, 0, 0
+=========  ====  ================
+
+A component that starts at 0 or 1023 forms targets of -1, 1, 1022 and 1024
+in both units. The generator refuses the configuration unless, for every row
+of both units and each of these four targets, some vertex of the slice changes
+in the built table when the clamp decision at that target goes the wrong way
+(1 and 1022 clamped to the bound, -1 and 1024 left unclamped and wrapped to
+ten bits). Each of the 24 cases is met by at least 72 vertices of every slice.
 
 ================  ============================================================
 file              contents
@@ -301,13 +330,23 @@ The following is checked in every clock:
 * One buffer is looked up at full rate while the other is rebuilt.
 * ``rst_n`` is asserted at random phases for 1 to 8 clocks, six times while
   lookups stream and once in a random pass of each of the first two tables,
-  which are then rebuilt from pass 0. The outputs must be zero 0.1 ns after
-  the assertion and stay zero until the first new lookup comes out, and the
-  pass cut short must give no ``rb_done``. Lookups stream at full rate across
-  most releases, so that a lookup taken at the first or second edge after
-  release, or one lost at the third, is seen.
+  which are then rebuilt from pass 0. The outputs, ``rb_done`` included, must
+  be zero 0.1 ns after every assertion and stay zero until the first new
+  lookup comes out, and the pass cut short must give no ``rb_done``. Lookups
+  stream at full rate across most releases, so that a lookup taken at the
+  first or second edge after release, or one lost at the third, is seen.
+* The last phase of each stress run enters the capture mode. ``scan_mode``
+  is raised while ``rst_n`` is asserted and lookups of both buffers stream at
+  full rate, and ``rst_n`` is asserted four more times in that mode. A lookup
+  sampled at the first edge after a release must then be taken. The clamp
+  edge table is rebuilt in this mode, and its first attempt is cut by an
+  assertion of ``rst_n`` in the second half of the clock in which the
+  ``rb_done`` of pass 0 or 1 is high, which must clear ``rb_done`` at once.
+  The phase leaves the capture mode again under ``rst_n`` while lookups
+  stream.
 * With ``+clock_gates``, each gated clock of the slice rises at the edges that
-  the specification lists under clock gates and at no other edge. A probe
+  the specification lists under clock gates and at no other edge, and at every
+  edge at which ``scan_mode`` is high every gated clock must rise. A probe
   bound to every ``sg13g2_slgcp_1`` counts the rises of its gate and finds
   the gate by its instance name (``g_buffer[b]``, ``g_unit[u]``). This is the
   one check that knows the RTL. A run with ``+clock_gates`` fails when a gate
@@ -321,16 +360,19 @@ run                        setting
                            reference table rebuilt in the next frame, then two
                            frames of lookups at 400 of 401 clocks. The slice's
                            power is taken from this run.
-``+slice_id=0``            slice 0, first and third table in buffer 0
-``+slice_id=1``            slice 1, first and third table in buffer 1
-``+slice_id=2``            slice 2, first and third table in buffer 0
-``+slice_id=3``            slice 3, first and third table in buffer 1
+``+slice_id=0``            slice 0, first and third table in buffer 0, second
+                           and fourth in buffer 1
+``+slice_id=1``            slice 1, first and third table in buffer 1, second
+                           and fourth in buffer 0
+``+slice_id=2``            slice 2, as slice 0
+``+slice_id=3``            slice 3, as slice 1
 =========================  ===================================================
 
 ``slice_id`` is an input, so the testbench ties it from the plusarg. ``+seed=N``
 (default ``slice_id + 1``) draws the reset phases, the cut passes, the
-inverting qualifier and the random lookups. A run takes 58,000 to 71,000
-clocks and about 0.4 s, and each prints ``FIGURE cycles``.
+inverting qualifier and the random lookups. The workload run takes 70,810
+clocks and the stress runs 79,215 to 90,515, about 0.5 s each, and each prints
+``FIGURE cycles``.
 
 The probe is a ``bind`` into the design, which sign-off's design check refuses
 in the main bench (``bench/inside``). The four stress runs are therefore run
@@ -338,61 +380,77 @@ again with ``+clock_gates`` as an ``[[extra_bench]]`` in the slice's sign-off
 configuration, which counts for coverage and mutants but not at a release.
 Sign-off's gate-level build flattens the netlist into its cells' logic, where
 no ``sg13g2_slgcp_1`` is left to bind to, so the probe runs at RTL only in
-sign-off. The ``+clock_gates`` runs of all four slices were also run once on
-the synthesized and the final netlist as written, with the kit's cell models
-and a random register start, and passed.
+sign-off.
 
 Slice results
 ~~~~~~~~~~~~~
 
 The figures below come from ``signoff run signoff/lut_slice.toml --only
-lock,design,bench,mutants`` and ``--only coverage`` and ``--only gatesim`` of
-the same configuration, with ``-j 4``. The earlier arrangement had the
-top-level testbench as the slice's main bench (instance ``dut.u_slice0``) and
-the slice testbench, without the reference table and the clock gate checks,
-as its extra bench.
-
-====================================  ====================  ====================
-figure                                before                after
-====================================  ====================  ====================
-mutants, all modules, main bench      22 of 30 (73.3%)      27 of 30 (90.0%)
-mutants, all modules, both benches    27 of 30              28 of 30 (93.3%)
-mutants, control logic, main bench    19 of 20 (95.0%)      19 of 20 (95.0%)
-mutants, control logic, both benches  19 of 20              20 of 20 (100%)
-RTL simulation of the main bench      6.8 s                 1.9 s
-====================================  ====================  ====================
+lock,design,bench,coverage,mutants -j 4``, whose mutants are the default
+draw, and from the draws of the same configuration with ``--seed 2`` and
+``--seed 3``. The ``bench`` check passes with 8 of 8 items, and the five runs
+of the main bench take 2.3 s of simulation together. Coverage is 100% of lines
+(395 of 395) and of branches (156 of 156) with the main bench alone. The
+capture phase reaches the scan-mode arm of ``reset_sync``, the one branch that
+the runs missed before it.
 
 The bars are 26 of 30 and 14 of 20 with the main bench alone, and the
-release runs of the slice (run record *Sign-off*) gave the same 90.0% and
-95.0% with the bars applied. The ``bench``
-check passes with 8 of 8 items. Coverage is 100% of lines (395 of 395) and
-99.4% of branches (155 of 156) with the main bench alone. The branch not
-reached is the scan-mode arm of ``reset_sync``. All five runs pass on the
-synthesized and the final netlist, from three random starts and from all ones
-(``gatesim``, 10 of 10 items).
+release runs of the slice (run record *Sign-off*) gave 90.0% and 95.0% with
+the bars applied. Before the slice testbench became the main bench, the top-level testbench caught 22 of 30 and
+19 of 20 of the default draw as the slice's bench. The table gives each draw
+before and after the capture phase, the clamp edge table and the ``rb_done``
+check were added.
 
-=============================================  ================================
-survivor                                       reason
-=============================================  ================================
-clock gate enable of buffer 0 stuck at 1       caught only with
-                                               ``+clock_gates`` (buffer 0
-                                               clocked while idle), so it
-                                               survives the main bench at a
-                                               release
-clock gate enable of qualifier unit 1 stuck    caught only with
-at 1 (control logic)                           ``+clock_gates`` (qualifier
-                                               unit 1 clocked while idle),
-                                               so it survives the main bench
-                                               at a release
-bit 0 of ``29 * B`` in the luma stuck at 0     no color that the slice can
-                                               present to the hue conversion
-                                               reaches it
-luma delay line in the hue conversion without  the line shifts in every clock
-reset                                          and is refilled before the
-                                               first vertex of a pass reads
-                                               it, and no port or specified
-                                               state shows its contents
-=============================================  ================================
+===============================  ==============  ==============  ==============  ==============
+draw                             before, main    before, both    after, main     after, both
+===============================  ==============  ==============  ==============  ==============
+default, all modules             27 of 30        28 of 30        27 of 30        28 of 30
+default, control logic           19 of 20        20 of 20        19 of 20        20 of 20
+``--seed 2``, all modules        27 of 30        29 of 30        28 of 30        30 of 30
+``--seed 2``, control logic      18 of 20        18 of 20        20 of 20        20 of 20
+``--seed 3``, all modules        26 of 30        27 of 30        28 of 30        30 of 30
+``--seed 3``, control logic      20 of 20        20 of 20        20 of 20        20 of 20
+===============================  ==============  ==============  ==============  ==============
+
+"Main" counts the main bench alone, which is what binds at a release, and
+"both" adds the ``+clock_gates`` runs of the extra bench. Every mutant that
+the main bench missed in these draws before the change is listed below with
+its test, or with the reason why no test at the ports can see it. Each number
+is the mutant's number in its draw.
+
+==========================================  ========================================================
+mutant                                      test or reason
+==========================================  ========================================================
+reset input of the scan-mode arm of         capture phase: the slice stays in reset with
+``reset_sync`` stuck at 0 (``--seed 2``     ``scan_mode`` high, so the first lookup after entering
+number 5, ``--seed 3`` number 6)            the mode gives no product
+``scan_mode`` stuck at 0 as the condition   capture phase: the release still waits for the
+of that mux (``--seed 2`` number 98,        synchronizer, so lookups sampled at the first and
+control logic)                              second edge after it are lost
+``rb_done`` without reset (``--seed 2``     every assertion of ``rst_n`` must clear ``rb_done``
+number 109, control logic)                  within 0.1 ns, and one lands in the clock in which
+                                            ``rb_done`` is high
+clamp bound 1023 read as 1021 in unit 1     clamp edge table, whose targets of 1022 in unit 1 are
+(``--seed 3`` number 4)                     clamped to 1023
+test enable of unit 1's clock gate stuck    ``+clock_gates`` in the capture mode. No port shows it,
+at 0 (``--seed 3`` number 8)                because the unit's gate is open at every edge that
+                                            the unit's results depend on.
+clock gate enable of buffer 0 stuck at 1    ``+clock_gates``. No port shows it, because a buffer
+(default number 8)                          register clocked while idle takes a value that no
+                                            product or macro write uses.
+clock gate enable of qualifier unit 1       ``+clock_gates``. No port shows it, because the
+stuck at 1 (default number 97, control      unit's pipeline is refilled at every edge of a pass
+logic)                                      before its output is written.
+bit 0 of ``29 * B`` in the luma stuck at 0  no color that the slice can present to the hue
+(default number 18)                         conversion reaches it, as shown below
+luma delay line in the hue conversion       equivalent at the ports, as argued below
+without reset (default number 24)
+==========================================  ========================================================
+
+The three clock gate mutants are caught by the check of the gated clocks'
+activity that :doc:`specification`, section "Clocks, resets and modes",
+states, in the ``+clock_gates`` runs, which do not count at a release. The default draw therefore stays at 27 of 30 and 19 of
+20 with the main bench alone.
 
 The hue conversion takes its colors only from the grid walker of the rebuild
 control, whose 15-bit register gives each component one of 17 values (``64 i``
@@ -404,16 +462,87 @@ script checks its luma against the reference model and exits non-zero when a
 color needs the bit. Adding the component value 17 with ``--component 17``
 makes it find 8 such colors and fail.
 
-Each new check was seen to fail. The two clock gate mutants (numbers 8 and 97
-of the draw) stop their repeated runs with ``buffer 0 clocked while idle`` and
-``qualifier unit 1 clocked while idle`` at edge 1. Built like sign-off's
-flattened gate-level runs, where the probes cannot bind, the ``+clock_gates``
-runs fail at the first lookup and parameter word with ``not clocked for a
-lookup or pass``. The reference tables catch the hue conversion and qualifier
-mutants that the slice testbench missed without them, when it caught 21 of 30
-and 12 of 20 alone. A shortened ``vertices.hex`` stops the run with ``missing
-or short table files``, and a changed ``enables.hex`` fails
-``gen_slice_tables.py --check``.
+The luma delay line mutant removes the reset of ``luma_delay[1]`` to
+``luma_delay[9]``, the nine stages that carry the luma beside the restoring
+steps of ``hsl_convert`` (stages 3 to 11). ``luma_delay[0]`` and the ``luma``
+output register keep their reset. No port shows the difference, in either
+mode, for the following reasons.
+
+1. The line has no enable and shifts at every edge of ``clk``, in reset too.
+   While ``rst_n`` is asserted, ``luma_delay[0]`` is held at zero, so the
+   mutated line holds old values only in the stages that the zeros have not
+   yet reached.
+2. Let edge ``r`` be the first edge at which the slice's registers are out of
+   reset, which is the third edge after ``rst_n`` rises in the functional mode
+   and the first in the capture mode. At edge ``r + j``, stage ``k`` holds a
+   value written since the reset for every ``k`` up to ``j + 1``. The ``luma``
+   register takes stage 9, so it can differ from the unmutated one only at
+   edges ``r`` to ``r + 8`` and agrees from edge ``r + 9`` on.
+3. Only the qualifier units read ``luma``, each into its ``luma_diff``
+   register. The first ``rb_start`` after a release is sampled at edge ``r``
+   or later, and the pass schedule registers the luma of word 0, half 0 at the
+   twelfth edge after it. Every luma that a vertex uses is therefore taken at
+   edge ``r + 12`` or later, three edges after the line agrees again.
+4. A parameter load at edges ``r`` to ``r + 8`` can clock an old luma into
+   ``luma_diff``. Every membership stage of a unit, its delay line included,
+   is clocked at every edge of a pass from edge 1, so that value has left the
+   unit before the first vertex's membership is formed, and the macro writes
+   take the chain output only at the write slots of the pass schedule.
+5. At a pass start without a reset the two designs are in the same state. The
+   grid walker restarts at edge 0, and the luma of the first vertex reaches
+   the units at edge 12, ten edges after its color entered the line.
+
+Sign-off's proof of equivalence does not settle this mutant, so the draw
+keeps it as a survivor.
+
+Each new check was seen to fail on its mutant. The repeated runs of the draws
+stop with the messages below, and the same checks were run by hand on the
+mutants of the earlier draws with the new testbench.
+
+================================  ==================================================================
+mutant                            first failure
+================================  ==================================================================
+``--seed 2`` 5, ``--seed 3`` 6    ``prod_valid low for the lookup of buffer 0 address 668 weight 90
+                                  sampled at edge 58605`` (``+slice_id=3``), the first lookup
+                                  after ``scan_mode`` rises
+``--seed 2`` 98                   the same message at the same lookup
+``--seed 2`` 109                  ``outputs not cleared by rst_n: rb_done=1`` at the power-up
+                                  assertion, from sign-off's start of all ones. From a start of
+                                  zeros, the same message at edge 66,293 of ``+slice_id=0``, at
+                                  the reset in the clock of ``rb_done``.
+``--seed 3`` 4                    ``lookup of buffer 0 address 68 weight 256 sampled at edge
+                                  88938: products 768 261376 16640, expected 768 261120 16640``
+                                  (``+slice_id=1``)
+``--seed 3`` 8                    ``qualifier unit 1 not clocked with scan_mode high`` at the
+                                  first edge in the capture mode
+default 8                         ``buffer 0 clocked while idle`` at edge 1
+default 97                        ``qualifier unit 1 clocked while idle`` at edge 1
+================================  ==================================================================
+
+A shortened ``clamp/vertices.hex`` stops the run with ``missing or short table
+files``, and the generator refuses a clamp edge configuration whose fourth
+step is changed to offsets of +1, listing the seven cases that no longer reach
+the table. Built like sign-off's flattened gate-level runs, where the probes
+cannot bind, the ``+clock_gates`` runs fail at the first lookup and parameter
+word with ``not clocked for a lookup or pass``. The reference tables catch the
+hue conversion and qualifier mutants that the slice testbench missed without
+them, when it caught 21 of 30 and 12 of 20 alone. A shortened
+``vertices.hex`` stops the run with ``missing or short table files``, and a
+changed ``enables.hex`` fails ``gen_slice_tables.py --check``.
+
+All five runs passed on the synthesized and the final netlist, from three
+random starts and from all ones (``gatesim``, 10 of 10 items), and the
+``+clock_gates`` runs passed once on both netlists as written, with the kit's
+cell models and a random register start. These runs were made before the
+capture phase and the clamp edge table were added, and have not been repeated
+since.
+
+In the four-state simulator of the project's scripts, the lookups of a buffer
+that has not been written give unknown products while ``prod_valid`` is low,
+because a weight of zero does not clear an unknown vertex in a four-state
+product. The run with ``+clock_gates`` of slice 2 fails there at edge 27, as
+it did before the capture phase was added. With the slice run in two states
+from a random start, the same run passes, capture phase included.
 
 ``signoff run`` with ``--release`` and ``--only`` stops with ``a release runs
 every check: drop --only``, so the release bars are seen only in whole
