@@ -188,4 +188,41 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        check-start-state-olivenite_lut_eco`` (random and all-ones starts,
        RTL and netlists bit-exact); run record *Four-state lookups and start
        state*.
+   * - R3-2
+     - The slice's testbench never ran in the capture mode and never checked
+       ``rb_done`` at a reset, so a slice held in reset in the capture mode,
+       a reset synchronizer that is not bypassed there, and ``rb_done`` without
+       a reset all survived (mutant draws with ``--seed 2`` and ``--seed 3``).
+     - low
+     - The interface states that ``rst_n`` clears ``rb_done`` at once and
+       that the slice leaves reset as soon as ``rst_n`` rises in the capture
+       mode. Each stress run of the slice ends in a capture phase with
+       lookups, resets and a rebuild, and every reset must clear every output.
+     - ``+slice_id=0`` to ``+slice_id=3`` of the slice testbench.
+   * - R3-3
+     - No table formed a qualifier target next to the clamp bounds, so a clamp
+       of unit 1 at 1021 instead of 1023 survived (``--seed 3``).
+     - low
+     - A clamp edge table per slice, whose generator refuses it unless the
+       targets -1, 1, 1022 and 1024 change the built table in every row of
+       both units.
+     - The slice testbench's fourth table (``tests/cases/slice_N/clamp``).
+   * - R3-4
+     - A buffer or qualifier unit clock gate held open, and a gate whose test
+       enable is lost, change nothing at the slice's ports, so they survive
+       the main testbench (default draw and ``--seed 3``).
+     - low
+     - None in the design. The ``+clock_gates`` runs check the activity that
+       the specification states, now including every gated clock rising at
+       every edge with ``scan_mode`` high. They run as sign-off's extra bench,
+       which a release does not count.
+     - ``+clock_gates`` runs of the slice testbench.
+   * - R3-5
+     - The luma delay line of the hue conversion without reset, and bit 0 of
+       ``29 * B`` stuck at 0, survive every testbench.
+     - low
+     - None. No port can show either: the line is refilled before the first
+       vertex reads it after every reset, and no grid color needs the bit.
+     - The verification manual's line-by-line argument, and
+       ``model/luma_blue_bit.py`` in ``make check-cases``.
 
