@@ -255,6 +255,14 @@ A repeated access is harmless: a register write repeats the same value, a
 read returns the current value, and a repeated commit rebuilds the same staged
 configuration, because staging stays refused until the first copy has ended.
 
+With ``scan_mode`` high and ``scan_en`` low (the capture mode of
+:doc:`specification`), both resets bypass their synchronizers. The core and
+the slices then leave reset as ``rst_n`` rises, and the ``reg_clk`` domain as
+``reg_rst_n`` rises. The first pixel taken after a core reset is the one
+sampled at the first rising edge of ``clk`` after ``rst_n`` rises. Every clock
+gate is open, and pixels, registers, rebuilds and swaps otherwise behave as in
+the functional mode, with the same latency and rebuild length.
+
 Slice ports
 -----------
 
