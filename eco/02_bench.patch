@@ -89,8 +89,8 @@
  
      // lines carry 40, 39 and 80 bits, so a set top nibble marks an unread entry
      while (pixel_lines < MAX_LINES && pixel_file[pixel_lines][43:40] == 4'h0) pixel_lines++;
-@@ -356,6 +383,10 @@
-                              show_pixel(expected), show_pixel(actual)));
+@@ -368,6 +395,10 @@
+     return scan_mode ? 0 : 2;
    endfunction
  
 +  function automatic logic [1:0] bypass_active_seen();
@@ -100,7 +100,7 @@
    // called after rising edge `cycle`, before the next inputs are applied
    function automatic void observe(int cycle);
      pixel_out_t actual = {pix_out_valid, pix_out_sof, pix_out_eol, pix_out_rgb};
-@@ -363,8 +394,14 @@
+@@ -375,8 +406,14 @@
      flight_t head;
      int source = cycle - (LATENCY - 1);
  
@@ -115,7 +115,7 @@
        last_reset_cycle = cycle;
        in_flight.delete();
        model_bypass = 1'b0;
-@@ -444,6 +481,22 @@
+@@ -456,6 +493,22 @@
      pixels_finished = 1'b1;
    endtask
  
@@ -138,7 +138,7 @@
    // register port requester
    task automatic scramble_request();
      reg_write = 1'($urandom);
-@@ -459,17 +512,24 @@
+@@ -471,17 +524,24 @@
      int waited = 0;
      int hold_left = 0;
      bit acked = 1'b0;
@@ -164,7 +164,7 @@
        waited++;
        if (waited > TRANSFER_TIMEOUT) begin
          result.timed_out = 1'b1;
-@@ -491,6 +551,7 @@
+@@ -503,6 +563,7 @@
          result.data = reg_rdata;
          result.ack_time = $realtime - 2.0 * REG_HALF_PERIOD;
          result.ack_cycle = clk_edges;
@@ -172,7 +172,7 @@
          hold_left = hold_cycles;
        end
        if (acked) begin
-@@ -499,6 +560,10 @@
+@@ -511,6 +572,10 @@
        end
      end
  
@@ -183,7 +183,7 @@
      #(DRIVE_DELAY);
      reg_req = 1'b0;
      scramble_request();
-@@ -526,13 +591,25 @@
+@@ -538,13 +603,25 @@
      data = result.data;
    endtask
  
@@ -210,7 +210,7 @@
    // register operations from regs.hex
    task automatic run_op_file();
      transfer_t result;
-@@ -880,7 +957,7 @@
+@@ -892,7 +969,7 @@
      logic [31:0] value = status.data;
      string where = $sformatf("STATUS 0x%02h read between clk cycles %0d and %0d of the rebuild", value,
                               status.raise_cycle - start, status.ack_cycle - start);
@@ -219,8 +219,8 @@
        report_error({where, ": unexpected bits"});
      if (status.raise_cycle > start + 1 && status.ack_cycle < start + COPY_END && value[1:0] != 2'b11)
        report_error({where, ": copy should be running"});
-@@ -1106,6 +1183,115 @@
-     wait_frame_starts(2);
+@@ -1139,6 +1216,115 @@
+     wait_frame_starts(1);
    endtask
  
 +  // STATUS bit 6 around frame starts, swaps, bypass writes and each reset
@@ -335,7 +335,7 @@
    task automatic finish_run();
      if (!directed) begin
        if (compared_lines != pixel_lines)
-@@ -1114,6 +1300,7 @@
+@@ -1147,6 +1333,7 @@
          report_error($sformatf("ran %0d of %0d register operations", ops_done, op_count));
      end
      $display("%0d valid pixels out, %0d register transfers", out_pixels, transfers);
@@ -343,7 +343,7 @@
      $display("FIGURE cycles %0d", clk_edges);
      if (latency_count > 0) $display("FIGURE latency_cycles %0d", latency_max);
      if (case_name == "workload") begin
-@@ -1145,6 +1332,7 @@
+@@ -1178,6 +1365,7 @@
        run_op_file();
      end else begin
        if (test_name == "reg_reset") test_reg_reset();
@@ -351,7 +351,7 @@
        else test_core_reset();
        traffic_stop = 1'b1;
      end
-@@ -1176,9 +1364,11 @@
+@@ -1209,9 +1397,11 @@
      else if ($value$plusargs("test=%s", test_name)) directed = 1'b1;
      for (int i = 0; i < 32; i++) expected_ring[i] = '0;
      for (int i = 0; i < 8; i++) qualifier_words[i] = '0;

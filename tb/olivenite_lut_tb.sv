@@ -325,6 +325,13 @@ module olivenite_lut_tb;
       end
     end
 
+    // the pixels sampled at the first three edges after a core reset are valid, so the first one taken is seen
+    if (cycle >= core_reset_until && cycle < core_reset_until + 3 && !p.valid) begin
+      p.valid = 1'b1;
+      p.sof = 1'b0;
+      p.eol = 1'b0;
+    end
+
     line_slot++;
     if (line_slot == LINE_PIXELS + LINE_BLANK) begin
       line_slot = 0;
@@ -356,6 +363,11 @@ module olivenite_lut_tb;
                              show_pixel(expected), show_pixel(actual)));
   endfunction
 
+  // clk edges from the release of rst_n to the core leaving reset, none in capture mode
+  function automatic int release_delay();
+    return scan_mode ? 0 : 2;
+  endfunction
+
   // called after rising edge `cycle`, before the next inputs are applied
   function automatic void observe(int cycle);
     pixel_out_t actual = {pix_out_valid, pix_out_sof, pix_out_eol, pix_out_rgb};
@@ -373,7 +385,7 @@ module olivenite_lut_tb;
       model_active_buf = 1'b0;
       model_frame_bypass = 1'b1;
     end
-    taken = last_reset_cycle < cycle - 2;
+    taken = last_reset_cycle < cycle - release_delay();
     if (taken && applied.valid) begin
       in_flight.push_back('{cycle, applied.sof, applied.eol});
       if (first_in_time == 0.0) first_in_time = $realtime - period_ns / 2.0;
@@ -382,7 +394,7 @@ module olivenite_lut_tb;
     // expected outputs
     if (directed) begin
       expected_ring[cycle % 32] = model_pixel(applied, taken, cycle);
-      if (source >= 0 && last_reset_cycle < source - 2)
+      if (source >= 0 && last_reset_cycle < source - release_delay())
         compare_output(actual, expected_ring[source % 32], cycle, "");
       else if (source >= 0)
         compare_output(actual, '0, cycle, " (core reset)");
@@ -575,14 +587,14 @@ module olivenite_lut_tb;
   // register port protocol
   always @(posedge reg_clk) core_reset_age <= rst_n ? 0 : core_reset_age + 1;
 
-  // core leaves reset at the second clk edge after release
+  // core leaves reset at the second clk edge after release, or at the release in capture mode
   always @(posedge reg_clk) reg_edges++;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       release_edges = 0;
     end else if (release_edges < 2) begin
-      release_edges++;
+      release_edges = scan_mode ? 2 : release_edges + 1;
       if (release_edges == 2) core_leave_edge = reg_edges;
     end
   end
@@ -1104,6 +1116,27 @@ module olivenite_lut_tb;
     wait_frame_starts(2);
     build_table(qualifier_words[3], 0);
     wait_frame_starts(2);
+
+    // Capture mode with the clocks running: the resets bypass their synchronizers and every
+    // clock gate is open. scan_mode changes at a falling clk edge, away from any core reset.
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_frame_starts(1);
+    schedule_core_reset(clk_edges + 5, 25);
+    wait_clk_cycle(core_reset_until + 2);
+    @(posedge reg_clk);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset in capture mode");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset in capture mode");
+    wait_frame_starts(1);
+
+    // a table of a new color, built and looked up in capture mode
+    qualifier_words[3] = {5'b00110, 11'h1C4, 4'h9, 12'h000};
+    reg_write_word(ADDR_STAGED + 12'd3, qualifier_words[3]);
+    build_table(qualifier_words[3], 0);
+    wait_frame_starts(2);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_frame_starts(1);
   endtask
 
   task automatic finish_run();
