@@ -109,7 +109,8 @@ run                      covers
 ``+test=core_reset``     rebuild timing against the specification, ``rst_n``
                          at 64 offsets of three kinds of transfer, a request
                          raised during reset, an access in the first cycle
-                         after release, a rebuild cut short by reset
+                         after release, a rebuild cut short by reset, and a
+                         core reset, a rebuild and lookups in capture mode
 =======================  =====================================================
 
 Results
@@ -232,6 +233,207 @@ In four states from X, every lookup after the first swap of the RTL reads X,
 in release 1.1 as well, so the runs that build a table fail there. The cause
 is a multiply by a zero weight, and the routed netlists pass (section "Start
 state and four-state runs" below).
+
+Survivors of the seeded draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws of ``signoff run signoff/olivenite_lut_eco.toml --only mutants``
+with ``--seed 2`` and ``--seed 3`` left the survivors below. Each is answered
+by a run that now catches it or by the reason why no input at the block's
+ports can show it. Numbers are those of the draw's ``mutants/mutants.csv``.
+
+==========  ===========================================  ==========================================
+mutant      change                                       test or reason
+==========  ===========================================  ==========================================
+2 of 2      ``u_slice0.u_convert.luma_delay[6]`` has     equivalent: flushed during every reset
+            no reset
+14 of 2     buffer 1 clock gate enable of ``u_slice2``   equivalent at the ports: clock activity
+            stuck at 1                                   only
+24 of 2     bit 0 of the divisor stuck at 1 in division  no presented color reaches it
+            step 6 of ``u_slice0``                       (``model/hue_divisor_bit.py``)
+26 of 2     bit 3 of ``luma_blue`` (``29 * B``)          no presented color reaches it
+            inverted in ``u_slice3``                     (``model/luma_blue_bit.py``)
+31 of 2     bit 28 of the last word of a pass written    equivalent at the ports: slice address
+            as 1 in ``u_slice2`` buffer 0                1228 is never looked up
+90 of 2     ``u_register_core.access_write`` loaded in   equivalent: read only outside IDLE
+            every IDLE cycle
+93 of 2     ``u_slice3`` reset synchronizer bypassed     equivalent at the ports: released two
+            in the functional mode                       edges early while its inputs are idle
+3 of 3      first stage of ``u_slice0``'s reset          equivalent at the ports: released one
+            synchronizer stuck at 1                      edge early while its inputs are idle
+15 of 3     test enable of ``u_slice1`` qualifier unit   equivalent at the ports: clock activity
+            0's clock gate stuck at 0                    in capture mode only
+16 of 3     ``u_slice3`` held in reset when              caught by ``+test=core_reset``
+            ``scan_mode`` is high
+93 of 3     ``u_sequencer.stage_valid`` has no reset     equivalent: its stale value loads zeros
+                                                         that the next rebuild overwrites
+==========  ===========================================  ==========================================
+
+Capture mode
+^^^^^^^^^^^^
+
+``+test=core_reset`` ends in capture mode (``scan_mode`` = 1, ``scan_en`` = 0)
+with both clocks running at their functional periods, as :doc:`interface`
+states under "Resets". ``scan_mode`` is raised at a falling ``clk`` edge while
+lookups of a built table stream. A core reset of 25 cycles follows in
+mid-traffic, then STATUS and CONTROL are read, a table of a new offset color
+is committed, rebuilt with the rebuild timing checked as in the functional
+mode, swapped and looked up for two frames, and ``scan_mode`` is lowered
+again. The pixel model takes the first pixel after the release at the first
+``clk`` edge in capture mode and at the third in the functional mode. Every
+directed run now drives valid pixels in the three cycles after each core
+reset, so the edge at which the core leaves reset is always seen.
+
+With ``u_slice3`` held in reset, the first lookups after ``scan_mode`` rises
+lose slice 3's products, and the rebuild never ends, because slice 3 sends no
+``rb_done``.
+
+Reasons
+^^^^^^^
+
+A slice's reset released early (93 of seed 2, 3 of seed 3). Let ``rst_n``
+rise before ``clk`` edge e1. The top's core reset synchronizer releases the
+top's registers after e2, so they load from e3 on, and the slice's own
+synchronizer releases the slice after e4, so its registers load from e5 on.
+With its synchronizer bypassed, ``u_slice3`` loads from e3 on, and with the
+first stage stuck at 1, ``u_slice0`` loads from e4 on. The slice inputs
+sampled at e3 and e4 are the top's registers after e2 and e3. The first pixel
+taken is sampled at e3 and reaches the distribution register at e5, so
+``lkp_valid`` is sampled low at e3 to e5, and ``lkp_buffer``, ``lkp_addr`` and
+``lkp_weight`` are still 0. The sequencer's registers are reset and its gated clock is off
+until a commit, which the core can take only after its own request
+synchronizer, so ``rb_start`` and ``rb_param_valid`` are low. With these
+inputs the bank address registers, the lookup multiply, the rebuild control
+and the clock-gated qualifier units keep their reset values at e3 and e4. The
+one exception is the hue conversion, whose quotient bits take 1 from the
+all-zero color of the grid walker's reset state (``0 - 0`` does not borrow).
+They shift out within nine edges and reach only the hue, which is 0 while the
+chroma is 0. The slice's outputs (``prod_*``, ``rb_done``) are therefore the
+same on every edge, and the states are equal again long before the first
+``rb_start``, which comes at least 67 clocks after a commit. Assertion of the
+reset is asynchronous in both. In capture mode the synchronizers are bypassed
+anyway, so neither mutant changes anything there.
+
+``luma_delay[6]`` without reset (2 of seed 2). In the functional mode the
+slice's reset stays asserted for at least four ``clk`` edges (two in each
+synchronizer), and at each of them the stage loads ``luma_delay[5]``, which
+is held at zero. It therefore holds its reset value when the slice leaves
+reset. In capture mode a reset pulse may see no edge, but the line shifts on
+every edge, so an old value leaves it within four edges, while the luma is
+used only by a pass, which starts at least 67 clocks after a commit.
+
+``access_write`` loaded in every IDLE cycle (90 of seed 2). The register core
+leaves IDLE only in a cycle that sees ``request_seen``, where both designs
+load ``hold_write``, and keeps the value through ACCESS, READ and
+ACKNOWLEDGE. Every use is qualified by the state: ``refused``,
+``register_write``, ``core_staged_enable`` and ``core_active_enable`` through
+``accessing`` (state ACCESS), and ``take_register`` by state ACCESS. The only
+unqualified use is the staged table's write pin, and in IDLE the table is
+enabled only by the sequencer, whose priority forces the write pin low
+(``staged_write = ~sequencer_staged_enable & core_staged_write``). The reset
+value is 0 in both.
+
+``stage_valid`` without reset (93 of seed 3). A core reset in the clock after a
+parameter read leaves ``stage_valid`` at 1. The sequencer's clock is gated
+off until the next commit (in capture mode, until the next edge), and at that
+edge ``rb_param_valid`` takes the stale 1 with unit 0, word 0, enable 0 and
+zero data, because ``stage_unit``, ``stage_word``, ``stage_enable``,
+``stage_in_use`` and the state are reset. Qualifier unit 0 of every slice
+then loads zero centres, radii and softness and a clear enable, while no pass
+runs. The rebuild that follows copies the table (66 clocks) and sends all four
+words and the enable of every unit before the ``rb_start`` of pass 0, so the
+stale load is overwritten before any pass reads it.
+
+Buffer 1's clock gate always enabled (14 of seed 2). The first extra edge
+after a lookup or a rebuild access loads the vertex register with zero,
+because the select register is zero by then, where the gated design holds
+the vertex. A lookup reads the vertex register only at its own
+edge 7, after its own edge 6 has loaded it, and the product of an idle cycle
+has weight zero. In a pass after pass 0 the gate is enabled on every edge
+from the first read to the capture of the last half, which covers every edge
+at which the chain takes a half from the vertex register, and pass 0 takes
+the source color instead. The macros see the extra edges with
+``A_MEN`` low and do nothing. Only the clock activity differs, which the
+slice testbench checks with ``+clock_gates``.
+
+The last word of a pass in ``u_slice2`` (31 of seed 2). Buffer 0 of slice 2
+writes vertex bit 14 of slice address 1228 as 1 instead of 0. That half lies
+past the slice's last vertex (``L`` = 4914), and the top sends slice 2 only
+vertex indices up to 4910 (slice address 1227), so no lookup reads it. A
+later pass reads the word, takes the half through the chain and writes it
+again through the same fault, and nothing else depends on it, because every
+half is its own item in the chain and the hue conversion takes its colors
+from the grid walker.
+
+Test enable of a qualifier unit's clock gate stuck at 0 (15 of seed 3). In
+the functional mode ``scan_mode`` is low and nothing changes. In capture mode
+the unit is clocked only while a pass runs or its parameters load, exactly as
+in the functional mode, which gives the same results. The capture phase of
+``+test=core_reset`` builds and looks up a table on this mutant without a
+difference.
+
+Hue conversion (24 and 26 of seed 2). The hue conversion takes its colors only
+from the grid walker, whose components are ``64 i`` for ``i`` = 0 to 15 and
+1023. ``model/hue_divisor_bit.py`` follows the restoring division step by step
+over all 32,768 walker states and finds no color whose hue changes when bit 0
+of the divisor is stuck at 1 in step 6. The bit matters only for an even
+chroma, and then no component is 1023, so chroma ``64 k`` (``k`` at most 15)
+and numerator ``64 a`` are multiples of 64. The fault changes a comparison
+only where the fault-free trial difference is 0 in step 6, 7 or 8, that is
+where ``256 a / k`` ends exactly there with quotient bit 2, 1 or 0 set, which
+needs ``k`` divisible by 2^6. Steps 0 to 3 can be reached (360, 618, 384
+and 192 colors) and steps 4 to 8 cannot. ``model/luma_blue_bit.py`` now also
+inverts bit 3 of ``29 * B``, which adds 8 to the luma sum. The sum plus 128 is
+congruent modulo 64 to one of 0, 13, 22, 29, 35, 42 and 51 for the walker's
+colors, never to 56 or more, so the luma never changes. Neither script can
+therefore place a qualifier edge that the mutant moves a vertex across, and
+no vector case was added. Both exit non-zero when a color changes: with
+``--component 17`` the divisor script finds 6 colors for step 6, and with
+``--component 36`` the luma script finds 12 colors for bit 3.
+
+The slice testbench catches the same faults of the slice when they are
+applied by hand to a copy of ``rtl/``: 93 of seed 2 with ``+slice_id=3``
+(``prod_valid=1 with no lookup taken at edge 3618``), 3 of seed 3 with
+``+slice_id=0`` (``prod_valid=1 with no lookup taken at edge 26368``), 31 of
+seed 2 with ``+slice_id=2`` (``lookup of buffer 0 address 1228 weight 256
+sampled at edge 25728: products 0 4096 0, expected 0 0 0``) and 14 of seed 2
+with ``+slice_id=2 +clock_gates`` (``buffer 1 clocked while idle`` at edge 1;
+the same run without ``+clock_gates`` passes). The slice testbench has no run
+with ``scan_mode`` high, so 15 and 16 of seed 3 are not checked at the slice.
+
+Each new check was seen to fail. The redrawn ``--seed 3`` catches 16 in
+``+test=core_reset`` with ``output after clk cycle 80771: expected valid=1
+sof=1 eol=0 rgb=2acaa83c0, got valid=1 sof=1 eol=0 rgb=37addd4e1``, the first
+output after ``scan_mode`` rises. On a copy of the patched sources whose top
+core reset synchronizer ignores ``scan_mode``, the capture phase fails with
+``output after clk cycle 81044: expected valid=1 sof=0 eol=0 rgb=cab3c3322,
+got valid=0`` and ``pixel taken at clk cycle 81033 came out after 14
+cycles``. With the first stage of that synchronizer stuck at 1, so that the
+core leaves reset one edge early, the valid pixels after the first reset give
+``output after clk cycle 32 (core reset): expected valid=0 ..., got valid=1``.
+
+The draws of the release 1.2 configuration, before and after these changes:
+
+========================  ==================  ==================
+draw                      before              after
+========================  ==================  ==================
+default, all              30 of 30            30 of 30
+default, control          20 of 20            20 of 20
+``--seed 2``, all         25 of 30 (83.3%)    25 of 30 (83.3%)
+``--seed 2``, control     18 of 20            18 of 20
+``--seed 3``, all         27 of 30 (90.0%)    28 of 30 (93.3%)
+``--seed 3``, control     19 of 20            19 of 20
+========================  ==================  ==================
+
+``--seed 2`` stays under the bar of 26 of 30, because none of its five
+survivors over all modules can be seen at the block's ports. The top-level
+testbench cannot check clock activity or macro contents, because sign-off's
+bench may not reach inside the design, so 14 and 31 are caught only by the
+slice testbench. The release is judged on the default draw.
+
+Of the capture-mode behaviour that :doc:`interface` states, only the core
+reset is run. The release of ``reg_rst_n`` in capture mode is taken from the
+RTL and is not run.
 
 Slice testbench
 ---------------
