@@ -435,6 +435,12 @@ Of the capture-mode behaviour that :doc:`interface` states, only the core
 reset is run. The release of ``reg_rst_n`` in capture mode is taken from the
 RTL and is not run.
 
+In the four-state simulator of the project's scripts, ``+test=core_reset``
+of both releases still stops at the first swap (clk cycle 17,771) with X on
+every lookup, before the capture phase. With the design run in two states
+from zero (``--two-state=0`` on ``olivenite_lut``), it passes in both
+releases with 97,459 cycles, as in sign-off's simulator.
+
 Slice testbench
 ---------------
 
