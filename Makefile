@@ -140,12 +140,13 @@ $(addprefix flow-check-,$(LEVELS)): flow-check-%:
 $(addprefix coverage-,$(LEVELS)): coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
 
-# generated test inputs against the model, and the proof that no grid color needs bit 0 of 29 * B
+# generated test inputs against the model, and the proofs that no grid color reaches two hue conversion bits
 .PHONY: check-cases
 check-cases:
 	python3 model/gen_cases.py --check
 	python3 model/gen_slice_tables.py --check
 	python3 model/luma_blue_bit.py
+	python3 model/hue_divisor_bit.py
 
 # the test command of the README, run by CI on a clean clone
 ci:

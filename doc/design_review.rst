@@ -225,4 +225,28 @@ Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
        vertex reads it after every reset, and no grid color needs the bit.
      - The verification manual's line-by-line argument, and
        ``model/luma_blue_bit.py`` in ``make check-cases``.
+   * - R3-6
+     - The top's testbench never ran in the capture mode and did not always
+       drive pixels in the cycles right after a core reset, so a slice held in
+       reset with ``scan_mode`` high survived (``--seed 3``).
+     - low
+     - The interface states when the block leaves reset in the capture mode.
+       ``+test=core_reset`` ends in a capture phase with a reset in
+       mid-traffic and a table built, swapped and looked up, and every
+       directed run drives valid pixels in the three cycles after a reset.
+     - ``+test=core_reset`` of both top testbenches.
+   * - R3-7
+     - Ten survivors of the top's draws with ``--seed 2`` and ``--seed 3``
+       change nothing at the block's ports: slices released one or two edges
+       early, a luma delay stage and ``stage_valid`` without reset,
+       ``access_write`` loaded while idle, a clock gate held open or its test
+       enable lost, a bit written past slice 2's last vertex, and two hue
+       conversion bits that no grid color reaches. ``--seed 2`` therefore
+       stays at 25 of 30, under the bar of 26.
+     - low
+     - None in the design. Each is argued line by line in the verification
+       manual, the hue bits are shown unreachable by script, and the slice
+       testbench catches the slice faults among them.
+     - ``model/luma_blue_bit.py`` and ``model/hue_divisor_bit.py`` in ``make
+       check-cases``, the slice testbench and its ``+clock_gates`` runs.
 

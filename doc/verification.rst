@@ -398,8 +398,11 @@ applied by hand to a copy of ``rtl/``: 93 of seed 2 with ``+slice_id=3``
 seed 2 with ``+slice_id=2`` (``lookup of buffer 0 address 1228 weight 256
 sampled at edge 25728: products 0 4096 0, expected 0 0 0``) and 14 of seed 2
 with ``+slice_id=2 +clock_gates`` (``buffer 1 clocked while idle`` at edge 1;
-the same run without ``+clock_gates`` passes). The slice testbench has no run
-with ``scan_mode`` high, so 15 and 16 of seed 3 are not checked at the slice.
+the same run without ``+clock_gates`` passes). The slice testbench's capture
+phase catches 16 of seed 3, which is 5 and 6 of the slice's own draws, and
+with 15 of seed 3 applied to qualifier unit 0 of a copy, ``+slice_id=1
++clock_gates`` fails with ``qualifier unit 0 not clocked with scan_mode high``
+at edge 66162.
 
 Each new check was seen to fail. The redrawn ``--seed 3`` catches 16 in
 ``+test=core_reset`` with ``output after clk cycle 80771: expected valid=1
