@@ -52,6 +52,19 @@ later change. ``make handoff`` of release 1.2 collects the ECO top from
 ``build/olivenite_lut_eco`` with the unchanged slice, and ``make handoff
 HANDOFF_TOP=olivenite_lut`` collects the release 1.1 top.
 
+Release 1.3
+-----------
+
+Release 1.3 hands off release 1.2's block unchanged: its build (slice run 42,
+top run 42, ECO run 3) gave the same DEF files, and every view is the same.
+It adds to the documents what a chip team meets in simulation. A four-state
+simulation of the RTL shows X on ``pix_out_rgb`` once a table built with a
+disabled, unwritten qualifier is swapped in, the routed netlists do not, and
+no output depends on the power-up state (section "Simulation of the block"
+below). :doc:`interface` now states that a disabled qualifier's words are
+never needed, and when the block and the slices leave reset in the capture
+mode.
+
 Outline
 -------
 
@@ -527,9 +540,11 @@ Simulation of the block
 -----------------------
 
 The hand-off netlists simulate with the kit's cell models and the kit's SRAM
-models, without timing. The block's own testbench was run on the release top
-with the four slices' routed netlists and on its RTL, with every run of the
-release top's design file, from these start states:
+models, without timing. In the release 1.3 build, ``make
+check-start-state-olivenite_lut_eco`` and ``make
+check-four-state-olivenite_lut_eco`` ran the block's own testbench on the
+release top with the four slices' routed netlists and on its RTL, with every
+run of the release top's design file, from these start states:
 
 =============================  ============  ============  ====================
 start                          RTL           netlists      pixels

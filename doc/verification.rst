@@ -117,8 +117,9 @@ Results
 -------
 
 On the RTL all ten runs pass in about 4 s of simulation together (sign-off's
-``bench`` check, 14 of 14 items). Coverage is 100% of lines and 99.7% of
-branches; the branch not reached is the scan-mode arm of ``reset_sync``.
+``bench`` check, 14 of 14 items). Coverage is 100% of lines and of
+branches in the release 1.3 run (99.7% of branches before the capture phase
+of ``+test=core_reset`` reached the scan-mode arm of ``reset_sync``).
 Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic, as
 measured again with ``signoff run signoff/olivenite_lut.toml --only
 lock,design,bench,mutants``. The

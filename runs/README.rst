@@ -54,10 +54,15 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    eco-1, top, ECO, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`eco`
    slice-route-41, slice, finish, +0.209, 0, +0.121/+0.037, "gr 42, 19 after repair", 0, "443,450", :doc:`signoff`
    top-route-41, top, finish, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
-   eco-2, top, ECO, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
+   eco-2, top, ECO, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`eco`
+   slice-route-42, slice, finish, +0.209, 0, +0.121/+0.037, "gr 42, 19 after repair", 0, "443,450", :doc:`signoff`
+   top-route-42, top, finish, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
+   eco-3, top, ECO, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
 
-Slice run 41, top run 41 and ECO run 2 are the clean-checkout build of
-release 1.2, whose slice and top DEF files equal those of runs 40. The ECO
+Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
+release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
+2, the clean-checkout build of release 1.2, whose slice and top DEF files
+equal those of runs 40. The ECO
 runs start from the top's final database and change only wires, so their
 cell area is the top's. ECO run 1 was made in the development build on top
 run 40.

@@ -1,21 +1,22 @@
 Sign-off
 ========
 
-Release 1.2 was signed off from one clean clone of commit 8085bc7, tagged
-``v1.2``, with an empty home folder and the locked limits in reach, so that
+Release 1.3 was signed off from one clean clone of commit 2ecf259, tagged
+``v1.3``, with an empty home folder and the locked limits in reach, so that
 ``lock`` was compared in every configuration. ``make signoff`` ran as
 committed, started once with no variable added, and ended with::
 
   make signoff: every check passed
-  exit 0 after 6254 s
+  exit 0 after 5553 s
 
-It rebuilt the slice and the release 1.1 top from the RTL (slice run 41 and
-top run 41, whose DEF files equal those of slice run 40 and top run 40 of
-release 1.1), wrote their views, applied the patches, made the ECO (ECO run 2,
-the same DEF as ECO run 1 of :doc:`eco`) and its views, and ran sign-off in
-this order. A recorded run is ``signoff run signoff/NAME.toml --record``, and
-a release run is ``signoff run signoff/NAME.toml --release --out
-build/signoff/NAME.release``.
+It rebuilt the slice and the release 1.1 top from the RTL (slice run 42 and
+top run 42), wrote their views, applied the patches, made the ECO (ECO run 3)
+and its views, and ran sign-off in this order. The DEF files of slice run
+42, top run 42 and ECO run 3 equal those of slice run 41, top run 41 and ECO
+run 2 of release 1.2, because release 1.3 changes only testbenches, tests,
+checks and documents. A recorded run is ``signoff run signoff/NAME.toml
+--record``, and a release run is ``signoff run signoff/NAME.toml --release
+--out build/signoff/NAME.release``.
 
 ==========================================  ===========================================
 step                                        verdict
@@ -35,49 +36,50 @@ own checks                                  every one passed (below)
 ==========================================  ===========================================
 
 ``runs/signoff.csv`` is the record that the three ``--record`` runs wrote and
-the release runs compared (``record`` 16, 21 and 21 of 21 items). At the
-release bars the mutants were 27 of 30 and 19 of 20 in the slice, and 30 of 30
-and 20 of 20 at the top, both before and after the ECO. The ECO's release run
-read the slice's release report for its ``levels`` check
-(``build/signoff/lut_slice.release/report.json says PASS``).
+the release runs compared (``record`` 16, 21 and 21 of 21 items). The
+recorded figures equal release 1.2's, so the file did not change. At the
+release bars the mutants were 27 of 30 and 19 of 20 in the slice, and 30 of
+30 and 20 of 20 at the top, both before and after the ECO. Coverage was 100%
+of lines and branches at every level. The ECO's release run read the slice's
+release report for its ``levels`` check.
 
 The ECO's recorded report:
 
 ::
 
-  PASS  lock         1 of 1 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  size         2 of 2 items passed, 2 s
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 1 s
   PASS  design       14 of 14 items passed, 3 s
-  PASS  structure    6 of 6 items passed, 16 s
-  PASS  crossings    7 of 7 items passed, 39 s
-  PASS  antenna      1 of 1 items passed, 115 s
-  PASS  placement    3 of 3 items passed, 131 s
-  PASS  grid         7 of 7 items passed, 134 s
-  PASS  bench        16 of 16 items passed, 166 s
-  PASS  parasitics   3 of 3 items passed, 167 s
-  PASS  slack        48 of 48 items passed, 170 s
-  PASS  electrical   19 of 19 items passed, 170 s
-  PASS  corners      12 of 12 items passed, 172 s
-  PASS  equiv        6 of 6 items passed, 175 s
-  PASS  clocks       16 of 16 items passed, 194 s
-  PASS  constrained  19 of 19 items passed, 194 s
-  PASS  exceptions   3 of 3 items passed, 195 s
-  PASS  sdc          23 of 23 items passed, 200 s
-  PASS  frozen       13 of 13 items passed, 234 s
-  PASS  macros       11 of 11 items passed, 236 s
-  PASS  coverage     3 of 3 items passed, 250 s
-  PASS  gatesim      24 of 24 items passed, 330 s
-  PASS  rtl          6 of 6 items passed, 345 s
-  PASS  routing      6 of 6 items passed, 378 s
-  PASS  power        4 of 4 items passed, 574 s
-  PASS  ir           2 of 2 items passed, 713 s
-  PASS  mutants      2 of 2 items passed, 776 s
-  PASS  lvs          11 of 11 items passed, 811 s
-  PASS  drc          3 of 3 items passed, 1280 s
+  PASS  structure    6 of 6 items passed, 13 s
+  PASS  placement    3 of 3 items passed, 48 s
+  PASS  antenna      1 of 1 items passed, 68 s
+  PASS  grid         7 of 7 items passed, 108 s
+  PASS  crossings    7 of 7 items passed, 112 s
+  PASS  parasitics   3 of 3 items passed, 117 s
+  PASS  electrical   19 of 19 items passed, 120 s
+  PASS  slack        48 of 48 items passed, 120 s
+  PASS  bench        16 of 16 items passed, 121 s
+  PASS  corners      12 of 12 items passed, 123 s
+  PASS  equiv        6 of 6 items passed, 127 s
+  PASS  clocks       16 of 16 items passed, 146 s
+  PASS  constrained  19 of 19 items passed, 146 s
+  PASS  exceptions   3 of 3 items passed, 147 s
+  PASS  sdc          23 of 23 items passed, 148 s
+  PASS  macros       11 of 11 items passed, 158 s
+  PASS  frozen       13 of 13 items passed, 186 s
+  PASS  coverage     3 of 3 items passed, 187 s
+  PASS  gatesim      24 of 24 items passed, 315 s
+  PASS  rtl          6 of 6 items passed, 316 s
+  PASS  power        4 of 4 items passed, 353 s
+  PASS  routing      6 of 6 items passed, 369 s
+  PASS  ir           2 of 2 items passed, 706 s
+  PASS  mutants      2 of 2 items passed, 755 s
+  PASS  lvs          11 of 11 items passed, 788 s
+  PASS  drc          3 of 3 items passed, 1180 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        9 of 9 items passed, 0 s
-  PASS  faults       4 of 4 items passed, 55 s
+  PASS  faults       4 of 4 items passed, 69 s
   N/A   record       19 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS olivenite_lut_eco: 32 passed; not applicable: rebuilt, record
 
@@ -115,7 +117,8 @@ In the same build, after the ECO's recorded run and beside its release run:
 
 * flow checks of both levels, and equivalence of the slice, the release 1.1
   top and the ECO top with their RTL (eqcheck verdict EQUIVALENT for each);
-* ``check-cases``, ``check-reset-x`` (RESET X PASS), and the scan shift
+* ``check-cases`` (with the proofs for bit 0 and bit 3 of ``29 * B`` and for
+  the hue divisor), ``check-reset-x`` (RESET X PASS), and the scan shift
   through every chain of the slice (4 chains, 2,594 flops) and of both tops
   (9 chains, 11,624 flops each);
 * flat timing in func, shift and capture at slow and fast with either top,
@@ -124,12 +127,20 @@ In the same build, after the ECO's recorded run and beside its release run:
 * utilization (62.7% of the whole block), feed points, and the IR sum with
   either top (VDD 0.2503%, VSS 0.2504% against 3%);
 * the spare check of the ECO (62 groups, 3 spares used, 0 faults);
+* the four-state check of the release 1.1 top: 10 of 10 netlist runs from X,
+  1 of 10 RTL runs with 9 listed misses, 10 of 10 RTL runs with the macro
+  words zero;
+* the start-state check of the release top: 48 of 48 RTL runs and 48 of 48
+  netlist runs from random seeds 1 to 3 and all ones, over 11,624 flops (77
+  without reset), 17 latches and 6,272 macro words; and its four-state check:
+  12 of 12 netlist runs from X, 1 of 12 RTL runs with 11 listed misses, 12 of
+  12 RTL runs with the macro words zero;
 * ``make handoff`` of the slice and the ECO top, whose GDS checksums equal
   those that sign-off recorded, and ``make check-handoff``: 36 runs within
   0.010 ns of sign-off and of the project's SDC;
 * ``make check-1024``: no RM_IHPSG13_1P_1024x64 in the kit or under
   ``build/``.
 
-Not run in this build: a second ``make signoff``, and the hand-off of the
-release 1.1 top (``make handoff HANDOFF_TOP=olivenite_lut``), which the
-release 1.1 record covers.
+Not run in this build: a second ``make signoff``, the hand-off of the release
+1.1 top (``make handoff HANDOFF_TOP=olivenite_lut``), which the release 1.1
+record covers, and the start-state check of the release 1.1 top's netlists.

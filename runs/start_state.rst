@@ -125,6 +125,14 @@ misses (``signoff/pending``, ``four_state_rtl_lookups``), checked by ``make
 check-four-state-olivenite_lut_eco`` together with the netlist runs, which
 must pass.
 
+The release 1.3 build (``runs/signoff.rst``) ran both checks again with the
+testbenches of that release, which add a capture phase to
+``+test=core_reset``, and gave the same figures: 48 of 48 RTL and 48 of 48
+netlist runs from random and all-ones starts, 12 of 12 netlist runs from X,
+and 1 of 12 RTL runs from X with 11 listed misses. Its four-state check of
+the release 1.1 top gave 10 of 10 netlist runs and 1 of 10 RTL runs with 9
+listed misses.
+
 Not run: the release 1.1 top (``design.json``) from random starts on its
 netlists, and the slice's own testbench from random starts. Sign-off's
 gate-level check runs every bench from three random starts and all ones on
