@@ -225,10 +225,9 @@ By hand, on a copy of the patched sources, the first of these failed 8 of the
 12 runs and the second 4 of them.
 
 The draws with other seeds leave survivors in logic that release 1.2 does not
-change: 25 of 30 and 18 of 20 with ``--seed 2``, 27 of 30 and 19 of 20 with
-``--seed 3``. They lie in the slices' hue conversion, clock gates and reset
-synchronizers, the slice buffer's write data, the register core's copy of
-``hold_write`` and the sequencer's ``stage_valid`` reset.
+change: 25 of 30 and 18 of 20 with ``--seed 2``, and 28 of 30 and 19 of 20
+with ``--seed 3`` after the capture phase of release 1.3 (27 of 30 before).
+Each is answered below.
 
 In four states from X, every lookup after the first swap of the RTL reads X,
 in release 1.1 as well, so the runs that build a table fail there. The cause
