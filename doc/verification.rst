@@ -441,7 +441,7 @@ RTL and is not run.
 In the four-state simulator of the project's scripts, ``+test=core_reset``
 of both releases still stops at the first swap (clk cycle 17,771) with X on
 every lookup, before the capture phase. With the design run in two states
-from zero (``--two-state=0`` on ``olivenite_lut``), it passes in both
+from zero (the simulator's two-state mode on ``olivenite_lut``), it passes in both
 releases with 97,459 cycles, as in sign-off's simulator.
 
 Slice testbench
@@ -744,9 +744,10 @@ changed ``enables.hex`` fails ``gen_slice_tables.py --check``.
 All five runs passed on the synthesized and the final netlist, from three
 random starts and from all ones (``gatesim``, 10 of 10 items), and the
 ``+clock_gates`` runs passed once on both netlists as written, with the kit's
-cell models and a random register start. These runs were made before the
-capture phase and the clamp edge table were added, and have not been repeated
-since.
+cell models and a random register start. Those runs were made before the
+capture phase and the clamp edge table were added. Sign-off's ``gatesim`` in
+the release 1.3 run passed again with both (10 of 10 items), but the
+``+clock_gates`` runs on the netlists have not been repeated.
 
 In the four-state simulator of the project's scripts, the lookups of a buffer
 that has not been written give unknown products while ``prod_valid`` is low,

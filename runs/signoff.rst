@@ -116,7 +116,7 @@ Own checks
 In the same build, after the ECO's recorded run and beside its release run:
 
 * flow checks of both levels, and equivalence of the slice, the release 1.1
-  top and the ECO top with their RTL (eqcheck verdict EQUIVALENT for each);
+  top and the ECO top with their RTL (the equivalence checker's verdict EQUIVALENT for each);
 * ``check-cases`` (with the proofs for bit 0 and bit 3 of ``29 * B`` and for
   the hue divisor), ``check-reset-x`` (RESET X PASS), and the scan shift
   through every chain of the slice (4 chains, 2,594 flops) and of both tops
