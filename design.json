@@ -67,8 +67,10 @@
       "+case=bypass",
       "+case=qualifiers",
       "+case=core_reset",
+      "+case=bypass_active",
       "+test=reg_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=bypass_active"
     ]
   },
   "spec": "doc/specification.rst",

@@ -924,25 +924,24 @@ BUILDERS = {
     "bypass_active": build_bypass_active,
 }
 
-# cases of each release and their folders under tests/cases
+# cases of each register map and their folders under tests/cases
 RELEASE_CASES = {
-    "1.1": ("", [name for name in BUILDERS if name != "bypass_active"]),
-    "1.2": ("release_1_2", list(BUILDERS)),
+    "1.2": ("", list(BUILDERS)),
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--release", choices=model.RELEASES, action="append",
-                        help="one release's cases only (default: every release)")
+    parser.add_argument("--release", choices=list(RELEASE_CASES), action="append",
+                        help="one register map's cases only (default: every one)")
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("--check", action="store_true",
                         help="compare with the folders instead of writing them")
     arguments = parser.parse_args()
 
     runs = []
-    for release in arguments.release or model.RELEASES:
+    for release in arguments.release or RELEASE_CASES:
         subfolder, names = RELEASE_CASES[release]
         for name in arguments.names or names:
             if name not in names:

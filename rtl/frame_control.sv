@@ -10,6 +10,7 @@ module frame_control (
 
   output logic pixel_buffer,
   output logic pixel_bypass,
+  output logic bypass_active,
   output logic rebuild_start,
 
   output logic active_buf,
@@ -33,6 +34,7 @@ module frame_control (
   // frame_bypass alone would be clear before the first frame start
   assign pixel_buffer = next_active_buf;
   assign pixel_bypass = frame_start ? bypass | ~next_table_valid : frame_bypass | ~table_valid;
+  assign bypass_active = frame_bypass | ~table_valid;
   assign rebuild_start = frame_start & commit_pending & ~rebuild_busy;
 
   // frame start: swap, then bypass, then commit

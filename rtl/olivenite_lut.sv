@@ -56,6 +56,7 @@ module olivenite_lut
   logic [PIXEL_W-1:0]           in_rgb;
   logic                         pixel_buffer;
   logic                         pixel_bypass;
+  logic                         bypass_active;
   logic                         sort_lookup;
   logic [3:0]                   lkp_valid;
   logic [3:0]                   lkp_buffer;
@@ -104,6 +105,7 @@ module olivenite_lut
     .rebuild_done   (rebuild_done),
     .pixel_buffer   (pixel_buffer),
     .pixel_bypass   (pixel_bypass),
+    .bypass_active  (bypass_active),
     .rebuild_start  (rebuild_start),
     .active_buf     (active_buf),
     .table_valid    (table_valid),
@@ -285,6 +287,7 @@ module olivenite_lut
     .swap_pending       (swap_pending),
     .table_valid        (table_valid),
     .active_buf         (active_buf),
+    .bypass_active      (bypass_active),
     .bypass             (bypass),
     .commit_request     (commit_request),
     .copy_enables       (copy_enables),

@@ -17,6 +17,7 @@ module register_core
   input  logic                  swap_pending,
   input  logic                  table_valid,
   input  logic                  active_buf,
+  input  logic                  bypass_active,
   output logic                  bypass,
   output logic                  commit_request,
 
@@ -140,7 +141,7 @@ module register_core
       register_value[0] = bypass;
     end
     if (is_status) begin
-      register_value[5:0] = {stage_error, active_buf, table_valid, swap_pending, rebuild_busy, commit_pending};
+      register_value[6:0] = {bypass_active, stage_error, active_buf, table_valid, swap_pending, rebuild_busy, commit_pending};
     end
     if (is_ident) begin
       register_value = IDENT_VALUE;

@@ -100,3 +100,20 @@ lib = { slow = "build/lut_slice/views/lut_slice_slow.lib", typical = "build/lut_
 [[retimed]]
 registers = ["u_delay.*", "u_product_sum.*"]
 reason = "Synthesis merges lookup flags of the delay line that are equal from reset on and re-encodes the product sum's output registers, so these registers do not pair with the RTL one to one. The equivalence tool proves the netlist equal to the RTL from reset (make equiv-olivenite_lut)."
+
+# faults of STATUS bit 6, planted in the RTL
+[[fault]]
+patch = "tests/faults/bypass_active_frame_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_active_control.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_active_table_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit6_zero.patch"
+fails = "bench"
