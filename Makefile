@@ -25,14 +25,11 @@ help:
 	@echo "  check-floorplan-LEVEL, flow-check-LEVEL, scan-description-LEVEL"
 	@echo "power-sources      feed points of the static drop analysis from both layouts (check-power-sources, check-ir-sum)"
 	@echo "check-handoff      the hand-off SDC read back into a fresh timer"
-	@echo "check-start-state-TOP, check-four-state-TOP   every run of a top from random, all-ones and X starts,"
-	@echo "  RTL and routed netlists (-rtl- or -netlists- for one of them); TOP is olivenite_lut or olivenite_lut_eco"
-	@echo "trace-first-x      first X of each stage in a four-state run of the release top's RTL (TRACE_RUN)"
+	@echo "check-spares       spare groups of both layouts complete and tied"
+	@echo "check-start-state-olivenite_lut, check-four-state-olivenite_lut   every run of the top from random,"
+	@echo "  all-ones and X starts, RTL and routed netlists (-rtl- or -netlists- for one of them)"
+	@echo "trace-first-x      first X of each stage in a four-state run of the top's RTL (TRACE_RUN)"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
-	@echo "                   (release 1.2: the slice and the ECO top from build/olivenite_lut_eco)"
-	@echo "eco-source, synth-olivenite_lut_eco   patched RTL and its netlist"
-	@echo "check-olivenite_lut_eco  every own check of the ECO top: equiv-, check-scan-, check-flat-timing-,"
-	@echo "  check-capture-timing-, check-ir-sum-, check-spares-, check-start-state- and check-four-state-olivenite_lut_eco"
 	@echo "ci                 the test command that CI runs"
 	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -165,28 +162,23 @@ ci:
 	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
 	$(MAKE) check-scan
 	$(MAKE) check-four-state-olivenite_lut check-start-state-rtl-olivenite_lut
-	$(MAKE) eco-source synth-olivenite_lut_eco
-	$(MAKE) check-start-state-rtl-olivenite_lut_eco
-	$(SIGNOFF) run signoff/olivenite_lut_eco.toml --only lock,design,bench --out build/signoff/olivenite_lut_eco.bench
 	$(MAKE) check-1024
 
 # hand-off views of both levels
 -include scripts/handoff.mk
--include eco/eco.mk
--include eco/checks.mk
 
-# Every level and the ECO top from a clean checkout, the whole sign-off of each, its release bars,
-# the own checks and the hand-off. A failure does not stop the rest, and the last line says whether
-# all passed. The top's sign-off reads the slice's report and the ECO stage the top's parasitics, so
-# each level waits for the one before it, and the release bars of a level run beside the recorded
-# run of the next. Failures are collected in a file, because make -n runs every line that names
-# $(MAKE), and the sign-off runs must stay on lines of their own to keep make -n from starting them.
-# The own checks run beside the last release run through CHECK_MAKE, for the same reason.
+# Both levels from a clean checkout, the whole sign-off of each, its release bars, the own checks and
+# the hand-off. A failure does not stop the rest, and the last line says whether all passed. The top's
+# sign-off reads the slice's report, so the top waits for the slice, and the slice's release bars run
+# beside the recorded run of the top. Failures are collected in a file, because make -n runs every line
+# that names $(MAKE), and the sign-off runs must stay on lines of their own to keep make -n from starting
+# them. The own checks run beside the top's release run through CHECK_MAKE, for the same reason.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_NAMES := lut_slice olivenite_lut olivenite_lut_eco
+SIGNOFF_NAMES := lut_slice olivenite_lut
 SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
 	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
-	check-power-sources check-ir-sum check-four-state-olivenite_lut $(ECO_CHECKS) handoff check-handoff check-1024
+	check-power-sources check-ir-sum check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut \
+	handoff check-handoff check-1024
 SIGNOFF_FAILURES := build/signoff.failures
 CHECK_MAKE = $(MAKE)
 signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) > build/signoff/$(1).log 2>&1 \
@@ -199,13 +191,10 @@ signoff:
 	$(MAKE) kit synth-lut_slice synth-olivenite_lut
 	$(MAKE) final-lut_slice views-lut_slice
 	$(MAKE) final-olivenite_lut views-olivenite_lut
-	$(MAKE) eco-source synth-olivenite_lut_eco
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
 	$(call signoff-record,lut_slice)
 	{ $(call signoff-record,olivenite_lut); } & { $(call signoff-release,lut_slice); } & wait
-	$(MAKE) eco-olivenite_lut views-olivenite_lut_eco || echo "ECO stage" >> $(SIGNOFF_FAILURES)
-	{ $(call signoff-record,olivenite_lut_eco); } & { $(call signoff-release,olivenite_lut); } & wait
-	{ $(call signoff-release,olivenite_lut_eco); } & \
+	{ $(call signoff-release,olivenite_lut); } & \
 	{ for check in $(SIGNOFF_CHECKS); do $(CHECK_MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILURES); done; } & wait
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "make signoff: failed: $$(paste -s -d ',' $(SIGNOFF_FAILURES) | sed 's/,/, /g')"; exit 1; \

@@ -41,14 +41,16 @@ set expected [lsort [concat $logic_cells \
   [lrepeat [expr {($low_count + $fanout - 1) / $fanout}] sg13g2_tielo] \
   [lrepeat [expr {($high_count + $fanout - 1) / $fanout}] sg13g2_tiehi]]]
 
-# spares that the change used
+# spares that an ECO used, none unless SPARE_USED lists them
 set used [dict create]
-if {[catch {open $::env(SPARE_USED)} stream]} {
-  fault "can't read $::env(SPARE_USED)"
-  set lines {}
-} else {
-  set lines [split [read $stream] \n]
-  close $stream
+set lines {}
+if {[info exists ::env(SPARE_USED)]} {
+  if {[catch {open $::env(SPARE_USED)} stream]} {
+    fault "can't read $::env(SPARE_USED)"
+  } else {
+    set lines [split [read $stream] \n]
+    close $stream
+  }
 }
 set number 0
 foreach line $lines {
@@ -112,7 +114,7 @@ foreach line $lines {
   }
 }
 
-# every group complete, and every spare that the change left alone tied as placed
+# every group complete, and every spare that no ECO used tied as placed
 set groups [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]

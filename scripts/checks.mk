@@ -226,42 +226,51 @@ start-state = scripts/check_start_state.py --design $(2) --label $(1) --sources 
 	$(call start-words,$(start)),$(5))') $(6)
 
 # A top from random and all-ones starts of every register, latch and macro word, on the RTL and the
-# routed netlists: every pixel must stay exact. Then from X in four states: the routed netlists must
-# pass, and the RTL runs that fail on the qualifier blend's multiply by a zero weight are listed
-# misses (signoff/pending, four_state_rtl_lookups). With every macro word zero from the start, as after
-# software has written every staged word, the RTL runs must pass in four states too.
-# $(1) level, $(2) design file, $(3) RTL, $(4) netlists, $(5) RTL runs listed as four-state misses, $(6) prerequisites
+# routed netlists, and from X in four states: every pixel must stay exact.
+# $(1) level, $(2) design file, $(3) RTL, $(4) netlists
 define start-state-checks
 .PHONY: check-start-state-$(1) check-start-state-rtl-$(1) check-start-state-netlists-$(1) check-four-state-$(1)
 check-start-state-$(1): check-start-state-rtl-$(1) check-start-state-netlists-$(1)
 
-check-start-state-rtl-$(1): $(6)
+check-start-state-rtl-$(1):
 	$$(call start-state,$(1)/rtl,$(2),$(3),$$(START_STATES),rtl)
 
-check-start-state-netlists-$(1): $(6)
+check-start-state-netlists-$(1):
 	mkdir -p $$(CHECK_DIR)/start_state
 	python3 scripts/count_start_state.py --netlist $(4) > $$(CHECK_DIR)/start_state/$(1).count
 	cat $$(CHECK_DIR)/start_state/$(1).count
 	$$(call start-state,$(1)/netlists,$(2),$(4),$$(START_STATES),cells)
 
-check-four-state-$(1): $(6)
+check-four-state-$(1):
 	$$(call start-state,$(1)/netlists_x,$(2),$(4),x,cells)
-	$$(call start-state,$(1)/rtl_x,$(2),$(3),x,rtl,--expect-fail $$(addsuffix @x,$(5)))
-	$$(call start-state,$(1)/rtl_x_zero_words,$(2),$(3) tb/macro_start_state.sv,x,rtl,--plusargs +start_words=zeros)
+	$$(call start-state,$(1)/rtl_x,$(2),$(3),x,rtl)
 endef
 
-FOUR_STATE_RTL_MISSES := case=workload case=tetra case=commit3 case=staging case=registers case=bypass \
-	case=qualifiers case=core_reset test=core_reset
 $(eval $(call start-state-checks,olivenite_lut,$(CHECK_DESIGN_olivenite_lut),$(RTL_olivenite_lut),\
-	$(LAYOUT_lut_slice)/final.v $(LAYOUT_olivenite_lut)/final.v,$(FOUR_STATE_RTL_MISSES)))
+	$(LAYOUT_lut_slice)/final.v $(LAYOUT_olivenite_lut)/final.v))
 
-# first unknown value of each stage in a four-state run of the release top's RTL (TRACE_RUN)
+# first unknown value of each stage in a four-state run of the top's RTL (TRACE_RUN)
 TRACE_RUN ?= +test=core_reset
 .PHONY: trace-first-x
-trace-first-x: eco-source
+trace-first-x:
 	mkdir -p $(CHECK_DIR)/trace
-	printf '%s\n' $(RTL_olivenite_lut_eco) $(CHECK_MODELS) $(ECO_SRC)/tb/olivenite_lut_tb.sv tb/first_x_trace.sv \
+	printf '%s\n' $(RTL_olivenite_lut) $(CHECK_MODELS) tb/olivenite_lut_tb.sv tb/first_x_trace.sv \
 	  > $(CHECK_DIR)/trace/files.f
 	$(call simulate-start,$(CHECK_DIR)/trace/files.f,olivenite_lut_tb --top first_x_trace,x,olivenite_lut,$(TRACE_RUN),rtl) \
 	  > $(CHECK_DIR)/trace/trace.log 2>&1 || true
 	grep -E '^(first X|X parameter|ERROR|BENCH)' $(CHECK_DIR)/trace/trace.log | head -n 20
+
+# spare groups of both layouts complete and tied, with the settings of each level's config.mk
+.PHONY: check-spares
+spare-check = SPARE_DEF=$(LAYOUT_$(1))/final.def SPARE_LEFS="$(CHECK_LEFS_$(1))" \
+	$(MAKE) -s --no-print-directory -f flow/$(1)/config.mk \
+	--eval 'spares: ; @$(PNR_EXE) -exit -no_init scripts/check_spares.tcl' spares \
+	> $(CHECK_DIR)/spares/$(1).log 2>&1 \
+	|| { grep '^spare check' $(CHECK_DIR)/spares/$(1).log | head -n 20; \
+	grep -q '^spare check' $(CHECK_DIR)/spares/$(1).log || tail -n 5 $(CHECK_DIR)/spares/$(1).log; exit 1; }; \
+	tail -n 1 $(CHECK_DIR)/spares/$(1).log
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)/spares
+	@$(call spare-check,lut_slice)
+	@$(call spare-check,olivenite_lut)
