@@ -43,14 +43,15 @@ module lookup_multiply
     end
   end
 
-  // edge 7, stored 1023 stands for 1024
+  // Edge 7, stored 1023 stands for 1024. A zero weight selects zero, so that an idle cycle's
+  // product stays known in four-state simulation when the vertex comes from a buffer never written.
   assign vertex = buffer[2] ? vertex1 : vertex0;
 
   for (genvar c = 0; c < 3; c++) begin : g_product
     logic [VCOMP_W-1:0] component;
 
     assign component = vertex[c*VCOMP_W +: VCOMP_W];
-    assign product_next[c] = (component == 10'd1023) ? {weight[2], 10'd0} : PRODUCT_W'(component) * PRODUCT_W'(weight[2]);
+    assign product_next[c] = (weight[2] == '0) ? '0 : (component == 10'd1023) ? {weight[2], 10'd0} : PRODUCT_W'(component) * PRODUCT_W'(weight[2]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

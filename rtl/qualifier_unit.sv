@@ -268,8 +268,10 @@ module qualifier_unit
       end
     end
 
-    // blend, keeping product bits 17:7 because the lower ones never carry past the rounding bit
-    assign blend_next[i] = 19'($signed({1'b0, weight})) * 19'(step[i]);
+    // Blend, keeping product bits 17:7 because the lower ones never carry past the rounding bit.
+    // A zero weight selects zero: a four-state multiply gives X for an unknown step even at zero
+    // weight, and a disabled qualifier whose words were never written has such a step.
+    assign blend_next[i] = (weight == 9'd0) ? 19'sd0 : 19'($signed({1'b0, weight})) * 19'(step[i]);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
