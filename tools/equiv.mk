@@ -72,3 +72,25 @@ endef
 .PHONY: $(addprefix equiv-,$(EQUIV_LEVELS))
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 	$(equiv-recipe)
+
+# A level's synthesized netlist against that of an earlier release (EQUIV_GOLDEN=FILE), register by
+# register, with macros and slices compared at their pins. It shows that a change of the RTL left the
+# function of the level as it was.
+EQUIV_BOX_VIEWS_olivenite_lut = build/lut_slice/views/lut_slice_slow.lib
+equiv-release-%: folder = $(or $(realpath build),$(error build is missing))/equiv/release_$*
+equiv-release-%: liberty = $(realpath $(KIT_DIR))/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(EQUIV_MACROS_$*),$(realpath $(KIT_DIR))/sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(realpath $(EQUIV_BOX_VIEWS_$*))
+
+.PHONY: $(addprefix equiv-release-,$(EQUIV_LEVELS))
+$(addprefix equiv-release-,$(EQUIV_LEVELS)): equiv-release-%: build/%/synth.v
+	@test -f "$(EQUIV_GOLDEN)" || { echo "equiv-release-$*: EQUIV_GOLDEN names no netlist"; exit 1; }
+	rm -rf $(folder) && mkdir -p $(folder)/in
+	cp $(EQUIV_GOLDEN) $(folder)/in/golden.v
+	cp build/$*/synth.v $(folder)/in/candidate.v
+	@cd $(folder) && $(EQUIV) in/golden.v in/candidate.v --top $* $(foreach file,$(liberty),--lib $(file)) \
+	  --paired $(foreach clock,$(EQUIV_CLOCKS_$*),--clock $(clock)) --threads $(EQUIV_THREADS) \
+	  --wall $(EQUIV_BUDGET_S) --report report.json > run.log 2>&1; status=$$?; \
+	grep -E 'EQUIVALENT|first difference' run.log || tail -n 20 run.log; \
+	echo "equiv-release-$*: exit $$status"; \
+	test $$status -eq 0
