@@ -7,63 +7,16 @@ table macros, and each slice holds six RM_IHPSG13_1P_256x64_c2_bm_bist buffer
 macros, so the block contains 26 SRAM macros and no RM_IHPSG13_1P_1024x64.
 Pixels enter on the west edge and leave on the east edge, the register port
 sits on the north edge and the scan ports on the south edge. Function and
-registers are defined in :doc:`specification` and :doc:`interface`.
+registers are defined in ``doc/specification.rst`` and ``doc/interface.rst``.
 
 Unless a line says otherwise, figures come from the release 1.1 build, a
 clean checkout of commit dff35d9 (slice run 40, top run 40). Pin positions,
 chain lengths and cell counts were read from its routed layouts, and clock
-latencies from its final netlists and views. Release 1.2 changes only what
-the next section lists, and the figures of release 1.1 hold for it too.
-
-Release 1.2
------------
-
-Release 1.2 adds STATUS bit 6, ``bypass_active`` (:doc:`interface`, section
-"Bypass in effect"). It is a metal-only change of the release 1.1 top, wired
-from three of its spare cells (run record *Release 1.2 ECO*). The slice is
-the release 1.1 slice, and its GDS, LEF, Liberty, netlist and SPEF are the
-same files.
-
-=====================  ========================================================
-view of the top        change from release 1.1
-=====================  ========================================================
-registers              STATUS bit 6 reads the bypass in effect, where release
-                       1.1 read 0. Every other register and port is unchanged.
-cells and placement    none: no cell added, removed, moved or resized
-GDS layers             Metal1 to Metal4 and Via1 to Via3, only within x = 104
-                       to 212 um and y = 1267 to 1573 um (the register core
-                       in the west strip). Via4, Metal5, TopVia1, TopMetal1,
-                       TopVia2 and TopMetal2 are as released, the supply
-                       straps among them.
-LEF                    the same file, byte for byte
-netlist                spare_g04_inv_8, spare_g04_o21ai_1 and
-                       spare_g04_nand2_1 are wired into the register core;
-                       the inverter ``_03895_`` is left with its output open
-                       and its input tied low
-SPEF                   15 nets rerouted, two of them new
-Liberty                the same arcs, with figures that differ by at most
-                       6 ps at slow, 4 ps at typical and 3 ps at fast
-scan                   the same chains, in the same order
-=====================  ========================================================
-
-The group g04 at (129 to 150, 1291) um has no inv_8, o21ai or nand2 left.
-Every other group is complete, so 61 groups of the top remain whole for a
-later change. ``make handoff`` of release 1.2 collects the ECO top from
-``build/olivenite_lut_eco`` with the unchanged slice, and ``make handoff
-HANDOFF_TOP=olivenite_lut`` collects the release 1.1 top.
-
-Release 1.3
------------
-
-Release 1.3 hands off release 1.2's block unchanged: its build (slice run 42,
-top run 42, ECO run 3) gave the same DEF files, and every view is the same.
-It adds to the documents what a chip team meets in simulation. A four-state
-simulation of the RTL shows X on ``pix_out_rgb`` once a table built with a
-disabled, unwritten qualifier is swapped in, the routed netlists do not, and
-no output depends on the power-up state (section "Simulation of the block"
-below). :doc:`interface` now states that a disabled qualifier's words are
-never needed, and when the block and the slices leave reset in the capture
-mode.
+latencies from its final netlists and views. Releases 1.2 and 1.3 hand off
+these layouts with the change that section `Release notes`_ lists. Release
+1.4 lays both levels out again with the same floorplan, constraints and flow
+settings, so figures of this kind are read again from its release run
+(PENDING).
 
 Outline
 -------
@@ -385,7 +338,7 @@ its own domain, so it may come at any time relative to the clock. The wire
 from each reset pin to its first synchronizer stage is bounded to 6.666 ns,
 counted from the pin without clock latency, and has no hold check. The
 outcome of each reset alone and during a transfer is stated in
-:doc:`interface`.
+``doc/interface.rst``.
 
 The chip must guarantee the following:
 
@@ -540,42 +493,41 @@ Simulation of the block
 -----------------------
 
 The hand-off netlists simulate with the kit's cell models and the kit's SRAM
-models, without timing. In the release 1.3 build, ``make
-check-start-state-olivenite_lut_eco`` and ``make
-check-four-state-olivenite_lut_eco`` ran the block's own testbench on the
-release top with the four slices' routed netlists and on its RTL, with every
-run of the release top's design file, from these start states:
+models, without timing. ``make check-start-state-olivenite_lut`` and ``make
+check-four-state-olivenite_lut`` run the block's own testbench with each of
+the 12 runs of ``design.json``, on the RTL and on the routed top with the
+four slices' routed netlists, from these start states:
 
-=============================  ============  ============  ====================
-start                          RTL           netlists      pixels
-=============================  ============  ============  ====================
-X, four states                 1 of 12 pass  12 of 12      RTL: X after the
-                                             pass          first swap
-every register, latch and      48 of 48      48 of 48      exact
-macro word random (three       pass          pass
-seeds) or all ones
-X, with every macro word zero  12 of 12      not run       exact
-                               pass
-=============================  ============  ============  ====================
+==============================================  =========  =========
+start                                           RTL        netlists
+==============================================  =========  =========
+X, four states                                  PENDING    PENDING
+every register, latch and macro word random     PENDING    PENDING
+(three seeds) or all ones
+==============================================  =========  =========
 
-A four-state gate-level simulation of the block therefore shows no unknown
-value on a pixel output after ``rst_n``, whatever the macros hold, and the
-outputs do not depend on the power-up state of any register or macro word.
+Each run must be bit-exact against the model, and either check fails on a
+single run that is not. A release build that passes both therefore shows
+that a four-state simulation of the block, RTL or gate level, gives no
+unknown value on a pixel output after ``rst_n``, whatever the macros hold,
+and that no output depends on the power-up state of any register or macro
+word.
 
-A four-state simulation of the RTL does show X on ``pix_out_rgb`` once a
-table is swapped in that was built with a disabled qualifier whose words were
-never written after power-up. The X starts in the blend of the qualifier unit
-(``blend_next``, the product of the membership weight and the step toward the
-corrected color). A disabled qualifier has a weight of zero, but its step is
-unknown because its matrix and offset come from unwritten macro words, and
-the simulator's multiply returns X when any operand bit is X. The netlist
-forms that product from AND gates with a zero input, so it gives zero, as the
-silicon does. A chip-level RTL simulation avoids the X by writing all 64
-staged words once after power-up (zeros for the qualifiers that stay
-disabled) before the first commit, as the last row shows with every word
-zero from the start. The silicon does not need those writes (:doc:`interface`,
-section "Qualifier registers"). The runs and the trace of the X are in the run
-record *Four-state lookups and start state*.
+Up to release 1.3, a four-state simulation of the RTL showed X on
+``pix_out_rgb`` once a table was swapped in that had been built with a
+disabled qualifier whose words were never written after power-up. The
+qualifier blend multiplied the zero weight of that qualifier by its unknown
+step, and the simulator's multiply returns X when any operand bit is X. The
+netlists and the silicon give zero there. Release 1.4 selects a zero product
+for a zero weight in the qualifier blend and in the lookup multiply, whose
+idle cycles read vertices of a buffer that was never written. The function is
+unchanged, and the RTL now simulates from X as the netlists do. A chip-level
+RTL simulation therefore needs no writes of the staged qualifier words before
+the first commit, which earlier releases' RTL needed to avoid the X. As
+before, the silicon never needs the words of a disabled qualifier
+(``doc/interface.rst``, section "Qualifier registers"). The trace of the X in
+the release 1.2 RTL is in the run record *Four-state lookups and start
+state*.
 
 Hand-off
 --------
@@ -741,7 +693,9 @@ own ``spare_g07_nand2_1``). The counts below were read from the final
 DEFs of slice run 40 and top run 40 and match the ``spares:`` lines of their
 flow logs (44 groups of 15 cells in the slice, 62 at the top), and both
 layouts passed sign-off with them. Slice run 29 and top run 30 had the same
-counts (run record *Spare cells*).
+counts (run record *Spare cells*). Release 1.4 places the groups again in its
+new layouts, and ``make check-spares`` holds every group of both levels
+complete and tied as placed. Its counts are PENDING.
 
 ==================  ==========  ==========  ===========
 cell                each slice  top         whole block
@@ -771,10 +725,11 @@ section *Floorplan*, *Spare cells*).
 
 To use a spare, its input is moved from the tie net to the new net and its
 output is connected, in metal only. The database refuses to reconnect a
-dont_touch cell or net, so the ECO script clears dont_touch on the spare and
-on its tie net first. The instances and their places are
-found by name in the final DEF of each level or in its database (a search for
-``spare_g`` lists them), and each group's cells sit side by side in one row.
+dont_touch cell or net, so a change script must clear dont_touch on the spare
+and on its tie net first, as the change of release 1.2 did (run record
+*Release 1.2 ECO*). The instances and their places are found by name in the
+final DEF of each level or in its database (a search for ``spare_g`` lists
+them), and each group's cells sit side by side in one row.
 
 Derived kit
 -----------
@@ -813,12 +768,13 @@ The items below are not signed off. Each figure names its source.
      - figure
      - source
    * - slice global route (review item DR-02)
-     - 42 tracks over the router's derated capacity at the end of the first
-       global route, 36 of them on TopMetal1, and 19 after repair, the same as
-       slice run 29 with the spare cells in place (32 and 12 before them).
-       Detailed routing is clean.
-     - slice run 40, ``signoff/pending``, run records *Slice closure* and
-       *Spare cells*
+     - PENDING tracks over the router's derated capacity at the end of the
+       first global route and PENDING after repair. Slice runs 40 to 42 gave
+       42, 36 of them on TopMetal1, and 19 after repair, the same as slice
+       run 29 with the spare cells in place (32 and 12 before them).
+       Detailed routing was clean in each.
+     - slice run PENDING, ``signoff/pending``, run records *Slice closure*
+       and *Spare cells*
    * - density rules and macro interiors
      - not checked
      - whole sign-off
@@ -833,3 +789,155 @@ The items below are not signed off. Each figure names its source.
      - copied, not checked against the layout, beyond the checksums of the
        slice's views that the top's sign-off recorded
      - ``make check-handoff``
+
+Release notes
+-------------
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is tagged ``v1.4`` on commit PENDING, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run PENDING, top
+run PENDING).
+
+Release 1.4 builds the block from one RTL again. STATUS bit 6, which release
+1.2 added as a metal-only change of the routed release 1.1 top, is now in
+``rtl/`` and in the top's testbench, exactly as release 1.2's patches made
+them, and both levels are laid out again from the RTL with the same
+floorplan, constraints and flow settings. For a chip team this means:
+
+* Every hand-off file of both levels is new: GDS, DEF, database, LEF,
+  Liberty, netlist, SPEF, scan description and the SDC of each mode and
+  corner. The slice's views change as well as the top's. Pin positions,
+  clock latencies, chain lengths and the reference pins of the hand-off SDC
+  must be taken from the new views (PENDING).
+* The register map is release 1.2's, STATUS bit 6 (``bypass_active``)
+  included. The ports, the outline and the latency of 12 clocks do not
+  change.
+* Both levels keep their spare groups. The change of release 1.2 used three
+  of the top's spares in group g04. The new layout places every group anew,
+  so all of them are free again (counts PENDING).
+* A four-state simulation of the RTL no longer shows X after the first swap,
+  because the qualifier blend and the lookup multiply select a zero product
+  for a zero weight (section `Simulation of the block`_). The writes of all
+  64 staged words that an RTL simulation of an earlier release needed can be
+  left out. The function is unchanged: the equivalence checker proves the
+  slice's synthesized netlist equal to release 1.3's, and the top's equal to
+  release 1.3's patched top (``make equiv-release-LEVEL``).
+* ``make handoff`` collects the slice and the top from ``build/lut_slice``
+  and ``build/olivenite_lut``. The ECO stage, its patches and its sign-off
+  configuration ``olivenite_lut_eco`` have left the main line, and tag
+  ``v1.3`` still builds them.
+
+The main figures of the release run are PENDING.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is tagged ``v1.3`` on commit 2ecf259. One clean checkout ran
+``make signoff`` as committed, which gave SIGNOFF PASS and passed
+``--release`` for ``lut_slice``, ``olivenite_lut`` and ``olivenite_lut_eco``
+with ``lock`` compared, and passed every own check after 93 minutes (run
+record *Sign-off*). Its build (slice run 42, top run 42, ECO run 3) gave the
+same DEF files as release 1.2's, so it hands off release 1.2's block
+unchanged.
+
+Release 1.3 changed tests, checks and documents only:
+
+* It traced the X that a four-state simulation of the RTL showed on
+  ``pix_out_rgb`` after the first swap to the qualifier blend (run record
+  *Four-state lookups and start state*). In its build the routed netlists
+  passed all 12 runs from X and the RTL 1 of 12, and every run was
+  bit-exact from three random starts and from all ones, 48 of 48 on the RTL
+  and on the netlists. An RTL simulation avoided the X by writing all 64
+  staged words once after power-up, before the first commit.
+* ``doc/interface.rst`` states that a disabled qualifier's words are never
+  needed, and when the block and a slice leave reset in the capture mode.
+* Both testbenches run the capture mode, and every survivor of sign-off's
+  default mutant draw and of the draws with ``--seed 2`` and ``--seed 3`` at
+  both levels has a test or a written reason (``doc/verification.rst``).
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is tagged ``v1.2`` on commit 8085bc7. One clean checkout ran
+``make signoff`` as committed. It rebuilt the slice and the release 1.1 top
+(slice run 41, top run 41, the same DEF files as runs 40), made the ECO top
+(ECO run 2), gave SIGNOFF PASS and passed ``--release`` for all three with
+``lock`` compared, and passed every own check after 104 minutes.
+
+Release 1.2 added STATUS bit 6, ``bypass_active`` (``doc/interface.rst``,
+section "Bypass in effect"), as a metal-only change of the release 1.1 top,
+wired from three of its spare cells (run record *Release 1.2 ECO*). The RTL
+stayed release 1.1's, and the change was kept as patches that the build
+applied to a copy. The ECO top was signed off with a configuration of its own
+that froze cells, placement, clock tree, pins, outline and every layer from
+Via4 up, and planted four faults of the new logic. The slice was the release
+1.1 slice, and its GDS, LEF, Liberty, netlist and SPEF were the same files.
+
+=====================  ========================================================
+view of the top        change from release 1.1
+=====================  ========================================================
+registers              STATUS bit 6 reads the bypass in effect, where release
+                       1.1 read 0. Every other register and port is unchanged.
+cells and placement    none: no cell added, removed, moved or resized
+GDS layers             Metal1 to Metal4 and Via1 to Via3, only within x = 104
+                       to 212 um and y = 1267 to 1573 um (the register core
+                       in the west strip). Via4, Metal5, TopVia1, TopMetal1,
+                       TopVia2 and TopMetal2 are as released, the supply
+                       straps among them.
+LEF                    the same file, byte for byte
+netlist                spare_g04_inv_8, spare_g04_o21ai_1 and
+                       spare_g04_nand2_1 are wired into the register core;
+                       the inverter ``_03895_`` is left with its output open
+                       and its input tied low
+SPEF                   15 nets rerouted, two of them new
+Liberty                the same arcs, with figures that differ by at most
+                       6 ps at slow, 4 ps at typical and 3 ps at fast
+scan                   the same chains, in the same order
+=====================  ========================================================
+
+The group g04 at (129 to 150, 1291) um was left with no inv_8, o21ai or nand2,
+and the other 61 groups of the top stayed whole. At ``v1.2`` and ``v1.3``,
+``make handoff`` collects the ECO top from ``build/olivenite_lut_eco`` with
+the unchanged slice, and ``make handoff HANDOFF_TOP=olivenite_lut`` collects
+the release 1.1 top.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is tagged ``v1.1`` on commit dff35d9. One clean checkout rebuilt
+both levels with ``make signoff`` (slice run 40, top run 40), gave SIGNOFF
+PASS at both levels with ``lock`` compared and passed ``--release`` at both.
+Its sign-off runs were started by hand in the same build, after the sign-off
+step of ``make signoff`` had been given an option that sign-off refuses (run
+record *Sign-off* at ``v1.1``).
+
+Release 1.1 kept the RTL, the testbenches and the locked limits of release
+1.0, and changed the layouts and the hand-off:
+
+* The views and the hand-off SPEF are extracted as sign-off extracts them,
+  and the hand-off has one SDC for each mode and corner. A fresh timer reads
+  every level, mode and corner within 0.010 ns of sign-off.
+* ``make handoff`` only collects what sign-off judged, and checks each GDS
+  against the checksum in sign-off's report.
+* The capture mode has its own SDC and is timed at both levels and flat.
+  Each level's chains are handed off in a scan description, which ``make
+  check-scan`` shifts through.
+* Both levels carry groups of spare cells for metal-only changes, within
+  150 um of every row.
+* The top's clock tree is held to 0.2 ns of skew, its hold is repaired
+  0.25 ns past zero, and its estimates take the technology LEF's cut
+  resistances.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is tagged ``v1.0`` on commit cde6026. On one clean checkout,
+``make signoff`` rebuilt both levels from the RTL (slice run 28, top run 28),
+gave SIGNOFF PASS for both, passed every own check and built the hand-off,
+and ``--release`` passed at both levels. Its hand-off views and SPEF were
+extracted with the flow's cut resistances, a tenth of the technology LEF's,
+so a chip team's timer read the top's reset recovery path 0.145 ns better
+than sign-off did (run record *Hand-off views*). Release 1.1 removed that
+difference.
