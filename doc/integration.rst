@@ -643,10 +643,11 @@ The reference register that a hand-off SDC names is the one nearest the mean
 clock arrival in the session that wrote it. At the top, four of the six
 (clock and corner) differ from the register that sign-off's own session
 picked, because several registers lie within a picosecond of the mean, and
-the slack still agrees as above. At the fast corner the top's ``clk``
-reference is a spare flop (``spare_g22_sdfrbpq_1``). A metal-only change that
-uses that spare must keep its clock pin on ``clk`` where it is, or the SDC of
-that corner must be written again.
+the slack still agrees as above. At the fast corner the release 1.1 top's
+``clk`` reference is a spare flop (``spare_g22_sdfrbpq_1``). A metal-only
+change that uses a spare flop named as a reference must keep its clock pin on
+``clk`` where it is, or the SDC of that corner must be written again. The
+references of release 1.4's hand-off are PENDING.
 
 Antenna protection
 ------------------
