@@ -13,6 +13,15 @@ that run does not exist yet.
 Bench runs are the plusargs of ``tb/olivenite_lut_tb.sv`` listed in
 ``design.json``. Layout runs are recorded in ``runs/``.
 
+Release 1.4 closes R3-1 with a change of the design. The qualifier blend and
+the lookup multiply select a zero product for a zero weight, so the RTL
+simulates from X as the netlists do, and the function is proved unchanged
+against release 1.3's synthesized netlists. The checks that the row names
+ran on the ECO top of releases 1.2 and 1.3. On the one top of release 1.4
+they are ``make check-four-state-olivenite_lut``, which now fails on any run
+from X that is not bit-exact, on the RTL as on the netlists, and ``make
+check-start-state-olivenite_lut``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
