@@ -13,7 +13,7 @@ clock.
 This document defines the function bit-exactly. The reference model in
 ``model/`` follows it, and every disagreement between the two is a fault of
 one of them. Ports, registers and the rules for requests that meet on one
-resource are in :doc:`interface`.
+resource are in ``doc/interface.rst``.
 
 Numbers
 -------
@@ -194,7 +194,7 @@ Qualifier
 ~~~~~~~~~
 
 A qualifier has the fields below (their register layout is in
-:doc:`interface`).
+``doc/interface.rst``).
 
 =========  =====  ========  =============================================
 field      bits   kind      meaning
@@ -381,7 +381,7 @@ register port's request crossing needs ``clk`` to be at least as fast as
 domain. Both are active low, asserted asynchronously and released through a
 synchronizer in their own domain (``reset_sync``). Each slice retimes the
 top's synchronized core reset with its own synchronizer. The outcome of each
-reset alone is stated in :doc:`interface`.
+reset alone is stated in ``doc/interface.rst``.
 
 =======  ===========================================================
 mode     settings
@@ -654,6 +654,14 @@ register lost its reset (testbench run ``test=core_reset``), and the
 assertion in ``slice_buffer`` waits for the slice's reset input (sign-off's
 gate-level runs of the top). A later RTL change needs a reason from a report,
 a review or a failing test.
+
+Release 1.4 made two such changes. It took STATUS bit 6 (``bypass_active``)
+into the RTL as release 1.2's change had defined it, and it made the
+qualifier blend and the lookup multiply select a zero product for a zero
+weight, because a four-state multiply gave X there (review item R3-1). The
+second change leaves the function as it was. The equivalence checker proves
+the slice's synthesized netlist equal to release 1.3's, and the top's equal
+to that of release 1.3's patched top.
 
 Area
 ~~~~
