@@ -8,7 +8,10 @@ half select that fits in the two clocks that the old macro's read took. The
 figures below come from the release 1.1 build, a clean checkout of commit
 dff35d9 (slice run 40, top run 40), and from sign-off's reports on its
 layouts. Release 1.0's figures, where they are kept for comparison, come from
-slice run 28 and top run 28 (run record *Sign-off*).
+slice run 28 and top run 28 (run record *Sign-off*). Releases 1.2 and 1.3
+hand off the same slice. Release 1.4 lays both levels out again from its RTL,
+and its select-stage slack, clock advance, hold figures and hold buffer counts
+are PENDING.
 
 Macros
 ------
