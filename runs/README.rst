@@ -1,6 +1,8 @@
 Runs
 ====
 
+.. role:: doc
+
 Every run of the flow that decided something is listed here, failed ones too.
 Figures are at the slow corner (1.08 V, 125 C) and 6.666 ns unless a column
 says otherwise. Placement figures come from estimated parasitics with ideal
@@ -62,10 +64,11 @@ macros or fill. Overflow at placement is the global placer's final overflow;
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
 2, the clean-checkout build of release 1.2, whose slice and top DEF files
-equal those of runs 40. The ECO
-runs start from the top's final database and change only wires, so their
-cell area is the top's. ECO run 1 was made in the development build on top
-run 40.
+equal those of runs 40. The ECO runs started from the top's final database
+and changed only wires, so their cell area is the top's. ECO run 1 was made
+in the development build on top run 40. The ECO stage left the main line in
+release 1.4, which lays out both levels from the RTL, and tag ``v1.3`` still
+builds it. The runs of release 1.4's clean-checkout build are PENDING.
 
 Slice run 28 and top run 28 are the layouts of release 1.0, and slice run 29
 and top run 30 add the spare cells of release 1.1. Top runs 31 to 39 put the
