@@ -134,4 +134,8 @@ foreach side {max min} {
   }
 }
 close $file
+
+# pulse widths, and the shortest period of each clock without port paths
+report_check_types -min_pulse_width -digits 3 > $out/$mode.$corner.pulse_width.rpt
+report_clock_min_period > $out/$mode.$corner.min_period.rpt
 puts "groups of $::env(CHECK_TOP) in $mode at $corner: $result"
