@@ -88,3 +88,7 @@ The run record :doc:`start_state` changes no layout. It traces the unknown
 values of the four-state simulations of the release 1.2 top and runs its
 testbench from random and all-ones start states, on the RTL and on the routed
 netlists of slice run 41 and ECO run 2.
+
+The run record :doc:`grade_160` changes no layout either. It times slice run
+42 and top run 42 at a core clock of 6.25 ns with ``make timing-160`` and
+finds the select stage 0.207 ns short, from macro 2 of each buffer.
