@@ -39,8 +39,8 @@ grade-environment = SIGNOFF_MODE=$(2) CHECK_CORNER=$(3) CHECK_TOP=$(GRADE_TOP_$(
 	CHECK_NETLISTS="$(GRADE_NETLISTS_$(1))" CHECK_SPEF=$(call grade-spef,$(GRADE_TOP_$(1)),$(3)) \
 	CHECK_BLOCK_SPEF=$(call grade-spef,lut_slice,$(3)) CHECK_BLOCK_INSTANCES="$(GRADE_BLOCKS_$(1))" \
 	CHECK_CLOCKS=propagated CHECK_OUT=$(GRADE_DIR)/$(1) NUM_CORES=$(GRADE_THREADS) GRADE_PERIOD=$(GRADE_PERIOD)
-# The flat check exits 1 after its last line names the slack it missed; any other stop is a fault.
 grade-run = timeout $(GRADE_TIMEOUT) $(PNR_EXE) -no_init -threads $(GRADE_THREADS) -exit
+# The flat check exits 1 after its last line names the slack it missed; any other stop is a fault.
 grade-session = session=$(1)/$(2).$(3); echo "$$session"; \
 	$(grade-environment) $(grade-run) scripts/check_flat_timing.tcl > $(GRADE_DIR)/$$session.log 2>&1; code=$$?; \
 	if [ $$code -ne 0 ] && ! { [ $$code -eq 1 ] && tail -n 1 $(GRADE_DIR)/$$session.log | grep -q '^timing of .* FAILED in '; }; then \
