@@ -7,7 +7,7 @@ that period without changing the design, the constraints or the flow, and
 sorts every endpoint's worst path into the groups below. All figures in this
 record come from slice run 42 and top run 42 of release 1.3, with sign-off's
 netlists and parasitics of those runs, and were made on commit b8b5136. The
-target took 65 s with 4 threads.
+target takes one to two minutes with 4 threads (62 to 121 s in four runs).
 
 At 6.25 ns only the slice's select stage fails, from macro 2 of each buffer.
 Every other group meets setup, and no hold figure moves.
