@@ -28,6 +28,7 @@ help:
 	@echo "check-spares       spare groups of both layouts complete and tied"
 	@echo "check-start-state-olivenite_lut, check-four-state-olivenite_lut   every run of the top from random,"
 	@echo "  all-ones and X starts, RTL and routed netlists (-rtl- or -netlists- for one of them)"
+	@echo "timing-160         the signed-off layouts timed with a 6.25 ns core clock, an analysis that fails only if it can't run"
 	@echo "trace-first-x      first X of each stage in a four-state run of the top's RTL (TRACE_RUN)"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "ci                 the test command that CI runs"
@@ -108,6 +109,7 @@ FORCE:
 -include flow/lut_slice/stages.mk
 -include flow/olivenite_lut/stages.mk
 -include scripts/checks.mk
+-include scripts/grade.mk
 -include tools/equiv.mk
 
 # sign-off
@@ -178,7 +180,7 @@ SIGNOFF_NAMES := lut_slice olivenite_lut
 SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
 	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
 	check-power-sources check-ir-sum check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut \
-	handoff check-handoff check-1024
+	timing-160 handoff check-handoff check-1024
 SIGNOFF_FAILURES := build/signoff.failures
 CHECK_MAKE = $(MAKE)
 signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) > build/signoff/$(1).log 2>&1 \
