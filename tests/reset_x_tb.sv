@@ -134,8 +134,9 @@ module reset_x_tb;
     expect_read(ADDR_STAGED + 12'd5, 32'h1234_5678);
     write_register(ADDR_STAGED_EN, 32'h0000_8001);
     expect_read(ADDR_STAGED_EN, 32'h0000_8001);
-    // no commit was made, so no table is valid and nothing is pending
-    expect_read(ADDR_STATUS, 32'h0);
+    // no commit was made, so no table is valid and nothing is pending; with
+    // no valid table the pixels bypass the LUT, so bit 6 (bypass_active) is set
+    expect_read(ADDR_STATUS, 32'h40);
   endtask
 
   // pass-through frames on clk
