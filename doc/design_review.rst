@@ -4,9 +4,9 @@ Olivenite-LUT design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case worked through the plan, and the plan was changed as
-stated. A second review of the plan added R2-1 to R2-3. R3-1 and the rows after
-it come from release 1.3's simulations of the start state and its mutant
-draws. The last column names
+stated. A second review of the plan added R2-1 to R2-3. R3-1 to R3-7 come
+from release 1.3's simulations of the start state and its mutant draws, and
+R4-1 and the rows after it from release 1.4. The last column names
 the bench run, script or layout run that covers the finding, and says where
 that run does not exist yet.
 
@@ -258,4 +258,28 @@ check-start-state-olivenite_lut``.
        testbench catches the slice faults among them.
      - ``model/luma_blue_bit.py`` and ``model/hue_divisor_bit.py`` in ``make
        check-cases``, the slice testbench and its ``+clock_gates`` runs.
-
+   * - R4-1
+     - STATUS bit 6 existed only as a metal-only change of the release 1.1
+       top, so the main line held two RTL versions, two top testbenches and
+       two top layouts. A fix to the RTL would have needed a patch of a patch.
+     - low
+     - The RTL and the top testbench take the release 1.2 patches, byte for
+       byte, and the ECO stage leaves the main line. The four faults of
+       bit 6 are planted in the RTL itself. Tag v1.3 still builds the ECO.
+     - ``make equiv-release-olivenite_lut`` against release 1.3's patched
+       top (equal register by register), the four ``[[fault]]`` entries of
+       ``signoff/olivenite_lut.toml``, and ``+case=bypass_active`` and
+       ``+test=bypass_active`` in ``design.json``.
+   * - R4-2
+     - A four-state multiply gives X for any unknown operand bit, so a zero
+       weight times the unknown step of a disabled qualifier (R3-1), and a
+       zero weight times the vertex of a never-written buffer in the slice's
+       lookup multiply on idle cycles, read X in every RTL simulation from X.
+     - medium
+     - The qualifier blend and the lookup multiply select zero when the
+       weight is zero. The function is unchanged, and synthesis gives the
+       slice 175 more cells (25,205 against 25,030).
+     - ``make equiv-release-lut_slice`` against release 1.3's slice (equal
+       register by register), ``make check-four-state-olivenite_lut``
+       (every run from X on the RTL and the netlists), and the slice
+       testbench from X.
