@@ -114,6 +114,38 @@ foreach inst $tables {
   $cell setDoNotTouch 1
 }
 
+# far spare leaves
+# The tree builder can hang spare flops in a channel between two slices on a
+# leaf of their own in the east strip, 450 um away, whose smallest buffer then
+# ramps the clock in 229 ps at typ against the limit of 150 ps (top run 43).
+# A leaf buffer that drives only spare flops that far away gets the strongest
+# size. Its latency does not matter while the flops stay unused.
+set far_leaf 250.0
+set strong_buffer sg13g2_buf_8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  set cell [sta::find_liberty_cell [[$driver_inst getMaster] getName]]
+  if {$cell eq "" || ![$cell is_buffer] || [[$driver_inst getMaster] getName] eq $strong_buffer} continue
+  lassign [$driver_inst getLocation] x y
+  set farthest 0.0
+  set only_spares 1
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {![string match spare_g* [[$load getInst] getName]]} { set only_spares 0 }
+    lassign [[$load getInst] getLocation] load_x load_y
+    set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / $dbu)}]
+  }
+  if {$only_spares && $farthest > $far_leaf} {
+    utl::info FLW 953 [format "%s drives spare flops on %s up to %.0f um away, resized to %s" \
+      [$driver_inst getName] [$net getName] $farthest $strong_buffer]
+    replace_cell $driver_inst $strong_buffer
+  }
+}
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
