@@ -90,5 +90,7 @@ testbench from random and all-ones start states, on the RTL and on the routed
 netlists of slice run 41 and ECO run 2.
 
 The run record :doc:`grade_160` changes no layout either. It times slice run
-42 and top run 42 at a core clock of 6.25 ns with ``make timing-160`` and
-finds the select stage 0.207 ns short, from macro 2 of each buffer.
+44 and top run 45 of release 1.4 at a core clock of 6.25 ns with ``make
+timing-160`` and finds the select stage 0.146 ns short, from macro 2 of each
+buffer, and the top's table read 0.064 ns short on 2 endpoints, from the
+staged table.

@@ -5,12 +5,17 @@ A 160 MHz grade of the block needs a core clock of 6.25 ns instead of 6.666
 ns. ``make timing-160`` (``scripts/grade.mk``) times the signed-off layouts at
 that period without changing the design, the constraints or the flow, and
 sorts every endpoint's worst path into the groups below. All figures in this
-record come from slice run 42 and top run 42 of release 1.3, with sign-off's
-netlists and parasitics of those runs, and were made on commit b8b5136. The
-target takes one to two minutes with 4 threads (62 to 121 s in four runs).
+record come from release 1.4, the clean-checkout ``make signoff`` of commit
+368d313 (tag v1.4), which ran the target on slice run 44 and top run 45 with
+sign-off's netlists and parasitics of those runs. Release 1.3's figures (slice
+run 42, top run 42, commit b8b5136) are kept only as a before column. The
+target takes one to two minutes with 4 threads.
 
-At 6.25 ns only the slice's select stage fails, from macro 2 of each buffer.
-Every other group meets setup, and no hold figure moves.
+At 6.25 ns the slice's select stage fails by 0.146 ns on all 240 vertex
+registers of the block, from macro 2 of each buffer, as in release 1.3. The
+top's table read now fails too, by 0.064 ns on 2 endpoints, from the staged
+table's ``A_DOUT[18]``. Every other group meets setup and every hold and
+removal check meets.
 
 Constraints
 -----------
@@ -46,30 +51,40 @@ into each of the four copies. Each session runs the project's flat timing check
 (``scripts/check_flat_timing.tcl``) and then ``scripts/grade_groups.tcl``.
 The target fails if a session stops, a report is missing or a line of a result
 is not understood, or if any endpoint is unconstrained or any loaded net lacks
-parasitics. Negative slack does not fail it. All 12 sessions ran, with no
-unconstrained endpoint and no unannotated net.
+parasitics. Negative slack does not fail it. In the release 1.4 run all 12
+sessions ran, with no unconstrained endpoint and no unannotated net.
 
 Levels
 ------
 
-Worst slack of each level in ns, setup and recovery at the slow corner and
-hold and removal at the fast corner. Hold is the same at both periods.
+Worst slack of each level in ns. Setup and recovery are read at the slow
+corner and hold and removal at the fast corner, except where a column says
+otherwise. Hold does not depend on the period here.
 
-=======================  ===========  ===========  ===========  ===========
-level and mode           setup,       setup,       TNS,         hold
-                         6.666 ns     6.25 ns      6.25 ns
-=======================  ===========  ===========  ===========  ===========
-slice alone, ``func``    +0.209       -0.207       -5.308       +0.037
-top on views, ``func``   +0.512       +0.096       0            +0.167
-whole block, ``func``    +0.209       -0.207       -21.233      +0.037
-slice alone, capture     +15.053      +15.053      0            +0.037
-top on views, capture    +5.153       +4.737       0            +0.167
-whole block, capture     +5.153       +4.737       0            +0.037
-=======================  ===========  ===========  ===========  ===========
+=======================  ========  ========  =======  ========  ========  ========
+level and mode           setup,    setup,    TNS      hold,     hold,     setup,
+                         6.666 ns  6.25 ns            fast      slow      1.3
+=======================  ========  ========  =======  ========  ========  ========
+slice alone, ``func``    +0.271    -0.146    -3.347   +0.049    +0.102    -0.207
+top on views, ``func``   +0.353    -0.064    -0.066   +0.167    +0.575    +0.096
+whole block, ``func``    n/a       -0.146    -13.453  +0.049    +0.102    -0.207
+slice alone, capture     n/a       +14.884   0        +0.049    +0.102    +15.053
+top on views, capture    n/a       +4.659    0        +0.167    +0.575    +4.737
+whole block, capture     n/a       +4.659    0        +0.049    +0.102    +4.737
+=======================  ========  ========  =======  ========  ========  ========
 
-At 6.666 ns the target gives sign-off's figures for run 42: +0.209 ns of
-setup in the slice, +0.512 ns at the top and +0.037 ns of hold at the fast
-corner in the slice.
+The 6.666 ns column is sign-off's own figure for slice run 44 and top run 45
+(run record *Sign-off*). Setup at the fast corner meets everywhere, with
++1.769 ns in the slice, +2.205 ns at the top and +2.173 ns flat in ``func``.
+Recovery and removal in ``func`` are +0.818 and +0.254 ns flat, and +1.039 and
++0.583 ns in the slice alone. The flat TNS of -13.453 ns is the select stage's
+-13.387 ns and the table read's -0.066 ns.
+
+The shortest period of ``clk`` without port paths is 6.40 ns (156.3 MHz) for
+the slice and for the whole block, and 6.31 ns (158.4 MHz) for the top on
+views, whose limit is now the table read. Release 1.3 gave 6.46 and 6.15 ns.
+No pulse width binds: the worst is +2.563 ns in ``func``, at a slice's clock pin
+of the top.
 
 Path groups
 -----------
@@ -104,152 +119,193 @@ group              paths
 ``other``          none, on these layouts
 =================  ===========================================================
 
-Setup and recovery in ``func`` at the slow corner, in ns. TNS is zero and no
-endpoint fails unless the table says otherwise.
+Setup in ``func`` at the slow corner, in ns, with the failing endpoints and
+TNS where a group fails. The last column is release 1.3's flat figure.
 
-=================  ==========  ==========  ========  ===========  ===========
-group              6.666 ns,   6.25 ns,    failing,  slice alone  top on views
-                   whole       whole       whole     6.25 ns      6.25 ns
-=================  ==========  ==========  ========  ===========  ===========
-``select``         +0.209      -0.207      240 of    -0.207,      n/a
-                               (TNS        240       TNS -5.308,
-                               -21.233)              60 of 60
-``table_read``     +0.512      +0.096      0         n/a          +0.096
-``macro_inputs``   +1.572      +1.156      0         +0.532       +1.299
-``distribution``   +2.794      +2.378      0         +0.472       +2.358
-``product``        +1.546      +1.130      0         +1.656       +1.127
-``rebuild``        +0.745      +0.329      0         +0.329       +0.765
-``slice_lookup``   +0.737      +0.321      0         +0.321       n/a
-``pixel``          +0.843      +0.427      0         n/a          +0.338
-``register_port``  +1.414      +0.998      0         n/a          +0.998
-``scan``           +1.063      +0.647      0         +1.487       +0.721
-``reset``          +0.934      +0.518      0         +1.244       +0.518
-=================  ==========  ==========  ========  ===========  ===========
+=================  ==================  ===============  ==================  ========
+group              slice alone         top on views     whole block         whole,
+                                                                            1.3
+=================  ==================  ===============  ==================  ========
+``select``         -0.146, 60 of 60,   n/a              -0.146, 240 of      -0.207
+                   TNS -3.347                           240, TNS -13.387
+``table_read``     n/a                 -0.064, 2 of     -0.064, 2 of 96,    +0.096
+                                       96, TNS -0.066   TNS -0.066
+``macro_inputs``   +0.550              +1.138           +1.138              +1.156
+``distribution``   +0.431              +2.608           +2.611              +2.378
+``product``        +1.996              +2.277           +2.280              +1.130
+``rebuild``        +0.346              +0.737           +0.346              +0.329
+``slice_lookup``   +0.335              n/a              +0.335              +0.321
+``pixel``          n/a                 +0.660           +0.660              +0.427
+``register_port``  n/a                 +1.189           +1.189              +0.998
+``scan``           +1.507              +0.537           +0.464              +0.647
+``reset``          +1.039              +0.818           +0.818              +0.518
+=================  ==================  ===============  ==================  ========
 
-The shortest period of ``clk`` without port paths is 6.46 ns (154.9 MHz) for
-the whole block and 6.15 ns (162.5 MHz) for the top on views, whose limit is the
-table read. No pulse width binds: the worst is +2.636 ns, at a slice's clock
-gate.
+Hold in ``func`` at the fast corner, in ns. No endpoint fails. The select and
+table read groups have no hold check of their own, because a macro output is
+never a hold endpoint.
+
+=================  ===========  ============  ===========
+group              slice alone  top on views  whole block
+=================  ===========  ============  ===========
+``macro_inputs``   +0.049       +0.246        +0.049
+``distribution``   +0.230       +0.230        +0.232
+``product``        +0.053       +0.260        +0.260
+``rebuild``        +0.120       +0.248        +0.155
+``slice_lookup``   +0.150       n/a           +0.150
+``pixel``          n/a          +0.197        +0.131
+``register_port``  n/a          +0.224        +0.224
+``scan``           +0.093       +0.167        +0.093
+``reset``          +0.125       +0.253        +0.176
+=================  ===========  ============  ===========
+
+The worst setup path of each group that meets, flat in ``func`` at the slow
+corner, runs between these pins:
+
+=================  =============================================================
+group              start and end
+=================  =============================================================
+``macro_inputs``   ``u_register_core.access_addr[7]`` to the staged table's
+                   ``A_MEN``
+``distribution``   ``u_front_end.lkp_weight[11]`` to
+                   ``u_slice1/u_multiply.weight[0][2]``
+``product``        ``u_slice2/u_multiply.prod_valid`` to
+                   ``u_product_sum.product_g[46]``
+``rebuild``        ``g_unit[1].u_unit.offset[0][1]`` to ``step[0][7]`` in
+                   ``u_slice0``
+``slice_lookup``   ``g_buffer[1].u_buffer.vertex[20]`` to
+                   ``u_multiply.product[2][18]`` in ``u_slice0``
+``pixel``          ``u_product_sum.product_b[59]`` to ``sum_b[13]``
+``register_port``  ``u_register_core.access_addr[7]`` to ``state[1]``
+``scan``           ``u_slice0/u_control.even_half[11]`` to ``scan_out[1]``
+``reset``          ``u_core_reset.u_sync.q`` to ``u_delay.pixel_stage[5][28]``
+=================  =============================================================
 
 Select stage
 ------------
 
-All 240 failing endpoints are the ``vertex`` registers, and every one of them
-fails from macro 2 of its buffer. In the slice alone, macro 2 of buffer 0
-misses by up to 0.149 ns and macro 2 of buffer 1 by up to 0.207 ns, while the
-reads from macros 0 and 1 meet with +0.038 to +0.107 ns. The worst path, flat,
-with the clock tree left out::
+All 240 failing endpoints are ``vertex`` registers, and the worst of them
+fail from macro 2 of their buffer, as in release 1.3. The worst path, flat,
+from the buffer's clock gate::
 
-  2.474  u_slice0/g_buffer[1].u_buffer.u_gate.u_cell/GCLK (sg13g2_slgcp_1)
-  2.667  ...g_macro[2].u_macro.u_macro/A_CLK
-  8.018  ...g_macro[2].u_macro.u_macro/A_DOUT[16]   5.351 clock to output
-  8.132  u_slice0/dout_buffer_90/X (sg13g2_buf_4)
-  8.255  u_slice0/_23768_/Y (sg13g2_a22oi_1)        half select
-  8.548  u_slice0/rebuffer11049/X (sg13g2_buf_4)     0.102 pF
-  8.784  u_slice0/_23770_/Y (sg13g2_nand3_1)        three-way select
-  8.918  ...vertex[8]$_DFF_PP0_/CLK, capture (6.25 + 2.668)
- -0.200  uncertainty, +0.236 reconvergence, -0.377 setup
- -0.207  slack (VIOLATED)
+  2.376  u_slice1/g_buffer[0].u_buffer.u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+  2.569  ...g_macro[2].u_macro.u_macro/A_CLK
+  8.043  ...g_macro[2].u_macro.u_macro/A_DOUT[44]   5.474 clock to output
+  8.187  u_slice1/dout_buffer_24/X (sg13g2_buf_4)
+  8.329  u_slice1/_24439_/Y (sg13g2_a22oi_1)        half select
+  8.526  u_slice1/rebuffer9587/X (sg13g2_buf_8)     0.124 pF
+  8.667  u_slice1/remap9264/Y (sg13g2_nand2_2)
+  8.820  ...vertex[22]$_DFF_PP0_/CLK, capture (6.25 + 2.570)
+ -0.200  uncertainty, +0.226 reconvergence, -0.325 setup
+ -0.146  slack (VIOLATED)
 
-The macro's clock to output, 5.351 ns with the late derate, leaves 0.9 ns of
-the period, and setup and uncertainty take 0.577 ns of it. The macros are
-clocked ahead of the vertex registers, and after the derates that advance and
-the reconvergence credit give back 0.237 ns. Macro 2 has its pins in the top
-channel of the column, so its half-selected bit crosses macro 1 to the
-three-way select and the vertex register in the shared channel. That net has
-99 fF of wire, which costs 0.293 ns in its buffer and 0.023 ns in the wire
-itself, and it is why the reads of macro 2 trail those of macros 0 and 1 by
-0.2 to 0.25 ns.
+The macro's clock to output, 5.474 ns with the late derate, leaves 0.78 ns of
+the period, and setup and uncertainty take 0.525 ns of it. The register's
+clock passes the gate, a ``sg13g2_buf_2`` and three more stages of its own
+tree, so it arrives 0.25 ns after the macro's before the derates. After them
+the two arrive together (2.569 and 2.570 ns), and only the reconvergence
+credit of 0.226 ns is left of the advance. The half-selected bit of macro 2
+again crosses to the shared channel, on a net of 124 fF. Its buffer is
+already a ``sg13g2_buf_8`` and costs 0.197 ns, and the data path from
+``A_DOUT`` to the register takes 0.624 ns.
 
 Closing it:
 
 * Clock skew at the macros. Clocking the six macros of each slice at least
-  0.21 ns earlier than now closes the stage, and 0.3 ns leaves about 0.1 ns.
-  Their advance would grow from about 0.3 ns (rebank record, *Select stage*)
-  to about 0.6 ns. The macro inputs lose the same setup, which leaves
-  +0.86 ns flat and +0.23 ns in the slice alone, and gain as much hold. The vertex registers keep their clock, so the
-  product stage after them (+0.321 ns) does not move. The latency stays at 12
-  clocks. This is the fix to prefer.
-* Sizing. A ``sg13g2_buf_8`` for the buffer of the long net gains 0.057 ns
-  and a ``sg13g2_buf_16`` loses 0.015 ns, because it loads the
-  ``sg13g2_a22oi_1``. The kit has no stronger ``a22oi`` or ``nand3``.
-* Layer assignment gains little. The wire itself adds only 0.023 ns, and the
-  buffer's 0.293 ns comes from the 99 fF that it drives.
+  0.15 ns earlier than now closes the stage, and 0.25 ns leaves about 0.1 ns.
+  The macro inputs lose the same setup, which leaves about +0.30 ns in the
+  slice alone and +0.89 ns flat, and gain as much hold. The vertex registers
+  keep their clock, so the slice's pipeline after them (+0.335 ns) does not
+  move. The latency stays at 12 clocks. This is still the fix to prefer.
+* Sizing. The long net's buffer is a ``sg13g2_buf_8`` on these layouts, and the
+  kit has no stronger ``a22oi`` to drive it. A ``sg13g2_buf_16`` loads the
+  ``sg13g2_a22oi_1`` more, which cost time in release 1.3.
+* Layer assignment gains little, because the delay is in the buffer that
+  drives 124 fF and not in the wire.
 * Placement. Moving the vertex registers toward macro 2 moves the long net to
-  macros 0 and 1, which have only +0.038 ns.
+  macros 0 and 1.
 * RTL. A register on each macro's half-selected word, before the three-way
   select, gives the long net a clock of its own. Every pixel then takes 13
   clocks, which the specification allows (at most 14, all equal), and the
   top's delay line needs one more stage. It costs 90 flops a buffer, 720 in
-  the block, about 46,000 um2 with scan flops. At 62% utilization that is
-  enough to take the die (6.94 mm2) past its limit of 7 mm2.
+  the block, about 46,000 um2 with scan flops, which would take the die
+  (6.94 mm2) past its limit of 7 mm2 at 62% utilization.
 
 Table read
 ----------
 
-The qualifier tables' read into ``u_register_core.read_data`` meets with
-+0.096 ns at the top and flat::
+Release 1.3 met the table read with +0.096 ns from the active table. In
+release 1.4 two endpoints miss, both from the staged table
+(``u_tables.u_staged.u_macro``). The worst path, at the top on views and flat::
 
-  2.206  u_tables.u_active.u_macro/A_CLK
-  7.655  u_tables.u_active.u_macro/A_DOUT[33]      5.449 clock to output
-  8.391  u_register_core.read_data[1]$_DFFE_PP_/D  seven cells of read mux
-  8.487  required, after -0.200 uncertainty, +0.152 reconvergence, -0.328 setup
-  0.096  slack (MET)
+  2.163  u_tables.u_staged.u_macro/A_CLK
+  7.621  u_tables.u_staged.u_macro/A_DOUT[18]      5.458 clock to output
+  8.062  max_cap2197/X (sg13g2_buf_2)              0.145 pF, slew 0.464 ns
+  8.316  _03965_/Y (sg13g2_a21oi_1)
+  8.431  remap3939/Y (sg13g2_nand4_1)
+  8.794  u_register_core.read_data[18]$_DFFE_PP_/CLK, capture (6.25 + 2.544)
+ -0.200  uncertainty, +0.101 reconvergence, -0.328 setup
+ -0.064  slack (VIOLATED)
 
-The 64x64 macro's clock to output (5.449 ns) is slower than the buffer
-macros', and the macro is clocked 0.41 ns ahead of the register. This group
-sets the next limit, 6.15 ns. Once the select stage is closed, 160 MHz has
-only this 0.096 ns of margin. More advance at the table macros would widen
-it, against the +1.299 ns of their inputs.
+The macro itself is no slower than in release 1.3 (5.458 against 5.449 ns of
+clock to output), and it is still clocked 0.38 ns ahead of the register after
+the derates (0.41 ns in 1.3). The loss is in the wire after the macro.
+``A_DOUT[18]`` of the staged table drives a ``sg13g2_buf_2`` that the
+router's capacitance repair put in, and that buffer drives 145 fF to two
+loads. It takes 0.441 ns and hands a slew of 0.464 ns to the
+``sg13g2_a21oi_1`` of the read mux, which then takes 0.254 ns. The three cells
+from ``A_DOUT`` to the register take 0.810 ns. In addition the register's
+clock leaves the macro's branch early in the tree (at ``clkbuf_9_1_0_clk``,
+1.062 ns), so only 0.101 ns of reconvergence credit is given, against 0.152 ns
+in 1.3.
+
+Closing it:
+
+* Sizing. A ``sg13g2_buf_8`` in place of ``max_cap2197`` drives the 145 fF
+  with a fraction of the delay and restores the slew into the
+  ``sg13g2_a21oi_1``. This is the fix to prefer, because it changes one cell
+  and no timing of another group.
+* Placement. Placing the ``read_data[18]`` mux and flop near the staged
+  table's output pins shortens the net.
+* Clock skew at the macros. Clocking both table macros 0.1 ns earlier also
+  closes the group. Their worst input, the staged table's ``A_MEN``, has
+  +1.138 ns to give.
+* Layer assignment helps only with the wire part of the 145 fF.
+* No RTL change is needed, and the latency stays at 12 clocks. The register
+  read is not on the pixel path.
 
 Partition crossings
 -------------------
 
-Flat, the distribution meets with +2.378 ns and the products with +1.130 ns.
-In the slice alone they meet with +0.472 and +1.656 ns, because each side
-keeps only 3.125 ns. The distribution's worst path there runs from
-``lkp_weight[0]`` through four inverters and a ``sg13g2_buf_1`` input buffer
-(0.556 ns into 68 fF) to ``u_multiply.weight[0][0]``. Flat, the products'
-worst path starts at the slice's ``prod_valid``, which enables all 228 product
-input registers at the top through ten cells of fan-out tree::
-
-  3.046  u_slice3/u_multiply.prod_valid$_DFF_PP0_/Q
-  4.048  u_slice3/output4906/X (sg13g2_buf_1)        after a hold delay cell
-  7.024  u_product_sum.product_r[74]$_DFFE_PP0P_/D
-  1.130  slack (MET)
-
-Neither crossing needs a change at 160 MHz.
+Flat, the distribution meets with +2.611 ns and the products with +2.280 ns.
+In the slice alone they meet with +0.431 and +1.996 ns, because each side
+keeps only 3.125 ns. The distribution's worst path in the slice runs from the
+``lkp_valid`` input to ``u_multiply.weight[0][2]``, and the products' worst
+path at the top starts at a slice's ``prod_valid``, which enables the 228
+product input registers of ``u_product_sum``. Neither crossing needs a change
+at 160 MHz.
 
 Rebuild and reset
 -----------------
 
-The rebuild paths meet with +0.329 ns, inside a qualifier unit from
-``step[2][5]`` to ``blend[2][10]`` through 21 cells. Its launching flop
-(``sg13g2_sdfrbpq_1``) drives 0.143 pF, and takes 0.885 ns from clock to
-output. A larger flop or a buffer there would gain several tenths of a
-nanosecond if it were needed.
-
-Reset recovery meets with +0.518 ns from ``u_core_reset.u_sync.q`` into
-``u_delay.pixel_stage[6][34]`` through the ``scan_mode`` multiplexer and 27
-buffers of the top's reset tree. In the slice alone the worst recovery is
-+1.244 ns.
+The rebuild paths meet with +0.346 ns, inside a qualifier unit from
+``offset[0][1]`` to ``step[0][7]``. Reset recovery meets with +0.818 ns from
+``u_core_reset.u_sync.q`` into ``u_delay.pixel_stage[5][28]`` through the
+top's reset tree, and with +1.039 ns in the slice alone.
 
 Hold and capture mode
 ---------------------
 
-Hold does not depend on the period here, and no hold or removal figure moved.
-At the fast corner the worst hold is +0.037 ns in the slice alone and flat, on
-``A_DIN[45]`` of a buffer macro, and +0.167 ns at the top on views, on
-``pix_out_eol``. At the slow corner it is +0.122 and +0.536 ns.
+At the fast corner the worst hold is +0.049 ns in the slice alone and flat, on
+``A_DIN[45]`` of macro 0 of buffer 0, fed from a qualifier unit's
+``color_out[22]``, and +0.167 ns at the top on views, on a scan input. At the
+slow corner it is +0.102 and +0.575 ns.
 
-In capture only the register port group moves, from +5.153 to +4.737 ns at
-the slow corner, on the crossing from ``u_register_core.read_data[16]`` to
-``u_register_port.reg_rdata[16]``. Every other capture figure equals that at
-6.666 ns.
-
-The release 1.2 top of ECO run 3 (``make timing-160
-SIGNOFF_OUT_olivenite_lut=build/signoff/olivenite_lut_eco``) gives the same
-figures, except +0.995 ns for the register port group in ``func``.
+In capture every group meets. The register port group is the worst, with
++4.659 ns at the slow corner from ``u_register_core.read_data[14]`` to
+``u_register_port.reg_rdata[14]`` (+4.737 ns in release 1.3). The select and
+table read groups have more than 33 ns there, because the 40 ns tester clock
+launches and captures them.
 
 Not checked
 -----------
@@ -257,8 +313,8 @@ Not checked
 The typical corner, the shift mode and sign-off's electrical checks (slew,
 capacitance, fan-out) were not run at 6.25 ns. The shift mode's crossing
 bounds are those of the capture mode, which was timed. The fixes above were
-not laid out, and their gains are the timer's estimates on the present
-parasitics. A second timer gave the same group slacks within 0.003 ns for the
-whole block in ``func`` at the slow corner, except the scan group (+0.804 ns
-against +0.647 ns), whose output budget counts from a reference register
-that each timer picks by its own means.
+not laid out or timed, and their gains are estimates from the present path
+reports. For the groups that meet, only the start and end pins of the worst
+path were read, not each stage. The second timer's comparison of release 1.3
+(the tools' README) was not repeated on the release 1.4 layouts. The target's
+run time was not measured in the release 1.4 run.
