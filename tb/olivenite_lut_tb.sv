@@ -16,6 +16,8 @@ module olivenite_lut_tb;
   // reg_clk edges after the core leaves reset
   localparam int READY_AFTER_CORE_RESET = 4;
   localparam int ACK_AFTER_CORE_RESET = 4;
+  // reg_clk edges from the release of reg_rst_n to reg_ack for a register read kept raised through it
+  localparam int ACK_AFTER_PORT_RESET = 8;
   localparam int COPY_END = 67;
   localparam int REBUILD_END = 15_131;
   localparam int STATUS_SLACK = 3;
@@ -903,6 +905,56 @@ module olivenite_lut_tb;
     end
   endtask
 
+  // Reset while reg_ack is high and reg_req stays raised, so the read is taken again after the
+  // release. Its second acknowledge shows the edge at which the port left reset.
+  task automatic reset_held_read(int ack_edge, string mode);
+    int    edges = 0;
+    int    waited = 0;
+    string name = {"register port reset ", mode};
+
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_IDENT;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < TRANSFER_TIMEOUT);
+    if (reg_rdata !== IDENT_VALUE)
+      report_error($sformatf("%s: read before the reset gave 0x%08h", name, reg_rdata));
+
+    // assertion acts without a clock edge
+    #5.0;
+    reg_rst_n = 1'b0;
+    #1.0;
+    if (reg_ack !== 1'b0 || reg_rdata !== '0)
+      report_error($sformatf("%s: reg_ack=%b reg_rdata=0x%08h 1 ns after the assertion", name, reg_ack, reg_rdata));
+    wait_reg_cycles(3);
+    #10.0;
+    reg_rst_n = 1'b1;
+
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      @(negedge reg_clk);
+    end while (reg_ack !== 1'b1 && edges < 4 * ack_edge);
+    if (edges != ack_edge)
+      report_error($sformatf("%s: read held through the release acknowledged at reg_clk edge %0d after it, expected %0d",
+                             name, edges, ack_edge));
+    if (reg_rdata !== IDENT_VALUE)
+      report_error($sformatf("%s: read held through the release gave 0x%08h", name, reg_rdata));
+
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    scramble_request();
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack === 1'b1 && waited < TRANSFER_TIMEOUT);
+    @(posedge reg_clk);
+  endtask
+
   task automatic test_reg_reset();
     int index = 0;
 
@@ -920,6 +972,27 @@ module olivenite_lut_tb;
       reg_reset_case(index++, write[0], AT_ACKED, 10.0, 1'b1);
       reg_reset_case(index++, write[0], AT_WITHDRAWN, 10.0, 1'b0);
     end
+    reset_held_read(ACK_AFTER_PORT_RESET, "in the functional mode");
+
+    // capture mode, where reg_rst_n reaches the port without its synchronizer
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_reg_cycles(2);
+    reset_held_read(ACK_AFTER_PORT_RESET - 2, "in capture mode");
+    reg_reset_case(index++, 1'b1, AT_RAISED, 10.0, 1'b0);
+    reg_reset_case(index++, 1'b1, AT_SEEN, 10.0, 1'b0);
+    reg_reset_case(index++, 1'b0, AT_ACKED, 10.0, 1'b1);
+    reset_held_read(ACK_AFTER_PORT_RESET - 2, "in capture mode, again");
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after register port resets in capture mode");
+
+    // leaving capture mode keeps the port as it is
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_reg_cycles(3);
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h1)
+      report_error($sformatf("reg_ack=%b reg_rdata=0x%08h after leaving capture mode, expected 0 and 0x00000001",
+                             reg_ack, reg_rdata));
+    reset_held_read(ACK_AFTER_PORT_RESET, "after capture mode");
 
     // the core saw none of it
     reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after register port resets");
