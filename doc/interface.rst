@@ -263,6 +263,23 @@ sampled at the first rising edge of ``clk`` after ``rst_n`` rises. Every clock
 gate is open, and pixels, registers, rebuilds and swaps otherwise behave as in
 the functional mode, with the same latency and rebuild length.
 
+In the capture mode an assertion of ``reg_rst_n`` clears ``reg_ack``,
+``reg_rdata``, the request register and both synchronizers of the ``reg_clk``
+domain at once, as in the functional mode, and leaves the holding registers,
+the core and the pixels unchanged. Transfers cut by it end as the table above
+states. The domain leaves reset as ``reg_rst_n`` rises, so the release must
+meet the recovery and removal checks of ``reg_clk``. A request raised at the
+release is accepted at the third rising edge of ``reg_clk`` after it, against
+the fifth in the functional mode. With the functional clock periods a register
+read raised through the release is acknowledged at the sixth edge (eighth in
+the functional mode).
+
+``scan_mode`` must change only while ``reg_rst_n`` is low or at least two
+rising edges of ``reg_clk`` after it rose, because the reset bypass selects
+between the pin and the synchronizer output. A change inside that window
+asserts or releases the ``reg_clk`` domain without a clock, and the same
+holds for ``rst_n`` and ``clk``.
+
 Slice ports
 -----------
 

@@ -434,9 +434,16 @@ testbench cannot check clock activity or macro contents, because sign-off's
 bench may not reach inside the design, so 14 and 31 are caught only by the
 slice testbench. The release is judged on the default draw.
 
-Of the capture-mode behaviour that :doc:`interface` states, only the core
-reset is run. The release of ``reg_rst_n`` in capture mode is taken from the
-RTL and is not run.
+``+test=reg_reset`` ends in capture mode. A read kept raised through a
+``reg_rst_n`` pulse is acknowledged at the sixth ``reg_clk`` edge after the
+release in capture mode and at the eighth in the functional mode, before and
+after the capture phase. ``reg_ack`` and ``reg_rdata`` are zero 1 ns after
+each assertion, three transfers cut by the reset end as in the functional
+mode, CONTROL and the pixels are unchanged, and lowering ``scan_mode`` leaves
+``reg_rdata`` as it was. Sign-off's ``bench`` check passes with this run (16
+of 16 items, 35 s for all runs). No fault of this behaviour has yet been
+planted, and a change of ``scan_mode`` within two edges of a release is not
+run.
 
 In the four-state simulator of the project's scripts, ``+test=core_reset``
 of both releases still stops at the first swap (clk cycle 17,771) with X on
