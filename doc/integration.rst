@@ -15,8 +15,9 @@ chain lengths and cell counts were read from its routed layouts, and clock
 latencies from its final netlists and views. Releases 1.2 and 1.3 hand off
 these layouts with the change that section `Release notes`_ lists. Release
 1.4 lays both levels out again with the same floorplan, constraints and flow
-settings, so figures of this kind are read again from its release run
-(PENDING).
+settings. The figures of this kind in the sections below were not read
+again from release 1.4's layouts, except where a line names slice run 44 or
+top run 45. Section `Release 1.4`_ gives what was read from them.
 
 Outline
 -------
@@ -501,8 +502,8 @@ four slices' routed netlists, from these start states:
 ==============================================  =========  =========
 start                                           RTL        netlists
 ==============================================  =========  =========
-X, four states                                  PENDING    PENDING
-every register, latch and macro word random     PENDING    PENDING
+X, four states                                  12 of 12   12 of 12
+every register, latch and macro word random     48 of 48   48 of 48
 (three seeds) or all ones
 ==============================================  =========  =========
 
@@ -647,7 +648,9 @@ the slack still agrees as above. At the fast corner the release 1.1 top's
 ``clk`` reference is a spare flop (``spare_g22_sdfrbpq_1``). A metal-only
 change that uses a spare flop named as a reference must keep its clock pin on
 ``clk`` where it is, or the SDC of that corner must be written again. The
-references of release 1.4's hand-off are PENDING.
+references of release 1.4's hand-off were not read for this manual. Each
+hand-off SDC names its own, and ``make check-handoff`` passed with all 18
+of them in the release run.
 
 Antenna protection
 ------------------
@@ -696,7 +699,9 @@ flow logs (44 groups of 15 cells in the slice, 62 at the top), and both
 layouts passed sign-off with them. Slice run 29 and top run 30 had the same
 counts (run record *Spare cells*). Release 1.4 places the groups again in its
 new layouts, and ``make check-spares`` holds every group of both levels
-complete and tied as placed. Its counts are PENDING.
+complete and tied as placed. In the release run (slice run 44, top run 45)
+it counted 44 groups (660 cells) in the slice and 62 groups (930 cells) at
+the top, none used and none faulty.
 
 ==================  ==========  ==========  ===========
 cell                each slice  top         whole block
@@ -769,12 +774,12 @@ The items below are not signed off. Each figure names its source.
      - figure
      - source
    * - slice global route (review item DR-02)
-     - PENDING tracks over the router's derated capacity at the end of the
-       first global route and PENDING after repair. Slice runs 40 to 42 gave
+     - 43 tracks over the router's derated capacity at the end of the
+       first global route and 26 after repair (slice run 44). Slice runs 40 to 42 gave
        42, 36 of them on TopMetal1, and 19 after repair, the same as slice
        run 29 with the spare cells in place (32 and 12 before them).
        Detailed routing was clean in each.
-     - slice run PENDING, ``signoff/pending``, run records *Slice closure*
+     - slice run 44, ``signoff/pending``, run records *Slice closure*
        and *Spare cells*
    * - density rules and macro interiors
      - not checked
@@ -797,9 +802,10 @@ Release notes
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 is tagged ``v1.4`` on commit PENDING, and its figures come from
-the clean-checkout ``make signoff`` of that commit (slice run PENDING, top
-run PENDING).
+Release 1.4 is tagged ``v1.4`` on commit 368d313, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 44, top run
+45). It gave SIGNOFF PASS for ``lut_slice`` and ``olivenite_lut``, passed
+``--release`` at both levels and passed every own check.
 
 Release 1.4 builds the block from one RTL again. STATUS bit 6, which release
 1.2 added as a metal-only change of the routed release 1.1 top, is now in
@@ -811,13 +817,16 @@ floorplan, constraints and flow settings. For a chip team this means:
   Liberty, netlist, SPEF, scan description and the SDC of each mode and
   corner. The slice's views change as well as the top's. Pin positions,
   clock latencies, chain lengths and the reference pins of the hand-off SDC
-  must be taken from the new views (PENDING).
+  must be taken from the new views. The scan chains keep their lengths
+  (649, 649, 648 and 648 flops in a slice, 1,438, 1,436, 1,438, 1,482,
+  1,437, 1,436, 1,437, 1,435 and 85 at the block).
 * The register map is release 1.2's, STATUS bit 6 (``bypass_active``)
   included. The ports, the outline and the latency of 12 clocks do not
   change.
 * Both levels keep their spare groups. The change of release 1.2 used three
   of the top's spares in group g04. The new layout places every group anew,
-  so all of them are free again (counts PENDING).
+  so all of them are free again (44 groups in each slice and 62 at the top,
+  15 cells each).
 * A four-state simulation of the RTL no longer shows X after the first swap,
   because the qualifier blend and the lookup multiply select a zero product
   for a zero weight (section `Simulation of the block`_). The writes of all
@@ -830,7 +839,24 @@ floorplan, constraints and flow settings. For a chip team this means:
   configuration ``olivenite_lut_eco`` have left the main line, and tag
   ``v1.3`` still builds them.
 
-The main figures of the release run are PENDING.
+The main figures of the release run, against release 1.3's:
+
+======================  ======================  ======================
+figure                  release 1.3             release 1.4
+======================  ======================  ======================
+setup slack, slice      +0.209 ns               +0.271 ns
+hold slack, slice       +0.037 ns               +0.049 ns
+setup slack, top        +0.512 ns               +0.353 ns
+hold slack, top         +0.182 ns               +0.168 ns
+synthesized cells       25,024 and 4,494        25,199 and 4,502
+power on the workload   96.90 mW                97.05 mW
+slice clock, mean       not read                1.334 ns slow, 0.674 ns fast
+top clock, mean         not read                2.680 ns slow, 1.302 ns fast
+======================  ======================  ======================
+
+The slack columns are sign-off's worst of either corner, and the cells are
+those of the slice and the top. The clock rows give the mean arrival at the
+registers of each level from ``make check-flat-timing``.
 
 Release 1.3
 ~~~~~~~~~~~
