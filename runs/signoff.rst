@@ -1,6 +1,79 @@
 Sign-off
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 was signed off from one clean clone of commit 368d313, tagged
+``v1.4``, with an empty home folder and the locked limits in reach, so that
+``lock`` was compared in both configurations. ``make signoff`` ran as
+committed, started once with no variable added, and ended with::
+
+  make signoff: every check passed
+  real    34m24.384s
+
+It synthesized both levels, laid out the slice (slice run 44) and the top
+(top run 45) from the RTL, wrote their views one corner a session, and ran
+sign-off in this order.
+
+==========================================  ===========================================
+step                                        verdict
+==========================================  ===========================================
+``lut_slice``, recorded                     SIGNOFF PASS lut_slice: 28 passed
+``olivenite_lut``, recorded, beside         SIGNOFF PASS olivenite_lut: 31 passed
+the slice's release run
+``lut_slice``, release                      SIGNOFF PASS lut_slice: 29 passed
+``olivenite_lut``, release, beside the      SIGNOFF PASS olivenite_lut: 32 passed
+own checks
+own checks                                  every one passed (below)
+==========================================  ===========================================
+
+``runs/signoff.csv`` holds the figures that the two ``--record`` runs wrote
+and the release runs compared (``record`` 16 of 16 and 21 of 21 items). The
+top's four ``[[fault]]`` entries, which plant faults of STATUS bit 6 in the
+RTL, were each caught by the bench (``faults`` 4 of 4). The mutant draws at
+the release bars caught 27 of 30 and 19 of 20 in the slice and 30 of 30 and
+20 of 20 at the top, and coverage was 100% of lines and branches at both
+levels.
+
+======================  ===========  ==============
+figure                  lut_slice    olivenite_lut
+======================  ===========  ==============
+setup slack             +0.2712 ns   +0.3530 ns
+hold slack              +0.0492 ns   +0.1675 ns
+power on the workload   19.72 mW     97.05 mW
+placed cells            31,220       10,083
+synthesized cells       25,199       4,502
+DRC, router violations  0, 0         0, 0
+======================  ===========  ==============
+
+The own checks ran in the same build, beside the top's release run:
+
+* flow checks of both levels (0 router violations) and equivalence of each
+  level's final netlist with its RTL (EQUIVALENT for each);
+* ``check-cases``, ``check-reset-x`` (RESET X PASS), and the scan shift
+  through every chain of the slice (4 chains, 2,594 flops) and of the block
+  (9 chains, 11,624 flops);
+* flat timing in func, shift and capture at slow and fast, worst setup
+  +0.280 ns and hold +0.051 ns slow and +0.064 ns fast, and capture timing
+  of each level alone;
+* utilization (62.9% of the whole block), feed points, and the IR sum (VDD
+  0.2924%, VSS 0.2669% against 3%);
+* the spare check of both levels (44 and 62 groups, 0 spares used, 0
+  faults);
+* the start-state check of the top: 48 of 48 RTL runs and 48 of 48 netlist
+  runs from random seeds 1 to 3 and all ones, and its four-state check: 12 of
+  12 netlist runs and 12 of 12 RTL runs from X, with no listed miss;
+* ``make timing-160`` (run record *160 MHz grade*), ``make handoff`` and
+  ``make check-handoff`` (18 of 18 views agree), and ``make check-1024``.
+
+Not run in this build: a second ``make signoff``. The checks that came after
+the release commit (the capture phase of ``+test=reg_reset`` and the checks
+that the verification manual dates after release 1.4) were not part of it.
+
+Release 1.3
+-----------
+
 Release 1.3 was signed off from one clean clone of commit 2ecf259, tagged
 ``v1.3``, with an empty home folder and the locked limits in reach, so that
 ``lock`` was compared in every configuration. ``make signoff`` ran as
@@ -95,8 +168,8 @@ and its four faults were each caught by the bench (``status_bit6_zero`` and
 ``bypass_active_frame_only`` in ``case=tetra``, ``bypass_active_control`` in
 ``case=registers``).
 
-Main figures
-------------
+Main figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================  ===========  ==============  ===============
 figure                  lut_slice    olivenite_lut   olivenite_lut_eco
@@ -110,8 +183,8 @@ synthesized cells       25,024       4,494           4,502
 DRC, router violations  0, 0         0, 0            0, 0
 ======================  ===========  ==============  ===============
 
-Own checks
-----------
+Own checks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same build, after the ECO's recorded run and beside its release run:
 
