@@ -56,7 +56,8 @@ check-start-state-olivenite_lut``.
        DOUT nets of each macro 2 cross macro 1 on TopMetal1, which the router
        counts at 109 tracks a column, so zero overflow is not met and the item
        stays open in ``signoff/pending``. The spare cells of release 1.1 raised
-       it to 42 and 19 tracks (slice run 29). Detailed routing is clean.
+       it to 42 and 19 tracks (slice run 29), and the relayout of release 1.4
+       gave 43 and 26 (slice run 44). Detailed routing is clean.
    * - DR-03
      - A core reset during a transfer let an acknowledge already in the
        synchronizer reach ``reg_ack``, after which every acknowledge came one
