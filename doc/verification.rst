@@ -769,6 +769,56 @@ release runs. Release 1.1's gave the slice 27 of 30 and 19 of 20 with its own
 testbench alone. The slice's power and its bench figures come from its own
 ``workload`` run.
 
+Release 1.4 seeded draws
+------------------------
+
+Release 1.4 adds STATUS bit 6 and the zero-weight guards of the qualifier
+blend and the lookup multiply to the RTL. The seeded draws were made again on
+it with ``signoff run signoff/LEVEL.toml --only mutants --seed N -j 3`` for
+both levels and seeds 2 and 3. The release 1.3 figures are those given above,
+for the top from the release 1.2 configuration after the capture phase and
+for the slice with both of its benches.
+
+=================================  ==============  ==============
+draw                               release 1.3     release 1.4
+=================================  ==============  ==============
+top, ``--seed 2``, all modules     25 of 30        25 of 30
+top, ``--seed 2``, control logic   18 of 20        18 of 20
+top, ``--seed 3``, all modules     28 of 30        28 of 30
+top, ``--seed 3``, control logic   19 of 20        19 of 20
+slice, ``--seed 2``, all modules   30 of 30        30 of 30
+slice, ``--seed 2``, control       20 of 20        20 of 20
+slice, ``--seed 3``, all modules   30 of 30        30 of 30
+slice, ``--seed 3``, control       20 of 20        20 of 20
+=================================  ==============  ==============
+
+The top's survivors are the same mutants, under the same numbers, as in
+release 1.3: 2, 14, 24, 26, 31, 90 and 93 of ``--seed 2`` and 3, 15 and 93 of
+``--seed 3``. Each is answered in `Survivors of the seeded draws`_. No drawn mutant
+lies on the guards' conditions. The one on a guarded line, bit 6 of the
+blend product stuck at 0 in unit 1 of ``u_slice2`` (29 of ``--seed 3``), was
+proved equivalent, so the draws leave no new survivor. The
+top's ``--seed 2`` draw stays under the bar of 26 of 30 for the reasons given
+there, and the release is judged on the default draw.
+
+The slice's draws leave no survivor. With the main bench alone they give 28 of
+30 and 20 of 20 for both seeds, as in release 1.3. The four mutants that only
+the ``+clock_gates`` runs catch, each in ``+slice_id=3 +clock_gates``, are
+listed below.
+
+==================  =======================================================
+mutant              change
+==================  =======================================================
+6 of ``--seed 2``   test enable of buffer 0's clock gate inverted
+17 of ``--seed 2``  ``bank_enable`` of buffer 0 without reset
+8 of ``--seed 3``   test enable of qualifier unit 1's clock gate stuck at 0
+31 of ``--seed 3``  bit 1 of the constant ``3'b000`` inverted in buffer 1's
+                    ``bank_enable``
+==================  =======================================================
+
+No testbench was changed, so the default draws and the ``bench`` check were
+not run again for these figures.
+
 Scan and test-mode timing
 -------------------------
 
