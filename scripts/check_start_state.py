@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # scripts/check_start_state.py --design DESIGN.json --label NAME --sources FILE... --models FILE...
 #   --work DIR --start NAME='COMMAND {files} {top} {plusargs}' ... [--expect-fail RUN@START ...] [--plusargs WORDS]
+#   [--runs RUN ...] [--bench-extra FILE ...]
 
 import argparse
 import json
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--runs", nargs="*", default=None)
     parser.add_argument("--expect-fail", nargs="*", default=[])
     parser.add_argument("--plusargs", default="")
+    parser.add_argument("--bench-extra", nargs="*", default=[])
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -70,7 +72,8 @@ def main():
             sys.exit(f"start state: --start {entry} has no command")
         starts[name] = command
 
-    files = [Path(f) for f in args.sources + args.models + bench["files"]]
+    # bench files that bind into the design follow the design file's own
+    files = [Path(f) for f in args.sources + args.models + bench["files"] + args.bench_extra]
     missing = [str(f) for f in files if not f.is_file()]
     if missing:
         sys.exit(f"start state: missing {', '.join(missing)}")

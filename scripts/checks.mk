@@ -214,7 +214,8 @@ check-ir-sum:
 
 # every run of a top design file from chosen start states, with the kit's models for the macros,
 # whose words the bench fills in netlist runs
-# $(1) label, $(2) design file, $(3) sources, $(4) start states, $(5) rtl or cells, $(6) further options
+# $(1) label, $(2) design file, $(3) sources, $(4) start states, $(5) rtl or cells, $(6) further options,
+# $(7) module that the RTL runs start
 START_STATES ?= random:1 random:2 random:3 ones
 START_JOBS ?= 5
 start-words = $(if $(filter random:%,$(1)),+start_seed=$(patsubst random:%,%,$(1)) +start_words=random,\
@@ -222,32 +223,67 @@ start-words = $(if $(filter random:%,$(1)),+start_seed=$(patsubst random:%,%,$(1
 start-state = scripts/check_start_state.py --design $(2) --label $(1) --sources $(3) \
 	--models $(CHECK_MODELS) $(if $(filter cells,$(5)),tb/macro_start_state.sv) \
 	--work $(CHECK_DIR)/start_state/$(1) --jobs $(START_JOBS) --timeout $(CHECK_TIMEOUT) \
-	$(foreach start,$(4),--start '$(start)=$(call simulate-start,{files},{top},$(start),olivenite_lut,{plusargs} \
+	$(foreach start,$(4),--start '$(start)=$(call simulate-start,{files},{top},$(start),$(7),{plusargs} \
 	$(call start-words,$(start)),$(5))') $(6)
 
-# A top from random and all-ones starts of every register, latch and macro word, on the RTL and the
-# routed netlists, and from X in four states: every pixel must stay exact.
-# $(1) level, $(2) design file, $(3) RTL, $(4) netlists
+# A level from random and all-ones starts of every register, latch and macro word, on the RTL and the
+# routed netlists, and from X in four states: every output must stay exact.
+# $(1) level, which is also the module that the RTL runs start, $(2) design file, $(3) RTL, $(4) netlists
+# START_MISSES_LEVEL lists the runs that are known to fail, as RUN@START
 define start-state-checks
 .PHONY: check-start-state-$(1) check-start-state-rtl-$(1) check-start-state-netlists-$(1) check-four-state-$(1)
 check-start-state-$(1): check-start-state-rtl-$(1) check-start-state-netlists-$(1)
 
 check-start-state-rtl-$(1):
-	$$(call start-state,$(1)/rtl,$(2),$(3),$$(START_STATES),rtl)
+	$$(call start-state,$(1)/rtl,$(2),$(3),$$(START_STATES),rtl,$$(call start-misses,$(1)/rtl),$(1))
 
 check-start-state-netlists-$(1):
 	mkdir -p $$(CHECK_DIR)/start_state
 	python3 scripts/count_start_state.py --netlist $(4) > $$(CHECK_DIR)/start_state/$(1).count
 	cat $$(CHECK_DIR)/start_state/$(1).count
-	$$(call start-state,$(1)/netlists,$(2),$(4),$$(START_STATES),cells)
+	$$(call start-state,$(1)/netlists,$(2),$(4),$$(START_STATES),cells,$$(call start-misses,$(1)/netlists),$(1))
 
 check-four-state-$(1):
-	$$(call start-state,$(1)/netlists_x,$(2),$(4),x,cells)
-	$$(call start-state,$(1)/rtl_x,$(2),$(3),x,rtl)
+	$$(call start-state,$(1)/netlists_x,$(2),$(4),x,cells,$$(call start-misses,$(1)/netlists_x),$(1))
+	$$(call start-state,$(1)/rtl_x,$(2),$(3),x,rtl,$$(call start-misses,$(1)/rtl_x),$(1))
 endef
+
+# misses of one part, from START_MISSES_<level> entries written as part:RUN@START
+start-misses = $(if $(filter $(1):%,$(START_MISSES_$(firstword $(subst /, ,$(1))))),\
+	--expect-fail $(patsubst $(1):%,%,$(filter $(1):%,$(START_MISSES_$(firstword $(subst /, ,$(1)))))))
 
 $(eval $(call start-state-checks,olivenite_lut,$(CHECK_DESIGN_olivenite_lut),$(RTL_olivenite_lut),\
 	$(LAYOUT_lut_slice)/final.v $(LAYOUT_olivenite_lut)/final.v))
+
+comma := ,
+CLOCK_GATE_RUNS := slice_id=0 slice_id=1 slice_id=2 slice_id=3
+# From random seed 3 the RTL starts with the slice's synchronized reset already low and the flops
+# behind it holding random values. They have seen no falling edge of that reset, so they keep those
+# values until the first clk edge, and the bench finds rb_done and the products set 0.1 ns after the
+# power-up assertion of rst_n. No circuit holds that state, and the netlist's cell models clear at once.
+START_MISSES_lut_slice := $(foreach run,slice_id=0$(comma)workload slice_id=0 slice_id=1 slice_id=2 slice_id=3,\
+	lut_slice/rtl:$(run)@random:3) $(foreach run,$(CLOCK_GATE_RUNS),lut_slice/clock_gates_rtl:$(run)@random:3)
+# the slice's own files, as its design file lists them
+START_RTL_lut_slice := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+	$(CHECK_DESIGN_lut_slice))
+# the bench takes its sizes from the package, which the netlist does not carry
+$(eval $(call start-state-checks,lut_slice,$(CHECK_DESIGN_lut_slice),$(START_RTL_lut_slice),\
+	rtl/olivenite_pkg.sv $(LAYOUT_lut_slice)/final.v))
+
+# The slice bench's +clock_gates runs, with a probe bound to every clock gate cell. Runs that do not
+# count the gates' rises fail, so the probe must bind in the RTL and in the netlist as written.
+CLOCK_GATE_STARTS_rtl ?= random:1 random:2 random:3 x
+CLOCK_GATE_STARTS_netlist ?= x random:1 random:2 random:3
+clock-gates = $(call start-state,lut_slice/clock_gates_$(1),$(CHECK_DESIGN_lut_slice),$(2),\
+	$(CLOCK_GATE_STARTS_$(1)),$(3),--runs $(CLOCK_GATE_RUNS) --plusargs +clock_gates \
+	--bench-extra tb/clock_gate_probe.sv $(call start-misses,lut_slice/clock_gates_$(1)),lut_slice)
+
+.PHONY: check-clock-gates-rtl check-clock-gates-netlist
+check-clock-gates-rtl:
+	$(call clock-gates,rtl,$(START_RTL_lut_slice),rtl)
+
+check-clock-gates-netlist:
+	$(call clock-gates,netlist,rtl/olivenite_pkg.sv $(LAYOUT_lut_slice)/final.v,cells)
 
 # first unknown value of each stage in a four-state run of the top's RTL (TRACE_RUN)
 TRACE_RUN ?= +test=core_reset
