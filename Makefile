@@ -28,6 +28,8 @@ help:
 	@echo "check-spares       spare groups of both layouts complete and tied"
 	@echo "check-start-state-olivenite_lut, check-four-state-olivenite_lut   every run of the top from random,"
 	@echo "  all-ones and X starts, RTL and routed netlists (-rtl- or -netlists- for one of them)"
+	@echo "check-start-state-lut_slice, check-four-state-lut_slice   the same for the slice testbench and the slice"
+	@echo "check-clock-gates-rtl, check-clock-gates-netlist   the slice testbench's +clock_gates runs, RTL or routed netlist"
 	@echo "timing-160         the signed-off layouts timed with a 6.25 ns core clock, an analysis that fails only if it can't run"
 	@echo "trace-first-x      first X of each stage in a four-state run of the top's RTL (TRACE_RUN)"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"

@@ -896,3 +896,71 @@ the unbuilt buffer. Given a run that passes as a listed miss
 (``test=reg_reset``) and a listed name that is no run, the four-state check
 failed on both.
 
+
+Slice start states and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same checks run the slice testbench (``designs/lut_slice.json``, five
+runs) on the slice alone. ``make check-start-state-lut_slice`` and ``make
+check-four-state-lut_slice`` take the RTL files that the design file lists,
+started in two states at ``lut_slice``, and the slice's routed ``final.v``
+with the package that the testbench imports. ``make check-clock-gates-rtl``
+and ``make check-clock-gates-netlist`` run the four stress runs with
+``+clock_gates`` and ``tb/clock_gate_probe.sv`` bound to every
+``sg13g2_slgcp_1``, on the RTL from random seeds 1 to 3 and from X and on the
+netlist from X and random seeds 1 to 3. The netlist's gate cells keep their
+instance names, so the probe binds in the netlist as written.
+``LAYOUT_lut_slice`` names the folder of the netlist.
+
+The counts of the start state in the release 1.4 slice netlist are 2,594
+flops (none with its reset tied high), 44 spare flops, 4 clock gate latches
+and 6 macros of 256 words (1,536 words).
+
+=====================  ====  ======  =============
+part                   runs  passed  listed misses
+=====================  ====  ======  =============
+RTL, random 1 and 2    10    10      0
+RTL, random 3          5     0       5
+RTL, ones              5     5       0
+RTL from X             5     5       0
+netlist, random 1-3    15    15      0
+netlist, ones          5     5       0
+netlist from X         5     5       0
+=====================  ====  ======  =============
+
+The table gives ``make check-start-state-lut_slice`` and ``make
+check-four-state-lut_slice`` with ``LAYOUT_lut_slice`` set to the release 1.4
+slice layout.
+
+=========================  ====  ======  =============
+``+clock_gates`` runs      runs  passed  listed misses
+=========================  ====  ======  =============
+RTL, random 1 and 2        8     8       0
+RTL, random 3              4     0       4
+RTL from X                 4     4       0
+netlist from X             4     4       0
+netlist, random 1-3        12    12      0
+=========================  ====  ======  =============
+
+The table gives ``make check-clock-gates-rtl`` and ``make
+check-clock-gates-netlist`` on the release 1.4 slice netlist.
+
+Every RTL run from random seed 3 fails at the power-up assertion of
+``rst_n`` with ``outputs not cleared by rst_n: rb_done=1 prod_valid=0
+products 3539 216049 48667`` at 1.101 ns. The cause is the simulator's start
+state, not the RTL. The seed starts the synchronizer's output register
+(``u_reset.u_sync.q``) at 0, so the slice's internal reset is asserted from
+time 0, while the registers behind it start at random values. They have seen
+no falling edge of that reset, and the falling edge of ``rst_n`` at 1 ns
+does not change it, so they keep their values until the first edge of
+``clk`` at 3.333 ns. A register whose asynchronous clear is held low cannot
+hold any other value, and the netlist's cell models clear at once, which is
+why every netlist run passes from the same seed. These nine runs are listed
+misses (``START_MISSES_lut_slice``).
+
+Both checks were seen to fail on copies of the RTL. With the reset value of
+``rb_done`` in ``rebuild_control.sv`` replaced by its own value, the
+start-state check failed 14 runs with ``outputs not cleared by rst_n:
+rb_done=1``. With the enable of ``clock_gate.sv`` tied high, the clock gate
+check failed its 12 runs outside the listed misses with ``buffer 0 clocked
+while idle`` at edge 1. The netlist parts were not run on a broken netlist.
