@@ -754,14 +754,16 @@ random starts and from all ones (``gatesim``, 10 of 10 items), and the
 cell models and a random register start. Those runs were made before the
 capture phase and the clamp edge table were added. Sign-off's ``gatesim`` in
 the release 1.3 run passed again with both (10 of 10 items), but the
-``+clock_gates`` runs on the netlists have not been repeated.
+``+clock_gates`` runs on the netlists were not repeated in release 1.3.
+Release 1.4 repeats them with ``make check-clock-gates-netlist`` (section on
+the slice's start states).
 
-In the four-state simulator of the project's scripts, the lookups of a buffer
-that has not been written give unknown products while ``prod_valid`` is low,
-because a weight of zero does not clear an unknown vertex in a four-state
-product. The run with ``+clock_gates`` of slice 2 fails there at edge 27, as
-it did before the capture phase was added. With the slice run in two states
-from a random start, the same run passes, capture phase included.
+Up to release 1.3, the lookups of a buffer that had not been written gave
+unknown products in the four-state simulator while ``prod_valid`` was low,
+because a weight of zero did not clear an unknown vertex in a four-state
+product, and the run with ``+clock_gates`` of slice 2 failed there at edge 27.
+Release 1.4's lookup multiply selects a zero product for a zero weight, and
+the run passes from X on the RTL and on the netlist.
 
 ``signoff run`` with ``--release`` and ``--only`` stops with ``a release runs
 every check: drop --only``, so the release bars are seen only in whole
