@@ -166,6 +166,7 @@ ci:
 	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
 	$(MAKE) check-scan
 	$(MAKE) check-four-state-olivenite_lut check-start-state-rtl-olivenite_lut
+	$(MAKE) check-start-state-rtl-lut_slice check-clock-gates-rtl
 	$(MAKE) check-1024
 
 # hand-off views of both levels
@@ -182,6 +183,7 @@ SIGNOFF_NAMES := lut_slice olivenite_lut
 SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
 	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
 	check-power-sources check-ir-sum check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut \
+	check-start-state-lut_slice check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist \
 	timing-160 handoff check-handoff check-1024
 SIGNOFF_FAILURES := build/signoff.failures
 CHECK_MAKE = $(MAKE)
