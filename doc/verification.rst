@@ -441,9 +441,13 @@ after the capture phase. ``reg_ack`` and ``reg_rdata`` are zero 1 ns after
 each assertion, three transfers cut by the reset end as in the functional
 mode, CONTROL and the pixels are unchanged, and lowering ``scan_mode`` leaves
 ``reg_rdata`` as it was. Sign-off's ``bench`` check passes with this run (16
-of 16 items, 35 s for all runs). No fault of this behaviour has yet been
-planted, and a change of ``scan_mode`` within two edges of a release is not
-run.
+of 16 items, 35 s for all runs). Two planted faults of the port's reset
+selector are caught by this run alone (``signoff run
+signoff/olivenite_lut.toml --only faults``, 6 of 6 items): with the selector
+held in the functional mode the read is acknowledged at edge 8 instead of 6
+(``port_reset_bypass_lost``), and with ``reg_rst_n`` masked in capture mode
+``reg_ack`` stays high after the assertion (``port_reset_held_in_capture``).
+A change of ``scan_mode`` within two edges of a release is not run.
 
 In the four-state simulator of the project's scripts, ``+test=core_reset``
 of both releases still stops at the first swap (clk cycle 17,771) with X on

@@ -117,3 +117,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/status_bit6_zero.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_reset_bypass_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_reset_held_in_capture.patch"
+fails = "bench"
