@@ -60,6 +60,11 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    slice-route-42, slice, finish, +0.209, 0, +0.121/+0.037, "gr 42, 19 after repair", 0, "443,450", :doc:`signoff`
    top-route-42, top, finish, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
    eco-3, top, ECO, +0.512, 0, +0.536/+0.182, 0, 0, "166,894", :doc:`signoff`
+   slice-route-43, slice, finish, +0.271, 0, n/a/+0.049, n/a, 0, n/a, :doc:`lut_slice_route`
+   top-route-43, top, finish, +0.426, 0, n/a/+0.124, n/a, 0, n/a, :doc:`olivenite_lut_route`
+   top-route-44, top, finish, +0.353, 0, n/a/+0.168, n/a, n/a, n/a, :doc:`olivenite_lut_route`
+   slice-route-44, slice, finish, +0.271, 0, +0.102/+0.049, "gr 43, 26 after repair", 0, "446,977", :doc:`lut_slice_route`
+   top-route-45, top, finish, +0.353, 0, +0.574/+0.167, 1 / 1, 0, "170,541", :doc:`olivenite_lut_route`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -68,7 +73,15 @@ equal those of runs 40. The ECO runs started from the top's final database
 and changed only wires, so their cell area is the top's. ECO run 1 was made
 in the development build on top run 40. The ECO stage left the main line in
 release 1.4, which lays out both levels from the RTL, and tag ``v1.3`` still
-builds it. The runs of release 1.4's clean-checkout build are PENDING.
+builds it.
+
+Slice run 44 and top run 45 are the clean-checkout build of release 1.4, and
+sign-off passed at both levels. Slice run 43 and top runs 43 and 44 were made
+in development builds that were not kept, so their overflow and cell area are
+not known. Top run 43 failed sign-off on clock slew alone. Top run 44 was
+checked with sign-off's clocks, slack and electrical checks only, so its DRC
+is not known. Their hold is sign-off's worst over all corners, entered as the
+fast figure because the fast corner holds the worst hold in runs 44 and 45.
 
 Slice run 28 and top run 28 are the layouts of release 1.0, and slice run 29
 and top run 30 add the spare cells of release 1.1. Top runs 31 to 39 put the

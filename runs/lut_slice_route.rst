@@ -78,3 +78,61 @@ stays open. More congestion iterations and other layer adjustments gave 55 to
 legalization of the pinned select cells.
 
 .. image:: pictures/lut_slice_routed.png
+
+Release 1.4
+-----------
+
+Release 1.4 changes the slice only in its RTL. The qualifier blend and the
+lookup multiply now give a zero product for a zero weight, so that a table
+word that was never written no longer makes the product unknown in four-state
+simulation. The function is unchanged. Synthesis gives 25,199 cells against
+25,024 for release 1.3 (+175). The floorplan, the scripts and the settings of the slice are those
+of release 1.3.
+
+Development run 43 passed sign-off with +0.271 ns setup and +0.049 ns hold;
+its build was not kept. Run 44 is the clean-checkout build of release 1.4
+(``make signoff`` of tag ``v1.4``), and every sign-off check of the slice
+passed on it, with the same setup and hold as run 43. In the flow's timing the
+worst setup path is still the select stage (buffer 0 ``vertex[22]``), and the
+worst hold is a macro input (``A_DIN[45]`` of buffer 0 macro 0). The extra
+cells cost 3,527 um2 of standard cells and 18 mm of wire. The global route
+ends 43 tracks over after its first route and 26 after the repair reroutes
+(run 42: 42 and 19), one track on each edge and every such edge with free
+tracks by the router's own count, and detailed routing clears all of them.
+
+Release 1.3 is compared through a rebuild of tag ``v1.3`` with the same flow,
+which is deterministic. Its DEF gives exactly the figures of run 42 in the
+committed sign-off record of release 1.3: 443,450 um2 of standard cells,
+25,024 synthesized and 30,976 placed cells and 1,488,513 um of wire, so the
+rebuild stands for run 42. The flow figures below come from each build's
+final report and its global-route and routing logs. The setup at the fast
+corner and the hold at the slow corner are not in the final report, so both
+final databases were timed again per corner with the flow's own SDC and
+parasitics, and their slow setup and fast hold agree with the final report.
+The sign-off figures are the release record of 1.3 and the sign-off report of
+run 44.
+
+=====================================  ===============  ===============
+figure                                 run 42           run 44
+=====================================  ===============  ===============
+flow setup slow / fast, ns             +0.222 / +2.090  +0.292 / +2.040
+flow hold slow / fast, ns              +0.075 / +0.037  +0.018 / +0.025
+sign-off setup slow, ns                +0.209           +0.271
+sign-off setup fast, ns                n/a              +1.977
+sign-off hold slow / fast, ns          +0.121 / +0.037  +0.102 / +0.049
+synthesized cells                      25,024           25,199
+placed cells                           30,976           31,220
+cell area, um2                         443,450          446,977
+wire length, um                        1,488,513        1,506,698
+sign-off power on the workload, mW     19.72            19.72
+global route overflow, first / repair  42 / 19          43 / 26
+router violations                      0                0
+sign-off drc                           pass (0)         pass (0)
+=====================================  ===============  ===============
+
+The flow's hold at the slow corner fell from +0.075 to +0.018 ns on a macro
+data input, while sign-off, with its own extraction and corner scaling, reads
++0.102 ns there. Sign-off's setup at the fast corner was not recorded for
+release 1.3, and sign-off was not run on the rebuild, so that cell stays
+empty. Runs 43 and 44 were not compared path by path. The flow's own power
+estimate was not compared, and power is sign-off's figure on the workload.

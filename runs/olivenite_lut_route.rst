@@ -71,3 +71,75 @@ Every register-to-register path across the slice edge meets hold flat. This
 stays open.
 
 .. image:: pictures/olivenite_lut_routed.png
+
+Release 1.4
+-----------
+
+Release 1.4 lays out the top from its RTL again instead of patching the
+release 1.1 layout. The RTL now contains the STATUS bit 6 logic of release
+1.2 (``bypass_active``), which the ECO had added to the layout before.
+Synthesis gives 4,502 cells against 4,494 for release 1.3, and the slices are
+those of slice run 44.
+
+Development run 43 failed only sign-off's clock slew check, with +0.426 ns
+setup and +0.124 ns hold. A spare flop (``spare_g31_sdfrbpq_1/CLK``) read
+228.73 ps of clock slew at the typical corner against 150 ps, because the tree
+had left it on an sg13g2_buf_1 leaf 450 um away. A step after the clock tree (``cts_repair.tcl``) now
+resizes every leaf buffer that drives only spare flops, one of them over
+250 um from it, to sg13g2_buf_8. Run 44 checked the fix with sign-off's
+clocks, slack and electrical checks only, which passed with +0.353 ns setup
+and +0.168 ns hold. The builds of runs 43 and 44 were not kept.
+
+Run 45 is the clean-checkout build of release 1.4 (``make signoff`` of tag
+``v1.4``), and every sign-off check of the top passed on it. Four leaves were
+resized::
+
+   clkbuf_leaf_6_clk drives spare flops on clknet_leaf_6_clk up to 443 um away, resized to sg13g2_buf_8
+   clkbuf_leaf_122_clk drives spare flops on clknet_leaf_122_clk up to 387 um away, resized to sg13g2_buf_8
+   clkbuf_leaf_209_clk drives spare flops on clknet_leaf_209_clk up to 322 um away, resized to sg13g2_buf_8
+   clkbuf_leaf_216_clk drives spare flops on clknet_leaf_216_clk up to 461 um away, resized to sg13g2_buf_8
+
+and sign-off reads at most 129.25 ps of clock slew at the typical corner
+(``spare_g12_sdfrbpq_1/CLK``, 0 of 1,310 pins over).
+
+Release 1.3 is compared through a rebuild of tag ``v1.3`` with the same flow.
+Its DEF gives exactly the figures of run 42 in the committed sign-off record
+of release 1.3: 166,894 um2 of standard cells, 4,494 synthesized and 9,797
+placed cells and 1,031,831 um of wire, so the rebuild stands for run 42. The
+sources of each row are those of the slice's release 1.4 record: the flow
+figures come from each build's final report and logs, with setup at the fast
+corner and hold at the slow corner from timing both final databases again per
+corner with the flow's SDC and parasitics, and the sign-off figures from the
+release record of 1.3 and the sign-off report of run 45.
+
+=====================================  ===============  ===============
+figure                                 run 42           run 45
+=====================================  ===============  ===============
+flow setup slow / fast, ns             +0.565 / +2.358  +0.372 / +2.605
+flow hold slow / fast, ns              +0.531 / +0.200  +0.506 / +0.180
+sign-off setup slow, ns                +0.512           +0.353
+sign-off setup fast, ns                n/a              +2.632
+sign-off hold slow / fast, ns          +0.536 / +0.182  +0.574 / +0.167
+synthesized cells                      4,494            4,502
+placed cells                           9,797            10,083
+cell area, um2                         166,894          170,541
+wire length, um                        1,031,831        1,034,160
+sign-off power on the workload, mW     96.90            97.05
+global route overflow, first / repair  1 / 1            1 / 1
+router violations                      0                0
+sign-off drc                           pass (0)         pass (0)
+=====================================  ===============  ===============
+
+Setup at the slow corner fell by 0.159 ns at sign-off. In the flow's timing
+the worst setup path of both runs is the table read into
+``u_register_core.read_data``. The 286 added cells are mostly clock buffers and
+inverters (431 and 97 against 365 and 74) and repair buffers. Both global
+routes end one track over on one edge with free tracks, and detailed routing
+clears it. The runs table gives 0 for run 42, while the rebuilt log reads
+one track. That row was left as it was.
+
+Sign-off's setup at the fast corner was not recorded for release 1.3, and
+sign-off was not run on the rebuild. Flat timing and the ECO were not part of
+this comparison, and the ECO rows of the sign-off figures in the release 1.4
+record still carry release 1.3's values, because release 1.4 builds no ECO
+top.
