@@ -9,9 +9,12 @@ figures below come from the release 1.1 build, a clean checkout of commit
 dff35d9 (slice run 40, top run 40), and from sign-off's reports on its
 layouts. Release 1.0's figures, where they are kept for comparison, come from
 slice run 28 and top run 28 (run record *Sign-off*). Releases 1.2 and 1.3
-hand off the same slice. Release 1.4 lays both levels out again from its RTL,
-and its select-stage slack, clock advance, hold figures and hold buffer counts
-are PENDING.
+hand off the same slice. Release 1.4 lays both levels out again from its RTL
+(slice run 44, top run 45). Its slice's worst setup slack in sign-off is
++0.271 ns, and ``make timing-160`` in its release run times the select stage
+at -0.146 ns with a 6.25 ns clock (run record *160 MHz grade*) and the
+macro-input hold at +0.049 ns at the fast corner. The clock advance and the
+hold buffer counts below were not read again from release 1.4's layouts.
 
 Macros
 ------
