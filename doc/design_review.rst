@@ -279,8 +279,32 @@ check-start-state-olivenite_lut``.
      - medium
      - The qualifier blend and the lookup multiply select zero when the
        weight is zero. The function is unchanged, and synthesis gives the
-       slice 175 more cells (25,205 against 25,030).
+       slice 175 more synthesized cells (25,199 against 25,024 in sign-off's
+       count, slice run 44 against slice run 42).
      - ``make equiv-release-lut_slice`` against release 1.3's slice (equal
        register by register), ``make check-four-state-olivenite_lut``
        (every run from X on the RTL and the netlists), and the slice
        testbench from X.
+   * - R4-3
+     - Each reset synchronizer picks between its reset pin and its own output
+       on ``scan_mode``. A change of ``scan_mode`` within two clock edges of a
+       reset release resets or releases the domain with no clock edge, which
+       no check times.
+     - low
+     - The interface manual allows ``scan_mode`` to change only while the
+       reset is low or from the second edge after its release. The RTL is
+       unchanged.
+     - ``+test=reg_reset`` runs ``reg_rst_n`` pulsed in capture mode, and two
+       planted faults of the selector are caught. A change of ``scan_mode``
+       near a release is not run.
+   * - R4-4
+     - The tree builder hung spare flops in a channel between two slices on
+       a leaf of their own, driven by the smallest buffer 450 um away, whose
+       clock ramped in 229 ps at typ against the limit of 150 ps (top run 43
+       failed sign-off on it alone).
+     - medium
+     - After the tree, a leaf buffer that drives only spare flops more than
+       250 um away is resized to the strongest buffer. Four leaves were
+       resized in top run 45.
+     - sign-off's ``clocks`` check in the release run (top run 45, worst
+       clock slew 129.25 ps).
