@@ -8,6 +8,26 @@ KIT_DIR := $(CURDIR)/build/kit
 LEVELS := lut_slice olivenite_lut
 PNR_STAGES := floorplan place cts route finish
 
+# Speed grades in MHz. The 150 MHz grade has the plain names, and every other grade adds its
+# frequency (_160) to the names of its constraints, design files, sign-off configurations, timing
+# views and check folders. GRADE selects the grade of a check that depends on the period: empty for
+# 150 MHz, _160 for 160 MHz.
+GRADES := 150 160
+GRADE ?=
+grade-suffix = $(if $(filter 150,$(1)),,_$(1))
+GRADE_SUFFIXES := $(foreach grade,$(filter-out 150,$(GRADES)),$(call grade-suffix,$(grade)))
+# every grade's suffix as a word of the shell, the empty one quoted
+GRADE_WORDS := '' $(GRADE_SUFFIXES)
+
+# whether each later grade's timing view of a level equals the 150 MHz one, in grades.txt beside them
+# $(1) views folder, $(2) level
+compare-grade-views = for suffix in $(GRADE_SUFFIXES); do \
+	  for corner in slow typ fast; do \
+	    if cmp -s $(1)/$(2)_$$corner.lib $(1)/$(2)$${suffix}_$$corner.lib; then state=equals; else state="differs from"; fi; \
+	    echo "$(2)$${suffix}_$$corner.lib $$state $(2)_$$corner.lib"; \
+	  done; \
+	done > $(1)/grades.txt && cat $(1)/grades.txt
+
 .DEFAULT_GOAL := help
 .PHONY: help kit check-1024 FORCE
 .SECONDARY:
@@ -30,12 +50,13 @@ help:
 	@echo "  all-ones and X starts, RTL and routed netlists (-rtl- or -netlists- for one of them)"
 	@echo "check-start-state-lut_slice, check-four-state-lut_slice   the same for the slice testbench and the slice"
 	@echo "check-clock-gates-rtl, check-clock-gates-netlist   the slice testbench's +clock_gates runs, RTL or routed netlist"
-	@echo "timing-160         the signed-off layouts timed with a 6.25 ns core clock, an analysis that fails only if it can't run"
+	@echo "timing-groups      every endpoint's worst path by group on the signed-off layouts, an analysis that fails only if it can't run"
 	@echo "trace-first-x      first X of each stage in a four-state run of the top's RTL (TRACE_RUN)"
-	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and grades in build/handoff"
 	@echo "ci                 the test command that CI runs"
-	@echo "signoff            every level from a clean checkout, the whole sign-off and the own checks"
+	@echo "signoff            every level from a clean checkout, the whole sign-off at both grades and the own checks"
 	@echo "LEVEL is one of: $(LEVELS)"
+	@echo "GRADE=_160 gives the benches, early runs and period-dependent checks the 160 MHz grade (default 150 MHz)"
 
 # derived kit
 kit: build/kit/source.sha256
@@ -57,8 +78,8 @@ RTL_FILES := rtl/olivenite_pkg.sv $(filter-out rtl/olivenite_pkg.sv,$(sort $(wil
 RTL_lut_slice := $(filter-out rtl/olivenite_lut.sv,$(RTL_FILES))
 RTL_olivenite_lut := $(RTL_FILES)
 BLACKBOXES_olivenite_lut := lut_slice
-SDC_lut_slice := constraints/lut_slice.sdc
-SDC_olivenite_lut := constraints/olivenite_lut.sdc
+SDC_lut_slice := constraints/lut_slice_160.sdc
+SDC_olivenite_lut := constraints/olivenite_lut_160.sdc
 
 # synthesis
 .PHONY: $(addprefix synth-,$(LEVELS))
@@ -126,17 +147,19 @@ STAGE_DB = $(call PNR_RESULTS,$(1))/$(2).odb
 $(addprefix def-,$(LEVELS)): def-%:
 	DATABASE=$(call STAGE_DB,$*,3_place) DEF_OUT=build/$*/placed.def $(PNR_EXE) -exit scripts/write_def.tcl
 
+# The mutants are drawn from the RTL, which every grade shares, so they run at 150 MHz alone.
+BENCH_CHECKS = lock,design,bench$(if $(GRADE),,$(comma)mutants)
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$*$(GRADE).toml --only $(BENCH_CHECKS)
 
 $(addprefix early-,$(LEVELS)): early-%: def-%
-	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def
+	$(SIGNOFF) run signoff/$*$(GRADE).toml --early build/$*/placed.def
 
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: def-%
 	CHECK_LEVEL=$* CHECK_DEF=build/$*/placed.def KIT_DIR=$(KIT_DIR) openroad -exit -no_init scripts/check_floorplan.tcl
 
 $(addprefix flow-check-,$(LEVELS)): flow-check-%:
-	PNR_EXE=$(PNR_EXE) KIT_DIR=$(KIT_DIR) scripts/check_flow.sh $*
+	PNR_EXE=$(PNR_EXE) KIT_DIR=$(KIT_DIR) scripts/check_flow.sh $* $(GRADE)
 
 $(addprefix coverage-,$(LEVELS)): coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
@@ -149,21 +172,30 @@ check-cases:
 	python3 model/luma_blue_bit.py
 	python3 model/hue_divisor_bit.py
 
-# the test command of the README, run by CI on a clean clone
+# grade of the constraints that the flow closes against, named after the slice's
+FLOW_GRADE = $(patsubst lut_slice%.sdc,%,$(notdir $(SDC_lut_slice)))
+
+# The test command of the README, run by CI on a clean clone. The benches and early checks run
+# at both grades, and the flow checks judge the grade that the flow closes against.
 ci:
 	$(MAKE) check-cases
 	$(MAKE) kit
 	$(MAKE) synth-lut_slice synth-olivenite_lut
 	$(MAKE) bench-lut_slice bench-olivenite_lut
+	$(MAKE) bench-lut_slice bench-olivenite_lut GRADE=_160
 	$(MAKE) coverage-lut_slice coverage-olivenite_lut
 	$(MAKE) route-lut_slice
 	$(MAKE) early-lut_slice check-floorplan-lut_slice
+	$(MAKE) early-lut_slice GRADE=_160
 	$(MAKE) final-lut_slice views-lut_slice
-	$(MAKE) flow-check-lut_slice equiv-lut_slice
+	$(MAKE) flow-check-lut_slice GRADE=$(FLOW_GRADE)
+	$(MAKE) equiv-lut_slice
 	$(MAKE) route-olivenite_lut
 	$(MAKE) early-olivenite_lut check-floorplan-olivenite_lut
+	$(MAKE) early-olivenite_lut GRADE=_160
 	$(MAKE) final-olivenite_lut
-	$(MAKE) flow-check-olivenite_lut equiv-olivenite_lut
+	$(MAKE) flow-check-olivenite_lut GRADE=$(FLOW_GRADE)
+	$(MAKE) equiv-olivenite_lut
 	$(MAKE) check-scan
 	$(MAKE) check-four-state-olivenite_lut check-start-state-rtl-olivenite_lut
 	$(MAKE) check-start-state-rtl-lut_slice check-clock-gates-rtl
@@ -172,36 +204,71 @@ ci:
 # hand-off views of both levels
 -include scripts/handoff.mk
 
-# Both levels from a clean checkout, the whole sign-off of each, its release bars, the own checks and
-# the hand-off. A failure does not stop the rest, and the last line says whether all passed. The top's
-# sign-off reads the slice's report, so the top waits for the slice, and the slice's release bars run
-# beside the recorded run of the top. Failures are collected in a file, because make -n runs every line
-# that names $(MAKE), and the sign-off runs must stay on lines of their own to keep make -n from starting
-# them. The own checks run beside the top's release run through CHECK_MAKE, for the same reason.
+# Both levels from a clean checkout, the whole sign-off of each at both grades, its release bars, the
+# own checks and the hand-off. A failure does not stop the rest, and the last line says whether all
+# passed. Failures are collected in a file, because make -n runs every line that names $(MAKE), and the
+# sign-off runs and the own checks must stay off such lines to keep make -n from starting them.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_NAMES := lut_slice olivenite_lut
-SIGNOFF_CHECKS := flow-check-lut_slice flow-check-olivenite_lut equiv-lut_slice equiv-olivenite_lut \
-	check-cases check-scan check-reset-x check-flat-timing check-capture-timing check-utilization \
-	check-power-sources check-ir-sum check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut \
-	check-start-state-lut_slice check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist \
-	timing-160 handoff check-handoff check-1024
+SIGNOFF_JOBS ?= 5
+SIGNOFF_NAMES := $(foreach grade,$(GRADES),$(addsuffix $(call grade-suffix,$(grade)),$(LEVELS)))
 SIGNOFF_FAILURES := build/signoff.failures
-CHECK_MAKE = $(MAKE)
-signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) > build/signoff/$(1).log 2>&1 \
+SIGNOFF_CHECKS := equiv-lut_slice equiv-olivenite_lut check-cases check-scan check-reset-x check-power-sources \
+	check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut check-start-state-lut_slice \
+	check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist check-1024
+# checks that depend on the period, run once for each grade, the last two with sign-off's results
+SIGNOFF_GRADE_CHECKS := flow-check-lut_slice flow-check-olivenite_lut check-flat-timing check-capture-timing \
+	check-utilization
+SIGNOFF_RESULT_CHECKS := check-ir-sum timing-groups
+CHECK_MAKE = $(MAKE) -j 1 NUM_CORES=$(SIGNOFF_JOBS)
+signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1 \
 	|| echo "sign-off of $(1)" >> $(SIGNOFF_FAILURES); tail -n 1 build/signoff/$(1).log
-signoff-release = $(SIGNOFF) run signoff/$(1).toml --release --out build/signoff/$(1).release \
+signoff-release = $(SIGNOFF) run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(1).release \
 	> build/signoff/$(1).release.log 2>&1 || echo "release sign-off of $(1)" >> $(SIGNOFF_FAILURES); \
 	tail -n 1 build/signoff/$(1).release.log
+# $(1) checks, $(2) grades' suffixes as shell words
+signoff-check-loop = for grade in $(2); do \
+	  for check in $(1); do \
+	    $(CHECK_MAKE) $$check GRADE=$$grade || echo "$$check$${grade:+ GRADE=$$grade}" >> $(SIGNOFF_FAILURES); \
+	  done; \
+	done
+
+.PHONY: signoff-runs signoff-checks signoff-result-checks $(addprefix signoff-record-,$(SIGNOFF_NAMES)) \
+	$(addprefix signoff-release-,$(SIGNOFF_NAMES))
 
 signoff:
 	$(MAKE) kit synth-lut_slice synth-olivenite_lut
 	$(MAKE) final-lut_slice views-lut_slice
 	$(MAKE) final-olivenite_lut views-olivenite_lut
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
-	$(call signoff-record,lut_slice)
-	{ $(call signoff-record,olivenite_lut); } & { $(call signoff-release,lut_slice); } & wait
-	{ $(call signoff-release,olivenite_lut); } & \
-	{ for check in $(SIGNOFF_CHECKS); do $(CHECK_MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILURES); done; } & wait
+	$(MAKE) --no-print-directory -k -j 3 signoff-runs || echo "sign-off runs" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "make signoff: failed: $$(paste -s -d ',' $(SIGNOFF_FAILURES) | sed 's/,/, /g')"; exit 1; \
 	else echo "make signoff: every check passed"; fi
+
+# At most three jobs side by side, each of SIGNOFF_JOBS cores: sign-off runs of many GB each, or the own
+# checks. The recorded runs go one at a time, because each rewrites runs/signoff.csv. The top of a grade
+# waits for its slice's recorded run, whose report its levels check reads, and a release run waits for
+# its recorded run, whose figures its record check compares.
+signoff-runs: $(addprefix signoff-record-,$(SIGNOFF_NAMES)) $(addprefix signoff-release-,$(SIGNOFF_NAMES)) \
+	signoff-checks signoff-result-checks
+
+$(addprefix signoff-record-,$(SIGNOFF_NAMES)): signoff-record-%:
+	$(call signoff-record,$*)
+
+$(addprefix signoff-release-,$(SIGNOFF_NAMES)): signoff-release-%: signoff-record-%
+	$(call signoff-release,$*)
+
+signoff-record-lut_slice_160: | signoff-record-lut_slice
+signoff-record-olivenite_lut: | signoff-record-lut_slice_160
+signoff-record-olivenite_lut_160: | signoff-record-olivenite_lut
+
+signoff-checks:
+	$(call signoff-check-loop,$(SIGNOFF_CHECKS),'')
+	$(call signoff-check-loop,$(SIGNOFF_GRADE_CHECKS),$(GRADE_WORDS))
+
+# The hand-off holds both grades, so it follows every recorded run. It also follows the own checks,
+# whose scan descriptions it copies.
+signoff-result-checks: | signoff-record-olivenite_lut_160 signoff-checks
+	$(call signoff-check-loop,$(SIGNOFF_RESULT_CHECKS),$(GRADE_WORDS))
+	$(call signoff-check-loop,handoff,'')
+	$(call signoff-check-loop,check-handoff,$(GRADE_WORDS))

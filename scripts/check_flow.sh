@@ -1,11 +1,14 @@
 #!/bin/bash
-# check_flow.sh LEVEL: the flow's last stage of LEVEL against the CI rules
+# check_flow.sh LEVEL [GRADE]: the flow's last stage of LEVEL against the CI rules, with the
+# constraints of GRADE (none for 150 MHz, _160 for 160 MHz)
 # needs PNR_EXE (the place-and-route tool) and KIT_DIR in the environment
 set -uo pipefail
 level=$1
+grade=${2:-}
 results=build/$level/orfs/results/ihp-sg13g2/$level/base
 logs=build/$level/orfs/logs/ihp-sg13g2/$level/base
-out=build/$level/check_flow.log
+sdc=constraints/$level$grade.sdc
+out=build/$level/check_flow$grade.log
 pending=signoff/pending
 failures=0
 
@@ -30,7 +33,8 @@ routed=0
 case $database in
   */5_route.odb|*/6_final.odb) routed=1 ;;
 esac
-echo "$level: checking $database"
+echo "$level: checking $database against $sdc"
+[ -f "$sdc" ] || { echo "FAIL $level: no constraints $sdc"; exit 1; }
 
 # libraries of the level's slow corner
 liberty="$KIT_DIR/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -38,14 +42,14 @@ for lib in $(grep -o 'RM_IHPSG13_1P_[0-9x]*_c2_bm_bist' build/$level/synth.v | s
   liberty="$liberty $KIT_DIR/sram/lib/${lib}_slow_1p08V_125C.lib"
 done
 if [ "$level" = olivenite_lut ]; then
-  liberty="$liberty build/lut_slice/views/lut_slice_slow.lib"
+  liberty="$liberty build/lut_slice/views/lut_slice${grade}_slow.lib"
 fi
 for lib in $liberty; do
   [ -f "$lib" ] || fail "$level: missing Liberty $lib"
 done
 
 # the SDC is read as sign-off reads it in the functional mode, with scan_en held low
-SIGNOFF_MODE=func DATABASE=$database SDC_FILE=constraints/$level.sdc LIBERTY="$liberty" ROUTED=$routed \
+SIGNOFF_MODE=func DATABASE=$database SDC_FILE=$sdc LIBERTY="$liberty" ROUTED=$routed \
   timeout 1800 $PNR_EXE -exit -no_init scripts/check_flow.tcl > "$out" 2>&1
 status=$?
 [ $status -eq 0 ] || fail "$level: the check session ended with status $status (see $out)"

@@ -16,7 +16,8 @@ class CheckError(Exception):
 
 
 def read_drops(path, level):
-    """Worst drop of each rail in one level's sign-off report, as (percent, millivolts)."""
+    """Signed-off clock period of one level's sign-off report, and the worst drop of each rail in
+    it, as (percent, millivolts)."""
     try:
         with open(path) as file:
             report = json.load(file)
@@ -26,6 +27,9 @@ def read_drops(path, level):
         raise CheckError(f"{path}: not a sign-off report")
     if report.get("top") != level:
         raise CheckError(f"{path}: report of {report.get('top')!r}, not of {level}")
+    period = report.get("figures", {}).get("period_ns")
+    if not isinstance(period, (int, float)) or period <= 0:
+        raise CheckError(f"{path}: no period_ns figure")
     ir = report.get("checks", {}).get("ir")
     if not isinstance(ir, dict) or not isinstance(ir.get("items"), list):
         raise CheckError(f"{path}: no ir check in the report")
@@ -47,7 +51,7 @@ def read_drops(path, level):
     missing = [rail for rail in RAILS if rail not in drops]
     if missing:
         raise CheckError(f"{path}: no drop for {', '.join(missing)}")
-    return drops
+    return period, drops
 
 
 def main():
@@ -58,8 +62,11 @@ def main():
     args = parser.parse_args()
 
     try:
-        slice_drops = read_drops(args.slice, "lut_slice")
-        top_drops = read_drops(args.top, "olivenite_lut")
+        slice_period, slice_drops = read_drops(args.slice, "lut_slice")
+        top_period, top_drops = read_drops(args.top, "olivenite_lut")
+        # The drops follow the power at the signed-off period, so both reports must be of one grade.
+        if abs(slice_period - top_period) > 1e-6:
+            raise CheckError(f"the slice is signed off at {slice_period} ns and the top at {top_period} ns")
     except CheckError as error:
         print(f"ir sum: {error}")
         print("IR SUM FAIL")

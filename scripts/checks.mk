@@ -1,4 +1,7 @@
-CHECK_DIR ?= build/checks
+# The timing checks judge the constraints and views of GRADE and write to a folder of their own.
+# The extracted parasitics serve every grade.
+CHECK_DIR ?= build/checks$(GRADE)
+CHECK_PARASITICS_DIR ?= build/checks/parasitics
 CHECK_LEVELS := lut_slice olivenite_lut
 CHECK_CORNERS := slow fast
 CHECK_TIMEOUT ?= 1800
@@ -26,13 +29,15 @@ CHECK_LEFS_lut_slice = $(CHECK_KIT)/platform/lef/sg13g2_tech.lef $(CHECK_KIT)/pl
 	$(call check-sram,lef,256x64,.lef)
 CHECK_LEFS_olivenite_lut = $(CHECK_LEFS_lut_slice) $(call check-sram,lef,64x64,.lef) \
 	build/lut_slice/views/lut_slice.lef
+# the slice's timing views of the grade, one corner each
+CHECK_SLICE_VIEW = $(LAYOUT_lut_slice)/views/lut_slice$(GRADE)_$(1).lib
 CHECK_LIBS_slow = $(CHECK_KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(call check-sram,lib,256x64,_slow_1p08V_125C.lib) $(call check-sram,lib,64x64,_slow_1p08V_125C.lib)
 CHECK_LIBS_fast = $(CHECK_KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(call check-sram,lib,256x64,_fast_1p32V_m55C.lib) $(call check-sram,lib,64x64,_fast_1p32V_m55C.lib)
-CHECK_SDC_func = constraints/$(1).sdc
-CHECK_SDC_shift = constraints/$(1).shift.sdc
-CHECK_SDC_capture = constraints/$(1).capture.sdc
+CHECK_SDC_func = constraints/$(1)$(GRADE).sdc
+CHECK_SDC_shift = constraints/$(1)$(GRADE).shift.sdc
+CHECK_SDC_capture = constraints/$(1)$(GRADE).capture.sdc
 CHECK_DESIGN_lut_slice := designs/lut_slice.json
 CHECK_DESIGN_olivenite_lut := design.json
 
@@ -92,20 +97,20 @@ check-reset-x:
 CHECK_SIGNOFF_slow := slow_1p08V_125C
 CHECK_SIGNOFF_fast := fast_1p32V_m40C
 # SIGNOFF_OUT_LEVEL names the sign-off folder of a layout that stands in for the level's own
-check-signoff = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1))
+check-signoff = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1)$(GRADE))
 ifeq ($(PARASITICS),signoff)
 check-spef = $(check-signoff)/parasitics/$(CHECK_SIGNOFF_$(2)).spef
 check-netlist = $(check-signoff)/layout/final.v
 else
-check-spef = $(CHECK_DIR)/parasitics/$(PARASITICS)/$(1).spef
+check-spef = $(CHECK_PARASITICS_DIR)/$(PARASITICS)/$(1).spef
 check-netlist = $(LAYOUT_$(1))/final.v
 endif
 check-spefs = $(sort $(foreach corner,$(CHECK_CORNERS),$(call check-spef,$(1),$(corner))))
 
-$(CHECK_DIR)/parasitics/$(PARASITICS)/%.inputs: FORCE
+$(CHECK_PARASITICS_DIR)/$(PARASITICS)/%.inputs: FORCE
 	@$(call write-stamp,$@,$(LAYOUT_$*)/final.def $(CHECK_LEFS_$*))
 
-$(CHECK_DIR)/parasitics/$(PARASITICS)/%.spef: $(CHECK_DIR)/parasitics/$(PARASITICS)/%.inputs
+$(CHECK_PARASITICS_DIR)/$(PARASITICS)/%.spef: $(CHECK_PARASITICS_DIR)/$(PARASITICS)/%.inputs
 	CHECK_DEF=$(LAYOUT_$*)/final.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	  CHECK_LIBS="$(CHECK_LIBS_slow) $(if $(filter olivenite_lut,$*),build/lut_slice/views/lut_slice_slow.lib)" \
 	  CHECK_SPEF=$@.new CHECK_RC=$(PARASITICS) KIT_DIR=$(CHECK_KIT) \
@@ -142,7 +147,7 @@ check-flat-timing: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) 
 
 # capture mode of each level alone, the top with the slices as their views as sign-off times it
 CAPTURE_VIEWS_lut_slice =
-CAPTURE_VIEWS_olivenite_lut = build/lut_slice/views/lut_slice_$(1).lib
+CAPTURE_VIEWS_olivenite_lut = $(call CHECK_SLICE_VIEW,$(1))
 capture-timing = SIGNOFF_MODE=capture CHECK_CORNER=$(2) CHECK_SDC=$(call CHECK_SDC_capture,$(1)) \
 	CHECK_LIBS="$(CHECK_LIBS_$(2)) $(call CAPTURE_VIEWS_$(1),$(2))" CHECK_TOP=$(1) \
 	CHECK_NETLISTS="$(call check-netlist,$(1))" CHECK_SPEF=$(call check-spef,$(1),$(2)) \
@@ -175,7 +180,7 @@ check-utilization: $(foreach level,$(CHECK_LEVELS),$(call check-spefs,$(level)) 
 	@$(if $(filter signoff,$(PARASITICS)),$(check-fresh))
 	@rm -rf $(CHECK_DIR)/utilization && mkdir -p $(CHECK_DIR)/utilization
 	@$(call utilization,lut_slice)
-	@$(call utilization,olivenite_lut,build/lut_slice/views/lut_slice_slow.lib,build/lut_slice/views/lut_slice_fast.lib,\
+	@$(call utilization,olivenite_lut,$(call CHECK_SLICE_VIEW,slow),$(call CHECK_SLICE_VIEW,fast),\
 	  CHECK_BLOCK_RESULTS=$(CHECK_DIR)/utilization/lut_slice.result)
 	@echo "parasitics: $(PARASITICS)"
 	@cat $(CHECK_DIR)/utilization/olivenite_lut.table
@@ -203,9 +208,9 @@ check-power-sources:
 	if [ $$status -eq 0 ]; then echo "feed points: both levels match their layouts"; else echo "feed points: run make power-sources"; fi; \
 	exit $$status
 
-# static drop of both levels added per rail, against the 3% of the supply that the rail may lose
-IR_SUM_SLICE ?= build/signoff/lut_slice/report.json
-IR_SUM_TOP ?= build/signoff/olivenite_lut/report.json
+# static drop of both levels of a grade added per rail, against the 3% of the supply that the rail may lose
+IR_SUM_SLICE ?= build/signoff/lut_slice$(GRADE)/report.json
+IR_SUM_TOP ?= build/signoff/olivenite_lut$(GRADE)/report.json
 
 .PHONY: check-ir-sum
 

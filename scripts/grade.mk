@@ -1,22 +1,21 @@
-GRADE_PERIOD ?= 6.25
-GRADE_SIGNOFF_PERIOD ?= 6.666
-GRADE_DIR ?= build/grade_160
+GRADE_DIR ?= build/timing_groups$(GRADE)
 GRADE_THREADS ?= 4
 GRADE_TIMEOUT ?= 900
 GRADE_MODES := func capture
 GRADE_CORNERS := slow fast
 GRADE_LEVELS := lut_slice olivenite_lut flat
 
-.PHONY: timing-160
+.PHONY: timing-groups
 
-# committed constraints, copied with the core period replaced
-GRADE_SDC_FILES = $(foreach level,lut_slice olivenite_lut,$(call CHECK_SDC_func,$(level)) $(call CHECK_SDC_capture,$(level)))
-grade-sdc = $(GRADE_DIR)/sdc/$(notdir $(call CHECK_SDC_$(2),$(1)))
+# core period of the grade, as its committed constraints of the top give it
+GRADE_SDC := $(call CHECK_SDC_func,olivenite_lut)
+GRADE_PERIOD := $(shell awk '$$1 == "create_clock" && / -name clk / { for (i = 2; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
+	$(GRADE_SDC) 2>/dev/null)
 
 # sign-off's netlists and parasitics of each level, and the slice's views for the top alone
 grade-netlist = $(call check-signoff,$(1))/layout/final.v
 grade-spef = $(call check-signoff,$(1))/parasitics/$(CHECK_SIGNOFF_$(2)).spef
-grade-view = $(LAYOUT_lut_slice)/views/lut_slice_$(1).lib
+grade-view = $(call CHECK_SLICE_VIEW,$(1))
 
 GRADE_TOP_lut_slice = lut_slice
 GRADE_TOP_olivenite_lut = olivenite_lut
@@ -35,7 +34,7 @@ GRADE_BLOCKS_flat = u_slice0 u_slice1 u_slice2 u_slice3
 # one level, mode and corner: the flat check's figures, then the worst path of every endpoint by group
 # $(1) level, $(2) mode, $(3) corner
 grade-environment = SIGNOFF_MODE=$(2) CHECK_CORNER=$(3) CHECK_TOP=$(GRADE_TOP_$(1)) \
-	CHECK_SDC=$(call grade-sdc,$(GRADE_SDC_LEVEL_$(1)),$(2)) CHECK_LIBS="$(CHECK_LIBS_$(3)) $(call GRADE_LIBS_$(1),$(3))" \
+	CHECK_SDC=$(call CHECK_SDC_$(2),$(GRADE_SDC_LEVEL_$(1))) CHECK_LIBS="$(CHECK_LIBS_$(3)) $(call GRADE_LIBS_$(1),$(3))" \
 	CHECK_NETLISTS="$(GRADE_NETLISTS_$(1))" CHECK_SPEF=$(call grade-spef,$(GRADE_TOP_$(1)),$(3)) \
 	CHECK_BLOCK_SPEF=$(call grade-spef,lut_slice,$(3)) CHECK_BLOCK_INSTANCES="$(GRADE_BLOCKS_$(1))" \
 	CHECK_CLOCKS=propagated CHECK_OUT=$(GRADE_DIR)/$(1) NUM_CORES=$(GRADE_THREADS) GRADE_PERIOD=$(GRADE_PERIOD)
@@ -54,20 +53,13 @@ grade-fresh = $(foreach file,$(foreach corner,$(GRADE_CORNERS),$(call grade-spef
 	$(foreach corner,$(GRADE_CORNERS),[ $(call grade-spef,olivenite_lut,$(corner)) -nt $(LAYOUT_olivenite_lut)/final.def ] \
 	|| { echo "$(call grade-spef,olivenite_lut,$(corner)) is not newer than $(LAYOUT_olivenite_lut)/final.def"; exit 1; };)
 
-# Timing of the signed-off layouts at GRADE_PERIOD. Slack is reported and never fails the target; a missing
-# input, a session that stops, an unconstrained endpoint or an unannotated net does.
-timing-160:
+# Every endpoint's worst path by group, on the layouts and sign-off results of the grade and with its
+# committed constraints. Slack is reported and never fails the target; a missing input, a session that
+# stops, an unconstrained endpoint or an unannotated net does.
+timing-groups:
+	@[ -n "$(GRADE_PERIOD)" ] || { echo "timing-groups: no period of clk in $(GRADE_SDC)"; exit 1; }
 	@$(grade-fresh)
-	@rm -rf $(GRADE_DIR) && mkdir -p $(GRADE_DIR)/sdc $(addprefix $(GRADE_DIR)/,$(GRADE_LEVELS))
-	@for sdc in $(GRADE_SDC_FILES); do \
-	  copy=$(GRADE_DIR)/sdc/$$(basename $$sdc); \
-	  sed 's/\b$(subst .,\.,$(GRADE_SIGNOFF_PERIOD))\b/$(GRADE_PERIOD)/g' $$sdc > $$copy || exit 1; \
-	  diff $$sdc $$copy >> $(GRADE_DIR)/sdc/changes.diff; [ $$? -le 1 ] || exit 1; \
-	done
-	@for level in lut_slice olivenite_lut; do \
-	  grep -q 'period $(GRADE_PERIOD)\b' $(GRADE_DIR)/sdc/$$level.sdc \
-	    || { echo "$(GRADE_DIR)/sdc/$$level.sdc: no clock period of $(GRADE_PERIOD) ns"; exit 1; }; \
-	done
+	@rm -rf $(GRADE_DIR) && mkdir -p $(addprefix $(GRADE_DIR)/,$(GRADE_LEVELS))
 	@status=0; \
 	$(foreach level,$(GRADE_LEVELS),$(foreach mode,$(GRADE_MODES),$(foreach corner,$(GRADE_CORNERS),\
 	  $(call grade-session,$(level),$(mode),$(corner))))) \

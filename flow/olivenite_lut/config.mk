@@ -8,7 +8,7 @@ export PLATFORM_DIR = $(KIT_DIR)/platform
 
 # design
 # the clock tree step reads the constraints again, after SDC_FILE is unset
-export SDC_FILE = $(project_dir)/constraints/olivenite_lut.sdc
+export SDC_FILE = $(project_dir)/constraints/olivenite_lut_160.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # macros

@@ -37,7 +37,8 @@ build/olivenite_lut/final.v: $(top_results)/6_final.v
 # Views of the whole block for chip integration, one corner in each session, with parasitics
 # extracted as for the slice's. They are written from the final layout and never run the flow,
 # whose finish step would merge the GDS again after sign-off has read it. Run
-# final-olivenite_lut first.
+# final-olivenite_lut first. Each grade's timing views are written from its own constraints and
+# the slice's views of that grade.
 .PHONY: views-olivenite_lut
 views-olivenite_lut:
 	@[ -f $(top_results)/6_final.odb ] || { echo "views-olivenite_lut: no final database, run make final-olivenite_lut"; exit 1; }
@@ -47,9 +48,12 @@ views-olivenite_lut:
 	    sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef) build/lut_slice/views/lut_slice.lef" \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_views.tcl > build/olivenite_lut/views/extract.log 2>&1 \
 	  || { tail -n 20 build/olivenite_lut/views/extract.log; exit 1; }
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner KIT_DIR=$(KIT_DIR) \
-	    $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/olivenite_lut/write_views.tcl \
-	    > build/olivenite_lut/views/$$corner.log 2>&1 \
-	    || { tail -n 20 build/olivenite_lut/views/$$corner.log; exit 1; }; \
+	for grade in $(GRADE_WORDS); do \
+	  for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner VIEW_GRADE=$$grade KIT_DIR=$(KIT_DIR) \
+	      $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/olivenite_lut/write_views.tcl \
+	      > build/olivenite_lut/views/$$corner$$grade.log 2>&1 \
+	      || { tail -n 20 build/olivenite_lut/views/$$corner$$grade.log; exit 1; }; \
+	  done; \
 	done
+	$(call compare-grade-views,build/olivenite_lut/views,olivenite_lut)
