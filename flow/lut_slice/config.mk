@@ -8,9 +8,9 @@ export PLATFORM_DIR = $(KIT_DIR)/platform
 
 # design
 export VERILOG_FILES = $(filter-out %/olivenite_lut.sv,$(sort $(wildcard $(project_dir)/rtl/*.sv)))
-export SDC_FILE = $(project_dir)/constraints/lut_slice.sdc
+export SDC_FILE = $(project_dir)/constraints/lut_slice_160.sdc
 # read again once the clock tree exists, when SDC_FILE is no longer set
-export CONSTRAINTS_SDC = $(project_dir)/constraints/lut_slice.sdc
+export CONSTRAINTS_SDC = $(project_dir)/constraints/lut_slice_160.sdc
 
 # macros
 sram = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -72,13 +72,17 @@ export SPARE_TIE_HIGH = RESET_B
 export SPARE_TIE_FANOUT = 6
 export SPARE_PITCH = 170 244
 export SPARE_REACH = 150
-export SPARE_MARGIN = 3
+export SPARE_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(slice_dir)/cts_repair.tcl
+# clock advance of the macros against their select and vertex registers
+export MACRO_CLOCK_ADVANCE = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(slice_dir)/port_diodes.tcl
+export POST_DETAIL_ROUTE_TCL = $(slice_dir)/hold_eco.tcl
+export ROUTED_HOLD_MARGIN = 0.03
 # plain fill only, because the platform's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
