@@ -38,7 +38,7 @@ foreach sdc $::env(CHECK_SDC) {
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 
-# The generated SDC must have given clk the period under study. The capture mode keeps the tester's clock.
+# The committed SDC of the grade must give clk the period under study. The capture mode keeps the tester's clock.
 set period [get_property [get_clocks clk] period]
 if {$mode eq "func" && abs($period - $::env(GRADE_PERIOD)) > 1e-6} {
   error "clk has a period of $period ns in $mode, not $::env(GRADE_PERIOD) ns"
