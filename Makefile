@@ -246,9 +246,9 @@ signoff:
 	else echo "make signoff: every check passed"; fi
 
 # At most three jobs side by side, each of SIGNOFF_JOBS cores: sign-off runs of many GB each, or the own
-# checks. The recorded runs go one at a time, because each rewrites runs/signoff.csv. The top of a grade
-# waits for its slice's recorded run, whose report its levels check reads, and a release run waits for
-# its recorded run, whose figures its record check compares.
+# checks. Recorded runs may end together, because sign-off locks runs/signoff.csv while it rewrites it.
+# The top of a grade waits for its slice's recorded run, whose report its levels check reads, and a
+# release run waits for its recorded run, whose figures its record check compares.
 signoff-runs: $(addprefix signoff-record-,$(SIGNOFF_NAMES)) $(addprefix signoff-release-,$(SIGNOFF_NAMES)) \
 	signoff-checks signoff-result-checks
 
@@ -258,9 +258,8 @@ $(addprefix signoff-record-,$(SIGNOFF_NAMES)): signoff-record-%:
 $(addprefix signoff-release-,$(SIGNOFF_NAMES)): signoff-release-%: signoff-record-%
 	$(call signoff-release,$*)
 
-signoff-record-lut_slice_160: | signoff-record-lut_slice
-signoff-record-olivenite_lut: | signoff-record-lut_slice_160
-signoff-record-olivenite_lut_160: | signoff-record-olivenite_lut
+signoff-record-olivenite_lut: | signoff-record-lut_slice
+signoff-record-olivenite_lut_160: | signoff-record-lut_slice_160
 
 signoff-checks:
 	$(call signoff-check-loop,$(SIGNOFF_CHECKS),'')
@@ -268,7 +267,7 @@ signoff-checks:
 
 # The hand-off holds both grades, so it follows every recorded run. It also follows the own checks,
 # whose scan descriptions it copies.
-signoff-result-checks: | signoff-record-olivenite_lut_160 signoff-checks
+signoff-result-checks: | signoff-record-olivenite_lut signoff-record-olivenite_lut_160 signoff-checks
 	$(call signoff-check-loop,$(SIGNOFF_RESULT_CHECKS),$(GRADE_WORDS))
 	$(call signoff-check-loop,handoff,'')
 	$(call signoff-check-loop,check-handoff,$(GRADE_WORDS))
