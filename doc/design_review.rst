@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each finding below came
 with a failing case worked through the plan, and the plan was changed as
 stated. A second review of the plan added R2-1 to R2-3. R3-1 to R3-7 come
 from release 1.3's simulations of the start state and its mutant draws, and
-R4-1 and the rows after it from release 1.4. The last column names
+R4-1 to R4-4 from release 1.4. DR-15 and DR-16 come from the design review of
+the 160 MHz grade. The last column names
 the bench run, script or layout run that covers the finding, and says where
 that run does not exist yet.
 
@@ -108,7 +109,7 @@ check-start-state-olivenite_lut``.
        hold repair at both corners with 0.1 ns margin.
      - Sign-off hold at slow and fast on the routed slice: the worst
        macro-input hold is +0.211 ns at slow and +0.063 ns at fast (slice run
-       27, ``doc/rebank.rst``).
+       27, rebank record).
    * - DR-09
      - The 1024x64 stayed reachable through the platform folder and through
        sign-off macro entries that named only the kit macro.
@@ -140,7 +141,7 @@ check-start-state-olivenite_lut``.
      - Select-stage slack at each slice placement and routing run; +0.224 ns
        after routing at the slow corner on the final outline (slice run 27),
        with the macros clocked 0.47 and 0.30 ns early in slice runs 23 to 27
-       (``doc/rebank.rst``).
+       (rebank record).
    * - DR-13
      - R0 and MX macros abutting, and columns touching, broke Metal2 and NWell
        spacing.
@@ -308,3 +309,39 @@ check-start-state-olivenite_lut``.
        resized in top run 45.
      - sign-off's ``clocks`` check in the release run (top run 45, worst
        clock slew 129.25 ps).
+   * - DR-15
+     - At 6.25 ns the select stage missed setup at the slow corner by
+       0.146 ns on all 240 vertex registers of the block (release 1.4's
+       layouts, run record *Timing at 160 MHz*). The macro's clock to DOUT,
+       5.474 ns with the late derate, leaves too little of the period for
+       the select, and after the derates the macros were clocked together
+       with their vertex registers.
+     - high
+     - After the tree, each buffer's gate takes its clock from a node of the
+       same polarity nearer the root, through a chain of sg13g2_buf_2 that
+       clocks the macros 0.3 ns earlier at the slow corner, and its register
+       branch gets the same delay back. The tree builder balances the
+       registers only. The RTL is unchanged. The macro inputs give up the
+       advance from their setup, and each moved gate's enable must meet the
+       earlier edge.
+     - Sign-off of ``lut_slice_160`` (slice run 49, release 2.0): the
+       select stage at +0.135 ns at the slow corner, and every clock gating
+       check met, the worst with +0.587 ns (hold at the fast corner, buffer
+       0). The rebank record gives the select stage at 6.25 ns.
+   * - DR-16
+     - Macro 2's half-selected bits cross macro 1 to the shared channel,
+       about 240 um. A straight TopMetal1 run of that length is about 27 fF,
+       but the worst of these nets carried 124 fF in release 1.4.
+     - medium
+     - The global route counted one TopMetal1 track a gcell over the macros,
+       109 across a column for about 128 crossing nets, because the 15%
+       derate of the lower layers rounded 2.2 tracks down, and it sent
+       the rest round the column ends on Metal5. TopMetal1 is no longer
+       derated, so two tracks a gcell count there, and no TopMetal1
+       edge overflows.
+     - The slice run record *Slice clock tree and routing*, with the routed
+       capacitance and length of macro 2's crossing nets before (slice run
+       46: worst 180 fF and 819 um, 14 nets over 100 fF) and after (slice
+       run 47: worst 155 fF and 872 um, 2 nets over 100 fF). Those two nets
+       still go round the east end of column B, which the select stage does
+       not see.

@@ -7,7 +7,9 @@ table macros, and each slice holds six RM_IHPSG13_1P_256x64_c2_bm_bist buffer
 macros, so the block contains 26 SRAM macros and no RM_IHPSG13_1P_1024x64.
 Pixels enter on the west edge and leave on the east edge, the register port
 sits on the north edge and the scan ports on the south edge. Function and
-registers are defined in ``doc/specification.rst`` and ``doc/interface.rst``.
+registers are defined in :doc:`specification` and :doc:`interface`. The block
+comes in a 150 MHz and a 160 MHz grade, which differ only in the period of
+``clk`` (section `Speed grades`_).
 
 Unless a line says otherwise, figures come from the release 1.1 build, a
 clean checkout of commit dff35d9 (slice run 40, top run 40). Pin positions,
@@ -17,7 +19,8 @@ these layouts with the change that section `Release notes`_ lists. Release
 1.4 lays both levels out again with the same floorplan, constraints and flow
 settings. The figures of this kind in the sections below were not read
 again from release 1.4's layouts, except where a line names slice run 44 or
-top run 45. Section `Release 1.4`_ gives what was read from them.
+top run 45. Release 2.0 lays them out again at 6.25 ns (slice run 49, top
+run 50), and section `Release 2.0`_ gives what was read from those layouts.
 
 Outline
 -------
@@ -205,7 +208,8 @@ points above.
 
 The power on the workload is 96.9 mW for the whole block, 19.7 mW of it in
 each slice (the same reports). Activity comes from a simulation without cell delays, so glitch
-power is left out.
+power is left out. In the 160 MHz grade the power scales with the clock to
+about 104 mW for the block, an estimate rather than a reading of sign-off.
 
 Clocks
 ------
@@ -213,7 +217,8 @@ Clocks
 ====================  =========  ================================  =================================
 clock                 pin        functional mode                   shift mode
 ====================  =========  ================================  =================================
-``clk``               west       6.666 ns (150 MHz)                40 ns (25 MHz)
+``clk``               west       6.666 ns (150 MHz grade),         40 ns (25 MHz)
+                                 6.25 ns (160 MHz grade)
 ``reg_clk``           north      40 ns (25 MHz), asynchronous      40 ns (25 MHz)
 ====================  =========  ================================  =================================
 
@@ -261,6 +266,32 @@ slice, which are clocked by the ``clk`` tree of their level.
 The table macros are clocked early on purpose, so that a table read meets the
 registers after it.
 
+Speed grades
+~~~~~~~~~~~~
+
+The 150 MHz and 160 MHz grades are one block. Ports, register map, outline,
+pins and the latency of 12 clocks are the same, so the chip's audio and
+ancillary delay does not depend on the grade. One layout of each level serves
+both grades, with one GDS, netlist, DEF, abstract and set of parasitics.
+Sign-off judges these layouts once for each grade, against the constraints
+of that grade:
+
+=============  ==================  =====================  ==============================
+grade          ``clk`` period      sign-off               project SDC of a level
+=============  ==================  =====================  ==============================
+150 MHz        6.666 ns            ``lut_slice``,         ``LEVEL.sdc``,
+                                   ``olivenite_lut``      ``LEVEL.shift.sdc``,
+                                                          ``LEVEL.capture.sdc``
+160 MHz        6.25 ns             ``lut_slice_160``,     ``LEVEL_160.sdc``,
+                                   ``olivenite_lut_160``  ``LEVEL_160.shift.sdc``,
+                                                          ``LEVEL_160.capture.sdc``
+=============  ==================  =====================  ==============================
+
+The hand-off SDC of every mode and corner is written for each grade, and the
+chip must time a grade with that grade's SDC and timing models (section
+`Hand-off`_). What the period changes in the budgets is derived in
+:doc:`specification`, sections "Speed grades" and "Budgets".
+
 Port budgets
 ------------
 
@@ -307,7 +338,9 @@ setup included. The minimum delays of 0.0 mean that an input must not change
 before the clock edge at the block's registers, and that an output may change
 right at that edge, so the chip's capturing register must meet its hold with
 its own wire and clock delays. The scan ports are idle in this mode
-and take the budgets of the other ports of their clock.
+and take the budgets of the other ports of their clock. These budgets are
+the same in both grades, and the block's own share of a pixel path is the
+rest of the period (:doc:`specification`, section "Block ports").
 
 In the shift and capture modes every port has 10.0 ns in and out, and a
 minimum of 0.0 ns.
@@ -336,10 +369,10 @@ Both resets are active low. An assertion acts at once, without a clock, and
 the pixel outputs are zero from the assertion until 12 clocks after the first
 input after release. The release passes through a two-flop synchronizer in
 its own domain, so it may come at any time relative to the clock. The wire
-from each reset pin to its first synchronizer stage is bounded to 6.666 ns,
-counted from the pin without clock latency, and has no hold check. The
-outcome of each reset alone and during a transfer is stated in
-``doc/interface.rst``.
+from each reset pin to its first synchronizer stage is bounded to one core
+period (6.666 or 6.25 ns), counted from the pin without clock latency, and
+has no hold check. The outcome of each reset alone and during a transfer is
+stated in :doc:`interface`.
 
 The chip must guarantee the following:
 
@@ -526,7 +559,7 @@ unchanged, and the RTL now simulates from X as the netlists do. A chip-level
 RTL simulation therefore needs no writes of the staged qualifier words before
 the first commit, which earlier releases' RTL needed to avoid the X. As
 before, the silicon never needs the words of a disabled qualifier
-(``doc/interface.rst``, section "Qualifier registers"). The trace of the X in
+(:doc:`interface`, section "Qualifier registers"). The trace of the X in
 the release 1.2 RTL is in the run record *Four-state lookups and start
 state*.
 
@@ -538,8 +571,8 @@ Hand-off
 never runs the layout flow. It stops when a file is missing, when a view is
 older than its level's final database, or when the top's views are older
 than the slice's. It copies the layout and views, writes the netlist and one
-SDC for each mode and corner, copies ``scripts/setup_kit.sh`` and the rebank
-record to ``build/handoff/``, and writes the checksums.
+SDC for each grade, mode and corner, copies ``scripts/setup_kit.sh`` and the
+rebank record to ``build/handoff/``, and writes the checksums.
 
 ===============================  ==========================================================
 file                             contents
@@ -553,11 +586,18 @@ file                             contents
                                  read. Use the DEF.
 ``LEVEL.v``                      netlist from the final database, without fill cells and
                                  with the antenna diodes, so that it matches the SPEF
-``LEVEL_CORNER.lib``             timing model of one corner
-``LEVEL_CORNER.spef``            parasitics of one corner
-``LEVEL.MODE.CORNER.sdc``        stand-alone SDC of one mode at one corner
+``LEVEL_CORNER.lib``             timing model of one corner, 150 MHz grade
+``LEVEL_160_CORNER.lib``         timing model of one corner, 160 MHz grade, present only
+                                 where it differs from ``LEVEL_CORNER.lib``
+``grades.txt``                   the timing model that serves each grade and corner
+``LEVEL_CORNER.spef``            parasitics of one corner, both grades
+``LEVEL.MODE.CORNER.sdc``        stand-alone SDC of one mode at one corner, 150 MHz grade
+``LEVEL_160.MODE.CORNER.sdc``    the same for the 160 MHz grade
 ``SHA256SUMS``                   checksum of every file of the hand-off
-``gds.sha256``                   each level's GDS as sign-off recorded it and as handed off
+``gds.sha256``                   each level's GDS as sign-off recorded it at each grade and
+                                 as handed off
+``views.sha256``                 the slice's timing models that the top's sign-off read at
+                                 each grade, against those handed off
 ===============================  ==========================================================
 
 =======  =================  =============  ================  ==================
@@ -569,7 +609,7 @@ fast     fast_1p32V_m40C    1.32 V, -40 C  1.32 V, -55 C     0.88 x extracted
 =======  =================  =============  ================  ==================
 
 =======  ==========================  ===============================================
-mode     project SDC                 use
+mode     project SDC, 150 MHz        use
 =======  ==========================  ===============================================
 func     ``LEVEL.sdc``               functional, ``scan_mode`` = 0, ``scan_en`` = 0
 shift    ``LEVEL.shift.sdc``         scan shift, ``scan_mode`` = 1, ``scan_en`` = 1
@@ -578,9 +618,10 @@ capture  ``LEVEL.capture.sdc``       scan capture, ``scan_mode`` = 1,
 =======  ==========================  ===============================================
 
 The modes are the list ``HANDOFF_MODES`` in ``scripts/handoff.mk``. A mode
-``MODE`` takes its project SDC from ``constraints/LEVEL.MODE.sdc``. The scan
-description of each level (``LEVEL.scan``, section *Scan description*) is
-copied in as well.
+``MODE`` takes its project SDC from ``constraints/LEVEL.MODE.sdc`` in the
+150 MHz grade and from ``constraints/LEVEL_160.MODE.sdc`` in the 160 MHz
+grade. The scan description of each level (``LEVEL.scan``, section *Scan
+description*) is copied in as well.
 
 The parasitics are extracted as sign-off extracts them (``make
 views-LEVEL``, ``scripts/extract_views.tcl``). The final DEF is read with the
@@ -590,7 +631,11 @@ capacitance scaled per corner. Each timing model is then written in a session
 of its own from the project's SDC without its ``set_driving_cell`` lines and
 the corner's SPEF, with the clocks propagated, because with several corners
 loaded the fast model took the slow clock to output. The abstract is written
-in the slow session.
+in the slow session. Each grade's timing models are written from that grade's
+project SDC, and the top's with the slice's models of the same grade. A model
+of the 160 MHz grade that equals the 150 MHz one is not handed off again, and
+``grades.txt`` then names the 150 MHz file for both grades. The layout,
+netlist, abstract and parasitics do not depend on the grade.
 
 The project's SDC files source the sign-off procedures and test
 ``SIGNOFF_MODE``, so other timers can't read them. Each hand-off SDC is
@@ -601,9 +646,11 @@ name the reference register that sign-off picks at that corner, which differs
 from corner to corner at both levels, so the chip must read the SDC of the
 corner that it times.
 
-``gds.sha256`` holds, for each level, the checksum of ``build/LEVEL/final.gds``
-that sign-off recorded in ``build/signoff/LEVEL/report.json`` and the
-checksum of the handed-off GDS. ``make handoff`` fails when they differ or
+``gds.sha256`` holds, for each level and grade, the checksum of
+``build/LEVEL/final.gds`` that sign-off recorded in its report
+(``build/signoff/LEVEL/report.json``, or ``build/signoff/LEVEL_160/`` for the
+160 MHz grade) and the checksum of the handed-off GDS, which is the same file
+for both grades. ``make handoff`` fails when they differ or
 when the report records no GDS, as a run of single sign-off checks does not.
 ``SHA256SUMS`` can be checked with ``sha256sum -c`` in ``build/handoff``.
 
@@ -616,7 +663,11 @@ sign-off's items of the same names for the modes that sign-off times, and
 with the project's SDC in the same timer for every mode, within 0.010 ns.
 The sign-off report must be of the same layout, by the checksums of the DEF,
 of the GDS where the run read it and of the slice views that the top's run
-read, and a kind of check found on one side only fails.
+read, and a kind of check found on one side only fails. It checks one grade
+at a time, the 150 MHz grade by default and the 160 MHz grade with
+``GRADE=_160``, which takes that grade's SDC files and the slice's model of
+that grade and compares with the sign-off of ``lut_slice_160`` and
+``olivenite_lut_160``.
 
 All 36 runs passed on the release build (slice run 40, top run 40, run
 record *Sign-off*), against sign-off's whole runs of the same layouts. The
@@ -799,6 +850,46 @@ The items below are not signed off. Each figure names its source.
 Release notes
 -------------
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is tagged ``v2.0`` on commit c4281cd, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 49, top run
+50). It gave SIGNOFF PASS for ``lut_slice``, ``olivenite_lut``,
+``lut_slice_160`` and ``olivenite_lut_160``, passed ``--release`` in all four
+and passed every own check at both periods.
+
+Release 2.0 adds the 160 MHz grade. The RTL, ports, register map, outline,
+floorplan and latency of 12 clocks are those of release 1.4, and one layout
+of each level serves both grades. For a chip team this means:
+
+* Every hand-off file of both levels is new, because both levels were laid
+  out again against 6.25 ns. Pin positions, clock latencies and the
+  reference pins of the hand-off SDC must be taken from the new views.
+* The hand-off holds the SDC of each mode and corner for each grade
+  (``LEVEL.MODE.CORNER.sdc`` and ``LEVEL_160.MODE.CORNER.sdc``). The slice's
+  and the top's Liberty views written from the two grades' constraints are
+  equal, so one set serves both, as ``grades.txt`` beside them records.
+* Each slice buffer's macros are now clocked about 0.25 ns earlier against
+  their select and vertex registers (specification, section *Macro clocks*).
+  This is inside the slice and changes no port.
+* Each slice has 52 spare groups (780 cells), against 44 in release 1.4, and
+  the top keeps 62.
+
+The main figures of the release run, against release 1.4's:
+
+==========================  =================  =================  =================
+figure                      release 1.4        2.0, 150 MHz       2.0, 160 MHz
+==========================  =================  =================  =================
+setup slack, slice          +0.271 ns          +0.551 ns          +0.135 ns
+hold slack, slice           +0.049 ns          +0.055 ns          +0.055 ns
+setup slack, top            +0.353 ns          +0.710 ns          +0.294 ns
+hold slack, top             +0.168 ns          +0.207 ns          +0.207 ns
+flat setup, whole block     +0.280 ns          +0.558 ns          +0.142 ns
+power on the workload       97.05 mW           97.27 mW           103.74 mW
+placed cells, slice / top   31,220 / 10,083    33,418 / 9,999     the same
+==========================  =================  =================  =================
+
 Release 1.4
 ~~~~~~~~~~~
 
@@ -878,11 +969,11 @@ Release 1.3 changed tests, checks and documents only:
   bit-exact from three random starts and from all ones, 48 of 48 on the RTL
   and on the netlists. An RTL simulation avoided the X by writing all 64
   staged words once after power-up, before the first commit.
-* ``doc/interface.rst`` states that a disabled qualifier's words are never
+* :doc:`interface` states that a disabled qualifier's words are never
   needed, and when the block and a slice leave reset in the capture mode.
 * Both testbenches run the capture mode, and every survivor of sign-off's
   default mutant draw and of the draws with ``--seed 2`` and ``--seed 3`` at
-  both levels has a test or a written reason (``doc/verification.rst``).
+  both levels has a test or a written reason (:doc:`verification`).
 
 Release 1.2
 ~~~~~~~~~~~
@@ -893,7 +984,7 @@ Release 1.2 is tagged ``v1.2`` on commit 8085bc7. One clean checkout ran
 (ECO run 2), gave SIGNOFF PASS and passed ``--release`` for all three with
 ``lock`` compared, and passed every own check after 104 minutes.
 
-Release 1.2 added STATUS bit 6, ``bypass_active`` (``doc/interface.rst``,
+Release 1.2 added STATUS bit 6, ``bypass_active`` (:doc:`interface`,
 section "Bypass in effect"), as a metal-only change of the release 1.1 top,
 wired from three of its spare cells (run record *Release 1.2 ECO*). The RTL
 stayed release 1.1's, and the change was kept as patches that the build

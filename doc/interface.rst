@@ -11,7 +11,7 @@ Top-level ports
 =======================  ===  ========  =====  ====================================
 port                     dir  clock     edge   function
 =======================  ===  ========  =====  ====================================
-``clk``                  in             west   core clock, 150 MHz
+``clk``                  in             west   core clock, 150 or 160 MHz
 ``rst_n``                in             west   core reset, active low
 ``pix_in_valid``         in   clk       west   input pixel valid
 ``pix_in_sof``           in   clk       west   first pixel of a frame
@@ -37,6 +37,16 @@ port                     dir  clock     edge   function
 
 The pixel port has no backpressure: a pixel is taken in every cycle in which
 ``pix_in_valid`` is high.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in a 150 MHz and a 160 MHz grade. Both have the ports above,
+the register map below and a latency of 12 clocks from ``pix_in_*`` to
+``pix_out_*``. Only the period of ``clk`` differs, which is 6.666 ns in the
+150 MHz grade and 6.25 ns in the 160 MHz grade. ``reg_clk`` and the scan
+shift clock run at 40 ns in both. The grades and the budgets that follow
+from the period are defined in :doc:`specification`, section "Speed grades".
 
 Register port
 -------------
@@ -71,7 +81,8 @@ out of reset.
 If ``rst_n`` is asserted while an accepted request still waits for its
 acknowledge, ``reg_ack`` rises no later than the fourth ``reg_clk`` edge after
 the core leaves reset. This assumes a ``reg_clk`` period of at least five
-``clk`` periods (the nominal clocks give six).
+``clk`` periods (the nominal clocks give 6 in the 150 MHz grade and 6.4 in
+the 160 MHz grade).
 
 Register map
 ~~~~~~~~~~~~

@@ -11,8 +11,8 @@ layouts. Release 1.0's figures, where they are kept for comparison, come from
 slice run 28 and top run 28 (run record *Sign-off*). Releases 1.2 and 1.3
 hand off the same slice. Release 1.4 lays both levels out again from its RTL
 (slice run 44, top run 45). Its slice's worst setup slack in sign-off is
-+0.271 ns, and ``make timing-160`` in its release run times the select stage
-at -0.146 ns with a 6.25 ns clock (run record *160 MHz grade*) and the
++0.271 ns, and the grouping analysis in its release run times the select stage
+at -0.146 ns with a 6.25 ns clock (run record *Timing at 160 MHz*) and the
 macro-input hold at +0.049 ns at the fast corner. The clock advance and the
 hold buffer counts below were not read again from release 1.4's layouts.
 
@@ -65,6 +65,31 @@ buffer    advance, slow    advance, fast
 
 Slice run 28 gave 0.279 and 0.310 ns at slow and 0.123 and 0.139 ns at fast,
 so the spare cells moved the advance by no more than 0.014 ns.
+
+Release 2.0 closes the slice at 6.25 ns for the 160 MHz grade and takes each
+buffer gate's clock from a node nearer the root of the tree, so that the
+macros are clocked about 0.25 ns further ahead of the registers behind the
+gate (run record *Slice clock tree and routing*, section *Release 2.0*). The
+select stage is still the slice's worst setup path at both periods. In
+sign-off's timing of slice run 49, the clean-checkout build of release 2.0,
+at the slow corner:
+
+==================  ==========================  ===========  ===========
+period              worst path in release 2.0   release 1.4  release 2.0
+==================  ==========================  ===========  ===========
+6.666 ns (150 MHz)  buffer 1 macro 2            +0.271 ns    +0.551 ns
+                    ``A_DOUT[36]`` to
+                    ``vertex[18]``
+6.25 ns (160 MHz)   the same                    -0.146 ns    +0.135 ns
+==================  ==========================  ===========  ===========
+
+Release 1.4's 6.25 ns figure is the analysis of its layouts in the run record
+*Timing at 160 MHz*, and its worst path ended at buffer 0 ``vertex[22]``. With the
+gate moved, the macros of slice run 49 are clocked 0.57 ns ahead of their
+vertex registers at the slow corner without derates (1.09 to 1.10 ns against
+1.66 to 1.67 ns), and the worst macro-input hold is +0.121 ns at slow and
++0.055 ns at fast, on buffer 0 macro 0 ``A_ADDR[5]``. The table above of the
+advance was not read again on release 2.0's layouts.
 
 Macro-input hold
 ----------------

@@ -3,9 +3,10 @@ Olivenite-LUT specification
 
 Olivenite-LUT maps each 36-bit RGB pixel of a 1080p60 stream through a
 17x17x17 color lookup table with tetrahedral interpolation, one pixel per
-clock at 150 MHz. The table is held in four hardened slices (``lut_slice``,
-instances ``u_slice0`` to ``u_slice3``) under the top level
-``olivenite_lut``. Each slice keeps two table buffers. One serves lookup while
+clock at 150 MHz. A 160 MHz grade of the same block takes rasters up to
+1920x1200p60 with reduced blanking (see `Speed grades`_). The table is held in
+four hardened slices (``lut_slice``, instances ``u_slice0`` to ``u_slice3``)
+under the top level ``olivenite_lut``. Each slice keeps two table buffers. One serves lookup while
 the other is rebuilt from up to 16 qualifiers, and the two swap at a frame
 start. Software writes the qualifiers through a 32-bit register port on its own
 clock.
@@ -13,7 +14,7 @@ clock.
 This document defines the function bit-exactly. The reference model in
 ``model/`` follows it, and every disagreement between the two is a fault of
 one of them. Ports, registers and the rules for requests that meet on one
-resource are in ``doc/interface.rst``.
+resource are in :doc:`interface`.
 
 Numbers
 -------
@@ -194,7 +195,7 @@ Qualifier
 ~~~~~~~~~
 
 A qualifier has the fields below (their register layout is in
-``doc/interface.rst``).
+:doc:`interface`).
 
 =========  =====  ========  =============================================
 field      bits   kind      meaning
@@ -372,22 +373,22 @@ set at edge ``n + 163 + 8 T``, which is ``n + 15,131`` with the slice's
 Clocks, resets and modes
 ------------------------
 
-``clk`` (150 MHz) and ``reg_clk`` (25 MHz) are unrelated. Every crossing is a
-two-flop synchronizer (``sync_2ff``) or held data qualified by one. The
-register port's request crossing needs ``clk`` to be at least as fast as
-``reg_clk``.
+``clk`` (150 MHz, or 160 MHz in the 160 MHz grade) and ``reg_clk`` (25 MHz)
+are unrelated. Every crossing is a two-flop synchronizer (``sync_2ff``) or
+held data qualified by one. The register port's request crossing needs
+``clk`` to be at least as fast as ``reg_clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port's ``reg_clk``
 domain. Both are active low, asserted asynchronously and released through a
 synchronizer in their own domain (``reset_sync``). Each slice retimes the
 top's synchronized core reset with its own synchronizer. The outcome of each
-reset alone is stated in ``doc/interface.rst``.
+reset alone is stated in :doc:`interface`.
 
 =======  ===========================================================
 mode     settings
 =======  ===========================================================
-func     ``scan_mode`` = 0, ``scan_en`` = 0; ``clk`` at 6.666 ns,
-         ``reg_clk`` at 40 ns
+func     ``scan_mode`` = 0, ``scan_en`` = 0; ``clk`` at the grade's
+         period, ``reg_clk`` at 40 ns
 shift    ``scan_mode`` = 1, ``scan_en`` = 1; both clocks at 40 ns
 capture  ``scan_mode`` = 1, ``scan_en`` = 0; both clocks at 40 ns,
          one of them pulsed in a capture
@@ -441,6 +442,70 @@ qualifier unit u  every edge of a pass from edge 1 to the edge that registers
 
 An assertion of ``rst_n`` drops the lookups in flight and ends the pass, so
 their later edges are idle too.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block has two speed grades, which differ only in the period of ``clk``.
+Function, ports, register map, macros, outline, floorplan and the latency of
+12 clocks are the same, so a chip can take either grade with the same audio
+and ancillary delay. One layout of each level is closed at 6.25 ns, and it is
+signed off at both grades, each against its own constraints. The limits of
+this document are those of the 150 MHz grade. The 160 MHz grade changes the
+period, the bound on the crossings and the throughput.
+
+===============================  ========================  ========================
+figure                           150 MHz grade             160 MHz grade
+===============================  ========================  ========================
+``clk`` period                   6.666 ns                  6.25 ns
+raster                           1080p60, 148.5 MHz        1920x1200p60 with reduced
+                                 pixel clock               blanking, 154 MHz pixel
+                                                           clock
+throughput needed                148.5 Mpixel/s            154 Mpixel/s
+top's reset and crossing bounds  6.666 ns                  6.25 ns
+sign-off configurations          ``lut_slice``,            ``lut_slice_160``,
+                                 ``olivenite_lut``         ``olivenite_lut_160``
+constraints, per level           ``LEVEL.sdc``,            ``LEVEL_160.sdc``,
+                                 ``LEVEL.shift.sdc``,      ``LEVEL_160.shift.sdc``,
+                                 ``LEVEL.capture.sdc``     ``LEVEL_160.capture.sdc``
+===============================  ========================  ========================
+
+The constraints of the two grades (in ``constraints/``) are equal except for
+the core period and what follows from it. At the top the reset bound and the
+bounds on the crossings between ``clk`` and ``reg_clk`` are one core period,
+and in the slice each port budget is half the period. The slice's shift and
+capture constraints do not depend on the core period and are the same at both
+grades. The layout flow closes against the 160 MHz constraints, and the
+150 MHz configurations sign off the same layouts with their own.
+
+The workload (testbench run ``+case=workload``) moves 0.9958 pixels per clock,
+blanking included, which is 149.4 Mpixel/s at 6.666 ns and 159.3 Mpixel/s at
+6.25 ns.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The output of a buffer's clock gate feeds two branches:
+
+* the macro branch, one sg13g2_buf_8 driving ``A_CLK`` of the buffer's three
+  256x64 macros
+* the register branch, one sg13g2_buf_2 and a small tree of its own for the
+  buffer's select and vertex registers
+
+The clock tree is built to balance the registers only, and the macro pins are
+kept off it while it is built. After the tree, the gate's clock input is moved
+to a node of the tree nearer the root, the nearest one of the same polarity
+whose driver switches early enough, through a chain of sg13g2_buf_2 that sets
+the advance. A second chain of sg13g2_buf_2 in the register branch, below the
+gate, adds the same delay back. The select and vertex registers therefore keep
+the arrival that the tree gave them, and the macros are clocked earlier by the
+advance, 0.3 ns at the slow corner (flow setting ``MACRO_CLOCK_ADVANCE``).
+
+The advance is made in the layout alone. The gate keeps its enable and has
+``scan_mode`` on its test enable, as in the table above. Its clock gating
+check is made against the earlier edge, so the enable must arrive earlier by
+the advance. The macro inputs lose the advance from their setup and gain it
+in hold (see `Budgets`_).
 
 Floorplan
 ---------
@@ -588,17 +653,29 @@ Budgets
 Select stage
 ~~~~~~~~~~~~
 
-Edge 5 to edge 6 carries a macro read into the vertex register. At the slow
-corner, with the macro clock's real transition (about 0.35 ns) and 35 to 50 fF
-on DOUT, clock to DOUT is 5.30 to 5.40 ns in the kit's Liberty, or 5.57 to
-5.67 ns with the 5% late derate. The scan flop's setup (about 0.36 ns) and the
-setup uncertainty (0.2 ns) leave 0.45 to 0.55 ns of the 6.666 ns period for
-skew, wire and the select gates. The select is an AND-OR of six sources (three
-macros times two halves) under a registered one-hot select, two gate levels,
-with each DOUT pin loading one gate input. Each buffer's clock gate drives the
-three macro clock pins through one buffer, and the select and vertex registers
-hang one or two tree levels deeper, so the macros are clocked about 0.2 to 0.4
-ns early. The select stage's slack is reported at every layout.
+Edge 5 to edge 6 carries a macro read into the vertex register. The select is
+an AND-OR of six sources (three macros times two halves) under a registered
+one-hot select, two gate levels, with each DOUT pin loading one gate input.
+At the slow corner the macro's clock to DOUT is 5.474 ns with the 5% late
+derate, and the scan flop's setup (about 0.33 ns) and the setup uncertainty
+(0.2 ns) also come off the period. The rest carries the select gates, the wire
+from macro 2 across macro 1 and the skew between the macros and the registers.
+
+=======================================  ==============  ==============
+slow corner                              150 MHz grade   160 MHz grade
+=======================================  ==============  ==============
+``clk`` period                           6.666 ns        6.25 ns
+clock to DOUT, late derate included      5.474 ns        5.474 ns
+setup and setup uncertainty              0.53 ns         0.53 ns
+left for select, wire and skew           0.66 ns         0.25 ns
+with the macro clock advance of 0.3 ns   0.96 ns         0.55 ns
+=======================================  ==============  ==============
+
+The path from DOUT to the vertex register takes about 0.6 ns, so the
+160 MHz grade needs the advance of `Macro clocks`_. The 150 MHz grade has it
+too, because both grades sign off one layout. The vertex registers stay safe
+for hold with the advance, because the macro's clock to DOUT is 1.85 ns at the
+fast corner. The select stage's slack is reported at every layout.
 
 Macro inputs
 ~~~~~~~~~~~~
@@ -606,8 +683,10 @@ Macro inputs
 SRAM input hold binds at the slow corner, where A_ADDR, A_DIN and A_BM need
 0.9 to 1.2 ns, against 0.3 to 0.4 ns at the fast corner. Every used macro
 input therefore gets a delay cell at its launching register, and hold is
-repaired at both corners with a margin of 0.1 ns. The address has about 5 ns
-of setup to spare, so the delay costs nothing there.
+repaired at both corners with a margin of 0.1 ns. The macro clock advance adds
+0.3 ns to this hold and takes as much from setup. The worst macro input
+(address, data or enable) has about +0.55 ns of setup at 6.25 ns without the
+advance, which leaves about +0.25 ns with it.
 
 Partition crossings
 ~~~~~~~~~~~~~~~~~~~
@@ -617,15 +696,45 @@ Edge 3 to edge 4 (``lkp_`` and ``rb_`` into a slice), edge 8 to edge 9
 for up to about 2.2 mm of wire, and each is registered on both sides. The
 budgets count from the mean clock arrival at the registers, and each crossing
 gives half the period to each side. The slice constrains its inputs and
-outputs with 3.333 ns outside, and each side's check also carries the 0.2 ns
-setup uncertainty, so the top's flop and its wire have 3.13 ns, and so has the
-slice's path to or from its own register. For hold, the slice takes the top's
-data as arriving no earlier than 0.1 ns after the clock, and its own outputs
-change no earlier than 0.1 ns before the top's capture edge less the
-uncertainty (``-min 0.1`` on inputs, ``-min -0.1`` on outputs). The top uses
-the complement. In ``shift`` the same split applies at 40 ns (20 ns each side).
-``rst_n`` goes into the slice's own synchronizer, so it has only a bound of
+outputs with 3.333 ns outside in the 150 MHz grade and 3.125 ns in the
+160 MHz grade. Each side's check also carries the 0.2 ns setup uncertainty, so
+the top's flop and its wire have 3.13 or 2.93 ns, and so has the slice's path
+to or from its own register. For hold, the slice takes the top's data as
+arriving no earlier than 0.1 ns after the clock, and its own outputs change no
+earlier than 0.1 ns before the top's capture edge less the uncertainty
+(``-min 0.1`` on inputs, ``-min -0.1`` on outputs). The top uses the
+complement. In ``shift`` the same split applies at 40 ns (20 ns each side) in
+both grades. ``rst_n`` goes into the slice's own synchronizer, so it has only a bound of
 half the period. Drivers are sg13g2_buf_2 and loads 10 fF.
+
+Block ports
+~~~~~~~~~~~
+
+The pixel ports keep their budgets in ns at both grades. The chip takes
+3.0 ns of an input path and 2.7 ns of an output path, counted from the mean
+clock arrival at the block's registers, and the block keeps the rest of the
+period.
+
+==========================  ==============  ==============
+path                        150 MHz grade   160 MHz grade
+==========================  ==============  ==============
+pixel input, in the block   3.666 ns        3.25 ns
+pixel output, in the block  3.966 ns        3.55 ns
+==========================  ==============  ==============
+
+The register port takes 20 ns each way of the 40 ns ``reg_clk`` period at both
+grades.
+
+Table read
+~~~~~~~~~~
+
+A register read of a qualifier table runs from the 64x64 macro's ``A_DOUT``
+through the read mux into the register core's read data in one ``clk``
+period. The table macros are clocked early in the top's tree for this path,
+and still little margin is left at 6.25 ns. A capacitance repair buffer on
+``A_DOUT`` that is sized for 6.666 ns misses 6.25 ns (by 0.064 ns as an
+sg13g2_buf_2), so the top's repair must run against the 6.25 ns period, as
+the layout flow does.
 
 Slice outline
 ~~~~~~~~~~~~~

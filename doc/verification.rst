@@ -144,6 +144,19 @@ The testbench works around two behaviours of the simulator: it changes
 register-port inputs 2 ns after the ``reg_clk`` edge and pixel inputs at the
 falling ``clk`` edge, and it keeps every timed event off the clock edges.
 
+Both speed grades
+-----------------
+
+The 160 MHz configurations (``lut_slice_160`` and ``olivenite_lut_160``) run
+the same testbenches and vector files with ``clk`` at 6.25 ns, and their
+``bench`` checks pass on the RTL: the slice's 8 of 8 items and the top's 16
+of 16, with ``FIGURE mpixel_per_s`` at 159.32 (at least 154) and the latency
+of 12 clocks on every pixel. The throughput is the workload's 0.9958 pixels
+per clock at each period, 149.37 Mpixel/s at 6.666 ns. The mutants and the
+planted faults are drawn from the RTL, which both grades share, so they run
+in the 150 MHz configurations alone. ``make ci`` runs ``lock``, ``design`` and
+``bench`` of all four configurations.
+
 Release 1.2 testbench
 ---------------------
 
