@@ -65,6 +65,9 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-44, top, finish, +0.353, 0, n/a/+0.168, n/a, n/a, n/a, :doc:`olivenite_lut_route`
    slice-route-44, slice, finish, +0.271, 0, +0.102/+0.049, "gr 43, 26 after repair", 0, "446,977", :doc:`lut_slice_route`
    top-route-45, top, finish, +0.353, 0, +0.574/+0.167, 1 / 1, 0, "170,541", :doc:`olivenite_lut_route`
+   slice-route-46, slice, finish, "+0.070 at 6.25", 0, -0.032/+0.000, "gr 48, 18 after repair", 0, n/a, :doc:`lut_slice_route`
+   slice-route-47, slice, finish, "+0.135 at 6.25", 0, +0.121/+0.055, "gr 3, 1 after repair", 0, "463,142", :doc:`lut_slice_route`
+   top-route-48, top, finish, "+0.294 at 6.25", 0, +0.548/+0.207, 1 / 1, 0, "169,844", :doc:`olivenite_lut_route`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -103,7 +106,14 @@ testbench from random and all-ones start states, on the RTL and on the routed
 netlists of slice run 41 and ECO run 2.
 
 The run record :doc:`grade_160` changes no layout either. It times slice run
-44 and top run 45 of release 1.4 at a core clock of 6.25 ns with ``make
-timing-160`` and finds the select stage 0.146 ns short, from macro 2 of each
+44 and top run 45 of release 1.4 at a core clock of 6.25 ns with the grouping
+analysis (then ``make timing-160``) and finds the select stage 0.146 ns short, from macro 2 of each
 buffer, and the top's table read 0.064 ns short on 2 endpoints, from the
 staged table.
+
+Slice runs 46 and 47 and top run 48 close the layouts at 6.25 ns for the 160
+MHz grade and were made in the development build. Their WNS is sign-off's at
+6.25 ns (``lut_slice_160`` and ``olivenite_lut_160``, timing checks only), and
+at 6.666 ns the same layouts give +0.551 ns for the slice and +0.710 ns for
+the top. Run 46 failed hold by 0.032 ns at the slow corner on one macro input,
+and its cell area was not read. Top run 48 stands on slice run 47.

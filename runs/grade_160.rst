@@ -2,20 +2,72 @@ Timing at 160 MHz
 =================
 
 A 160 MHz grade of the block needs a core clock of 6.25 ns instead of 6.666
-ns. ``make timing-160`` (``scripts/grade.mk``) times the signed-off layouts at
-that period without changing the design, the constraints or the flow, and
-sorts every endpoint's worst path into the groups below. All figures in this
-record come from release 1.4, the clean-checkout ``make signoff`` of commit
-368d313 (tag v1.4), which ran the target on slice run 44 and top run 45 with
-sign-off's netlists and parasitics of those runs. Release 1.3's figures (slice
-run 42, top run 42, commit b8b5136) are kept only as a before column. The
-target takes one to two minutes with 4 threads.
+ns. The grouping analysis (``scripts/grade.mk``) times the signed-off layouts
+at a chosen period and sorts every endpoint's worst path into the groups
+below. Section *Release 2.0* gives the layouts that close at 6.25 ns. Every
+figure in the sections after it comes from release 1.4, the clean-checkout
+``make signoff`` of commit 368d313 (tag v1.4), which ran the analysis (then
+``make timing-160``, on copies of the constraints with the period replaced)
+on slice run 44 and top run 45 with sign-off's netlists and parasitics of
+those runs. Release 1.3's figures (slice run 42, top run 42, commit b8b5136)
+are kept only as a before column. The analysis takes one to two minutes with
+4 threads.
 
 At 6.25 ns the slice's select stage fails by 0.146 ns on all 240 vertex
 registers of the block, from macro 2 of each buffer, as in release 1.3. The
 top's table read now fails too, by 0.064 ns on 2 endpoints, from the staged
 table's ``A_DOUT[18]``. Every other group meets setup and every hold and
 removal check meets.
+
+Release 2.0
+-----------
+
+Release 2.0 closes both levels at 6.25 ns and signs them off at both grades
+(``lut_slice_160`` and ``olivenite_lut_160`` beside ``lut_slice`` and
+``olivenite_lut``). The analysis is now ``make timing-groups`` (``GRADE=_160``
+for 6.25 ns), which reads the committed constraints of the grade instead of
+copies with the period replaced, and ``make signoff`` runs it at both
+periods. The figures below come from the release run of commit c4281cd
+(slice run 49 and top run 50, which equal slice run 47 and top run 48),
+with sign-off's netlists and parasitics. The release 1.4 columns are those of
+the sections that follow.
+
+Worst setup slack in ``func`` at the slow corner, whole block flat, in ns.
+Every group meets at both periods, and every hold and removal check meets.
+
+=================  ===========  ===========  ===========
+group              1.4, 6.25    2.0, 6.666   2.0, 6.25
+=================  ===========  ===========  ===========
+``select``         -0.146       +0.551       +0.135
+``table_read``     -0.064       +0.699       +0.283
+``macro_inputs``   +1.138       +1.476       +1.060
+``distribution``   +2.611       +3.134       +2.718
+``product``        +2.280       +1.642       +1.226
+``rebuild``        +0.346       +1.011       +0.595
+``slice_lookup``   +0.335       +0.923       +0.507
+``pixel``          +0.660       +1.031       +0.615
+``register_port``  +1.189       +1.286       +0.870
+``scan``           +0.464       +1.187       +0.771
+``reset``          +0.818       +1.230       +0.814
+=================  ===========  ===========  ===========
+
+In the slice alone at 6.25 ns the groups read: select +0.135, macro inputs
++0.460, distribution +0.536, products +1.997, rebuild +0.441, slice lookup
++0.506, scan +1.488 and reset +1.377 ns. At the top on the slice's views they
+read: table read +0.283, macro inputs +1.060, distribution +2.707, products
++1.225, rebuild +0.790, pixel +0.498, register port +0.870, scan +0.726 and
+reset +0.814 ns. Hold at the fast corner is +0.055 ns in the slice and flat
+(a macro input) and +0.119 ns at the top on views (a pixel input).
+
+The select stage gained 0.281 ns at 6.25 ns from the macro clock advance and
+the shorter crossing nets of macro 2 (run record *Slice clock tree and
+routing*), and the table read 0.347 ns from the repair against 6.25 ns (run
+record *Top clock tree and routing*). The products group lost 1.054 ns flat against release
+1.4 and still meets with +1.226 ns. Its worst path starts, as in release 1.4,
+at a slice's ``prod_valid``, which enables the 228 product input registers of
+``u_product_sum``; the cause of the loss was not traced. The rebuild, slice
+lookup and pixel groups gained 0.05 to 0.25 ns. In capture every group meets, the register port worst with
++4.829 ns at 6.25 ns and +5.245 ns at 6.666 ns.
 
 Constraints
 -----------

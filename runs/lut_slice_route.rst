@@ -136,3 +136,149 @@ data input, while sign-off, with its own extraction and corner scaling, reads
 release 1.3, and sign-off was not run on the rebuild, so that cell stays
 empty. Runs 43 and 44 were not compared path by path. The flow's own power
 estimate was not compared, and power is sign-off's figure on the workload.
+
+Release 2.0
+-----------
+
+Release 2.0 closes the same slice at 6.25 ns for the 160 MHz grade. The RTL,
+floorplan, pins, grid and outline are those of release 1.4, and synthesis and
+every stage of the flow now read ``constraints/lut_slice_160.sdc``. Run 46 is
+the first layout at 6.25 ns with the macro clock advance below, and run 47
+adds the TopMetal1 setting and the routed hold repair. Run 47 is the committed
+flow, and the clean-checkout build of release 2.0 (run 49) is identical to it
+in every figure read here. The 150 MHz figures of run 47 are sign-off's
+``lut_slice`` run on that layout, and the 6.25 ns figures are
+``lut_slice_160``'s.
+
+Macro clock advance
+~~~~~~~~~~~~~~~~~~~
+
+At 6.25 ns the select stage of release 1.4 missed by 0.146 ns (run record
+*Timing at 160 MHz*). ``flow/lut_slice/cts_repair.tcl`` now moves each
+buffer's clock gate up the tree once it is built. It takes the nearest clock
+net of the same polarity whose driver switches at least ``MACRO_CLOCK_ADVANCE``
+(0.3 ns) ahead of the gate's old leaf, feeds the gate's clock pin from it
+through sg13g2_buf_2 cells added one at a time while each brings the arrival
+nearer the target, and puts as many sg13g2_buf_2 cells in front of the
+register branch buffer as bring the select and vertex registers back to their
+old arrival. The flow's log of run 47, at the slow corner with placement
+estimates::
+
+  g_buffer[0]: clock from clknet_1_0_0_clk through 4 buffers, advance 0.269 ns
+    (1.006 to 0.737), register branch 1.371 to 1.379 ns with 3 buffers
+  g_buffer[1]: clock from clknet_leaf_0_clk through 1 buffers, advance 0.232 ns
+    (0.980 to 0.749), register branch 1.367 to 1.395 ns with 3 buffers
+
+The clock changes add 11 cells to the slice (5 in the advance chains and 6 in
+the register branches), 44 in the block. Routed, with the parasitics that the
+views are written from, the macros of buffer 0 and 1 are clocked at 1.086 to
+1.102 ns and their vertex registers at 1.656 to 1.669 ns (slow corner, no
+derate). The figures that the change moves, at 6.25 ns in ``func``, from a
+timing session per corner on run 47:
+
+================================================  ===========  ===========
+check                                             buffer 0     buffer 1
+================================================  ===========  ===========
+select stage setup, slow                          +0.166       +0.135
+gating check setup / hold, slow                   +2.948 /     +2.637 /
+                                                  +1.439       +1.888
+gating check hold, fast                           +0.587       +0.730
+macro input setup, slow                           +0.523       +0.426
+macro input hold, slow / fast                     +0.121 /     +0.173 /
+                                                  +0.055       +0.061
+paths launched by vertex and select, setup, slow  +0.506       +0.612
+paths launched by vertex and select, hold, fast   +0.178       +0.175
+================================================  ===========  ===========
+
+The registers whose clock moved are the macros, which launch the select
+stage, and the select and vertex registers, whose branch ends 0.008 and 0.028
+ns later than before. Hold at the vertex registers is +0.138 ns at the fast
+corner. The macro inputs kept at least +0.426 ns of setup (+0.550 ns in
+release 1.4 at 6.25 ns), so the macros' earlier clock cost them about 0.1 ns
+in the end, and they gain as much hold.
+
+Sign-off of run 46 found one macro input short of hold, ``A_ADDR[1]`` of
+buffer 0 macro 0 from ``bank_row[1]``, by 0.032 ns at the slow corner. The
+gate of buffer 0 now branches from the tree at its second level, so almost
+none of the 1.3 ns of clock latency is common to launch and capture, and the
+flow's global-route estimate of that path was 0.15 ns better than the routed
+one. A hold repair with 0.25 ns of margin ahead of the router put in 2,293
+buffers, so run 47 repairs hold once more on the routed layout instead
+(``flow/lut_slice/hold_eco.tcl``, after detailed routing, with extracted
+parasitics and 0.03 ns of margin): 18 endpoints, 21 buffers, 42 nets routed
+again, and the router ends with no violation.
+
+Macro 2's crossing nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of macro 2's half select leaves an ``a22oi`` in the top channel and
+crosses macro 2 and macro 1 to the vertex register's gate in the shared
+channel, about 300 um between the pins. In run 46 the nets on the 60 worst
+select paths were routed up to 870 um long, and the longest went 762 um on
+Metal5 around the west end of the column. A straight net of that kind (for
+example ``net10190``, 298 um on TopMetal1) is about 50 fF with the pin loads
+in sign-off's extraction.
+
+The global route explains it. The flow derated TopMetal1 by 15% like the
+layers below it, and since a 7.2 um gcell holds only 2.2 TopMetal1 wires at
+minimum width and spacing, the router counted one track a gcell over the
+macros, 109 across a column, for about 128 nets that must cross there. Of the
+48 tracks of overflow after run 46's first global route, 43 were on
+TopMetal1, and the router sent the nets that did not fit along Metal5 and
+Metal4 round the column ends (review items DR-02 and DR-16). No pin access
+or cell crowds TopMetal1 over the macros, so ``flow/lut_slice/fastroute.tcl``
+no longer derates it. The router then counts two tracks a gcell there.
+
+Nets on the 60 worst select paths at 6.25 ns with at least 20 fF, routed
+length from the DEF and capacitance from the extraction that the views are
+written from:
+
+==========================================  ============  ============
+figure                                      run 46        run 47
+==========================================  ============  ============
+nets                                        68            67
+mean length, um                             288           196
+mean capacitance, fF                        67.7          57.5
+nets over 100 fF                            14            2
+worst net, fF and um                        180, 819      155, 872
+worst net's layers, um                      Metal5 762,   Metal5 533,
+                                            TopMetal1 56  TopMetal1 339
+worst select path, ns                       +0.069        +0.135
+global route overflow, first / repair       48 / 18       3 / 1
+overflow on TopMetal1, first route          43            0
+==========================================  ============  ============
+
+Release 1.4's worst net carried 124 fF (run record *Timing at 160 MHz*).
+Run 47's worst net, ``net11209`` of buffer 1, still goes round the east end
+of column B: its global route takes Metal5 east to x = 1670 um and back,
+although no TopMetal1 edge overflows at the end of the route, so the detour
+comes from an early round of the router's congestion repair and was kept.
+The second (117 fF) takes the same way. Neither limits the select stage,
+whose worst path runs through a 57 fF net, but the detour is not removed.
+DR-02's last track over capacity is on Metal3 among the qualifier units, so
+DR-02 stays in ``signoff/pending`` with 3 and 1 tracks.
+
+=====================================  ===============  ===============
+figure                                 run 44 (1.4)     run 47
+=====================================  ===============  ===============
+flow setup slow, ns, at the flow's     +0.292 at        +0.149 at
+period                                 6.666            6.25
+sign-off setup slow, 6.666 ns          +0.271           +0.551
+sign-off setup slow, 6.25 ns           -0.146           +0.135
+sign-off hold slow / fast, ns          +0.102 / +0.049  +0.121 / +0.055
+synthesized cells                      25,199           25,328
+placed cells                           31,220           33,418
+cell area, um2                         446,977          463,142
+wire length, um                        1,506,698        1,532,841
+sign-off power on the workload, mW     19.72            19.88 at 150 MHz
+global route overflow, first / repair  43 / 26          3 / 1
+router violations                      0                0
+=====================================  ===============  ===============
+
+The 2,198 more placed cells come from repair against 6.25 ns (timing repair
+buffers and inverters), eight more spare groups and the clock changes above.
+The spare groups are now planned 5 um inside their reach of 150 um instead of
+3 um, because with the new placement legalization left one point of the
+standard-cell area 150.0 um from its nearest group and the flow stopped. That
+adds 8 groups (52 against 44, 780 spare cells). Sign-off's figures at 160 MHz
+are in the run record *Sign-off*.

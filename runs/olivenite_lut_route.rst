@@ -143,3 +143,33 @@ sign-off was not run on the rebuild. Flat timing and the ECO were not part of
 this comparison, and the ECO rows of the sign-off figures in the release 1.4
 record still carry release 1.3's values, because release 1.4 builds no ECO
 top.
+
+Release 2.0
+-----------
+
+Release 2.0 lays the top out again at 6.25 ns for the 160 MHz grade, with its
+RTL, floorplan and settings unchanged. Synthesis and the flow now read
+``constraints/olivenite_lut_160.sdc``, and the slices are those of slice run
+47. Top run 48 was made in the development build, and the clean-checkout
+build of release 2.0 (run 50) is identical to it in every figure read here.
+
+In release 1.4 the table read missed 6.25 ns by 0.064 ns on two endpoints
+(run record *Timing at 160 MHz*): ``A_DOUT[18]`` of the staged table drove
+145 fF through an sg13g2_buf_2 that the capacitance repair had put in for
+6.666 ns. With the repair aimed at 6.25 ns, that buffer is gone, and the
+worst table read, ``A_DOUT[20]`` of the staged table into
+``u_register_core.read_data[20]``, now runs through an sg13g2_inv_8 and an
+sg13g2_inv_16 that drive 87 and 125 fF::
+
+  2.467  u_tables.u_staged.u_macro/A_CLK
+  7.966  u_tables.u_staged.u_macro/A_DOUT[20]   5.500 clock to output
+  8.046  rebuffer3998/Y (sg13g2_inv_8)          0.087 pF
+  8.135  rebuffer3997/Y (sg13g2_inv_16)         0.125 pF
+  8.287  _04170_/Y (sg13g2_a22oi_1)
+  8.370  _04173_/Y (sg13g2_nand3_1)
+  8.664  required (6.25 + 2.813 clock, -0.200, +0.126 reconvergence, -0.326 setup)
+  +0.294  slack (MET)
+
+This is also the top's worst setup path at 6.25 ns. The table macros were
+not clocked earlier: their clock is the one release 1.4 gave them.
+
