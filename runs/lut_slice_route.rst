@@ -282,3 +282,6 @@ The spare groups are now planned 5 um inside their reach of 150 um instead of
 standard-cell area 150.0 um from its nearest group and the flow stopped. That
 adds 8 groups (52 against 44, 780 spare cells). Sign-off's figures at 160 MHz
 are in the run record *Sign-off*.
+
+``runs/pictures/lut_slice_routed.png`` now shows run 47, written by
+``flow/lut_slice/picture.tcl``.
