@@ -68,6 +68,8 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    slice-route-46, slice, finish, "+0.070 at 6.25", 0, -0.032/+0.000, "gr 48, 18 after repair", 0, n/a, :doc:`lut_slice_route`
    slice-route-47, slice, finish, "+0.135 at 6.25", 0, +0.121/+0.055, "gr 3, 1 after repair", 0, "463,142", :doc:`lut_slice_route`
    top-route-48, top, finish, "+0.294 at 6.25", 0, +0.548/+0.207, 1 / 1, 0, "169,844", :doc:`olivenite_lut_route`
+   slice-route-49, slice, finish, "+0.135 at 6.25", 0, +0.121/+0.055, "gr 3, 1 after repair", 0, "463,142", :doc:`signoff`
+   top-route-50, top, finish, "+0.294 at 6.25", 0, +0.548/+0.207, 1 / 1, 0, "169,844", :doc:`signoff`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -116,4 +118,6 @@ MHz grade and were made in the development build. Their WNS is sign-off's at
 6.25 ns (``lut_slice_160`` and ``olivenite_lut_160``, timing checks only), and
 at 6.666 ns the same layouts give +0.551 ns for the slice and +0.710 ns for
 the top. Run 46 failed hold by 0.032 ns at the slow corner on one macro input,
-and its cell area was not read. Top run 48 stands on slice run 47.
+and its cell area was not read. Top run 48 stands on slice run 47. Slice run 49 and top run 50 are the
+clean-checkout build of release 2.0 (commit c4281cd), with the figures of
+runs 47 and 48, and sign-off passed in all four configurations.

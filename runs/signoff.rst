@@ -1,6 +1,101 @@
 Sign-off
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 was signed off from one clean clone of commit c4281cd, tagged
+``v2.0``, with an empty home folder and the locked limits in reach, so that
+``lock`` was compared in all four configurations. ``make signoff`` ran as
+committed, started once with no variable added at 22:46 UTC, and ended at
+00:07 UTC (81 minutes) with::
+
+  make signoff: every check passed
+
+It synthesized both levels against the 160 MHz constraints, laid out the
+slice (slice run 49) and the top (top run 50), wrote their views one corner a
+session from each grade's constraints, and ran at most three sign-off runs or
+check sequences side by side: the recorded runs of the two slices together,
+then each top beside its grade's slice, each release run after its recorded
+run, and the own checks beside them.
+
+==========================================  ===========================================
+step                                        verdict
+==========================================  ===========================================
+``lut_slice``, recorded                     SIGNOFF PASS lut_slice: 28 passed
+``lut_slice_160``, recorded                 SIGNOFF PASS lut_slice_160: 28 passed
+``olivenite_lut``, recorded                 SIGNOFF PASS olivenite_lut: 31 passed
+``olivenite_lut_160``, recorded             SIGNOFF PASS olivenite_lut_160: 30 passed
+``lut_slice``, release                      SIGNOFF PASS lut_slice: 29 passed
+``lut_slice_160``, release                  SIGNOFF PASS lut_slice_160: 29 passed
+``olivenite_lut``, release                  SIGNOFF PASS olivenite_lut: 32 passed
+``olivenite_lut_160``, release              SIGNOFF PASS olivenite_lut_160: 31 passed
+own checks at both periods                  every one passed (below)
+==========================================  ===========================================
+
+``runs/signoff.csv`` holds the figures that the four ``--record`` runs wrote
+and the release runs compared. The top's six ``[[fault]]`` entries run in the
+150 MHz configuration only, because they plant faults in the RTL that both
+grades share, and the bench caught each. The mutant draws at the release bars
+caught 27 of 30 and 19 of 20 in the slice and 30 of 30 and 20 of 20 at the
+top, and coverage was 100% of lines and branches at both levels.
+
+======================  ==========  ==========  ===============  ===============
+figure                  lut_slice   lut_slice   olivenite_lut    olivenite_lut
+                                    _160                         _160
+======================  ==========  ==========  ===============  ===============
+period                  6.666 ns    6.25 ns     6.666 ns         6.25 ns
+setup slack             +0.551 ns   +0.135 ns   +0.710 ns        +0.294 ns
+hold slack              +0.055 ns   +0.055 ns   +0.207 ns        +0.207 ns
+power on the workload   19.88 mW    21.20 mW    97.27 mW         103.74 mW
+throughput              n/a         n/a         149.37 Mpixel/s  159.32 Mpixel/s
+static drop, VDD        0.092%      0.098%      0.178%           0.190%
+clock slew, worst       52.6 ps     52.6 ps     131.6 ps         131.6 ps
+placed cells            33,418      33,418      9,999            9,999
+synthesized cells       25,328      25,328      4,517            4,517
+======================  ==========  ==========  ===============  ===============
+
+The own checks ran in the same build:
+
+* flow checks of both levels against the constraints of each grade (0
+  router violations), and equivalence of each level's final netlist with its
+  RTL (EQUIVALENT for each);
+* ``check-cases``, ``check-reset-x``, and the scan shift through every chain
+  of the slice (4 chains, 2,594 flops) and of the block (9 chains, 11,624
+  flops);
+* flat timing in func, shift and capture at slow and fast, worst setup
+  +0.558 ns at 6.666 ns and +0.142 ns at 6.25 ns, hold +0.095 ns slow and
+  +0.059 ns fast at both, and capture timing of each level alone at both
+  periods;
+* utilization (63.9% of the whole block), feed points, and the IR sum at each
+  grade (VDD 0.2698% and 0.2878%, VSS 0.2391% and 0.2550%, against 3%);
+* the spare check of both levels (52 and 62 groups, 0 spares used, 0 faults);
+* the start-state and four-state checks of the top (48 of 48 and 12 of 12 on
+  the RTL and on the netlists) and of the slice (netlists 20 of 20 and 5 of
+  5, RTL 15 of 20 with the 5 listed misses of seed 3, and 5 of 5 from X), and
+  the slice's clock gate runs (netlist 16 of 16, RTL 12 of 16 with 4 listed
+  misses);
+* ``make timing-groups`` at both periods (run record *Timing at 160 MHz*),
+  ``make handoff`` and ``make check-handoff`` at both grades, and ``make
+  check-1024``.
+
+Two earlier release runs did not pass. The first, of commit 8643786, ran its
+recorded sign-off runs one after the other, and was stopped after the
+slice's 150 MHz run had passed so that the two grades could run side by side;
+one of its processes wrote into the next run's folder after the stop, so
+that run was abandoned too and the next one started in a new folder. The
+second, of commit 8dd0993, gave SIGNOFF PASS in seven of the eight runs and
+passed every own check, but the 150 MHz top's release run failed ``record``::
+
+  fail power_mw: 97.274, recorded as 102.56 (within 2.05)
+
+The 150 MHz top's configuration named no slice report, so sign-off took the
+newest one. In the recorded run that was the 160 MHz slice's, and the four
+slices counted 21.20 mW each instead of 19.88 mW. Commit c4281cd names
+``build/signoff/lut_slice/report.json`` for it.
+
+Not run in this build: a second ``make signoff``.
+
 Release 1.4
 -----------
 
