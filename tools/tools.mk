@@ -1,6 +1,10 @@
 SYNTH := gatesyn
 SYNTH_THREADS := 4
 PNR_EXE := /usr/local/bin/laypnr
+# estimates of the router, read by each level's layer values
+export PNR_ESTIMATES_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/estimates.tcl
+# length bounds of the router on nets that a level's flow lists
+export PNR_NET_LENGTH_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/net_length.tcl
 SIM := poppy
 SIM_THREADS := 4
 EQUIV := eqcheck
