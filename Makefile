@@ -99,7 +99,7 @@ PNR_FILES = $(sort $(shell find flow/$(1) -type f) \
 	$(wildcard $(shell grep -o 'flow/[A-Za-z0-9_./-]*' flow/$(1)/config.mk)))
 
 build/%/pnr.inputs: build/%/synth.v flow/%/config.mk build/kit/source.sha256 FORCE
-	@$(call write-stamp,$@,build/$*/synth.v $(SDC_$*) $(call PNR_FILES,$*) build/kit/source.sha256)
+	@$(call write-stamp,$@,build/$*/synth.v $(SDC_$*) $(call PNR_FILES,$*) $(PNR_ESTIMATES_TCL) $(PNR_NET_LENGTH_TCL) build/kit/source.sha256)
 
 # The -o options of the flow call keep the flow from synthesizing, but they also keep it from redoing 1_synth
 # when the netlist changes. Staging therefore removes 1_synth itself.

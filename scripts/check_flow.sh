@@ -83,6 +83,38 @@ case $database in
     ;;
 esac
 
+# Clock advance of the macros. Placement repair assumes the latency of the level's flow-only
+# constraint (flow/LEVEL/macro_latency.sdc), as its log states, and the tree must give at least
+# that much. No later stage may keep the latency.
+if [ -f flow/$level/macro_latency.sdc ]; then
+  assumed=$(sed -n 's/.*FLW-0964\] [0-9]* macro clock pins timed \([0-9.]*\) ns ahead at placement.*/\1/p' \
+    "$logs/3_4_place_resized.log" 2>/dev/null | tail -n 1)
+  if [ -z "$assumed" ]; then
+    fail "$level: the placement log $logs/3_4_place_resized.log states no macro clock latency"
+  fi
+  case $database in
+    */3_place.odb) ;;
+    *)
+      for sdc_file in "$results"/3_place.sdc "$results"/4_cts.sdc "$results"/5_route.sdc "$results"/6_final.sdc; do
+        if [ -f "$sdc_file" ] && grep -q '^set_clock_latency.*A_CLK' "$sdc_file"; then
+          fail "$level: $sdc_file still holds the placement latency of the macro clocks"
+        fi
+      done
+      if [ -n "$assumed" ]; then
+        SIGNOFF_MODE=func DATABASE=$database SDC_FILE=$sdc LIBERTY="$liberty" ASSUMED=$assumed \
+          timeout 1800 $PNR_EXE -exit -no_init scripts/check_macro_advance.tcl > "$out.advance" 2>&1
+        status=$?
+        grep '^ADVANCE' "$out.advance"
+        [ $status -eq 0 ] || fail "$level: the advance check ended with status $status (see $out.advance)"
+        grep -q '^ADVANCE_LEAST' "$out.advance" || fail "$level: no macro clock advance measured (see $out.advance)"
+        if grep -q '^ADVANCE_ITEM' "$out.advance"; then
+          fail "$level: $(grep -c '^ADVANCE_ITEM' "$out.advance") macro clock advance items (see $out.advance)"
+        fi
+      fi
+      ;;
+  esac
+fi
+
 # router violations and slack from the flow's own reports
 figures=$(python3 - "$logs" "$routed" <<'PYTHON'
 import json, os, sys

@@ -44,6 +44,7 @@ export PDN_TCL = $(slice_dir)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(slice_dir)/channel_density.tcl
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(slice_dir)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(project_dir)/build/lut_slice/scan_chains.txt
@@ -75,14 +76,16 @@ export SPARE_REACH = 150
 export SPARE_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(slice_dir)/cts_repair.tcl
-# clock advance of the macros against their select and vertex registers
-export MACRO_CLOCK_ADVANCE = 0.3
+# Clock advance of the macros against their select and vertex registers. Placement
+# repair assumes it too (macro_latency.sdc), and the flow check holds the tree to it.
+export MACRO_CLOCK_ADVANCE = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 
 # routing and finish
-export PRE_GLOBAL_ROUTE_TCL = $(slice_dir)/port_diodes.tcl
-export POST_DETAIL_ROUTE_TCL = $(slice_dir)/hold_eco.tcl
-export ROUTED_HOLD_MARGIN = 0.03
+export PRE_GLOBAL_ROUTE_TCL = $(slice_dir)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(slice_dir)/routed_repair.tcl
+export ROUTED_SETUP_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN = 0.06
 # plain fill only, because the platform's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

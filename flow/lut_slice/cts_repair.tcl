@@ -43,8 +43,10 @@ dict for {net_name macros} $::macro_clock_pins {
 }
 detailed_placement
 
-# port budgets now count from the built tree
+# port budgets now count from the built tree, and the macros' placement
+# latency (macro_latency.sdc) gives way to the tree's own arrival
 set ::clock_tree_built 1
+unset_clock_latency [get_pins */A_CLK]
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

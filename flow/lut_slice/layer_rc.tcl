@@ -37,3 +37,16 @@ foreach {corner_option scale} $passes {
     set_layer_rc {*}$corner_option -via $cut -resistance [expr {$ohms / 1000.0}]
   }
 }
+
+# The database's cuts get the same resistances, which extraction and the
+# estimates made from extraction rules read. Without them a long broadcast net
+# read 0.35 ns faster than sign-off's extraction of it.
+foreach {cut ohms} [concat {Cont 22.0} $cut_ohms] {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+
+# Estimates from the kit's extraction rules, where the router makes them
+# (PNR_ESTIMATES_TCL, see the tool notes), take the place of these values.
+if {[info exists ::env(PNR_ESTIMATES_TCL)]} {
+  source $::env(PNR_ESTIMATES_TCL)
+}
