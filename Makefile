@@ -51,6 +51,8 @@ help:
 	@echo "check-start-state-lut_slice, check-four-state-lut_slice   the same for the slice testbench and the slice"
 	@echo "check-clock-gates-rtl, check-clock-gates-netlist   the slice testbench's +clock_gates runs, RTL or routed netlist"
 	@echo "timing-groups      every endpoint's worst path by group on the signed-off layouts, an analysis that fails only if it can't run"
+	@echo "cell-steps         placed cells and area of both levels by the flow step that put them in"
+	@echo "power-groups       sign-off's power by group, slice and block, of the grade's sign-off runs"
 	@echo "trace-first-x      first X of each stage in a four-state run of the top's RTL (TRACE_RUN)"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and grades in build/handoff"
 	@echo "ci                 the test command that CI runs"
@@ -164,6 +166,23 @@ $(addprefix flow-check-,$(LEVELS)): flow-check-%:
 $(addprefix coverage-,$(LEVELS)): coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
 
+# Placed cells and standard-cell area of each level by the flow step that put them in, read from
+# every stage's database (build/cell_steps.txt)
+CELL_STEP_STAGES := 1_synth 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route 6_final
+.PHONY: cell-steps power-groups
+cell-steps:
+	$(foreach level,$(LEVELS),mkdir -p build/$(level)/cells && \
+	  $(foreach stage,$(CELL_STEP_STAGES),DATABASE=$(call STAGE_DB,$(level),$(stage)) OUT=build/$(level)/cells/$(stage).tsv \
+	    $(PNR_EXE) -exit -no_init scripts/list_cells.tcl > build/$(level)/cells/$(stage).log 2>&1 && ) true && ) true
+	python3 scripts/cell_steps.py $(foreach level,$(LEVELS),build/$(level)/cells) --names $(LEVELS) > build/cell_steps.txt
+	cat build/cell_steps.txt
+
+# sign-off's power on the workload by group, for the slice and the block of the grade (build/power_groups.txt)
+power-groups:
+	python3 scripts/power_groups.py --slice build/signoff/lut_slice$(GRADE)/power/instances.tsv \
+	  --top build/signoff/olivenite_lut$(GRADE)/power/instances.tsv > build/power_groups$(GRADE).txt
+	cat build/power_groups$(GRADE).txt
+
 # generated test inputs against the model, and the proofs that no grid color reaches two hue conversion bits
 .PHONY: check-cases
 check-cases:
@@ -214,11 +233,11 @@ SIGNOFF_NAMES := $(foreach grade,$(GRADES),$(addsuffix $(call grade-suffix,$(gra
 SIGNOFF_FAILURES := build/signoff.failures
 SIGNOFF_CHECKS := equiv-lut_slice equiv-olivenite_lut check-cases check-scan check-reset-x check-power-sources \
 	check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut check-start-state-lut_slice \
-	check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist check-1024
+	check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist check-1024 cell-steps
 # checks that depend on the period, run once for each grade, the last two with sign-off's results
 SIGNOFF_GRADE_CHECKS := flow-check-lut_slice flow-check-olivenite_lut check-flat-timing check-capture-timing \
 	check-utilization
-SIGNOFF_RESULT_CHECKS := check-ir-sum timing-groups
+SIGNOFF_RESULT_CHECKS := check-ir-sum timing-groups power-groups
 CHECK_MAKE = $(MAKE) -j 1 NUM_CORES=$(SIGNOFF_JOBS)
 signoff-record = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1 \
 	|| echo "sign-off of $(1)" >> $(SIGNOFF_FAILURES); tail -n 1 build/signoff/$(1).log
