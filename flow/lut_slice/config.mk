@@ -44,7 +44,6 @@ export PDN_TCL = $(slice_dir)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(slice_dir)/channel_density.tcl
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(slice_dir)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(project_dir)/build/lut_slice/scan_chains.txt
