@@ -17,6 +17,10 @@ fail() {
   failures=$((failures + 1))
 }
 
+listed() {
+  [ -f "$pending" ] && grep -q "^$1[[:space:]]" "$pending"
+}
+
 # last stage reached
 database=""
 for stage in 6_final 5_route 4_cts 3_place; do
@@ -115,6 +119,22 @@ if [ -f flow/$level/macro_latency.sdc ]; then
   esac
 fi
 
+# The slice's global route ends with no track over the router's derated capacity, at the first route
+# and after every repair (review item DR-02). The router's log has a GRT-9010 line for each route
+# that does not.
+if [ "$level" = lut_slice ] && [ $routed -eq 1 ]; then
+  if [ ! -f "$logs/5_1_grt.log" ] || ! grep -q 'GRT-0096' "$logs/5_1_grt.log"; then
+    fail "$level: no global route log with its congestion report in $logs"
+  else
+    overflow=$(grep -c 'GRT-9010' "$logs/5_1_grt.log")
+    echo "$level: $overflow global routes end over capacity"
+    grep 'GRT-9010' "$logs/5_1_grt.log" | sed 's/^/  /'
+    if [ "$overflow" -gt 0 ] && ! listed "global_route_overflow_$level"; then
+      fail "$level: global route overflow not listed in $pending"
+    fi
+  fi
+fi
+
 # router violations and slack from the flow's own reports
 figures=$(python3 - "$logs" "$routed" <<'PYTHON'
 import json, os, sys
@@ -139,9 +159,6 @@ PYTHON
 read -r drc setup hold <<< "$figures"
 echo "$level: router violations $drc, setup slack $setup ns, hold slack $hold ns"
 
-listed() {
-  [ -f "$pending" ] && grep -q "^$1[[:space:]]" "$pending"
-}
 if [ "$drc" = missing ]; then
   fail "$level: no router report"
 elif [ "$drc" != n/a ] && [ "$drc" -gt 0 ] && ! listed "flow_drc_$level"; then
