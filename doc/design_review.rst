@@ -7,7 +7,7 @@ with a failing case worked through the plan, and the plan was changed as
 stated. A second review of the plan added R2-1 to R2-3. R3-1 to R3-7 come
 from release 1.3's simulations of the start state and its mutant draws, and
 R4-1 to R4-4 from release 1.4. DR-15 and DR-16 come from the design review of
-the 160 MHz grade. The last column names
+the 160 MHz grade, and R5-1 to R5-3 from the area recovery of release 2.1. The last column names
 the bench run, script or layout run that covers the finding, and says where
 that run does not exist yet.
 
@@ -58,7 +58,13 @@ check-start-state-olivenite_lut``.
        counts at 109 tracks a column, so zero overflow is not met and the item
        stays open in ``signoff/pending``. The spare cells of release 1.1 raised
        it to 42 and 19 tracks (slice run 29), and the relayout of release 1.4
-       gave 43 and 26 (slice run 44). Detailed routing is clean.
+       gave 43 and 26 (slice run 44), release 2.0 3 and 1 (slice run 47).
+       Release 2.1 ends with none at the first global route and none after
+       repair (slice run 60 and its clean-checkout build), with fewer repair
+       cells in the shared channel and macro 2's select nets held to their
+       straight length. Detailed routing is clean. Overflow of 1 to 4 tracks
+       came and went with small changes of the flow (run record *Area
+       recovery after the 160 MHz grade*), so the zero has little margin.
    * - DR-03
      - A core reset during a transfer let an acknowledge already in the
        synchronizer reach ``reg_ack``, after which every acknowledge came one
@@ -343,5 +349,39 @@ check-start-state-olivenite_lut``.
        capacitance and length of macro 2's crossing nets before (slice run
        46: worst 180 fF and 819 um, 14 nets over 100 fF) and after (slice
        run 47: worst 155 fF and 872 um, 2 nets over 100 fF). Those two nets
-       still go round the east end of column B, which the select stage does
-       not see.
+       still went round the east end of column B. Release 2.1 bounds the
+       routed length of the 60 select nets that cross a column, which the
+       router then routes first: every one crosses straight, the worst at
+       78 fF (run record *Area recovery after the 160 MHz grade*, slice run
+       60).
+   * - R5-1
+     - At 6.25 ns the repairs of release 2.0 put some 1,700 cells into the
+       slice that sign-off did not need. On release 1.4's routed slice, the
+       flow's placement estimates read the qualifier units 0.65 ns and the
+       macro inputs 0.72 ns slower than extraction, and the global-route
+       estimates 0.25 ns, while the select stage agreed within 0.04 ns.
+     - medium
+     - The router makes its estimates from the kit's extraction rules at
+       every stage, placement repair times the macros with their planned
+       advance, and a repair after routing reads extracted parasitics scaled
+       as sign-off scales them.
+     - ``make cell-steps`` and sign-off of ``lut_slice_160`` in the release
+       run of 2.1: 30,787 placed cells against 33,418, setup and hold met
+       with their margins.
+   * - R5-2
+     - The database held a tenth of the technology LEF's via resistance,
+       which extraction reads. The routed repair saw the broadcast net of
+       ``rb_start`` 0.35 ns faster than sign-off, and sign-off found
+       +0.065 ns against the +0.10 ns margin (slice run 57).
+     - medium
+     - ``layer_rc.tcl`` gives the database's cuts the LEF's resistance at
+       every stage of both levels.
+     - Slice run 59 (+0.162 ns at sign-off) and the release run.
+   * - R5-3
+     - The routed repair's sizing shrank cells on paths that met: an inv_4
+       became an inv_1 in front of 104 fF, and the lookup missed by 0.150 ns
+       once extracted (slice run 56).
+     - medium
+     - The routed repair sizes up only and keeps the setup margin in its
+       hold repair.
+     - Slice run 57 on, and the release run.
