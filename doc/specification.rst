@@ -827,3 +827,29 @@ outline past 7 mm2, area is recovered first (synthesis for area, no oversized
 cells) and only then is ``QUAL_UNITS`` lowered. With three units a slice
 synthesizes to 36,608 cells, against 25,024 with two, so two units come
 nearest the planned 29,000.
+
+The cells that the layout adds to the synthesized netlist are counted by
+the step that put them in (``make cell-steps``). In release 2.1 at 6.25 ns
+the slice's come to the following (slice run 60):
+
+============================================  ==========  ===========
+group                                         cells       area (um2)
+============================================  ==========  ===========
+synthesized netlist                           25,328      345,066
+placed cells                                  30,787      436,782
+of them left from synthesis                   24,315      373,509
+of them tie cells and port buffers            1,430       10,393
+of them repair at placement                   2,742       24,835
+of them clock tree, branches and advance      463         7,383
+of them setup and hold repair after the       950         9,041
+tree, after global route and after routing
+of them spares with their tie cells, diodes   887         11,621
+============================================  ==========  ===========
+
+The placed slice holds 1.22 times the synthesized cells in 1.27 times their
+area. Release 2.0 reached 33,418 cells and 463,142 um2, because its repairs
+worked against wire estimates that read the qualifier units up to 0.65 ns
+slower than sign-off's extraction. The bound on the slice is release 1.4's
+31,220 cells and 446,977 um2 plus the 120 spare cells, 11 clock cells and
+21 routed hold cells that the 160 MHz grade needed: 31,400 cells and
+449,000 um2. The top stays at or under release 2.0's 9,999 cells.

@@ -70,6 +70,19 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-48, top, finish, "+0.294 at 6.25", 0, +0.548/+0.207, 1 / 1, 0, "169,844", :doc:`olivenite_lut_route`
    slice-route-49, slice, finish, "+0.135 at 6.25", 0, +0.121/+0.055, "gr 3, 1 after repair", 0, "463,142", :doc:`signoff`
    top-route-50, top, finish, "+0.294 at 6.25", 0, +0.548/+0.207, 1 / 1, 0, "169,844", :doc:`signoff`
+   slice-route-51, slice, finish, "+0.181 at 6.25 (flow)", 0, n/a/+0.031 (flow), "gr 4, 1 after repair", 0, "457,882", :doc:`area_recovery`
+   slice-route-52, slice, finish, "+0.202 at 6.25", 0, n/a/+0.026 (flow), "gr 3, 2 after repair", 0, "451,528", :doc:`area_recovery`
+   slice-route-53, slice, finish, "-0.304 at 6.25", n/a, n/a/+0.047 (flow), "gr 4, 1 after repair", 0, "432,727", :doc:`area_recovery`
+   slice-route-54, slice, finish, n/a, n/a, n/a, n/a, n/a, n/a, :doc:`area_recovery`
+   slice-route-55, slice, finish, "-0.039 at 6.25", n/a, n/a/+0.070 (flow), "gr 4, 3 after repair", 0, "435,971", :doc:`area_recovery`
+   slice-route-56, slice, finish, "-0.150 at 6.25", n/a, n/a/+0.120 (flow), "gr 4, 3 after repair", 0, "436,151", :doc:`area_recovery`
+   slice-route-57, slice, finish, "+0.065 at 6.25", 0, n/a/+0.064, "gr 4, 3 after repair", 0, "436,674", :doc:`area_recovery`
+   slice-route-58, slice, finish, "+0.065 at 6.25", 0, n/a/+0.064, "gr 4, 3 after repair", 0, "436,674", :doc:`area_recovery`
+   slice-route-59, slice, finish, "+0.162 at 6.25", 0, n/a/+0.114, "gr 0, 0 after repair", 0, "436,225", :doc:`area_recovery`
+   slice-route-60, slice, finish, "+0.131 at 6.25", 0, n/a/+0.104, "gr 0, 0 after repair", 0, "436,782", :doc:`area_recovery`
+   slice-route-61, slice, global route, n/a, n/a, n/a, "gr 2, 2 after repair", n/a, n/a, :doc:`area_recovery`
+   slice-route-62, slice, finish, "+0.219 at 6.25", 0, n/a/+0.116, "gr 1, 1 after repair", 0, "436,566", :doc:`area_recovery`
+   top-route-63, top, finish, "+0.295 at 6.25 (flow)", 0, n/a/+0.194 (flow), "gr 0, 1 after repair", 0, "164,047", :doc:`area_recovery`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -121,3 +134,13 @@ the top. Run 46 failed hold by 0.032 ns at the slow corner on one macro input,
 and its cell area was not read. Top run 48 stands on slice run 47. Slice run 49 and top run 50 are the
 clean-checkout build of release 2.0 (commit c4281cd), with the figures of
 runs 47 and 48, and sign-off passed in all four configurations.
+
+Slice runs 51 to 62 and top run 63 recover the area of release 2.0 and were
+made in the development build. WNS is sign-off's at 6.25 ns (slack and
+electrical checks only) where the hold column gives a figure without
+"(flow)", the project's grouping of the extracted layout for runs 52, 53, 55
+and 56, and the flow's final report where it says so. Run 54's repair after
+global route put in 1,466 buffers, and the run was not counted further. Run
+61 was read at global route only. Runs 61 and 62 were dropped for their
+overflow, and slice run 60 with top run 63 is the committed layout.
+
