@@ -206,10 +206,25 @@ and top run 40, and the sums are those of ``make check-ir-sum``'s script on
 the two reports. Both levels were analysed with the supply ideal at the feed
 points above.
 
-The power on the workload is 96.9 mW for the whole block, 19.7 mW of it in
-each slice (the same reports). Activity comes from a simulation without cell delays, so glitch
-power is left out. In the 160 MHz grade the power scales with the clock to
-about 104 mW for the block, an estimate rather than a reading of sign-off.
+The power on the workload, from sign-off's reports on the release 2.1 build
+(slice run 64, top run 65) at the typical corner, split by ``make
+power-groups``, in mW:
+
+=====================  ==========  ==========
+group                  150 MHz     160 MHz
+=====================  ==========  ==========
+macros                 14.94       15.93
+clock network          19.80       21.12
+registers              45.58       48.61
+combinational          14.30       15.26
+leakage                0.03        0.03
+whole block            94.66       100.95
+one slice              19.49       20.79
+=====================  ==========  ==========
+
+The clock network counts the trees, the clock gates and the slices' macro
+clock branches and advance chains. Activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -849,6 +864,41 @@ The items below are not signed off. Each figure names its source.
 
 Release notes
 -------------
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is tagged ``v2.1`` on commit 0f978fb, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 64, top run
+65). It gave SIGNOFF PASS for ``lut_slice``, ``olivenite_lut``,
+``lut_slice_160`` and ``olivenite_lut_160``, passed ``--release`` in all
+four and passed every own check at both periods.
+
+Release 2.1 lays both levels out again with the RTL, constraints, floorplan,
+pins, grid and spare rule of release 2.0, and recovers the repair cells that
+release 2.0 had added (run record *Area recovery after the 160 MHz grade*).
+For a chip team this means:
+
+* Every hand-off file of both levels is new. Ports, pin positions, latency
+  and register map are unchanged, but clock latencies and the reference pins
+  of the hand-off SDC must be taken from the new views.
+* Each slice buffer's macros are clocked about 0.4 ns ahead of their select
+  and vertex registers (0.25 ns in release 2.0). This is inside the slice and
+  changes no port.
+* The block draws 2.7% less power at both grades.
+
+==========================  =================  =================  =================
+figure                      release 2.0,       2.1, 150 MHz       2.1, 160 MHz
+                            160 MHz
+==========================  =================  =================  =================
+setup slack, slice          +0.135 ns          +0.339 ns          +0.131 ns
+hold slack, slice           +0.055 ns          +0.104 ns          +0.104 ns
+setup slack, top            +0.294 ns          +0.654 ns          +0.238 ns
+hold slack, top             +0.207 ns          +0.185 ns          +0.185 ns
+flat setup, whole block     +0.142 ns          +0.707 ns          +0.291 ns
+power on the workload       103.74 mW          94.66 mW           100.95 mW
+placed cells, slice / top   33,418 / 9,999     30,787 / 9,494     the same
+==========================  =================  =================  =================
 
 Release 2.0
 ~~~~~~~~~~~

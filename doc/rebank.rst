@@ -91,6 +91,17 @@ vertex registers at the slow corner without derates (1.09 to 1.10 ns against
 +0.055 ns at fast, on buffer 0 macro 0 ``A_ADDR[5]``. The table above of the
 advance was not read again on release 2.0's layouts.
 
+Release 2.1 clocks the macros 0.4 ns ahead of the gate's old leaf instead of
+0.3 ns, and recovers the repair cells of release 2.0 (run record *Area
+recovery after the 160 MHz grade*). In sign-off's timing of slice run 64, the
+clean-checkout build of release 2.1, the select stage has +0.296 ns at
+6.25 ns (``make timing-groups``), on buffer 0 macro 2 ``A_DOUT[34]`` to
+``vertex[17]``, and the slice's worst setup path is now a qualifier-unit
+path at +0.131 ns. The flow check measures each macro's clock at least
+0.548 ns ahead of the earliest capture clock of its 30 vertex registers (slow
+corner, placement estimates), and the worst macro-input hold is +0.124 ns at
+the fast corner.
+
 Macro-input hold
 ----------------
 

@@ -499,7 +499,10 @@ whose driver switches early enough, through a chain of sg13g2_buf_2 that sets
 the advance. A second chain of sg13g2_buf_2 in the register branch, below the
 gate, adds the same delay back. The select and vertex registers therefore keep
 the arrival that the tree gave them, and the macros are clocked earlier by the
-advance, 0.3 ns at the slow corner (flow setting ``MACRO_CLOCK_ADVANCE``).
+advance, 0.4 ns at the slow corner (flow setting ``MACRO_CLOCK_ADVANCE``, 0.3 ns
+in release 2.0). Placement repair, which runs on ideal clocks before the tree,
+times the macro clock pins that much ahead through a constraint of the flow
+alone, and the flow check fails if the built tree gives less.
 
 The advance is made in the layout alone. The gate keeps its enable and has
 ``scan_mode`` on its test enable, as in the table above. Its clock gating
@@ -668,7 +671,7 @@ slow corner                              150 MHz grade   160 MHz grade
 clock to DOUT, late derate included      5.474 ns        5.474 ns
 setup and setup uncertainty              0.53 ns         0.53 ns
 left for select, wire and skew           0.66 ns         0.25 ns
-with the macro clock advance of 0.3 ns   0.96 ns         0.55 ns
+with the macro clock advance of 0.4 ns   1.06 ns         0.65 ns
 =======================================  ==============  ==============
 
 The path from DOUT to the vertex register takes about 0.6 ns, so the
@@ -684,9 +687,10 @@ SRAM input hold binds at the slow corner, where A_ADDR, A_DIN and A_BM need
 0.9 to 1.2 ns, against 0.3 to 0.4 ns at the fast corner. Every used macro
 input therefore gets a delay cell at its launching register, and hold is
 repaired at both corners with a margin of 0.1 ns. The macro clock advance adds
-0.3 ns to this hold and takes as much from setup. The worst macro input
+0.4 ns to this hold and takes as much from setup. The worst macro input
 (address, data or enable) has about +0.55 ns of setup at 6.25 ns without the
-advance, which leaves about +0.25 ns with it.
+advance, which leaves about +0.15 ns with it. The repairs hold more: +0.41 ns
+in slice run 60, the layout of release 2.1, read with the views' parasitics.
 
 Partition crossings
 ~~~~~~~~~~~~~~~~~~~

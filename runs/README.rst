@@ -83,6 +83,8 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    slice-route-61, slice, global route, n/a, n/a, n/a, "gr 2, 2 after repair", n/a, n/a, :doc:`area_recovery`
    slice-route-62, slice, finish, "+0.219 at 6.25", 0, n/a/+0.116, "gr 1, 1 after repair", 0, "436,566", :doc:`area_recovery`
    top-route-63, top, finish, "+0.295 at 6.25 (flow)", 0, n/a/+0.194 (flow), "gr 0, 1 after repair", 0, "164,047", :doc:`area_recovery`
+   slice-route-64, slice, finish, "+0.131 at 6.25", 0, n/a/+0.104, "gr 0, 0 after repair", 0, "436,782", :doc:`signoff`
+   top-route-65, top, finish, "+0.238 at 6.25", 0, n/a/+0.185, "gr 0, 1 after repair", 0, "164,047", :doc:`signoff`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -142,5 +144,9 @@ electrical checks only) where the hold column gives a figure without
 and 56, and the flow's final report where it says so. Run 54's repair after
 global route put in 1,466 buffers, and the run was not counted further. Run
 61 was read at global route only. Runs 61 and 62 were dropped for their
-overflow, and slice run 60 with top run 63 is the committed layout.
+overflow, and slice run 60 with top run 63 is the committed layout. Slice run
+64 and top run 65 are the clean-checkout build of release 2.1 (commit
+0f978fb), with the same final databases as runs 60 and 63, and sign-off
+passed in all four configurations; at 6.666 ns they give +0.339 ns for the
+slice and +0.654 ns for the top.
 

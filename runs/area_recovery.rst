@@ -269,3 +269,113 @@ and repair, each 0.2 to 0.36 ns. The synthesis of 2.0 against 6.25 ns built
 that tree, and the repairs leave it because the path meets with more than a
 nanosecond to spare. The slice's output timing and the top's wires changed
 less. This is not a fault and nothing was changed for it.
+
+Release 2.1
+-----------
+
+The clean-checkout build of commit 0f978fb (slice run 64, top run 65,
+run record *Sign-off*) rebuilt runs 60 and 63 byte for byte and passed
+sign-off in all four configurations. Its figures against release 2.0's:
+
+=====================================  ==================  ==================
+figure                                 2.0                 2.1
+=====================================  ==================  ==================
+slice placed cells                     33,418              30,787
+slice standard-cell area               463,142 um2         436,782 um2
+top placed cells                       9,999               9,494
+slice setup, 6.666 / 6.25 ns           +0.551 / +0.135     +0.339 / +0.131
+top setup, 6.666 / 6.25 ns             +0.710 / +0.294     +0.654 / +0.238
+flat setup, 6.666 / 6.25 ns            +0.558 / +0.142     +0.707 / +0.291
+hold at the fast corner,               +0.055 / +0.207     +0.104 / +0.185
+slice / top / flat                     / +0.059            / +0.108
+slice global route overflow            3 / 1               0 / 0
+worst select crossing net              155 fF              78 fF
+=====================================  ==================  ==================
+
+The path groups of ``make timing-groups`` at 6.25 ns, worst setup slack in
+ns, with hold at the fast corner in the last row:
+
+==========================  ==========  ==========
+group                       2.0         2.1
+==========================  ==========  ==========
+slice, select stage         +0.135      +0.296
+slice, macro inputs         +0.460      +0.390
+slice, distribution         +0.536      +0.482
+slice, products out         +1.997      +1.937
+slice, rebuild              +0.441      +0.133
+slice, lookup               +0.506      +0.245
+top, table read             +0.283      +0.228
+top, macro inputs           +1.060      +0.917
+top, products               +1.225      +1.820
+top, rebuild                +0.790      +0.743
+top, pixel                  +0.498      +0.632
+top, register port          +0.870      +1.545
+slice and top hold, fast    +0.055,     +0.083,
+                            +0.119      +0.184
+==========================  ==========  ==========
+
+The slice's worst setup at 6.25 ns is now in the qualifier units (rebuild,
+``rb_param_data[9]`` to a matrix register), which the repairs close to their
+margin instead of past it. At 6.666 ns the same layouts give +0.339 ns in the
+slice, less than release 2.0's +0.551 ns, for the same reason.
+
+Power by group
+--------------
+
+``make power-groups`` splits sign-off's per-instance power on the workload
+(``power/instances.tsv`` of each configuration, typical corner) into the
+macros, the clock network (tree, clock gates, macro clock branches and
+advance chains), registers, combinational logic and leakage. The block is the
+top's own cells and macros with four slices. Release 2.0's figures come from
+its release build (slice run 49, top run 50), in mW:
+
+=====================  ========  ========  ========  ========
+group                  2.0       2.1       2.0       2.1
+                       150 MHz   150 MHz   160 MHz   160 MHz
+=====================  ========  ========  ========  ========
+macros                 14.94     14.94     15.93     15.93
+clock network          21.06     19.80     22.45     21.12
+registers              45.62     45.58     48.65     48.61
+combinational          15.63     14.30     16.67     15.26
+leakage                0.03      0.03      0.03      0.03
+block                  97.27     94.66     103.74    100.95
+slice                  19.88     19.49     21.20     20.79
+=====================  ========  ========  ========  ========
+
+Power fell by 2.7% at both grades, all of it in the clock network and the
+combinational logic of the cells that the repairs no longer add. The slice
+at 150 MHz, by unit (clock network and macros apart):
+
+==============================  ============  ======
+part of the slice               mW            share
+==============================  ============  ======
+clock network                   3.77          19.4%
+macros                          3.71          19.0%
+repair, port and spare cells    3.37          17.3%
+``u_convert``                   3.15          16.1%
+``g_unit[1]``, ``g_unit[0]``    1.63, 1.52    16.1%
+``u_multiply``                  1.14          5.9%
+``u_control``                   0.75          3.9%
+``g_buffer[0]``, ``[1]``        0.35, 0.10    2.3%
+``u_reset``                     0.01          0.1%
+==============================  ============  ======
+
+The registers take the largest share, 48% of the block at either grade. Most
+of it is the clock pin of the 11,624 scan flops with reset, which switch on
+every edge whether or not their data changes, and the lookup pipeline holds
+most of them. Gating the clock of pipeline stages whose data is idle between
+frames, or of ``u_convert``, whose conversion runs on every clock, would cut
+it most. Flops without a reset where none is needed would cut their area and
+clock load. That is left for a later release.
+
+Open
+----
+
+* The zero overflow of the slice's global route has little margin: between
+  runs 51 and 62, changes elsewhere in the flow moved it between 0 and 4
+  tracks, and the 30% density strips made it worse. The flow check now fails
+  on any overflow.
+* The length bounds of the crossing nets and the estimates from extraction
+  rules are commands of the router's own, kept in ``tools/``. A router
+  without them runs the flow on the layer values alone, and its repairs and
+  crossing nets would again be those of release 2.0.

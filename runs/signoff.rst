@@ -1,6 +1,81 @@
 Sign-off
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 was signed off from one clean clone of commit 0f978fb, tagged
+``v2.1``, with an empty home folder and the locked limits in reach, so that
+``lock`` was compared in all four configurations. ``make signoff`` ran as
+committed, started once with no variable added at 03:40 UTC, and ended at
+05:01 UTC (81 minutes) with::
+
+  make signoff: every check passed
+
+It built slice run 64 and top run 65, whose final databases equal those of
+the development runs 60 and 63 byte for byte, and ran the sign-off runs and
+the own checks in the order of release 2.0.
+
+==========================================  ===========================================
+step                                        verdict
+==========================================  ===========================================
+``lut_slice``, recorded                     SIGNOFF PASS lut_slice: 28 passed
+``lut_slice_160``, recorded                 SIGNOFF PASS lut_slice_160: 28 passed
+``olivenite_lut``, recorded                 SIGNOFF PASS olivenite_lut: 31 passed
+``olivenite_lut_160``, recorded             SIGNOFF PASS olivenite_lut_160: 30 passed
+``lut_slice``, release                      SIGNOFF PASS lut_slice: 29 passed
+``lut_slice_160``, release                  SIGNOFF PASS lut_slice_160: 29 passed
+``olivenite_lut``, release                  SIGNOFF PASS olivenite_lut: 32 passed
+``olivenite_lut_160``, release              SIGNOFF PASS olivenite_lut_160: 31 passed
+own checks at both periods                  every one passed (below)
+==========================================  ===========================================
+
+``runs/signoff.csv`` holds the figures that the four ``--record`` runs wrote
+and the release runs compared. The mutant draws at the release bars caught
+27 of 30 and 19 of 20 in the slice and 30 of 30 and 20 of 20 at the top, and
+coverage was 100% of lines and branches at both levels.
+
+======================  ==========  ==========  ===============  ===============
+figure                  lut_slice   lut_slice   olivenite_lut    olivenite_lut
+                                    _160                         _160
+======================  ==========  ==========  ===============  ===============
+period                  6.666 ns    6.25 ns     6.666 ns         6.25 ns
+setup slack             +0.339 ns   +0.131 ns   +0.654 ns        +0.238 ns
+hold slack              +0.104 ns   +0.104 ns   +0.185 ns        +0.185 ns
+power on the workload   19.49 mW    20.79 mW    94.66 mW         100.95 mW
+throughput              n/a         n/a         149.37 Mpixel/s  159.32 Mpixel/s
+static drop, VDD        0.084%      0.090%      0.173%           0.185%
+clock slew, worst       71.8 ps     71.8 ps     70.8 ps          70.8 ps
+placed cells            30,787      30,787      9,494            9,494
+synthesized cells       25,328      25,328      4,517            4,517
+======================  ==========  ==========  ===============  ===============
+
+The own checks ran in the same build:
+
+* flow checks of both levels against the constraints of each grade (0
+  router violations; the slice's global route with no overflow at the first
+  route and after each repair; the macro clock advance at least 0.548 ns
+  against the 0.4 ns that placement assumed), and equivalence of each level's
+  final netlist with its RTL (EQUIVALENT for each);
+* ``check-cases``, ``check-reset-x``, and the scan shift through every chain
+  of the slice (4 chains, 2,594 flops) and of the block (9 chains, 11,624
+  flops);
+* flat timing in func, shift and capture at slow and fast, worst setup
+  +0.707 ns at 6.666 ns and +0.291 ns at 6.25 ns, hold +0.231 ns slow and
+  +0.108 ns fast at both, and capture timing of each level alone at both
+  periods;
+* utilization (62.2% of the whole block), feed points, and the IR sum at each
+  grade (VDD 0.2578% and 0.2750%, VSS 0.2556% and 0.2726%, against 3%);
+* the spare check of both levels (52 and 62 groups, 0 spares used, 0 faults);
+* the start-state and four-state checks of the top (48 of 48 and 12 of 12 on
+  the RTL and on the netlists) and of the slice (netlists 20 of 20 and 5 of
+  5, RTL 15 of 20 with the 5 listed misses of seed 3, and 5 of 5 from X), and
+  the slice's clock gate runs (netlist 16 of 16, RTL 12 of 16 with 4 listed
+  misses);
+* ``make timing-groups`` and ``make power-groups`` at both periods, ``make
+  cell-steps``, ``make handoff`` and ``make check-handoff`` at both grades
+  (36 runs, slack within 0.010 ns of sign-off), and ``make check-1024``.
+
 Release 2.0
 -----------
 
