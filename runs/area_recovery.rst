@@ -220,6 +220,14 @@ With the latency appended to the tree step's SDC::
 The tree step of run 60 gave the two buffers' gates 0.399 and 0.373 ns of
 advance against the 0.4 ns planned (FLW-0945).
 
+The same check now also fails when the slice's global route ends over
+capacity at the first route or after any repair, as the router's log states
+(review item DR-02). Given run 62's global-route log in place of run 60's::
+
+  lut_slice: 4 global routes end over capacity
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+  FAIL lut_slice: global route overflow not listed in signoff/pending
+
 Macro 2's crossing nets
 -----------------------
 
