@@ -5,6 +5,9 @@ PNR_EXE := /usr/local/bin/laypnr
 export PNR_ESTIMATES_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/estimates.tcl
 # length bounds of the router on nets that a level's flow lists
 export PNR_NET_LENGTH_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/net_length.tcl
+# the router's own log line for a global route that ends over its derated capacity, which the
+# flow check counts; OpenROAD's congestion report header (GRT-0096) stays in the check
+export PNR_OVERFLOW_MESSAGE := GRT-9010
 SIM := poppy
 SIM_THREADS := 4
 EQUIV := eqcheck
