@@ -120,15 +120,17 @@ if [ -f flow/$level/macro_latency.sdc ]; then
 fi
 
 # The slice's global route ends with no track over the router's derated capacity, at the first route
-# and after every repair (review item DR-02). The router's log has a GRT-9010 line for each route
-# that does not.
+# and after every repair (review item DR-02). The router's log has a line with the message that
+# PNR_OVERFLOW_MESSAGE names (tools/) for each route that does not.
 if [ "$level" = lut_slice ] && [ $routed -eq 1 ]; then
-  if [ ! -f "$logs/5_1_grt.log" ] || ! grep -q 'GRT-0096' "$logs/5_1_grt.log"; then
+  if [ -z "${PNR_OVERFLOW_MESSAGE:-}" ]; then
+    fail "$level: PNR_OVERFLOW_MESSAGE names no router message for a route over capacity"
+  elif [ ! -f "$logs/5_1_grt.log" ] || ! grep -q 'GRT-0096' "$logs/5_1_grt.log"; then
     fail "$level: no global route log with its congestion report in $logs"
   else
-    overflow=$(grep -c 'GRT-9010' "$logs/5_1_grt.log")
+    overflow=$(grep -c -- "$PNR_OVERFLOW_MESSAGE" "$logs/5_1_grt.log")
     echo "$level: $overflow global routes end over capacity"
-    grep 'GRT-9010' "$logs/5_1_grt.log" | sed 's/^/  /'
+    grep -- "$PNR_OVERFLOW_MESSAGE" "$logs/5_1_grt.log" | sed 's/^/  /'
     if [ "$overflow" -gt 0 ] && ! listed "global_route_overflow_$level"; then
       fail "$level: global route overflow not listed in $pending"
     fi
