@@ -75,7 +75,11 @@ $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 
 # A level's synthesized netlist against that of an earlier release (EQUIV_GOLDEN=FILE), register by
 # register, with macros and slices compared at their pins. It shows that a change of the RTL left the
-# function of the level as it was.
+# function of the level as it was. A clock gate that only one release has leaves its registers without
+# a partner, and the run ends with no answer. EQUIV_CLOCK_GATES=as_enables then reads every library
+# clock gate as the enable of the registers behind it, so those registers are compared with the
+# gate's enable in their next state. The job's report lists the points that differ by module.
+EQUIV_CLOCK_GATES ?= as_cells
 EQUIV_BOX_VIEWS_olivenite_lut = build/lut_slice/views/lut_slice_slow.lib
 equiv-release-%: folder = $(or $(realpath build),$(error build is missing))/equiv/release_$*
 equiv-release-%: liberty = $(realpath $(KIT_DIR))/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -88,9 +92,13 @@ $(addprefix equiv-release-,$(EQUIV_LEVELS)): equiv-release-%: build/%/synth.v
 	rm -rf $(folder) && mkdir -p $(folder)/in
 	cp $(EQUIV_GOLDEN) $(folder)/in/golden.v
 	cp build/$*/synth.v $(folder)/in/candidate.v
-	@cd $(folder) && $(EQUIV) in/golden.v in/candidate.v --top $* $(foreach file,$(liberty),--lib $(file)) \
-	  --paired $(foreach clock,$(EQUIV_CLOCKS_$*),--clock $(clock)) --threads $(EQUIV_THREADS) \
-	  --wall $(EQUIV_BUDGET_S) --report report.json > run.log 2>&1; status=$$?; \
-	grep -E 'EQUIVALENT|first difference' run.log || tail -n 20 run.log; \
+	printf '%s\n' 'input_paths: [in/golden.v, in/candidate.v]' 'verilog_design1_top: $*' 'verilog_design2_top: $*' \
+	  "liberty_files: [$(call equiv-list,$(foreach file,$(liberty),'$(file)'))]" 'registers: paired' \
+	  'clock_gates: $(EQUIV_CLOCK_GATES)' 'clock: [$(call equiv-list,$(EQUIV_CLOCKS_$*))]' \
+	  'budget_wall_s: $(EQUIV_BUDGET_S)' 'threads: $(EQUIV_THREADS)' 'report_json: report.json' \
+	  'log_file: eqcheck.log' 'max_reported_differences: 5000' > $(folder)/job.yaml
+	@cd $(folder) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -E 'Verdict|diagnosis' run.log || tail -n 20 run.log; \
+	python3 $(abspath $(EQUIV_TOOLS))/equiv/differences.py report.json; \
 	echo "equiv-release-$*: exit $$status"; \
 	test $$status -eq 0
