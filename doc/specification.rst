@@ -417,7 +417,39 @@ buffer b, per slice   a valid lookup tagged b at edge 4 or edge 5, or a
 qualifier unit        a rebuild pass is running or the unit's parameters are
                       being loaded
 rebuild sequencer     ``rebuild_busy`` or a commit is pending
+rebuild, per slice    ``running``, a rebuild pass is running (the hue
+                      conversion ``u_convert`` and the pass datapath of
+                      ``u_control``)
 ====================  ======================================================
+
+The rebuild gate clocks the registers that only a pass uses. The rest of
+``u_control`` stays on ``clk``:
+
+=========================  =======  ==============================================
+registers of u_control     clock    reason
+=========================  =======  ==============================================
+chain color                rebuild  loaded on pass edges only
+chain output line          rebuild  read on pass edges only (two stages at
+                                    ``QUAL_UNITS`` = 1, one at 3, none at 2)
+even half                  rebuild  loaded on pass edges only
+``running``                ``clk``  the gate's enable, set on the edge that
+                                    samples ``rb_start``, which the gate does not
+                                    pass
+pass state                 ``clk``  slot, phase, pass 0 flag and buffer load on
+                                    the edge that samples ``rb_start``
+last write, ``rb_done``    ``clk``  end the pass and set ``rb_done``
+grid walkers               ``clk``  they load their start on the edge that samples
+                                    ``rb_start``, and on ``clk`` the ``rb_start``
+                                    broadcast meets no gating check
+macro request registers    ``clk``  behind a closed gate they would hold the last
+                                    request, which the bank registers copy on
+                                    every edge, so the macro would repeat it
+=========================  =======  ==============================================
+
+The even half of the last word is captured one edge before its write, 14
+edges after the conversion's last output, so the gate must stay open through
+the last write. Its enable is therefore ``running`` itself, which falls on
+the edge that registers the last write.
 
 A buffer's gate follows activity, not the buffer's role, so at a swap both
 buffers are clocked for the edges on which old and new pixels overlap.
@@ -438,10 +470,19 @@ buffer b          edges 5 and 6 of every valid lookup tagged b that the slice
 qualifier unit u  every edge of a pass from edge 1 to the edge that registers
                   ``rb_done``, and every edge that samples ``rb_param_valid``
                   high with ``rb_param_unit`` equal to u
+rebuild           every edge of a pass from edge 1 (the edge after the one
+                  that samples ``rb_start``) through the edge that registers
+                  the last write, ``3 * 614 + 28`` = 1,870 at
+                  ``QUAL_UNITS`` = 2, which also registers ``rb_done``
 ================  ============================================================
 
 An assertion of ``rst_n`` drops the lookups in flight and ends the pass, so
-their later edges are idle too.
+their later edges are idle too. A core reset in mid-pass clears ``running``
+and the registers behind the rebuild gate together, and the gate passes no
+further edge until the next ``rb_start``. Back-to-back passes leave the
+rebuild gate idle only between a pass's last write and edge 1 of the next.
+With ``scan_mode`` high every gate, the rebuild gate among them, passes
+every edge.
 
 Speed grades
 ~~~~~~~~~~~~

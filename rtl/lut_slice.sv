@@ -94,8 +94,18 @@ module lut_slice
   );
 
   // rebuild
+  logic rebuild_clk;
+
+  clock_gate u_rebuild_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_mode),
+    .gated_clk   (rebuild_clk)
+  );
+
   rebuild_control u_control (
     .clk            (clk),
+    .rebuild_clk    (rebuild_clk),
     .rst_n          (reset_n),
     .slice_id       (slice_id),
     .rb_start       (rb_start),
@@ -118,7 +128,7 @@ module lut_slice
   );
 
   hsl_convert u_convert (
-    .clk        (clk),
+    .clk        (rebuild_clk),
     .rst_n      (reset_n),
     .red        (source_red),
     .green      (source_green),

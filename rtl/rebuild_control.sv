@@ -2,6 +2,7 @@ module rebuild_control
   import olivenite_pkg::*;
 (
   input  logic                clk,
+  input  logic                rebuild_clk,
   input  logic                rst_n,
   input  logic [1:0]          slice_id,
 
@@ -125,7 +126,7 @@ module rebuild_control
   assign source_blue = source(lead[4:0]);
 
   // chain input
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_color <= '0;
     end else if (running && pass_zero) begin
@@ -183,7 +184,7 @@ module rebuild_control
   end else begin : g_pad
     logic [VERTEX_W-1:0] line [PAD];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge rebuild_clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int d = 0; d < PAD; d++) begin
           line[d] <= '0;
@@ -199,7 +200,7 @@ module rebuild_control
     assign result = line[PAD-1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       even_half <= '0;
     end else if (running && phase == 2'd2) begin

@@ -66,6 +66,13 @@ if [ "$items" -gt 0 ]; then
   fail "$level: $items illegal macros, unconnected supply pins or unrouted nets"
 fi
 grep -q '^FLOW_COUNT macros' "$out" || fail "$level: no macro count"
+if [ "$level" = lut_slice ]; then
+  if grep -q '^FLOW_COUNT rebuild_gate_registers' "$out"; then
+    grep '^FLOW_COUNT rebuild_gate_registers' "$out" | sed 's/^FLOW_COUNT /lut_slice: /'
+  else
+    fail "$level: no rebuild clock gate (u_rebuild_gate) in $database"
+  fi
+fi
 
 # constraints: unconstrained endpoints and names that match nothing
 setup_lines=$(sed -n '/^FLOW_SETUP_BEGIN/,/^FLOW_SETUP_END/p' "$out" | grep -cE '^Warning: There (is|are) [0-9]+')

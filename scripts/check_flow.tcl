@@ -70,6 +70,43 @@ if {$::env(ROUTED)} {
   puts "FLOW_COUNT routed_nets $routed"
 }
 
+# The slice's rebuild gate clocks the hue conversion and the pass datapath of the rebuild control,
+# and nothing else. Its registers are found through the buffers and inverters of the tree.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}}]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      lappend registers [$inst getName]
+    } elseif {[llength $outputs] == 1 && [llength [$inst getITerms]] <= 4} {
+      lappend registers {*}[gated_registers [lindex $outputs 0]]
+    }
+  }
+  return $registers
+}
+
+set rebuild_gate [$block findInst {u_rebuild_gate.u_cell}]
+if {$rebuild_gate ne "NULL"} {
+  set gated [gated_registers [[$rebuild_gate findITerm GCLK] getNet]]
+  set converter 0
+  foreach name $gated {
+    if {[string match {u_convert.*} $name]} {
+      incr converter
+    } elseif {![regexp {^u_control\.(chain_color|even_half|g_pad\.line)} $name]} {
+      puts "FLOW_ITEM rebuild_gate clocks $name"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match {u_convert.*} [$inst getName]] && [[$inst getMaster] isSequential] \
+        && [lsearch -exact $gated [$inst getName]] < 0} {
+      puts "FLOW_ITEM rebuild_gate misses [$inst getName]"
+    }
+  }
+  puts "FLOW_COUNT rebuild_gate_registers [llength $gated] converter $converter"
+}
+
 # endpoints without a constraint, read by the caller between the markers
 puts "FLOW_SETUP_BEGIN"
 check_setup -verbose -unconstrained_endpoints -no_clock

@@ -12,7 +12,7 @@ module clock_gate_probe (
     gate = clock_gate_watch::gate_of($sformatf("%m"));
     if (gate < 0) begin
       clock_gate_watch::strays++;
-      $display("clock gate %m belongs to no table buffer or qualifier unit");
+      $display("clock gate %m belongs to no table buffer or qualifier unit and is not the rebuild gate");
     end else begin
       clock_gate_watch::probes[gate]++;
     end

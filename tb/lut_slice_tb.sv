@@ -13,6 +13,9 @@ module lut_slice_tb;
   localparam int READ_EDGE = 14;
   localparam int WRITE_EDGE = 16 + 3 * ((5 * QUAL_UNITS + 4) / 3);
   localparam int LAST_EDGE = PASS_CLOCKS - 1;
+  // the even halves of the last words are captured after the conversion's last output
+  localparam int LAST_WORDS = 5;
+  localparam int LAST_WORDS_ADDRESS = ADDRESSES - 2 * LAST_WORDS;
   localparam int RELEASE_EDGES = 3;
   // scan_mode bypasses the reset synchronizer
   localparam int CAPTURE_RELEASE_EDGES = 1;
@@ -133,6 +136,7 @@ module lut_slice_tb;
   int done_clock = -1;
   int passes_ended = 0;
   int passes_due = 0;
+  int close_starts = 0;
 
   // what may clock each gate
   int       reset_edge = -1;
@@ -142,6 +146,8 @@ module lut_slice_tb;
   bit       pass_buffer = 1'b0;
   int       pass_number = 0;
   bit       capture_edges [RING] = '{default: 1'b0};
+  bit       close_start = 1'b0;
+  int       last_rebuild_rise = -1;
 
   // what the run reached
   bit full_weight_seen [2][ADDRESSES];
@@ -150,6 +156,13 @@ module lut_slice_tb;
   int second_edge_drops = 0;
   int third_edge_takes = 0;
   int capture_first_takes = 0;
+  int close_gaps = 0;
+
+  // readback of each rebuilt table
+  bit read_back [2][ADDRESSES];
+  int last_word_reads [2] = '{0, 0};
+  int tables_built = 0;
+  int tables_read_back = 0;
 
   function automatic void report_error(string text);
     if (stopping) return;
@@ -240,7 +253,13 @@ module lut_slice_tb;
     expected[(edges + PRODUCT_EDGES) % RING] = entry;
     if (rb_param_valid) loaded_units[edges % RING][rb_param_unit] = 1'b1;
 
+    // the interface keeps lookups off the buffer that a pass writes
+    if (lkp_valid && rst_n === 1'b1 && lkp_buffer == pass_buffer && pass_busy(edges))
+      report_error($sformatf("the bench gave a lookup of buffer %0d while a pass writes it", lkp_buffer));
+
     if (rb_start && rst_n === 1'b1 && released >= first_taken) begin
+      close_start = pass_edge >= 0 && counts(pass_edge, edges) && edges - pass_edge == PASS_CLOCKS + 1;
+      if (close_start) close_starts++;
       start_edge = edges;
       done_clock = edges + PASS_CLOCKS;
       pass_edge = edges;
@@ -279,7 +298,11 @@ module lut_slice_tb;
     end
     products_checked++;
     if (4 * entry.address + int'(slice_id) > LAST_LEVEL && entry.weight > 0) empty_checked++;
-    if (entry.weight == 256) full_weight_seen[entry.buffer][entry.address] = 1'b1;
+    if (entry.weight == 256) begin
+      full_weight_seen[entry.buffer][entry.address] = 1'b1;
+      read_back[entry.buffer][entry.address] = 1'b1;
+      if (entry.address >= LAST_WORDS_ADDRESS) last_word_reads[entry.buffer]++;
+    end
   endfunction
 
   function automatic void check_done();
@@ -313,23 +336,45 @@ module lut_slice_tb;
     return step >= WRITE_EDGE && step <= WRITE_EDGE + 3 * (WORDS - 1) && (step - WRITE_EDGE) % 3 == 0;
   endfunction
 
-  function automatic bit unit_busy(int unit, int edge_number);
+  function automatic bit pass_busy(int edge_number);
     int step = edge_number - pass_edge;
 
-    if (loaded_units[edge_number % RING][unit]) return 1'b1;
     return pass_edge >= 0 && counts(pass_edge, edge_number) && step >= 1 && step <= LAST_EDGE;
+  endfunction
+
+  function automatic bit unit_busy(int unit, int edge_number);
+    if (loaded_units[edge_number % RING][unit]) return 1'b1;
+    return pass_busy(edge_number);
+  endfunction
+
+  function automatic string after_start(int edge_number);
+    if (pass_edge < 0) return "";
+    return $sformatf(", edge %0d after the last rb_start", edge_number - pass_edge);
   endfunction
 
   function automatic void check_gates();
     for (int gate = 0; gate < clock_gate_watch::GATES; gate++) begin
-      bit busy = gate < 2 ? buffer_busy(gate, edges) : unit_busy(gate - 2, edges);
-      string name = gate < 2 ? $sformatf("buffer %0d", gate) : $sformatf("qualifier unit %0d", gate - 2);
+      string name = clock_gate_watch::name_of(gate);
+      int rises = clock_gate_watch::rises[gate];
+      bit busy;
+
+      if (gate < 2) busy = buffer_busy(gate, edges);
+      else if (gate == clock_gate_watch::REBUILD_GATE) busy = pass_busy(edges);
+      else busy = unit_busy(gate - 2, edges);
 
       if (capture_edges[edges % RING]) begin
-        if (clock_gate_watch::rises[gate] == 0) report_error($sformatf("%s not clocked with scan_mode high", name));
+        if (rises == 0) report_error($sformatf("%s not clocked with scan_mode high", name));
       end else begin
-        if (clock_gate_watch::rises[gate] != 0 && !busy) report_error($sformatf("%s clocked while idle", name));
-        if (clock_gate_watch::rises[gate] == 0 && busy) report_error($sformatf("%s not clocked for a lookup or pass", name));
+        if (rises != 0 && !busy) report_error($sformatf("%s clocked while idle%s", name, after_start(edges)));
+        if (rises == 0 && busy) report_error($sformatf("%s not clocked for a lookup or pass%s", name, after_start(edges)));
+      end
+
+      // rebuild gate idle from the last write of a pass to edge 0 of the next
+      if (gate == clock_gate_watch::REBUILD_GATE) begin
+        if (close_start && edges == pass_edge && rises == 0 && !capture_edges[edges % RING] &&
+            last_rebuild_rise == edges - 2)
+          close_gaps++;
+        if (rises != 0) last_rebuild_rise = edges;
       end
       clock_gate_watch::rises[gate] = 0;
     end
@@ -444,17 +489,40 @@ module lut_slice_tb;
   endtask
 
   // rebuild
+  function automatic bit parameter_enable(int pass, int unit);
+    int number = pass * QUAL_UNITS + unit;
+
+    return number < QUALIFIERS && table_enables[number];
+  endfunction
+
+  function automatic logic [63:0] parameter_word(int pass, int unit, int word);
+    int number = pass * QUAL_UNITS + unit;
+
+    return number < QUALIFIERS ? table_words[4 * number + word] : '0;
+  endfunction
+
+  // passes that follow back to back keep the parameters of pass 0
+  function automatic bit same_parameters();
+    for (int pass = 1; pass < PASSES; pass++) begin
+      for (int unit = 0; unit < QUAL_UNITS; unit++) begin
+        if (parameter_enable(pass, unit) != parameter_enable(0, unit)) return 1'b0;
+        for (int word = 0; word < 4; word++) begin
+          if (parameter_word(pass, unit, word) !== parameter_word(0, unit, word)) return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic send_parameters(int pass);
     for (int unit = 0; unit < QUAL_UNITS; unit++) begin
-      int number = pass * QUAL_UNITS + unit;
-
       for (int word = 0; word < 4; word++) begin
         @(negedge clk);
         rb_param_valid = 1'b1;
         rb_param_unit = 2'(unit);
         rb_param_word = 2'(word);
-        rb_param_enable = number < QUALIFIERS && table_enables[number];
-        rb_param_data = number < QUALIFIERS ? table_words[4 * number + word] : '0;
+        rb_param_enable = parameter_enable(pass, unit);
+        rb_param_data = parameter_word(pass, unit, word);
       end
     end
   endtask
@@ -469,12 +537,26 @@ module lut_slice_tb;
     end
   endtask
 
-  task automatic rebuild(bit buffer, int cut_pass = -1, int cut_clock = 0);
+  // returns in the clock in which rb_done is high
+  task automatic wait_done();
+    int waited = 0;
+
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > PASS_CLOCKS + 64) stop_run($sformatf("no rb_done %0d clocks after rb_start", waited));
+    end while (rb_done !== 1'b1);
+  endtask
+
+  // Back to back, the parameters go before pass 0 alone and every later
+  // rb_start is high in the clock after the rb_done of the pass before.
+  task automatic rebuild(bit buffer, int cut_pass = -1, int cut_clock = 0, bit back_to_back = 1'b0);
+    if (back_to_back && !same_parameters()) stop_run({"passes back to back need the same parameters, ", table_name});
     built[buffer] = 1'b0;
     for (int pass = 0; pass < PASSES; pass++) begin
       int ended_before = passes_ended;
 
-      send_parameters(pass);
+      if (!back_to_back || pass == 0) send_parameters(pass);
       @(negedge clk);
       rb_param_valid = 1'b0;
       rb_param_enable = 1'b0;
@@ -510,19 +592,40 @@ module lut_slice_tb;
         $display("pass %0d into buffer %0d cut by rst_n %0d clocks after rb_start", pass, buffer, cut_clock);
         return;
       end
-      wait_pass(ended_before);
+      if (back_to_back) wait_done();
+      else wait_pass(ended_before);
       passes_due++;
     end
     vertices[buffer] = table_vertices;
     built[buffer] = 1'b1;
-    $display("buffer %0d rebuilt in %0d passes of %0d clocks, %s", buffer, PASSES, PASS_CLOCKS, table_name);
+    read_back[buffer] = '{default: 1'b0};
+    last_word_reads[buffer] = 0;
+    tables_built++;
+    $display("buffer %0d rebuilt in %0d passes of %0d clocks%s, %s", buffer, PASSES, PASS_CLOCKS,
+             back_to_back ? " back to back" : "", table_name);
   endtask
+
+  // every address of the last table rebuilt into a buffer, exact at full weight
+  function automatic void check_readback(bit buffer);
+    int exact = 0;
+
+    for (int address = 0; address < ADDRESSES; address++) exact += int'(read_back[buffer][address]);
+    if (exact != ADDRESSES || last_word_reads[buffer] < 2 * LAST_WORDS) begin
+      report_error($sformatf("readback of buffer %0d: %0d of %0d addresses exact at weight 256, %0d exact lookups of words %0d to %0d",
+                             buffer, exact, ADDRESSES, last_word_reads[buffer], WORDS - LAST_WORDS, WORDS - 1));
+      return;
+    end
+    tables_read_back++;
+    $display("readback of buffer %0d: %0d addresses exact at weight 256 since its rebuild, %0d exact lookups of words %0d to %0d",
+             buffer, exact, last_word_reads[buffer], WORDS - LAST_WORDS, WORDS - 1);
+  endfunction
 
   // lookups
   task automatic sweep(bit buffer);
     for (int address = 0; address < ADDRESSES; address++) lookup_queue.push_back('{1'b1, buffer, address, 256});
     while (lookup_queue.size() > 0) @(negedge clk);
     repeat (PRODUCT_EDGES + 2) @(negedge clk);
+    check_readback(buffer);
   endtask
 
   task automatic stream(bit [1:0] buffers, int percent, int clocks);
@@ -548,6 +651,10 @@ module lut_slice_tb;
       end
       if (passes_ended != passes_due || passes_due < 3 * PASSES)
         report_error($sformatf("%0d passes ended, expected %0d", passes_ended, passes_due));
+      if (tables_read_back != tables_built)
+        report_error($sformatf("%0d of %0d rebuilt tables read back at every address", tables_read_back, tables_built));
+      if (close_starts < PASSES - 1)
+        report_error($sformatf("%0d passes started in the clock after an rb_done, expected %0d", close_starts, PASSES - 1));
       if (empty_checked == 0) report_error("no address above the last vertex was checked");
       if (second_edge_drops == 0 || third_edge_takes == 0)
         report_error("no lookup was given at the second and third edges after a release");
@@ -555,6 +662,9 @@ module lut_slice_tb;
     end
     if (gate_checks) begin
       if (clock_gate_watch::strays != 0) report_error($sformatf("%0d clock gates of unknown use", clock_gate_watch::strays));
+      if (!workload && close_gaps < PASSES - 1)
+        report_error($sformatf("rebuild gate idle between back-to-back passes checked %0d times, expected %0d",
+                               close_gaps, PASSES - 1));
       for (int gate = 0; gate < clock_gate_watch::GATES; gate++) begin
         if (clock_gate_watch::probes[gate] != 1)
           report_error($sformatf("clock gate %0d has %0d probes, expected 1", gate, clock_gate_watch::probes[gate]));
@@ -565,6 +675,9 @@ module lut_slice_tb;
 
     $display("slice %0d: %0d products checked, %0d of them above the last vertex, %0d resets, %0d clocks",
              slice_id, products_checked, empty_checked, resets, edges);
+    if (!workload)
+      $display("slice %0d: %0d of %0d rebuilt tables read back, %0d passes back to back, %0d idle gaps of the rebuild gate checked",
+               slice_id, tables_read_back, tables_built, close_starts, close_gaps);
     $display("FIGURE cycles %0d", edges);
     if (errors == 0) $display("BENCH PASS");
     else stop_run($sformatf("%0d errors", errors));
@@ -728,6 +841,19 @@ module lut_slice_tb;
     repeat (200) @(negedge clk);
     stream_on = 1'b0;
     repeat (PRODUCT_EDGES + 2) @(negedge clk);
+
+    // source colors over the clamp table in passes back to back, once cut by rst_n
+    source_table();
+    stream_buffers = first ? 2'b10 : 2'b01;
+    stream_percent = 100;
+    stream_on = 1'b1;
+    rebuild(!first, $urandom_range(2, 1), $urandom_range(PASS_CLOCKS - 40, 10), 1'b1);
+    repeat ($urandom_range(30, 5)) @(negedge clk);
+    rebuild(!first, -1, 0, 1'b1);
+    stream_on = 1'b0;
+    repeat (PRODUCT_EDGES + 2) @(negedge clk);
+
+    sweep(!first);
     finish_run();
   end
 endmodule

@@ -42,8 +42,9 @@ export TAPCELL_TCL = $(slice_dir)/tapcell.tcl
 export POST_TAPCELL_TCL = $(slice_dir)/anchors.tcl
 export PDN_TCL = $(slice_dir)/pdn.tcl
 
-# placement
-export PLACE_DENSITY = 0.60
+# Placement. Below 0.65 the cells spread into the bands between a column's macros and the strip
+# above the columns, which carry every east-west route (review item DR-02).
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(slice_dir)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(project_dir)/build/lut_slice/scan_chains.txt

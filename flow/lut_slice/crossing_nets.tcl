@@ -24,7 +24,8 @@ set channel_low [lindex $tops 0]
 set channel_high [lindex $bottoms 1]
 set stack_top [lindex $tops end]
 
-# nets within four gates of a macro's read data
+# Nets between a macro's read data and the registers. Placement repair can put buffers into a
+# select path, so the cone runs to the registers rather than a fixed number of gates.
 set front {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
   }
 }
 set cone [dict create]
-for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
   set next {}
   foreach net $front {
     if {[dict exists $cone [$net getName]]} continue
