@@ -177,10 +177,11 @@ cell-steps:
 	python3 scripts/cell_steps.py $(foreach level,$(LEVELS),build/$(level)/cells) --names $(LEVELS) > build/cell_steps.txt
 	cat build/cell_steps.txt
 
-# sign-off's power on the workload by group, for the slice and the block of the grade (build/power_groups.txt)
+# sign-off's power on the workload by group, for the slice and the block of the grade, with an estimate
+# for 1080p60 operation made from the split (build/power_groups.txt)
 power-groups:
 	python3 scripts/power_groups.py --slice build/signoff/lut_slice$(GRADE)/power/instances.tsv \
-	  --top build/signoff/olivenite_lut$(GRADE)/power/instances.tsv > build/power_groups$(GRADE).txt
+	  --top build/signoff/olivenite_lut$(GRADE)/power/instances.tsv --period $(GRADE_PERIOD) > build/power_groups$(GRADE).txt
 	cat build/power_groups$(GRADE).txt
 
 # generated test inputs against the model, and the proofs that no grid color reaches two hue conversion bits

@@ -78,6 +78,20 @@ proc slice_summary {corners sram_master} {
     }
   }
   report_clock_latency -digits 3
+
+  # gated branches against each other
+  puts "\ngated branches, late rising arrival at their registers in ns"
+  puts [format "%-42s %-6s %6s %8s %8s %8s" gate corner sinks mean least most]
+  foreach inst [$block getInsts] {
+    if {![string match *slgcp* [[$inst getMaster] getName]]} continue
+    set register_pins [lsearch -all -inline -not [clock_sinks [[$inst findITerm GCLK] getNet]] */A_CLK]
+    if {![llength $register_pins]} continue
+    foreach corner $corners {
+      set times [lmap pin $register_pins {clock_arrival $pin $corner}]
+      puts [format "%-42s %-6s %6d %8.3f %8.3f %8.3f" [$inst getName] $corner [llength $times] \
+        [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
 }
 
 tee -file $summary_file -quiet [list slice_summary $::env(CORNERS) $sram_master]
