@@ -7,7 +7,9 @@ with a failing case worked through the plan, and the plan was changed as
 stated. A second review of the plan added R2-1 to R2-3. R3-1 to R3-7 come
 from release 1.3's simulations of the start state and its mutant draws, and
 R4-1 to R4-4 from release 1.4. DR-15 and DR-16 come from the design review of
-the 160 MHz grade, and R5-1 to R5-3 from the area recovery of release 2.1. The last column names
+the 160 MHz grade, and R5-1 to R5-3 from the area recovery of release 2.1.
+DR-17 and DR-18 come from the design review of the rebuild clock gate, and
+R6-1 to R6-4 from release 2.2. The last column names
 the bench run, script or layout run that covers the finding, and says where
 that run does not exist yet.
 
@@ -65,6 +67,11 @@ check-start-state-olivenite_lut``.
        straight length. Detailed routing is clean. Overflow of 1 to 4 tracks
        came and went with small changes of the flow (run record *Area
        recovery after the 160 MHz grade*), so the zero has little margin.
+       Release 2.2 does not meet it: 4 tracks over at the first global route
+       and 3 after each repair (slice run 79), in the shared channel of
+       column B, where cells of qualifier unit 1 sit. Three attempts at the
+       cause missed (run record *Rebuild clock gate*), and the item is in
+       ``signoff/pending`` again with its best figure, 1 and 0.
    * - DR-03
      - A core reset during a transfer let an acknowledge already in the
        synchronizer reach ``reg_ack``, after which every acknowledge came one
@@ -385,3 +392,77 @@ check-start-state-olivenite_lut``.
      - The routed repair sizes up only and keeps the setup margin in its
        hold repair.
      - Slice run 57 on, and the release run.
+   * - DR-17
+     - The plan cleared the rebuild gate's enable once the pass's last word
+       had left the hue conversion (edge 1856 of a pass at two units). The
+       chain color, the chain output line and the even-half register behind
+       the gate are needed until the last write: the last even half is
+       captured at edge 1869 and written at 1870, so words 611 to 614 of
+       every pass were written with word 610's even half, a wrong white
+       corner in slice 0.
+     - high
+     - The enable is ``running``, which rises on the edge that samples
+       ``rb_start`` and falls on the edge that registers the last write. No
+       separate enable register.
+     - The slice testbench's runs ``+slice_id=0`` to ``+slice_id=3`` read
+       every address of every rebuilt table back at weight 256 and count the
+       exact lookups of words 610 to 614, and fail otherwise. With the
+       enable cleared 14 edges early they fail on the white corner (products
+       262144 229376 163840 against 262144 each) and with 1225 of 1230
+       addresses exact. With ``+clock_gates`` the watch checks the rebuild
+       gate's edges against the specification's list. The locked top cases
+       pass bit-exact on the RTL and the netlists in the release run.
+   * - DR-18
+     - An enable of ``rb_start`` OR a register put the ``rb_start``
+       broadcast (460 fF, +0.162 ns at 6.25 ns to its endpoint in slice run
+       59) on a clock gating check with the gate's clock-to-output and the
+       gated branch, estimated at -0.1 to -0.3 ns.
+     - medium
+     - The grid walkers stay on ``clk``, so no gated register needs the edge
+       that samples ``rb_start``, and the enable is the local ``running``
+       register.
+     - Sign-off of ``lut_slice_160`` with every clock gating check met. The
+       rebuild gate's check in slice run 79: setup +2.590 ns at the slow
+       corner and +4.767 ns at the fast, hold +2.916 ns and +1.054 ns (run
+       record *Rebuild clock gate*, with the 150 MHz figures).
+   * - R6-1
+     - The crossing nets of the select stage were found among the nets
+       within four gates of a macro's read data. Placement repair put two
+       inverters into one select path, and the net that crossed column B
+       lay at the fifth gate, had no length bound and carried 82 fF over
+       247 um of Metal4 and Metal5 (slice run 76).
+     - medium
+     - The search runs from the read data to the registers. It finds 61
+       crossing nets in place of 55.
+     - Slice run 79: the worst select net from macro 2 is 72 fF.
+   * - R6-2
+     - The slice testbench cannot see which registers sit behind the
+       rebuild gate. A converter left on ``clk`` passes every run, because
+       only its power changes.
+     - medium
+     - The flow check fails unless the gate clocks exactly the hue
+       conversion's registers and the chain color, chain output line and
+       even-half registers.
+     - ``make flow-check-lut_slice``: 568 registers, 508 of them the
+       converter's, in slice run 79. Seen to fail with one converter
+       register moved to ``clk`` in a copy of the database, and on release
+       2.1's database, which has no gate.
+   * - R6-3
+     - A lookup of the buffer that a pass writes takes the macro, and the
+       pass's write in that clock is lost without an error. The buffer's
+       assertion covers only the edge between a read and its second half.
+     - low
+     - None in the design: the specification forbids such a lookup. The
+       slice testbench fails when its own stimulus gives one.
+     - Not covered in the design. A bench copy that looked up the buffer
+       being rebuilt failed with ``the bench gave a lookup of buffer 1 while
+       a pass writes it``.
+   * - R6-4
+     - ``make final-lut_slice`` does not write the slice's views again when
+       they exist, so a development top built after a new slice layout
+       stood on the old views (top run 80).
+     - low
+     - None in the flow. ``make signoff`` and CI start empty and write the
+       views with ``make views-lut_slice``, and a development build runs that
+       target after each slice layout.
+     - Top run 81 on slice run 79's views, and the release run.

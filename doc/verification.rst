@@ -579,13 +579,31 @@ The following is checked in every clock:
   ``rb_done`` of pass 0 or 1 is high, which must clear ``rb_done`` at once.
   The phase leaves the capture mode again under ``rst_n`` while lookups
   stream.
+* Each sweep after a rebuild must find every one of the 1,230 addresses of
+  the rebuilt buffer exact at weight 256 since that rebuild, and at least ten
+  exact lookups of words 610 to 614, whose even halves are captured after the
+  hue conversion's last output (review item DR-17). Each sweep prints a line
+  that starts ``readback of buffer``, and a run fails unless every table it
+  rebuilt was read back so.
+* The last phase of each stress run rebuilds the source colors over the clamp
+  edge table in the functional mode with passes back to back. The parameters
+  are sent before pass 0 only, and each later ``rb_start`` is driven in the
+  clock after the slice's ``rb_done``. The first attempt is cut by ``rst_n``
+  in pass 1 or 2, and the full rebuild is then swept. A run fails with fewer
+  than 7 such starts.
 * With ``+clock_gates``, each gated clock of the slice rises at the edges that
   the specification lists under clock gates and at no other edge, and at every
   edge at which ``scan_mode`` is high every gated clock must rise. A probe
   bound to every ``sg13g2_slgcp_1`` counts the rises of its gate and finds
-  the gate by its instance name (``g_buffer[b]``, ``g_unit[u]``). This is the
-  one check that knows the RTL. A run with ``+clock_gates`` fails when a gate
-  has no probe or a probe finds no gate.
+  the gate by its instance name (``g_buffer[b]``, ``g_unit[u]``,
+  ``u_rebuild_gate``). This is the one check that knows the RTL. A run with
+  ``+clock_gates`` fails when a gate has no probe or a probe finds no gate,
+  and when fewer than 7 back-to-back gaps were seen in which the rebuild gate
+  rose at the edge of the last write and stayed idle at the next edge and at
+  the next pass's edge 0.
+* The bench reports an error when its own stimulus gives a lookup of the
+  buffer that a running pass writes, which the slice does not flag (see
+  below).
 
 =========================  ===================================================
 run                        setting
@@ -606,7 +624,7 @@ run                        setting
 ``slice_id`` is an input, so the testbench ties it from the plusarg. ``+seed=N``
 (default ``slice_id + 1``) draws the reset phases, the cut passes, the
 inverting qualifier and the random lookups. The workload run takes 70,810
-clocks and the stress runs 79,215 to 90,515, about 0.5 s each, and each prints
+clocks and the stress runs 99,211 to 110,514, about 0.5 s each, and each prints
 ``FIGURE cycles``.
 
 The probe is a ``bind`` into the design, which sign-off's design check refuses
@@ -616,6 +634,38 @@ configuration, which counts for coverage and mutants but not at a release.
 Sign-off's gate-level build flattens the netlist into its cells' logic, where
 no ``sg13g2_slgcp_1`` is left to bind to, so the probe runs at RTL only in
 sign-off.
+
+Each check of the rebuild gate and of the readback was seen to fail once on
+a bad input, a copy of the RTL or of the testbench with one fault, in slice 0:
+
+========================================  ==============================================================
+bad input                                 first message
+========================================  ==============================================================
+enable cleared 14 edges early             rebuild gate not clocked for a lookup or pass, edge 1857 after
+                                          the last rb_start (with +clock_gates)
+the same, without +clock_gates            a lookup of the white corner gives products 262144 229376
+                                          163840 against 262144 each, then: readback of buffer 0: 1225
+                                          of 1230 addresses exact at weight 256, 5 exact lookups of
+                                          words 610 to 614
+gate open one edge too long               rebuild gate clocked while idle, edge 1871 after the last
+                                          rb_start
+gate open one edge too short              rebuild gate not clocked for a lookup or pass, edge 1870 after
+                                          the last rb_start
+gate also enabled by rb_start             rebuild gate clocked while idle, edge 0 after the last
+                                          rb_start
+test enable tied low                      rebuild gate not clocked with scan_mode high
+bench sweep skips words 610 to 614        readback of buffer 0: 1220 of 1230 addresses exact at weight
+                                          256, 0 exact lookups of words 610 to 614
+bench's last sweep removed                4 of 5 rebuilt tables read back at every address
+bench's rb_start one clock later          0 passes started in the clock after an rb_done, expected 7
+bench looks up the buffer being rebuilt   the bench gave a lookup of buffer 1 while a pass writes it
+========================================  ==============================================================
+
+The testbench cannot tell which registers the rebuild gate clocks: with the
+hue conversion left on ``clk`` every run passes. The flow check covers that
+(``scripts/check_flow.tcl``). A lookup of the buffer that a pass writes drops
+that write in the slice without an error, and only the testbench's own
+stimulus is checked for it (design review R6-3).
 
 Slice results
 ~~~~~~~~~~~~~
@@ -681,6 +731,14 @@ bit 0 of ``29 * B`` in the luma stuck at 0  no color that the slice can present 
 luma delay line in the hue conversion       equivalent at the ports, as argued below
 without reset (default number 24)
 ==========================================  ========================================================
+
+The draws of release 2.2 come from the RTL with the rebuild gate. With both
+benches the default draw caught 28 of 30 over all modules and 20 of 20 in
+control logic, and the ``--seed 2`` draw 30 of 30 and 20 of 20. The two
+survivors of the default draw are the luma bit and the luma delay line of the
+hue conversion, discussed below. The one mutant drawn in the new logic, the
+rebuild gate's clock inverted, is caught. The release run's figures with the
+main bench alone are in the run record *Sign-off*.
 
 The three clock gate mutants are caught by the check of the gated clocks'
 activity that :doc:`specification`, section "Clocks, resets and modes",

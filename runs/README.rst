@@ -85,6 +85,22 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-63, top, finish, "+0.295 at 6.25 (flow)", 0, n/a/+0.194 (flow), "gr 0, 1 after repair", 0, "164,047", :doc:`area_recovery`
    slice-route-64, slice, finish, "+0.131 at 6.25", 0, n/a/+0.104, "gr 0, 0 after repair", 0, "436,782", :doc:`signoff`
    top-route-65, top, finish, "+0.238 at 6.25", 0, n/a/+0.185, "gr 0, 1 after repair", 0, "164,047", :doc:`signoff`
+   slice-route-66, slice, finish, "+0.273 at 6.25 (flow)", 0, n/a/+0.111 (flow), "gr 6, 1 after repair", 0, n/a, :doc:`rebuild_gate`
+   slice-route-67, slice, finish, "+0.202 at 6.25 (flow)", 0, n/a/+0.109 (flow), "gr 1, 1 after repair", n/a, n/a, :doc:`rebuild_gate`
+   slice-route-68, slice, global route, n/a, n/a, n/a, "gr 72, 2 after repair", n/a, n/a, :doc:`rebuild_gate`
+   slice-route-69, slice, global route, n/a, n/a, n/a, "gr 75, 5 after repair", n/a, n/a, :doc:`rebuild_gate`
+   slice-route-70, slice, global route, n/a, n/a, n/a, gr 46, n/a, n/a, :doc:`rebuild_gate`
+   slice-route-71, slice, finish, "+0.238 at 6.25 (flow)", 0, n/a/+0.100 (flow), "gr 1, 0 after repair", 0, n/a, :doc:`rebuild_gate`
+   slice-route-72, slice, global route, n/a, n/a, n/a, "gr 2, 1 after repair", n/a, n/a, :doc:`rebuild_gate`
+   slice-place-73, slice, place, n/a, n/a, n/a, n/a, n/a, n/a, :doc:`rebuild_gate`
+   slice-place-74, slice, place, n/a, n/a, n/a, n/a, n/a, n/a, :doc:`rebuild_gate`
+   slice-route-75, slice, global route, n/a, n/a, n/a, "gr 3, 3 after repair", n/a, n/a, :doc:`rebuild_gate`
+   slice-route-76, slice, finish, "+0.178 at 6.25", 0, n/a/+0.119, "gr 1, 0 after repair", 0, n/a, :doc:`rebuild_gate`
+   top-route-77, top, finish, "+0.409 at 6.25", 0, n/a/+0.126, "gr 1, 1 after repair", 0, n/a, :doc:`rebuild_gate`
+   slice-route-78, slice, finish, "+0.242 at 6.25 (flow)", 0, n/a/+0.115 (flow), "gr 4, 3 after repair", 0, n/a, :doc:`rebuild_gate`
+   slice-route-79, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,455", :doc:`rebuild_gate`
+   top-route-80, top, finish, "+0.409 at 6.25", 0, n/a/+0.126, n/a, 0, n/a, :doc:`rebuild_gate`
+   top-route-81, top, finish, "+0.324 at 6.25", 0, n/a/+0.119, "gr 1, 1 after repair", 0, "163,115", :doc:`rebuild_gate`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -149,4 +165,13 @@ overflow, and slice run 60 with top run 63 is the committed layout. Slice run
 0f978fb), with the same final databases as runs 60 and 63, and sign-off
 passed in all four configurations; at 6.666 ns they give +0.339 ns for the
 slice and +0.654 ns for the top.
+
+Slice runs 66 to 79 and top runs 77, 80 and 81 add the rebuild clock gate of
+release 2.2 and were made in the development build. WNS is sign-off's at
+6.25 ns (slack and electrical checks only) where the hold column gives a
+figure without "(flow)", and the flow's final report where it says so. Runs
+68 to 70, 72 and 75 were read at global route, and runs 73 and 74 stopped in
+global placement. Top run 80 stood on slice run 76's views and was dropped.
+Slice run 79 with top run 81 is the committed layout. At 6.666 ns they give
++0.430 ns for the slice and +0.740 ns for the top.
 
