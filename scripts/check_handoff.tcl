@@ -12,7 +12,11 @@ file delete -force $result
 if {$source ni {handoff project}} {
   error "CHECK_SOURCE is $source, not handoff or project"
 }
-foreach file [concat $::env(CHECK_LIBS) $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $sdc] {
+set inputs [concat $::env(CHECK_LIBS) $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $sdc]
+if {[info exists ::env(CHECK_DEF)]} {
+  lappend inputs {*}$::env(CHECK_LEFS) $::env(CHECK_DEF)
+}
+foreach file $inputs {
   if {![file readable $file]} {
     error "$file can't be read"
   }
@@ -73,8 +77,15 @@ if {$source eq "handoff"} {
 foreach lib $::env(CHECK_LIBS) {
   run_step read_liberty [list read_liberty $lib]
 }
-run_step read_verilog { read_verilog $::env(CHECK_NETLIST) }
-run_step link_design { link_design $level }
+if {[info exists ::env(CHECK_DEF)]} {
+  foreach lef $::env(CHECK_LEFS) {
+    run_step read_lef [list read_lef $lef]
+  }
+  run_step read_def { read_def $::env(CHECK_DEF) }
+} else {
+  run_step read_verilog { read_verilog $::env(CHECK_NETLIST) }
+  run_step link_design { link_design $level }
+}
 run_step read_spef { read_spef $::env(CHECK_SPEF) }
 
 set text [run_step read_sdc { read_sdc $sdc }]

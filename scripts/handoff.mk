@@ -163,6 +163,14 @@ $(foreach level,$(LEVELS),$(eval $(call handoff-level,$(level))))
 # project's, and compared with that grade's sign-off. The top is timed with the slice's view of the
 # grade as handed off.
 HANDOFF_TIMER ?= sta
+# The sign-off procedures that the project's SDC sources leave macros out of a clock's mean arrival
+# only where the masters come from LEF, as in sign-off's own session. The project's SDC is therefore
+# read back into openroad over the hand-off DEF and the LEFs, and the hand-off SDC into a plain timer
+# over the netlist.
+HANDOFF_PROJECT_TIMER ?= openroad
+handoff-check-lefs = $(addprefix $(KIT_DIR)/,platform/lef/sg13g2_tech.lef platform/lef/sg13g2_stdcell.lef) \
+	$(if $(filter lut_slice,$(1)),$(KIT_DIR)/sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,\
+	  $(KIT_DIR)/sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(HANDOFF_DIR)/lut_slice/lut_slice.lef)
 HANDOFF_TOLERANCE ?= 0.010
 HANDOFF_CHECK_TIMEOUT ?= 1800
 handoff-check-view = $(firstword $(wildcard $(HANDOFF_DIR)/lut_slice/lut_slice$(GRADE)_$(1).lib) $(HANDOFF_DIR)/lut_slice/lut_slice_$(1).lib)
@@ -183,7 +191,10 @@ $(HANDOFF_CHECK_DIR)/runs/%.result: FORCE
 	  CHECK_SDC=$(run-sdc) CHECK_LIBS="$(call handoff-check-libs,$(run-level),$(run-corner))" \
 	  CHECK_NETLIST=$(HANDOFF_DIR)/$(run-level)/$(run-level).v \
 	  CHECK_SPEF=$(HANDOFF_DIR)/$(run-level)/$(run-level)_$(run-corner).spef CHECK_OUT=$(dir $@) \
-	  timeout $(HANDOFF_CHECK_TIMEOUT) $(HANDOFF_TIMER) -no_init -exit scripts/check_handoff.tcl > $(@:.result=.log) 2>&1 \
+	  $(if $(filter project,$(run-source)),CHECK_LEFS="$(call handoff-check-lefs,$(run-level))" \
+	    CHECK_DEF=$(HANDOFF_DIR)/$(run-level)/$(run-level).def) \
+	  timeout $(HANDOFF_CHECK_TIMEOUT) $(if $(filter project,$(run-source)),$(HANDOFF_PROJECT_TIMER),$(HANDOFF_TIMER)) \
+	    -no_init -exit scripts/check_handoff.tcl > $(@:.result=.log) 2>&1 \
 	  || { echo "$*: failed"; tail -n 3 $(@:.result=.log); exit 1; }
 
 check-handoff:
