@@ -188,8 +188,10 @@ partner in release 2.1 and the 568 registers behind it hang on a clock that
 release 2.1 does not have. With ``EQUIV_CLOCK_GATES=as_enables`` every
 library clock gate is read as the enable of the registers behind it. All
 9,549 compare points were compared, and 508 differ, each a register of
-``u_convert``. Every difference with a witness has ``running`` low, where
-release 2.1's converter loads and release 2.2's holds. The 60 registers of
+``u_convert``. The tool lists 489 of them with a witness, and 488 of those
+witnesses have ``running`` low, where release 2.1's converter loads and
+release 2.2's holds. The last one leaves ``running`` out of its witness.
+The log excerpt is ``tools/logs/equiv_release_2_1.txt``. The 60 registers of
 ``u_control`` behind the gate compare equal, because their RTL already loads
 them only while ``running`` is high. The comparison leaves out the clock
 pins themselves, whether the gate's enable arrives in time, and glitches on
