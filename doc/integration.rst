@@ -206,21 +206,30 @@ and top run 40, and the sums are those of ``make check-ir-sum``'s script on
 the two reports. Both levels were analysed with the supply ideal at the feed
 points above.
 
-The power on the workload, from sign-off's reports on the release 2.1 build
-(slice run 64, top run 65) at the typical corner, split by ``make
+The power on the workload, from sign-off's reports on the release 2.2 build
+(slice run 82, top run 83) at the typical corner, split by ``make
 power-groups``, in mW:
 
 =====================  ==========  ==========
 group                  150 MHz     160 MHz
 =====================  ==========  ==========
 macros                 14.94       15.93
-clock network          19.80       21.12
-registers              45.58       48.61
-combinational          14.30       15.26
+clock network          15.61       16.65
+registers              35.32       37.67
+combinational          14.04       14.97
 leakage                0.03        0.03
-whole block            94.66       100.95
-one slice              19.49       20.79
+whole block            79.94       85.25
+one slice              15.74       16.79
 =====================  ==========  ==========
+
+In 1080p60 operation the block draws an estimated 76.4 mW at 150 MHz. The
+estimate is made from the split above, with one rebuild a frame and the
+pixel pipeline idle in blanking: the rebuild units scale with the share of
+clocks in a pass (0.6% of a frame against 21.1% of the workload), the macros
+and lookup units with the share that carries a lookup (82.9% against
+49.7%), the top's combinational cells with the pixel rate, and the clock
+network, the registers of the top and leakage stay as they are (run record
+*Rebuild clock gate*). It is not a simulation of a 1080p60 frame.
 
 The clock network counts the trees, the clock gates and the slices' macro
 clock branches and advance chains. Activity comes from a simulation without
@@ -864,6 +873,42 @@ The items below are not signed off. Each figure names its source.
 
 Release notes
 -------------
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is tagged ``v2.2`` on commit 615a3dd, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 82, top run
+83). It gave SIGNOFF PASS for ``lut_slice``, ``olivenite_lut``,
+``lut_slice_160`` and ``olivenite_lut_160``, passed ``--release`` in all
+four and passed every own check at both periods.
+
+Release 2.2 adds the rebuild clock gate to each slice (specification,
+section *Clocks, resets and modes*) and lays both levels out again with the
+constraints, floorplan, pins, grid and spare rule of release 2.1 (run record
+*Rebuild clock gate*). For a chip team this means:
+
+* Every hand-off file of both levels is new. Ports, pin positions, function,
+  latency and register map are unchanged.
+* The block draws 15.5% less power on the workload at both grades, and an
+  estimated 76.4 mW in 1080p60 operation at 150 MHz.
+* Each slice has a fifth clock gate, which ``scan_mode`` opens as it opens
+  the others. The scan chains keep their flops.
+* The slice's global route ends 4 tracks over the router's derated capacity
+  (review item DR-02, pending). Detailed routing is clean.
+
+==========================  =================  =================  =================
+figure                      release 2.1,       2.2, 150 MHz       2.2, 160 MHz
+                            160 MHz
+==========================  =================  =================  =================
+setup slack, slice          +0.131 ns          +0.430 ns          +0.222 ns
+hold slack, slice           +0.104 ns          +0.118 ns          +0.118 ns
+setup slack, top            +0.238 ns          +0.740 ns          +0.324 ns
+hold slack, top             +0.185 ns          +0.119 ns          +0.119 ns
+flat setup, whole block     +0.291 ns          +0.658 ns          +0.242 ns
+power on the workload       100.95 mW          79.94 mW           85.25 mW
+placed cells, slice / top   30,787 / 9,494     30,544 / 9,416     the same
+==========================  =================  =================  =================
 
 Release 2.1
 ~~~~~~~~~~~

@@ -102,6 +102,12 @@ path at +0.131 ns. The flow check measures each macro's clock at least
 corner, placement estimates), and the worst macro-input hold is +0.124 ns at
 the fast corner.
 
+Release 2.2 keeps the 0.4 ns advance. In slice run 82, its clean-checkout
+build, the select stage has +0.240 ns at 6.25 ns, on buffer 1 macro 2
+``A_DOUT[40]`` to ``vertex[20]``, the flow check measures at least 0.451 ns
+of advance, and the worst macro-input hold is +0.123 ns at the fast corner
+(run record *Rebuild clock gate*).
+
 Macro-input hold
 ----------------
 

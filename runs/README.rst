@@ -101,6 +101,8 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    slice-route-79, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,455", :doc:`rebuild_gate`
    top-route-80, top, finish, "+0.409 at 6.25", 0, n/a/+0.126, n/a, 0, n/a, :doc:`rebuild_gate`
    top-route-81, top, finish, "+0.324 at 6.25", 0, n/a/+0.119, "gr 1, 1 after repair", 0, "163,115", :doc:`rebuild_gate`
+   slice-route-82, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,455", :doc:`signoff`
+   top-route-83, top, finish, "+0.324 at 6.25", 0, n/a/+0.119, "gr 1, 1 after repair", 0, "163,115", :doc:`signoff`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -173,5 +175,9 @@ figure without "(flow)", and the flow's final report where it says so. Runs
 68 to 70, 72 and 75 were read at global route, and runs 73 and 74 stopped in
 global placement. Top run 80 stood on slice run 76's views and was dropped.
 Slice run 79 with top run 81 is the committed layout. At 6.666 ns they give
-+0.430 ns for the slice and +0.740 ns for the top.
++0.430 ns for the slice and +0.740 ns for the top. Slice run 82 and top run
+83 are the clean-checkout build of release 2.2 (commit 615a3dd), with the same
+final databases as runs 79 and 81. A first clean-checkout build of commit
+299604f gave the same layouts and failed only the hand-off check (run record
+*Sign-off*).
 

@@ -177,6 +177,97 @@ rebuild gate                 568         1.459       0.727
 The macro clock advance check passes unchanged: placement assumed 0.400 ns
 and the tree gave at least 0.451 ns (run 79), against 0.548 ns in release 2.1.
 
+Before and after
+----------------
+
+Release 2.1 against release 2.2, each from its clean-checkout build (slice
+runs 64 and 82, top runs 65 and 83). Slack is the worst path of each group by
+``make timing-groups`` on sign-off's parasitics, setup at the slow corner at
+each period and hold at the fast, in ns.
+
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+slice group             6.25 ns,    6.25 ns,    6.666 ns,   6.666 ns,   hold, 2.1   hold, 2.2
+                        2.1         2.2         2.1         2.2
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+select                  +0.296      +0.240      +0.712      +0.656      n/a         n/a
+macro_inputs            +0.390      +0.792      +0.598      +1.000      +0.124      +0.123
+distribution            +0.482      +0.266      +0.690      +0.474      +0.226      +0.251
+product                 +1.937      +1.561      +2.145      +1.769      +0.083      +0.127
+rebuild                 +0.133      +0.223      +0.341      +0.431      +0.146      +0.149
+slice_lookup            +0.245      +0.228      +0.661      +0.644      +0.158      +0.156
+scan                    +1.471      +1.109      +1.679      +1.317      +0.105      +0.119
+reset                   +0.385      +0.774      +0.801      +1.190      +0.175      +0.160
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+top group, on views     6.25 ns,    6.25 ns,    6.666 ns,   6.666 ns,   hold, 2.1   hold, 2.2
+                        2.1         2.2         2.1         2.2
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+table_read              +0.228      +0.313      +0.644      +0.729      n/a         n/a
+macro_inputs            +0.917      +1.011      +1.333      +1.427      +0.209      +0.216
+distribution            +2.556      +2.638      +2.972      +3.054      +0.254      +0.256
+product                 +1.820      +1.704      +2.236      +2.120      +0.254      +0.252
+rebuild                 +0.743      +0.800      +1.159      +1.216      +0.249      +0.250
+pixel                   +0.632      +0.536      +1.048      +0.952      +0.184      +0.134
+register_port           +1.545      +1.443      +1.961      +1.859      +0.240      +0.238
+scan                    +0.695      +0.618      +1.111      +1.034      +0.204      +0.223
+reset                   +0.804      +0.806      +1.220      +1.222      +0.259      +0.258
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The select stage lost 0.056 ns, the bounded crossing nets now including the
+one that placement repair split. The slice's worst setup path at 6.25 ns is
+now a clock gating check, ``rb_param_valid`` to the gate of qualifier unit 1
+(+0.222 ns), which the rebuild gate does not touch.
+
+Clock gating checks of ``lut_slice_160`` (worst of each gate, setup at the
+slow corner and hold at the fast, in ns):
+
+=========================  ==========  ==========  ==========  ==========
+gate                       setup, 2.1  setup, 2.2  hold, 2.1   hold, 2.2
+=========================  ==========  ==========  ==========  ==========
+buffer 0                   +2.991      +2.864      +0.667      +0.599
+buffer 1                   +2.859      +2.667      +0.864      +0.753
+qualifier unit 0           +0.270      +0.335      +0.939      +0.907
+qualifier unit 1           +0.486      +0.222      +0.739      +0.874
+rebuild gate               n/a         +2.590      n/a         +1.054
+=========================  ==========  ==========  ==========  ==========
+
+Hold at the fast corner and the global route:
+
+===================================  ==================  ==================
+figure                               release 2.1         release 2.2
+===================================  ==================  ==================
+hold, slice alone                    +0.104 ns           +0.118 ns
+hold, top on views                   +0.185 ns           +0.119 ns
+hold, flat                           +0.108 ns           +0.115 ns
+slice global route, first / after    0 / 0 tracks        4 / 3 tracks
+top global route, first / after      0 / 1 tracks        1 / 1 tracks
+worst select net from macro 2        78 fF               72 fF
+===================================  ==================  ==================
+
+Placed cells and standard-cell area by the flow step that put them in
+(``make cell-steps``):
+
+==============================================  ===============  ===============
+step                                            slice, 2.1       slice, 2.2
+==============================================  ===============  ===============
+synthesis                                       24,315           24,351
+tie cells and port buffers                      1,430            1,430
+design-rule repair at floorplan and placement   1,199            1,279
+select trees and DOUT buffers                   199              189
+setup repair at placement                       1,344            1,128
+clock tree, branches and advance                463              454
+timing repair after the tree                    461              339
+timing repair after global route                374              323
+hold repair before and after routing            115              161
+spares, diodes                                  887              890
+placed cells                                    30,787           30,544
+cell area                                       436,782 um2      434,455 um2
+synthesized netlist                             25,328           25,484
+==============================================  ===============  ===============
+
+The top has 9,416 placed cells (163,115 um2) against 9,494.
+
 Equivalence
 -----------
 

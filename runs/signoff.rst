@@ -1,6 +1,106 @@
 Sign-off
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 was signed off from one clean clone of commit 615a3dd, tagged
+``v2.2``, with an empty home folder and the locked limits in reach, so that
+``lock`` was compared in all four configurations. ``make signoff`` ran as
+committed, started once with no variable added at 08:31 UTC, and ended at
+10:01 UTC (90 minutes) with::
+
+  make signoff: every check passed
+
+It built slice run 82 and top run 83, whose final DEF files equal those of
+the development runs 79 and 81 byte for byte.
+
+==========================================  ===========================================
+step                                        verdict
+==========================================  ===========================================
+``lut_slice``, recorded                     SIGNOFF PASS lut_slice: 28 passed
+``lut_slice_160``, recorded                 SIGNOFF PASS lut_slice_160: 28 passed
+``olivenite_lut``, recorded                 SIGNOFF PASS olivenite_lut: 31 passed
+``olivenite_lut_160``, recorded             SIGNOFF PASS olivenite_lut_160: 30 passed
+``lut_slice``, release                      SIGNOFF PASS lut_slice: 29 passed
+``lut_slice_160``, release                  SIGNOFF PASS lut_slice_160: 29 passed
+``olivenite_lut``, release                  SIGNOFF PASS olivenite_lut: 32 passed
+``olivenite_lut_160``, release              SIGNOFF PASS olivenite_lut_160: 31 passed
+own checks at both periods                  every one passed (below)
+==========================================  ===========================================
+
+``runs/signoff.csv`` holds the figures that the four ``--record`` runs wrote
+and the release runs compared. The mutant draws at the release bars caught
+28 of 30 and 19 of 20 in the slice and 30 of 30 and 20 of 20 at the top, and
+coverage was 100% of lines and branches at both levels.
+
+======================  ==========  ==========  ===============  ===============
+figure                  lut_slice   lut_slice   olivenite_lut    olivenite_lut
+                                    _160                         _160
+======================  ==========  ==========  ===============  ===============
+period                  6.666 ns    6.25 ns     6.666 ns         6.25 ns
+setup slack             +0.430 ns   +0.222 ns   +0.740 ns        +0.324 ns
+hold slack              +0.118 ns   +0.118 ns   +0.119 ns        +0.119 ns
+power on the workload   15.74 mW    16.79 mW    79.94 mW         85.25 mW
+throughput              n/a         n/a         149.37 Mpixel/s  159.32 Mpixel/s
+static drop, VDD        0.076%      0.081%      0.173%           0.184%
+clock slew, worst       80.5 ps     80.5 ps     68.6 ps          68.6 ps
+placed cells            30,544      30,544      9,416            9,416
+synthesized cells       25,484      25,484      4,517            4,517
+======================  ==========  ==========  ===============  ===============
+
+The own checks ran in the same build:
+
+* flow checks of both levels against the constraints of each grade (0
+  router violations; the slice's global route 4 tracks over at the first
+  route and 3 after each repair, listed in ``signoff/pending``; the rebuild
+  gate clocking its 568 registers; the macro clock advance at least 0.451 ns
+  against the 0.4 ns that placement assumed), and equivalence of each level's
+  final netlist with its RTL (EQUIVALENT for each);
+* ``check-cases``, ``check-reset-x``, and the scan shift through every chain
+  of the slice (4 chains, 2,594 flops) and of the block (9 chains, 11,624
+  flops);
+* flat timing in func, shift and capture at slow and fast, worst setup
+  +0.658 ns at 6.666 ns and +0.242 ns at 6.25 ns, hold +0.151 ns slow and
+  +0.115 ns fast at both, and capture timing of each level alone at both
+  periods (flat capture setup +5.365 ns and +4.949 ns);
+* utilization (62.1% of the whole block), feed points, and the IR sum at each
+  grade (VDD 0.2486% and 0.2652%, VSS 0.3069% and 0.3274%, against 3%);
+* the spare check of both levels (52 and 62 groups, 0 spares used, 0 faults);
+* the start-state and four-state checks of the top (48 of 48 and 12 of 12 on
+  the RTL and on the netlists) and of the slice (netlists 20 of 20 and 5 of
+  5, RTL 15 of 20 with the 5 listed misses of seed 3, and 5 of 5 from X), and
+  the slice's clock gate runs (netlist 16 of 16, RTL 12 of 16 with 4 listed
+  misses);
+* ``make timing-groups`` and ``make power-groups`` at both periods, ``make
+  cell-steps``, ``make handoff`` and ``make check-handoff`` at both grades
+  (36 runs, slack within 0.010 ns of sign-off and of the project's SDC), and
+  ``make check-1024``.
+
+A first clean clone of commit 299604f, started at 06:53 UTC, built the same
+layouts and passed all eight sign-off runs, but ``make signoff`` ended with::
+
+  make signoff: failed: check-handoff, check-handoff GRADE=_160
+
+The hand-off check times the hand-off again in a fresh timer, once with the
+hand-off SDC and once with the project's SDC, and the project's SDC gave the
+top 0.0111 ns less setup at the typical corner than the hand-off SDC
+(tolerance 0.010 ns)::
+
+  olivenite_lut func typ against the project's SDC: setup differs by -0.0111 ns, more than 0.010 ns
+
+The project's SDC sets the pixel budgets against the register whose clock
+arrives nearest the mean, through the sign-off procedures. Those leave
+macros out of the mean only where the masters come from LEF. Over the
+netlist in a plain timer the four slices and both SRAMs counted among clk's
+1,231 registers, the mean came 4.1 ps lower than in sign-off's session over
+1,225, and the nearest register was another one, 10.6 ps earlier than
+sign-off's ``spare_g48_sdfrbpq_1``. The hand-off SDC, which holds sign-off's
+choice, agreed with sign-off to 0.000 ns. The check now reads the project's
+SDC back into openroad over the hand-off DEF and LEFs (commit e301f43), where
+it agrees with the hand-off within 0.001 ns, and it still fails on a
+hand-off SDC with 0.02 ns more setup uncertainty.
+
 Release 2.1
 -----------
 
