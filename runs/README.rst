@@ -168,8 +168,8 @@ overflow, and slice run 60 with top run 63 is the committed layout. Slice run
 passed in all four configurations; at 6.666 ns they give +0.339 ns for the
 slice and +0.654 ns for the top.
 
-Slice runs 66 to 79 and top runs 77, 80 and 81 add the rebuild clock gate of
-release 2.2 and were made in the development build. WNS is sign-off's at
+Slice runs 66 to 76, 78 and 79 and top runs 77, 80 and 81 add the rebuild
+clock gate of release 2.2 and were made in the development build. WNS is sign-off's at
 6.25 ns (slack and electrical checks only) where the hold column gives a
 figure without "(flow)", and the flow's final report where it says so. Runs
 68 to 70, 72 and 75 were read at global route, and runs 73 and 74 stopped in

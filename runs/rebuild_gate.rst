@@ -19,9 +19,9 @@ the registers, both described below.
 Runs
 ----
 
-Slice runs 66 to 79 and top runs 77, 80 and 81 were made in the development
-build, at 6 threads for runs 67 to 75 and at 8 threads, as the release runs
-are, for the others. "gr" counts the tracks over the router's derated
+Slice runs 66 to 76, 78 and 79 and top runs 77, 80 and 81 were made in the
+development build, at 6 threads for runs 67 to 75 and at 8 threads, as the
+release runs are, for the others. "gr" counts the tracks over the router's derated
 capacity (GRT-9010) at the first global route and after the last repair. WNS
 is sign-off's at 6.25 ns (slack and electrical checks only) unless it says
 "flow", and hold is sign-off's worst or the flow's with it. Runs 68 to 70, 72
