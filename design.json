@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_retime.sv",
     "rtl/sram_256x64.sv",
     "rtl/slice_buffer.sv",
     "rtl/lookup_multiply.sv",

@@ -38,7 +38,7 @@ module frame_control (
   assign rebuild_start = frame_start & commit_pending & ~rebuild_busy;
 
   // frame start: swap, then bypass, then commit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_buf <= 1'b0;
       table_valid <= 1'b0;
@@ -59,7 +59,7 @@ module frame_control (
   end
 
   // commit and rebuild
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       rebuild_busy <= 1'b0;

@@ -39,6 +39,19 @@ module olivenite_lut
     .rst_out_n (core_rst_n)
   );
 
+  // The register core, the frame state and the rebuild sequencer drive the
+  // qualifier tables, whose contents a core reset keeps. They take the core
+  // reset through a second synchronizer, so that it reaches the macro inputs
+  // only at clk edges.
+  logic table_rst_n;
+
+  reset_retime u_table_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (table_rst_n)
+  );
+
   reset_sync u_port_reset (
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
@@ -97,7 +110,7 @@ module olivenite_lut
 
   frame_control u_frame_control (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (table_rst_n),
     .frame_start    (in_sof),
     .bypass         (bypass),
     .commit_request (commit_request),
@@ -183,7 +196,7 @@ module olivenite_lut
 
   rebuild_sequencer u_sequencer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n),
     .scan_mode       (scan_mode),
     .rebuild_start   (rebuild_start),
     .rebuild_busy    (rebuild_busy),
@@ -250,6 +263,7 @@ module olivenite_lut
   logic [REG_ADDR_W-1:0] hold_addr;
   logic [REG_DATA_W-1:0] hold_wdata;
   logic                  acknowledge;
+  logic                  core_busy;
   logic                  core_ready;
   logic [REG_DATA_W-1:0] read_data;
 
@@ -267,6 +281,7 @@ module olivenite_lut
     .hold_addr   (hold_addr),
     .hold_wdata  (hold_wdata),
     .acknowledge (acknowledge),
+    .core_busy   (core_busy),
     .core_ready  (core_ready),
     .read_data   (read_data)
   );
@@ -274,12 +289,13 @@ module olivenite_lut
   // register port, clk side
   register_core u_register_core (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (table_rst_n),
     .request            (request),
     .hold_write         (hold_write),
     .hold_addr          (hold_addr),
     .hold_wdata         (hold_wdata),
     .acknowledge        (acknowledge),
+    .core_busy          (core_busy),
     .core_ready         (core_ready),
     .read_data          (read_data),
     .commit_pending     (commit_pending),

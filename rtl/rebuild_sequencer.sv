@@ -43,12 +43,12 @@ module rebuild_sequencer
   localparam int STEP_W = 7;
   localparam int QUALIFIER_W = 5;
 
-  // clock gate
+  // clock gate, open during reset, which acts at clock edges
   logic sequencer_clk;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (rebuild_busy | commit_pending),
+    .enable      (rebuild_busy | commit_pending | ~rst_n),
     .test_enable (scan_mode),
     .gated_clk   (sequencer_clk)
   );
@@ -104,7 +104,7 @@ module rebuild_sequencer
   assign active_wdata = rb_param_data;
 
   // copy, parameters, pass
-  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
@@ -175,7 +175,7 @@ module rebuild_sequencer
   end
 
   // parameter words reach the bus two clocks after their read
-  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_unit <= '0;
@@ -204,7 +204,7 @@ module rebuild_sequencer
 
   assign take_staged = state == COPY;
 
-  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       rb_param_data <= '0;
     end else begin

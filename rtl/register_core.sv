@@ -9,6 +9,7 @@ module register_core
   input  logic [REG_ADDR_W-1:0] hold_addr,
   input  logic [REG_DATA_W-1:0] hold_wdata,
   output logic                  acknowledge,
+  output logic                  core_busy,
   output logic                  core_ready,
   output logic [REG_DATA_W-1:0] read_data,
 
@@ -47,18 +48,19 @@ module register_core
   localparam logic [4:0]            PAGE_ACTIVE    = 5'h04;
   localparam logic [REG_DATA_W-1:0] IDENT_VALUE    = 32'h4F4C_0000 + REG_DATA_W'(QUAL_UNITS);
 
-  // request synchronizer
+  // The request synchronizer has no reset, so that the acknowledge can follow
+  // the request through a core reset.
   logic request_seen;
 
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
 
   // ready once out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
     end else begin
@@ -67,10 +69,9 @@ module register_core
   end
 
   typedef enum logic [1:0] {
-    IDLE        = 2'd0,
-    ACCESS      = 2'd1,
-    READ        = 2'd2,
-    ACKNOWLEDGE = 2'd3
+    IDLE   = 2'd0,
+    ACCESS = 2'd1,
+    READ   = 2'd2
   } state_t;
 
   state_t                  state;
@@ -174,8 +175,12 @@ module register_core
                         | ({REG_DATA_W{take_active_low}} & active_rdata[31:0])
                         | ({REG_DATA_W{take_active_high}} & active_rdata[63:32]);
 
-  // handshake and access
-  always_ff @(posedge clk or negedge rst_n) begin
+  // access steps
+  logic starting;
+
+  assign starting = state == IDLE && request_seen && !acknowledge;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       access_write <= 1'b0;
@@ -184,11 +189,10 @@ module register_core
       dropped <= 1'b0;
       read_active <= 1'b0;
       read_high <= 1'b0;
-      acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (request_seen) begin
+          if (starting) begin
             state <= ACCESS;
             access_write <= hold_write;
             access_addr <= hold_addr;
@@ -207,39 +211,43 @@ module register_core
         READ: begin
           dropped <= dropped | ~request_seen;
         end
-        ACKNOWLEDGE: begin
-          if (!request_seen) begin
-            state <= IDLE;
-            acknowledge <= 1'b0;
-          end
-        end
         default: begin
           state <= IDLE;
         end
       endcase
-
-      // a request withdrawn by a reg_clk reset is finished without an acknowledge
       if (finished) begin
-        if (still_requested) begin
-          state <= ACKNOWLEDGE;
-          acknowledge <= 1'b1;
-        end else begin
-          state <= IDLE;
-        end
+        state <= IDLE;
       end
     end
   end
 
-  // read data is held for the reg_clk side, which may still take an acknowledge
-  // that was in its synchronizer when the core reset came, so it has no reset
+  // The acknowledge and the read data have no reset. An acknowledge raised
+  // before a core reset stays up until the request falls, so the reg_clk side
+  // always takes it with its own read data, and the access is not performed
+  // again. An access that the reset cut before its acknowledge is performed
+  // again on the reset state. A request withdrawn by a reg_clk reset is
+  // finished without an acknowledge.
+  logic next_acknowledge;
+
+  assign next_acknowledge = request_seen & (acknowledge | (finished & still_requested & rst_n));
+
+  always_ff @(posedge clk) begin
+    acknowledge <= next_acknowledge;
+  end
+
   always_ff @(posedge clk) begin
     if (finished) begin
       read_data <= next_read_data;
     end
   end
 
+  // busy from the start of an access until its acknowledge has fallen, for the reg_clk side
+  always_ff @(posedge clk) begin
+    core_busy <= (rst_n & (starting | (state != IDLE && !finished))) | next_acknowledge;
+  end
+
   // control and enables
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass <= 1'b0;
       stage_error <= 1'b0;

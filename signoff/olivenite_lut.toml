@@ -57,8 +57,8 @@ reason = "The register port reset is asserted asynchronously and released throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request", "u_register_core.acknowledge", "u_register_core.core_ready"]
-reason = "Request, acknowledge and core ready are levels of the four-phase handshake between the register port and the core, each taken through a two-flop synchronizer in the receiving domain."
+from = ["u_register_port.request", "u_register_core.acknowledge", "u_register_core.core_busy", "u_register_core.core_ready"]
+reason = "Request, acknowledge, core busy and core ready are levels of the four-phase handshake between the register port and the core, each taken through a two-flop synchronizer in the receiving domain."
 
 [[crossing]]
 scheme = "qualified"
@@ -70,7 +70,7 @@ reason = "The holding registers are loaded when a request is accepted and stay u
 scheme = "qualified"
 from = ["u_register_core.read_data"]
 gated_by = ["u_register_port.u_acknowledge_sync.q"]
-reason = "The core writes its read data before it raises the acknowledge and holds it until the next access. The register port takes it into reg_rdata when the synchronized acknowledge arrives."
+reason = "The core writes its read data only while its acknowledge is low, in the cycle that raises it, and keeps both without reset until the synchronized request has fallen, so the data stay unchanged across a core reset until the register port has taken them into reg_rdata on the synchronized acknowledge."
 
 # qualifier tables, from the derived kit
 [[macro]]
