@@ -1,6 +1,7 @@
 module frame_control (
   input  logic clk,
   input  logic rst_n,
+  input  logic core_rst_n,
 
   input  logic frame_start,
   input  logic bypass,
@@ -77,9 +78,11 @@ module frame_control (
     end
   end
 
+  // the flops here take the core reset only at the third clk edge after it, so
+  // the checks also wait while core_rst_n is low
   // swap_pending is clear while a rebuild runs, so the idle buffer stays put
-  no_swap_in_rebuild: assert property (@(posedge clk) disable iff (!rst_n) !(rebuild_busy && swap));
-  done_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n) rebuild_done |-> rebuild_busy);
-  copy_only_on_commit: assert property (@(posedge clk) disable iff (!rst_n) copy_done |-> commit_pending);
+  no_swap_in_rebuild: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) !(rebuild_busy && swap));
+  done_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) rebuild_done |-> rebuild_busy);
+  copy_only_on_commit: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) copy_done |-> commit_pending);
 
 endmodule

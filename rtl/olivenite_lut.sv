@@ -111,6 +111,7 @@ module olivenite_lut
   frame_control u_frame_control (
     .clk            (clk),
     .rst_n          (table_rst_n),
+    .core_rst_n     (core_rst_n),
     .frame_start    (in_sof),
     .bypass         (bypass),
     .commit_request (commit_request),
@@ -197,6 +198,7 @@ module olivenite_lut
   rebuild_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (table_rst_n),
+    .core_rst_n      (core_rst_n),
     .scan_mode       (scan_mode),
     .rebuild_start   (rebuild_start),
     .rebuild_busy    (rebuild_busy),
@@ -290,6 +292,7 @@ module olivenite_lut
   register_core u_register_core (
     .clk                (clk),
     .rst_n              (table_rst_n),
+    .core_rst_n         (core_rst_n),
     .request            (request),
     .hold_write         (hold_write),
     .hold_addr          (hold_addr),

@@ -3,6 +3,7 @@ module rebuild_sequencer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  core_rst_n,
   input  logic                  scan_mode,
 
   input  logic                  rebuild_start,
@@ -212,9 +213,11 @@ module rebuild_sequencer
     end
   end
 
+  // the flops here take the core reset only at the third clk edge after it, so
+  // the checks also wait while core_rst_n is low
   // a slice reports each pass once, and only while it runs
-  done_in_pass: assert property (@(posedge sequencer_clk) disable iff (!rst_n) rb_done != '0 |-> state == WAIT);
-  done_once: assert property (@(posedge sequencer_clk) disable iff (!rst_n) (rb_done & done_seen) == '0);
-  start_after_done: assert property (@(posedge sequencer_clk) disable iff (!rst_n) (state == PARAM && pass != '0) |-> all_done);
+  done_in_pass: assert property (@(posedge sequencer_clk) disable iff (!rst_n || !core_rst_n) rb_done != '0 |-> state == WAIT);
+  done_once: assert property (@(posedge sequencer_clk) disable iff (!rst_n || !core_rst_n) (rb_done & done_seen) == '0);
+  start_after_done: assert property (@(posedge sequencer_clk) disable iff (!rst_n || !core_rst_n) (state == PARAM && pass != '0) |-> all_done);
 
 endmodule

@@ -3,6 +3,7 @@ module register_core
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  core_rst_n,
 
   input  logic                  request,
   input  logic                  hold_write,
@@ -271,9 +272,11 @@ module register_core
     end
   end
 
-  no_staged_write_in_commit: assert property (@(posedge clk) disable iff (!rst_n)
+  // the flops here take the core reset only at the third clk edge after it, so
+  // the checks also wait while core_rst_n is low
+  no_staged_write_in_commit: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (core_staged_enable && core_staged_write && core_staged_grant) |-> !commit_pending);
-  no_enable_write_in_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  no_enable_write_in_copy: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     copy_enables |-> !(register_write && is_staged_enables));
 
 endmodule
