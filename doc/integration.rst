@@ -250,9 +250,9 @@ Both clocks carry a setup uncertainty of 0.2 ns and a hold uncertainty of
 0.05 ns, and every cell and net delay a derate of 0.95 early and 1.05 late.
 Jitter at the pins must fit within that uncertainty. Every crossing between
 the clocks is a two-flop synchronizer or held data qualified by one. The
-register port's request crossing needs ``clk`` to run at least as fast as
-``reg_clk``, and the bound on ``reg_ack`` after a core reset assumes a
-``reg_clk`` period of at least five ``clk`` periods.
+clocks may run at the periods that :doc:`specification`, section "Clocks,
+resets and modes", allows, and the bound on ``reg_ack`` after a core reset
+assumes a ``reg_clk`` period of at least five ``clk`` periods.
 
 The block contains its own clock trees, which start at the pins. The chip
 brings each clock to its pin and treats the pin as a sink with the block's
@@ -382,21 +382,29 @@ Resets
 reset          clock      synchronizer                             release
 =============  =========  =======================================  ========================================
 ``rst_n``      clk        ``u_core_reset``, then one in each       core at the second rising edge of
-                          slice (``u_reset``)                      ``clk`` after ``rst_n`` rises, first
-                                                                   pixel taken at the third
+                          slice (``u_reset``) and                  ``clk`` after ``rst_n`` rises, first
+                          ``u_table_reset``                        pixel taken at the third, register
+                                                                   core, frame state and sequencer at
+                                                                   the fourth
 ``reg_rst_n``  reg_clk    ``u_port_reset``                         port at the second rising edge of
-                                                                   ``reg_clk``, first request once the
-                                                                   core is seen ready
+                                                                   ``reg_clk``, first request at the
+                                                                   ninth once the core is seen ready
+                                                                   and idle
 =============  =========  =======================================  ========================================
 
 Both resets are active low. An assertion acts at once, without a clock, and
 the pixel outputs are zero from the assertion until 12 clocks after the first
-input after release. The release passes through a two-flop synchronizer in
-its own domain, so it may come at any time relative to the clock. The wire
-from each reset pin to its first synchronizer stage is bounded to one core
-period (6.666 or 6.25 ns), counted from the pin without clock latency, and
-has no hold check. The outcome of each reset alone and during a transfer is
-stated in :doc:`interface`.
+input after release. The exception is the logic that drives the qualifier
+tables (register core, frame state and rebuild sequencer). It takes ``rst_n``
+through ``u_table_reset`` at the third rising edge of ``clk`` after the
+assertion, so that a core reset leaves the tables' contents as they were. If
+``rst_n`` is asserted while ``clk`` is stopped, that logic is cleared by the
+clock's first edges after the release, before it leaves reset. The release
+passes through a two-flop synchronizer in its own domain, so it may come at
+any time relative to the clock. The wire from each reset pin to its first
+synchronizer stage is bounded to one core period (6.666 or 6.25 ns), counted
+from the pin without clock latency, and has no hold check. The outcome of each
+reset alone and during a transfer is stated in :doc:`interface`.
 
 The chip must guarantee the following:
 
@@ -407,8 +415,11 @@ The chip must guarantee the following:
 * In a test mode both are held high while the chains shift.
 
 The resets do not clear the SRAM macros, whose contents are undefined after
-power-up. ``scan_mode`` bypasses the synchronizers and takes each reset
-straight from its pin.
+power-up. A core reset keeps the qualifier tables. A core reset during a
+rebuild pass can change words of the slices' buffers, which reach no output,
+because the table stays invalid until a complete rebuild has been swapped in
+and the other buffer is rebuilt in full before its next use. ``scan_mode``
+bypasses the synchronizers and takes each reset straight from its pin.
 
 Test mode
 ---------
@@ -442,9 +453,10 @@ holding what the last shift left in them, at least one tester period earlier,
 so the crossings keep the bound of one core period from the other modes and
 have no hold check. A pattern that pulses both clocks in one capture must
 mask the registers that capture a crossing. ``rst_n`` and ``reg_rst_n`` reach
-the reset pins through the bypass and are timed as inputs of their own
-clock, with the budgets of the shift mode, so that every reset pin has a
-recovery and a removal check.
+the reset pins, and ``rst_n`` the synchronous reset of the table logic,
+through the bypass and are timed as inputs of their own clock, with the
+budgets of the shift mode, so that every reset pin has a recovery and a
+removal check.
 
 On the layouts of release 1.1 the capture mode was met at both levels alone
 and flat, at the slow and fast corners, with the parasitics that ``make

@@ -72,11 +72,25 @@ its first cycle of a synchronized request, performs the access from that copy
 and returns an acknowledge level through a synchronizer. The ``reg_clk`` side
 raises ``reg_ack`` when the synchronized acknowledge arrives, withdraws the
 request, and accepts no new request until the core's acknowledge has fallen
-again.
+again. Every access is performed in one ``clk`` cycle between the rise of
+``reg_req`` and the rise of ``reg_ack``, and which cycle is not visible at the
+port. An access whose transfer spans a frame start therefore acts before or
+after it, and the order is free.
 
-A request is accepted only while the ``reg_clk`` domain is out of reset and
-has seen the core ready through a synchronizer. The core is ready while it is
-out of reset.
+A request is accepted at the first ``reg_clk`` edge that samples it while the
+port is idle: the ``reg_clk`` domain is out of reset, has no transfer open and
+has seen, each through a synchronizer, the core ready, its acknowledge low and
+no access under way in the core. The core is ready while it is out of reset.
+It shows an access under way from the cycle in which it takes a request until
+its acknowledge has fallen. The port sees a core reset only through the ready
+synchronizer, two ``reg_clk`` edges after the register core has taken the
+reset at the third rising edge of ``clk`` after the assertion, so it still
+accepts at those edges. With the clock periods of the mode table these are the
+first three ``reg_clk`` edges after ``rst_n`` is asserted. After ``reg_rst_n``
+the domain uses only core states sampled at the fifth rising edge of
+``reg_clk`` after the release or later, because the core can still take the
+request that the reset withdrew for three ``clk`` edges after the assertion.
+This holds while ``clk`` is at least as fast as ``reg_clk``.
 
 If ``rst_n`` is asserted while an accepted request still waits for its
 acknowledge, ``reg_ack`` rises no later than the fourth ``reg_clk`` edge after
@@ -146,10 +160,9 @@ CONTROL write in mid-frame                   unchanged until the next frame
                                              start
 ===========================================  ==================================
 
-A read takes STATUS in one ``clk`` cycle between the rise of ``reg_req`` and
-the rise of ``reg_ack``, and which cycle is not visible at the port. A read
-whose transfer spans a frame start therefore returns the value of either
-frame, and the order is free. Bits 2 to 4 behave alike. Software that must see
+A read takes STATUS in one ``clk`` cycle, as every access is performed (see
+"Handshake"), so a read whose transfer spans a frame start returns the value
+of either frame. Bits 2 to 4 behave alike. Software that must see
 the new value waits for a read that starts after the frame start, plus one
 ``clk`` cycle. A read in the first cycle after either reset ends is performed
 as described under "Resets" and returns bit 6 as the table above gives it.
@@ -232,15 +245,16 @@ event                              outcome
                                    the first input after release. The
                                    register port accepts no new request while
                                    the core is in reset.
-``rst_n`` during a transfer        an acknowledge already in the ``reg_clk``
-                                   synchronizer completes the transfer with
-                                   its read data, which the core holds
-                                   without reset. Otherwise the request stays
-                                   raised in the ``reg_clk`` domain, and after
-                                   release the core performs it (again, if it
-                                   was performed before the reset) on the
-                                   reset state. Either way it is acknowledged
-                                   once.
+``rst_n`` during a transfer        an acknowledge that the core raised before
+                                   its reset stays raised through it and
+                                   completes the transfer with its read data,
+                                   which the core holds without reset, and
+                                   the access is not performed again.
+                                   Otherwise the request stays raised in the
+                                   ``reg_clk`` domain, and after release the
+                                   core performs it (again, if a table read
+                                   was under way) on the reset state. Either
+                                   way it is acknowledged once.
 ``reg_rst_n`` alone, any time      ``reg_ack``, ``reg_rdata`` and the request
                                    register cleared; the holding registers
                                    keep their contents; the core is unchanged
@@ -256,15 +270,29 @@ each reset ends                    second rising edge of ``clk`` after
                                    ``rst_n`` rises, so pixels sampled at that
                                    edge or earlier are not taken and their
                                    outputs are zero. The first pixel taken is
-                                   the one sampled at the third edge.
+                                   the one sampled at the third edge. The
+                                   register core, the frame state and the
+                                   rebuild sequencer leave reset at the
+                                   fourth edge.
                                    ``reg_rst_n``: the request waits
-                                   until the domain has seen the core ready,
-                                   then is performed once
+                                   until the domain has seen the core ready
+                                   and idle, at the ninth rising edge of
+                                   ``reg_clk`` after the release at the
+                                   earliest, then is performed once
 =================================  ==========================================
 
-A repeated access is harmless: a register write repeats the same value, a
-read returns the current value, and a repeated commit rebuilds the same staged
-configuration, because staging stays refused until the first copy has ended.
+A repeated access is harmless: a register write repeats the same value, and
+a read returns the current value. A commit repeated after ``reg_rst_n``
+rebuilds the same staged configuration, because staging stays refused until
+the first copy has ended. After ``rst_n``, a commit performed again commits
+the cleared enables, so no qualifier acts in its table, and staging is refused
+until its copy has ended.
+
+A core reset keeps the contents of the staged and active tables. The register
+core, the frame state and the rebuild sequencer, which drive the tables'
+macros, take ``rst_n`` at clock edges: they are cleared at the third rising
+edge of ``clk`` after the assertion, so a table write under way at the
+assertion either completes or is not made.
 
 With ``scan_mode`` high and ``scan_en`` low (the capture mode of
 :doc:`specification`), both resets bypass their synchronizers. The core and
@@ -280,10 +308,10 @@ domain at once, as in the functional mode, and leaves the holding registers,
 the core and the pixels unchanged. Transfers cut by it end as the table above
 states. The domain leaves reset as ``reg_rst_n`` rises, so the release must
 meet the recovery and removal checks of ``reg_clk``. A request raised at the
-release is accepted at the third rising edge of ``reg_clk`` after it, against
-the fifth in the functional mode. With the functional clock periods a register
-read raised through the release is acknowledged at the sixth edge (eighth in
-the functional mode).
+release is accepted at the seventh rising edge of ``reg_clk`` after it,
+against the ninth in the functional mode. With the functional clock periods a
+register read raised through the release is acknowledged at the tenth edge
+(twelfth in the functional mode).
 
 ``scan_mode`` must change only while ``reg_rst_n`` is low or at least two
 rising edges of ``reg_clk`` after it rose, because the reset bypass selects

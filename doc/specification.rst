@@ -200,7 +200,8 @@ A qualifier has the fields below (their register layout is in
 =========  =====  ========  =============================================
 field      bits   kind      meaning
 =========  =====  ========  =============================================
-hue_c      11     unsigned  hue center, 0 to 1535 in use
+hue_c      11     unsigned  hue center, 0 to 1535; larger values follow
+                              the membership formula
 sat_c      10     unsigned  saturation center
 luma_c     10     unsigned  luma center
 hue_k      8      unsigned  hue inverse radius
@@ -368,7 +369,8 @@ high to the clock in which ``rb_done`` is high. The parameters and
 ``rb_start`` take ``4 * QUAL_UNITS + 2`` of these clocks, and collecting the
 four ``rb_done`` pulses takes two. In this build ``swap_pending`` is therefore
 set at edge ``n + 163 + 8 T``, which is ``n + 15,131`` with the slice's
-``T`` of 1,871 clocks.
+``T`` of 1,871 clocks. A frame start sampled at that edge or later swaps; one
+sampled earlier falls during the rebuild.
 
 Clocks, resets and modes
 ------------------------
@@ -376,13 +378,21 @@ Clocks, resets and modes
 ``clk`` (150 MHz, or 160 MHz in the 160 MHz grade) and ``reg_clk`` (25 MHz)
 are unrelated. Every crossing is a two-flop synchronizer (``sync_2ff``) or
 held data qualified by one. The register port's request crossing needs
-``clk`` to be at least as fast as ``reg_clk``.
+``clk`` to be at least as fast as ``reg_clk``. Both clocks may also run slower
+than the mode table gives, provided that ``clk`` stays at least as fast as
+``reg_clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port's ``reg_clk``
 domain. Both are active low, asserted asynchronously and released through a
 synchronizer in their own domain (``reset_sync``). Each slice retimes the
-top's synchronized core reset with its own synchronizer. The outcome of each
-reset alone is stated in :doc:`interface`.
+top's synchronized core reset with its own synchronizer. The register core,
+the frame state and the rebuild sequencer drive the qualifier tables, whose
+contents the core reset keeps, so they take the synchronized core reset
+through a second two-flop synchronizer (``reset_retime``) as a synchronous
+reset. Their reset then changes only at ``clk`` edges, and so do the tables'
+macro inputs. They are cleared at the third rising edge of ``clk`` after the
+assertion and leave reset two edges after the rest of the core. The outcome
+of each reset alone is stated in :doc:`interface`.
 
 =======  ===========================================================
 mode     settings
