@@ -50,6 +50,7 @@ help:
 	@echo "  all-ones and X starts, RTL and routed netlists (-rtl- or -netlists- for one of them)"
 	@echo "check-start-state-lut_slice, check-four-state-lut_slice   the same for the slice testbench and the slice"
 	@echo "check-clock-gates-rtl, check-clock-gates-netlist   the slice testbench's +clock_gates runs, RTL or routed netlist"
+	@echo "check-register-watch, check-register-watch-netlist   the top's reset runs with the register port and macro watches bound"
 	@echo "timing-groups      every endpoint's worst path by group on the signed-off layouts, an analysis that fails only if it can't run"
 	@echo "cell-steps         placed cells and area of both levels by the flow step that put them in"
 	@echo "power-groups       sign-off's power by group, slice and block, of the grade's sign-off runs"
@@ -219,6 +220,7 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-four-state-olivenite_lut check-start-state-rtl-olivenite_lut
 	$(MAKE) check-start-state-rtl-lut_slice check-clock-gates-rtl
+	$(MAKE) check-register-watch check-register-watch-netlist
 	$(MAKE) check-1024
 
 # hand-off views of both levels
@@ -234,7 +236,8 @@ SIGNOFF_NAMES := $(foreach grade,$(GRADES),$(addsuffix $(call grade-suffix,$(gra
 SIGNOFF_FAILURES := build/signoff.failures
 SIGNOFF_CHECKS := equiv-lut_slice equiv-olivenite_lut check-cases check-scan check-reset-x check-power-sources \
 	check-spares check-start-state-olivenite_lut check-four-state-olivenite_lut check-start-state-lut_slice \
-	check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist check-1024 cell-steps
+	check-four-state-lut_slice check-clock-gates-rtl check-clock-gates-netlist check-register-watch \
+	check-register-watch-netlist check-1024 cell-steps
 # checks that depend on the period, run once for each grade, the last two with sign-off's results
 SIGNOFF_GRADE_CHECKS := flow-check-lut_slice flow-check-olivenite_lut check-flat-timing check-capture-timing \
 	check-utilization

@@ -290,6 +290,34 @@ check-clock-gates-rtl:
 check-clock-gates-netlist:
 	$(call clock-gates,netlist,rtl/olivenite_pkg.sv $(LAYOUT_lut_slice)/final.v,cells)
 
+# The top bench's register port and core reset runs with watches bound to the register port, whose
+# read_data must hold while an acknowledge crosses to reg_clk, and to the 64x64 table macros, whose
+# inputs must change only at rising edges of their clock. Each watch prints a count at the end, and a
+# log without it comes from a run in which the watch was not bound. The netlists have no register_port
+# module, so they run with the macro watch alone. CHECK_RTL points the RTL runs at another folder.
+REGISTER_WATCH_RUNS := test=reg_reset test=core_reset
+REGISTER_WATCH_STARTS_rtl ?= random:1 x
+REGISTER_WATCH_STARTS_netlist ?= x
+REGISTER_WATCH_FILES_rtl := tb/register_read_watch.sv tb/macro_input_watch.sv
+REGISTER_WATCH_FILES_netlist := tb/macro_input_watch.sv
+REGISTER_WATCH_RTL = $(CHECK_RTL)/olivenite_pkg.sv $(filter-out %/olivenite_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/*.sv)))
+register-watch = rm -rf $(CHECK_DIR)/start_state/olivenite_lut/register_watch_$(1) && \
+	$(call start-state,olivenite_lut/register_watch_$(1),$(CHECK_DESIGN_olivenite_lut),$(2),\
+	$(REGISTER_WATCH_STARTS_$(1)),$(3),--runs $(REGISTER_WATCH_RUNS) --bench-extra $(REGISTER_WATCH_FILES_$(1)),\
+	olivenite_lut) && \
+	for log in $(CHECK_DIR)/start_state/olivenite_lut/register_watch_$(1)/*.log; do \
+	  for watch in $(basename $(notdir $(REGISTER_WATCH_FILES_$(1)))); do \
+	    grep -q "^$$watch " $$log || { echo "$$log: no count from $$watch"; exit 1; }; \
+	  done; \
+	done
+
+.PHONY: check-register-watch check-register-watch-netlist
+check-register-watch:
+	$(call register-watch,rtl,$(REGISTER_WATCH_RTL),rtl)
+
+check-register-watch-netlist:
+	$(call register-watch,netlist,$(LAYOUT_lut_slice)/final.v $(LAYOUT_olivenite_lut)/final.v,cells)
+
 # first unknown value of each stage in a four-state run of the top's RTL (TRACE_RUN)
 TRACE_RUN ?= +test=core_reset
 .PHONY: trace-first-x

@@ -17,11 +17,17 @@ module olivenite_lut_tb;
   localparam int READY_AFTER_CORE_RESET = 4;
   localparam int ACK_AFTER_CORE_RESET = 4;
   // reg_clk edges from the release of reg_rst_n to reg_ack for a register read kept raised through it
-  localparam int ACK_AFTER_PORT_RESET = 8;
+  localparam int ACK_AFTER_PORT_RESET = 12;
   localparam int COPY_END = 67;
   localparam int REBUILD_END = 15_131;
   localparam int STATUS_SLACK = 3;
   localparam int SPAN_READS = 32;
+  localparam int CAPTURE_LAGS = 4;
+  localparam int CAPTURE_CUTS = 25;
+  localparam logic [31:0] CUT_ENABLES = 32'h970E;
+  localparam int ACK_CUT_AFTERS = 5;
+  localparam int ACK_CUT_LENGTHS = 8;
+  localparam int STAGED_CUTS = 17;
   localparam int LINE_PIXELS = 32;
   localparam int LINE_BLANK = 8;
   localparam int FRAME_LINES = 4;
@@ -133,6 +139,11 @@ module olivenite_lut_tb;
   bit    stopping = 1'b0;
   bit    traffic_started = 1'b0;
 
+  // clk's half period and last rising edge, and once set, the lag of its next rising edge behind one of reg_clk
+  realtime clk_half = 3.333;
+  realtime clk_rise_time = 0.0;
+  realtime clk_lag = -1.0;
+
   // vectors
   logic [43:0] pixel_file [MAX_LINES];
   logic [42:0] expect_file [MAX_LINES];
@@ -170,6 +181,7 @@ module olivenite_lut_tb;
   int          core_reset_until = 20;
   realtime     core_reset_assert_time = 0.0;
   realtime     core_reset_release_time = 0.0;
+  bit          hand_reset = 1'b0;
   bit          model_bypass = 1'b0;
   bit          model_table_valid = 1'b0;
   bit          model_swap_pending = 1'b0;
@@ -178,6 +190,7 @@ module olivenite_lut_tb;
   logic [35:0] model_color = '0;
   logic [35:0] model_next_color = '0;
   logic [31:0] qualifier_words [8];
+  logic [31:0] staged_image [128];
 
   // STATUS bit 6 of the frame model by clk cycle: bit v is set if it was v in that cycle
   localparam int HISTORY = 1 << 15;
@@ -230,6 +243,7 @@ module olivenite_lut_tb;
 
   always @(posedge clk) begin
     clk_edges++;
+    clk_rise_time = $realtime;
     if (clk_edges > watchdog_limit && !stopping) begin
       $display("BENCH FAIL: watchdog after %0d clk cycles", clk_edges);
       stopping = 1'b1;
@@ -295,10 +309,11 @@ module olivenite_lut_tb;
 
   // pixel stream
   task automatic apply_pixel(pixel_in_t p);
-    if (p.rst_low && rst_n) core_reset_assert_time = $realtime;
-    if (!p.rst_low && !rst_n) core_reset_release_time = $realtime;
+    logic low = p.rst_low || hand_reset;
+    if (low && rst_n) core_reset_assert_time = $realtime;
+    if (!low && !rst_n) core_reset_release_time = $realtime;
     applied = p;
-    rst_n = !p.rst_low;
+    rst_n = !low;
     pix_in_valid = p.valid;
     pix_in_sof = p.sof;
     pix_in_eol = p.eol;
@@ -394,8 +409,9 @@ module olivenite_lut_tb;
     // have fallen in either of the last two cycles, so both may also hold 1.
     bypass_history[(cycle + 1) % HISTORY] = bypass_active_seen();
 
-    // a core reset drops every pixel in flight
-    if (applied.rst_low || rst_n === 1'b0) begin
+    // A core reset drops every pixel in flight. A release after the last rising edge
+    // still holds the core at the next two edges, so that cycle counts as one in reset.
+    if (applied.rst_low || rst_n === 1'b0 || core_reset_release_time > clk_rise_time) begin
       bypass_history[cycle % HISTORY] |= 2'b10;
       bypass_history[(cycle + 1) % HISTORY] |= 2'b10;
       last_reset_cycle = cycle;
@@ -666,10 +682,15 @@ module olivenite_lut_tb;
     if (request_open && request_ready && reg_edges >= request_edge && request_acks == 0 && reg_ack !== 1'b1)
       request_held = 1'b1;
 
+  // a reg_rst_n pulse that falls between two samples of the monitor counts as seen
+  bit port_reset_pulsed = 1'b0;
+
+  always @(negedge reg_rst_n) port_reset_pulsed = 1'b1;
+
   always @(negedge reg_clk) begin
     if (monitor_on) begin
       monitor_cycle++;
-      if (!reg_rst_n) begin
+      if (!reg_rst_n || port_reset_pulsed) begin
         if (reg_ack !== 1'b0) report_error("reg_ack high while the register port is in reset");
         if (reg_rdata !== '0) report_error("reg_rdata not cleared by the register port reset");
         request_acks = 0;
@@ -719,6 +740,7 @@ module olivenite_lut_tb;
     seen_req = reg_req;
     seen_ack = reg_ack;
     seen_rdata = reg_rdata;
+    port_reset_pulsed = 1'b0;
   end
 
   // directed runs
@@ -727,6 +749,25 @@ module olivenite_lut_tb;
     phase = phase - 2.0 * REG_HALF_PERIOD * $floor(phase / (2.0 * REG_HALF_PERIOD));
     return phase < 0.001 || phase > 2.0 * REG_HALF_PERIOD - 0.001;
   endfunction
+
+  function automatic realtime half_period(realtime period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic realtime next_reg_edge(realtime from);
+    realtime cycle = 2.0 * REG_HALF_PERIOD;
+    return REG_FIRST_EDGE + cycle * $ceil((from - REG_FIRST_EDGE) / cycle);
+  endfunction
+
+  // clk at a new period, with its rising edges lag ns after those of reg_clk, or in
+  // the phase it has for a negative lag. clk's edges stay on their own 100 fs grid.
+  task automatic set_clk(realtime period, realtime lag);
+    @(negedge clk);
+    clk_half = half_period(period);
+    clk_lag = lag;
+    wait (clk_lag < 0.0);
+    @(posedge clk);
+  endtask
 
   task automatic wait_reg_cycles(int count);
     repeat (count) @(posedge reg_clk);
@@ -739,6 +780,19 @@ module olivenite_lut_tb;
   task automatic schedule_core_reset(int from, int length);
     core_reset_from = from;
     core_reset_until = from + length;
+  endtask
+
+  // rst_n pulsed at any instant, held low over the pixel schedule
+  task automatic pulse_core_reset(realtime length);
+    hand_reset = 1'b1;
+    if (rst_n) core_reset_assert_time = $realtime;
+    rst_n = 1'b0;
+    #(length);
+    hand_reset = 1'b0;
+    if (!applied.rst_low) begin
+      rst_n = 1'b1;
+      core_reset_release_time = $realtime;
+    end
   endtask
 
   // rst_n can also fall at any point of the clk cycle before the scheduled one
@@ -955,6 +1009,47 @@ module olivenite_lut_tb;
     @(posedge reg_clk);
   endtask
 
+  // Capture mode with both clocks at 40 ns. reg_rst_n cuts a transfer of STAGED_EN
+  // after the core has taken it and before its acknowledge reaches reg_clk, and the
+  // next request is raised at the first edge after the release.
+  task automatic capture_cut_case(int index, realtime cut, bit cut_write, bit next_write);
+    transfer_t   result;
+    logic [11:0] word = ADDR_STAGED + 12'(index % 64);
+    logic [31:0] value = $urandom;
+    string       name = $sformatf("capture-mode cut %0d (%s cut %0.3f ns after reg_req rose, then a %s)", index,
+                                  string'(cut_write ? "write" : "read"), cut,
+                                  string'(next_write ? "write" : "read"));
+
+    // the port is idle, so the request is accepted at the next edge
+    wait_reg_cycles(6);
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_write = cut_write;
+    reg_addr = ADDR_STAGED_EN;
+    reg_wdata = CUT_ENABLES;
+    #(cut);
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    scramble_request();
+    #(REG_HALF_PERIOD / 2.0 - DRIVE_DELAY);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+
+    if (next_write) begin
+      transfer(1'b1, word, value, 1'b0, 0, result);
+      if (result.acks > 0 && result.data !== '0)
+        report_error($sformatf("%s: write answered with 0x%08h", name, result.data));
+      reg_expect(word, value, {name, ", written word"});
+    end else begin
+      transfer(1'b0, ADDR_CONTROL, '0, 1'b0, 0, result);
+      if (result.acks > 0 && result.data !== 32'h1)
+        report_error($sformatf("%s: CONTROL read gave 0x%08h, expected 0x00000001", name, result.data));
+    end
+    reg_expect(ADDR_STAGED_EN, CUT_ENABLES, {name, ", STAGED_EN"});
+  endtask
+
   task automatic test_reg_reset();
     int index = 0;
 
@@ -998,6 +1093,27 @@ module olivenite_lut_tb;
     reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after register port resets");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after register port resets");
     reg_expect(ADDR_IDENT, IDENT_VALUE, "IDENT after register port resets");
+
+    // capture mode at 40 ns, the cut swept over 2.05 to 2.95 reg_clk periods at each lag of clk
+    reg_write_word(ADDR_STAGED_EN, CUT_ENABLES);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_reg_cycles(2);
+    for (int lag = 0; lag < CAPTURE_LAGS; lag++) begin
+      set_clk(2.0 * REG_HALF_PERIOD, 1.0 + 2.5 * lag);
+      for (int step = 0; step < CAPTURE_CUTS; step++) begin
+        realtime cut = 2.0 * REG_HALF_PERIOD * (2.05 + 0.9 * (step + 0.5 * (lag % 2)) / CAPTURE_CUTS);
+        capture_cut_case(index, 0.001 * $floor(1000.0 * cut), index % 2 == 1, index % 4 >= 2);
+        index++;
+      end
+    end
+    set_clk(period_ns, -1.0);
+    wait_reg_cycles(2);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_reg_cycles(3);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after the cuts in capture mode");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the cuts in capture mode");
   endtask
 
   // table of one qualifier with zero radii and matrix, so every vertex becomes its offsets
@@ -1171,6 +1287,66 @@ module olivenite_lut_tb;
     if (kind == READ_WORD) reg_expect(word, word_value, {name, ", staged word"});
   endtask
 
+  // Core reset after the acknowledge of a CONTROL read has entered the first stage of
+  // the reg_clk synchronizer, two edges before reg_ack rises. A read alone first gives
+  // that edge, and the clocks drift by only 4 ps a reg_clk cycle between the two reads.
+  task automatic ack_cut_case(realtime after, realtime length);
+    transfer_t result;
+    realtime   start;
+    int        arrival;
+    string     name = $sformatf("core reset %0.3f ns after a read's acknowledge reached reg_clk, %0.3f ns long",
+                                after, length);
+
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    wait_reg_cycles(1);
+    start = $realtime;
+    transfer(1'b0, ADDR_CONTROL, '0, 1'b0, 0, result);
+    arrival = int'((result.ack_time - start) / (2.0 * REG_HALF_PERIOD)) - 2;
+
+    wait_reg_cycles(1);
+    fork
+      transfer(1'b0, ADDR_CONTROL, '0, 1'b0, 0, result);
+      begin
+        #(arrival * 2.0 * REG_HALF_PERIOD + after);
+        pulse_core_reset(length);
+      end
+    join
+    if (result.data !== 32'h1)
+      report_error($sformatf("%s: read gave 0x%08h, expected 0x00000001 from before the reset", name, result.data));
+    reg_expect(ADDR_CONTROL, 32'h0, {name, ", CONTROL after it"});
+  endtask
+
+  // Core reset in and around the clk cycle in which a STAGED write reaches the macro.
+  // The request is accepted at the first reg_clk edge after it rises and crosses at the
+  // next two clk edges, and the access takes the clk cycle after the third.
+  task automatic staged_cut_case(logic [11:0] word, realtime offset, realtime length);
+    transfer_t   result;
+    logic [31:0] value = $urandom;
+    logic [31:0] data;
+    string       name = $sformatf("core reset %0.3f ns after the start of a STAGED write of 0x%03h, %0.3f ns long",
+                                  offset - 2.0 * clk_half, word, length);
+
+    wait_reg_cycles(1);
+    fork
+      transfer(1'b1, word, value, 1'b0, 0, result);
+      begin
+        @(posedge reg_clk);
+        repeat (2) @(posedge clk);
+        #(offset);
+        pulse_core_reset(length);
+      end
+    join
+
+    // the written word is either made before the reset or made again after it
+    staged_image[word - ADDR_STAGED] = value;
+    for (int i = 0; i < 128; i++) begin
+      reg_read_word(ADDR_STAGED + 12'(i), data);
+      if (data !== staged_image[i])
+        report_error($sformatf("%s: staged word 0x%03h holds 0x%08h, expected 0x%08h", name, ADDR_STAGED + 12'(i),
+                               data, staged_image[i]));
+    end
+  endtask
+
   task automatic test_core_reset();
     transfer_t result;
     int index = 0;
@@ -1268,6 +1444,28 @@ module olivenite_lut_tb;
     wait_frame_starts(2);
     @(negedge clk);
     scan_mode = 1'b0;
+    wait_frame_starts(1);
+
+    // Short core resets against a read's acknowledge, released 30 to 67 ns after it entered
+    // the synchronizer. No frame starts meanwhile, because CONTROL changes with each.
+    hold_frames();
+    for (int i = 0; i < ACK_CUT_AFTERS * ACK_CUT_LENGTHS; i++) begin
+      realtime after = 0.5 + 4.0 * (i % ACK_CUT_AFTERS);
+      realtime length = 30.0 + 20.0 * (i / ACK_CUT_AFTERS) / (ACK_CUT_LENGTHS - 1);
+      ack_cut_case(0.001 * $floor(1000.0 * after) + 0.0002, 0.001 * $floor(1000.0 * length));
+    end
+
+    // the whole staged table, then core resets from half a clk cycle before a STAGED write to half one after
+    for (int i = 0; i < 128; i++) begin
+      staged_image[i] = $urandom;
+      reg_write_word(ADDR_STAGED + 12'(i), staged_image[i]);
+    end
+    for (int i = 0; i < STAGED_CUTS; i++) begin
+      realtime offset = clk_half + i * clk_half / 4.0;
+      staged_cut_case(i % 2 == 0 ? 12'h17F : ADDR_STAGED + 12'((i * 37) % 128), 0.001 * $floor(1000.0 * offset) + 0.0003,
+                      10.0 + 10.0 * (i % 4));
+    end
+    frames_auto = 1'b1;
     wait_frame_starts(1);
   endtask
 
@@ -1430,10 +1628,20 @@ module olivenite_lut_tb;
   // simulator was seen to drop a clock edge that fell on the same instant as the
   // end of another process's delay.
   initial begin
-    realtime half;
+    realtime low;
     void'($value$plusargs("period_ns=%f", period_ns));
-    half = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever #(half) clk = !clk;
+    clk_half = half_period(period_ns);
+    forever begin
+      low = clk_half;
+      if (clk_lag >= 0.0) begin
+        low = next_reg_edge($realtime + clk_half) + clk_lag + 0.0005 - $realtime;
+        clk_lag = -1.0;
+      end
+      #(low);
+      clk = 1'b1;
+      #(clk_half);
+      clk = 1'b0;
+    end
   end
 
   initial begin
