@@ -126,3 +126,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/port_reset_held_in_capture.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_accept_before_core_idle.patch"
+fails = "bench"
