@@ -8,8 +8,9 @@ stated. A second review of the plan added R2-1 to R2-3. R3-1 to R3-7 come
 from release 1.3's simulations of the start state and its mutant draws, and
 R4-1 to R4-4 from release 1.4. DR-15 and DR-16 come from the design review of
 the 160 MHz grade, and R5-1 to R5-3 from the area recovery of release 2.1.
-DR-17 and DR-18 come from the design review of the rebuild clock gate, and
-R6-1 to R6-4 from release 2.2. The last column names
+DR-17 and DR-18 come from the design review of the rebuild clock gate,
+R6-1 to R6-4 from release 2.2, and R7-1 to R7-5 from the register port and
+core reset faults mended in release 2.3. The last column names
 the bench run, script or layout run that covers the finding, and says where
 that run does not exist yet.
 
@@ -466,3 +467,75 @@ check-start-state-olivenite_lut``.
        views with ``make views-lut_slice``, and a development build runs that
        target after each slice layout.
      - Top run 81 on slice run 79's views, and the release run.
+   * - R7-1
+     - Capture mode, both clocks at 40 ns: ``reg_rst_n`` 2.1 to 2.9
+       ``reg_clk`` periods after a read of STAGED_EN was raised, after the
+       core had taken it. The port accepted the next request at the third
+       edge after the release, before the core's acknowledge of the cut read
+       had crossed, and answered a read of CONTROL with 0x0000970E and a
+       write with the same word.
+     - high
+     - The core shows an access under way through a third synchronizer,
+       from the cycle in which it takes a request until its acknowledge has
+       fallen, and after ``reg_rst_n`` the port accepts only on a sample
+       taken at the fifth ``reg_clk`` edge after the release or later.
+     - ``+test=reg_reset``: 100 cuts in capture mode at 40 ns with four
+       phases of ``clk``, each followed by a request at the first edge after
+       the release; on release 2.2's RTL 71 of them fail. The planted fault
+       ``port_accept_before_core_idle`` fails the bench in sign-off's
+       ``faults`` check.
+   * - R7-2
+     - ``rst_n`` low for 30 to 50 ns after a read's acknowledge had entered
+       the ``reg_clk`` synchronizer. The core performed the read again on
+       the reset state and rewrote ``read_data`` 33 ps after the ``reg_clk``
+       edge that loaded ``reg_rdata`` from it.
+     - high
+     - The acknowledge and the core's request synchronizer have no reset, so
+       an acknowledge raised before a core reset completes its transfer with
+       its own read data and the access is not performed again. The core
+       writes ``read_data`` only while its acknowledge is low.
+     - ``+test=core_reset``: 40 cuts of a CONTROL read's acknowledge, 10 of
+       which fail at the port on release 2.2's RTL. ``make
+       check-register-watch`` binds a watch to ``register_port`` that fails
+       if ``read_data`` changes from the acknowledge's arrival in the first
+       synchronizer stage until the edge after ``reg_ack`` rises (39 of 40
+       cuts on release 2.2's RTL).
+   * - R7-3
+     - ``rst_n`` asserted in the cycle in which the core presents a STAGED
+       write to the macro. The asynchronous clear of the register core
+       changed the macro's enable, write enable, address, data and mask
+       between clock edges, and the macro could write another row.
+     - high
+     - The register core, the frame state and the rebuild sequencer take the
+       synchronized core reset through ``reset_retime`` as a synchronous
+       reset, so both qualifier tables' inputs change only at ``clk`` edges.
+     - ``+test=core_reset``: 17 cuts of STAGED writes, each followed by a
+       read-back of all 128 staged words. ``make check-register-watch`` and
+       ``check-register-watch-netlist`` bind a watch to both 64x64 macros
+       that fails on any input change between rising edges of their clock
+       (all 17 cuts on release 2.2's RTL and on its synthesized netlist).
+       The read-back alone passes on release 2.2, because the macro model
+       samples its inputs only at the edge.
+   * - R7-4
+     - A core reset in mid-pass clears the slices' rebuild controls
+       asynchronously, so the write to a buffer's macros can go to another
+       word.
+     - low
+     - None in the design. After a core reset no table is valid, a lookup's
+       result reaches no output until a complete rebuild has been swapped
+       in, and the other buffer is rebuilt in full before its next use.
+     - Not covered by a test. The integration manual states it.
+   * - R7-5
+     - The table logic takes the core reset two ``clk`` edges late, so after
+       power-up its flops hold random values until the third edge after the
+       assertion. From a random start, the sequencer's check that a pass
+       starts only after every slice is done fired at the first edge.
+     - low
+     - The table logic's checks wait while either reset is low. Without a
+       power-on reset nothing can clear those flops sooner without an
+       asynchronous clear, which is what R7-3 removes. No pixel output
+       depends on them in that time, since the pixel path and the slices
+       are in reset, and the power-up assertion of ``reg_rst_n`` holds the
+       register port.
+     - ``make check-start-state-olivenite_lut`` and
+       ``check-four-state-olivenite_lut`` in the release run.

@@ -243,8 +243,10 @@ event                              outcome
                                    sequencer. Pixel outputs are zero
                                    from the assertion until 12 clocks after
                                    the first input after release. The
-                                   register port accepts no new request while
-                                   the core is in reset.
+                                   register port accepts no new request from
+                                   the time its ready synchronizer shows the
+                                   core in reset until it shows the core
+                                   ready again (see "Handshake").
 ``rst_n`` during a transfer        an acknowledge that the core raised before
                                    its reset stays raised through it and
                                    completes the transfer with its read data,
@@ -291,8 +293,8 @@ until its copy has ended.
 A core reset keeps the contents of the staged and active tables. The register
 core, the frame state and the rebuild sequencer, which drive the tables'
 macros, take ``rst_n`` at clock edges: they are cleared at the third rising
-edge of ``clk`` after the assertion, so a table write under way at the
-assertion either completes or is not made.
+edge of ``clk`` after the assertion (the first in the capture mode), so a
+table write under way at the assertion either completes or is not made.
 
 With ``scan_mode`` high and ``scan_en`` low (the capture mode of
 :doc:`specification`), both resets bypass their synchronizers. The core and
@@ -303,15 +305,15 @@ gate is open, and pixels, registers, rebuilds and swaps otherwise behave as in
 the functional mode, with the same latency and rebuild length.
 
 In the capture mode an assertion of ``reg_rst_n`` clears ``reg_ack``,
-``reg_rdata``, the request register and both synchronizers of the ``reg_clk``
-domain at once, as in the functional mode, and leaves the holding registers,
-the core and the pixels unchanged. Transfers cut by it end as the table above
-states. The domain leaves reset as ``reg_rst_n`` rises, so the release must
-meet the recovery and removal checks of ``reg_clk``. A request raised at the
-release is accepted at the seventh rising edge of ``reg_clk`` after it,
-against the ninth in the functional mode. With the functional clock periods a
-register read raised through the release is acknowledged at the tenth edge
-(twelfth in the functional mode).
+``reg_rdata``, the request register, the synchronizers of the ``reg_clk``
+domain and its count of edges since the release at once, as in the functional
+mode, and leaves the holding registers, the core and the pixels unchanged.
+Transfers cut by it end as the table above states. The domain leaves reset as
+``reg_rst_n`` rises, so the release must meet the recovery and removal checks
+of ``reg_clk``. A request raised at the release is accepted at the seventh
+rising edge of ``reg_clk`` after it, against the ninth in the functional mode.
+With the functional clock periods a register read raised through the release
+is acknowledged at the tenth edge (twelfth in the functional mode).
 
 ``scan_mode`` must change only while ``reg_rst_n`` is low or at least two
 rising edges of ``reg_clk`` after it rose, because the reset bypass selects

@@ -391,8 +391,9 @@ contents the core reset keeps, so they take the synchronized core reset
 through a second two-flop synchronizer (``reset_retime``) as a synchronous
 reset. Their reset then changes only at ``clk`` edges, and so do the tables'
 macro inputs. They are cleared at the third rising edge of ``clk`` after the
-assertion and leave reset two edges after the rest of the core. The outcome
-of each reset alone is stated in :doc:`interface`.
+assertion and leave reset two edges after the rest of the core. In the test
+modes ``scan_mode`` bypasses ``reset_retime``, and they take ``rst_n`` at the
+first edge. The outcome of each reset alone is stated in :doc:`interface`.
 
 =======  ===========================================================
 mode     settings

@@ -105,12 +105,17 @@ run                      covers
 ``+test=reg_reset``      ``reg_rst_n`` alone at five points of a transfer, the
                          requester dropping or keeping ``reg_req``, an access
                          in the first ``reg_clk`` cycle after release, pixels
-                         unaffected
+                         unaffected; in capture mode at 40 ns, 100 cuts of a
+                         transfer that the core has taken, each followed by a
+                         request at the first edge after the release
 ``+test=core_reset``     rebuild timing against the specification, ``rst_n``
                          at 64 offsets of three kinds of transfer, a request
                          raised during reset, an access in the first cycle
-                         after release, a rebuild cut short by reset, and a
-                         core reset, a rebuild and lookups in capture mode
+                         after release, a rebuild cut short by reset, a core
+                         reset, a rebuild and lookups in capture mode, 40 short
+                         core resets after a read's acknowledge reached
+                         ``reg_clk``, and 17 core resets in STAGED writes,
+                         each followed by a read-back of the staged table
 =======================  =====================================================
 
 Results
@@ -1041,3 +1046,77 @@ start-state check failed 14 runs with ``outputs not cleared by rst_n:
 rb_done=1``. With the enable of ``clock_gate.sv`` tied high, the clock gate
 check failed its 12 runs outside the listed misses with ``buffer 0 clocked
 while idle`` at edge 1. The netlist parts were not run on a broken netlist.
+
+Register port and core reset
+----------------------------
+
+Release 2.3 mends three faults of the register port and the core reset
+(review items R7-1 to R7-3). Each has a test that fails on release 2.2's RTL
+and passes on release 2.3's.
+
+=====================================  ===========================================  ===================
+test                                   checks                                       release 2.2's RTL
+=====================================  ===========================================  ===================
+``+test=reg_reset``, capture mode      100 cuts by ``reg_rst_n`` 2.05 to 2.95       71 of 100 cuts fail
+                                       ``reg_clk`` periods after a read or write
+                                       of STAGED_EN was raised, ``clk`` 1.0, 3.5,
+                                       6.0 or 8.5 ns after ``reg_clk``; the next
+                                       request, raised at the first edge after
+                                       the release, reads CONTROL as 0x1 or
+                                       writes it with ``reg_rdata`` zero
+``+test=core_reset``, read cuts        40 ``rst_n`` pulses of 30 to 50 ns, 30.5 to  10 of 40 fail
+                                       66.5 ns after a CONTROL read's
+                                       acknowledge entered the synchronizer; the
+                                       read returns 0x1, the value before the
+                                       reset
+``+test=core_reset``, staged cuts      17 ``rst_n`` assertions around a STAGED     0 of 17 fail
+                                       write's macro cycle, each followed by a
+                                       read-back of all 128 staged words
+read watch (``register_port``)         ``read_data`` unchanged from the             39 of 40 cuts fail
+                                       acknowledge's arrival in the first
+                                       synchronizer stage until the edge after
+                                       ``reg_ack`` rises
+macro watch (64x64 macros)             every input of both table macros changes    17 of 17 cuts fail,
+                                       only at a rising edge of the macro clock     RTL and netlist
+=====================================  ===========================================  ===================
+
+The watches (``tb/register_read_watch.sv`` and ``tb/macro_input_watch.sv``)
+are bound into the design, which sign-off's bench may not reach, so ``make
+check-register-watch`` runs ``+test=reg_reset`` and ``+test=core_reset`` on
+the RTL with both bound, from a random start and from X, and ``make
+check-register-watch-netlist`` runs them on the routed netlists with the
+macro watch alone. Each watch prints a count at the end of a run and fails a
+run in which it counted nothing, and the check fails on a log without the
+count, so an unbound watch cannot pass. On release 2.3's RTL the read watch
+followed 4,618 acknowledges in ``+test=core_reset`` and the macro watch
+checked 6,440 input changes of the staged table and about 2,640 of the active
+table, all at clock edges. ``CHECK_RTL=DIR`` points the RTL part at other
+RTL, and with release 2.2's RTL it failed all four runs. The netlist part
+failed on a synthesized netlist of release 2.2 with 200 and 196 input changes
+between clock edges on the staged and active macros.
+
+The planted fault ``tests/faults/port_accept_before_core_idle.patch`` takes
+the wait for the core's idle state out of the port's acceptance, and sign-off's
+``faults`` check requires the bench to fail on it.
+
+The port reset's figures changed with the mend: a read kept raised through
+``reg_rst_n`` is acknowledged at the twelfth ``reg_clk`` edge after the
+release (tenth in capture mode), and the bench's ``ACK_AFTER_PORT_RESET``
+follows.
+
+Weaknesses of these tests:
+
+* The read-back after the staged cuts cannot fail in simulation, because the
+  macro model samples its inputs only at the clock edge. Only the macro watch
+  catches fault R7-3, and it runs in ``make check-register-watch``, not in
+  sign-off's bench.
+* The staged cuts assume that the write reaches the macro in the ``clk``
+  cycle after the third edge that follows the port's acceptance, which the
+  port does not show. A probe of the RTL found 4 cuts before that cycle, 8
+  inside it and 5 after.
+* The read cuts place the reset from a calibration read just before them.
+  A probe found all 40 resets asserted after the acknowledge had reached the
+  first synchronizer stage and before the second.
+* ``clk``'s phase changes every 25 capture-mode cuts, not at every cut, and
+  the capture-mode section checks the data, not the edge of acceptance.
+
