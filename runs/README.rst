@@ -103,6 +103,10 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-81, top, finish, "+0.324 at 6.25", 0, n/a/+0.119, "gr 1, 1 after repair", 0, "163,115", :doc:`rebuild_gate`
    slice-route-82, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,455", :doc:`signoff`
    top-route-83, top, finish, "+0.324 at 6.25", 0, n/a/+0.119, "gr 1, 1 after repair", 0, "163,115", :doc:`signoff`
+   slice-route-84, slice, finish, "+0.430", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,450", :doc:`register_reset`
+   top-route-85, top, finish, "+0.604", 0, +0.567/+0.176, gr 1, 0, "164,321", :doc:`register_reset`
+   slice-route-86, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,454", :doc:`signoff`
+   top-route-87, top, finish, "+0.188 at 6.25", 0, n/a/+0.176, gr 1, 0, "164,321", :doc:`signoff`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -180,4 +184,12 @@ Slice run 79 with top run 81 is the committed layout. At 6.666 ns they give
 final databases as runs 79 and 81. A first clean-checkout build of commit
 299604f gave the same layouts and failed only the hand-off check (run record
 *Sign-off*).
+
+Slice run 84 and top run 85 carry the register port and core reset mends of
+release 2.3 and were made in the development build. Their WNS and hold are
+sign-off's at 6.666 ns (``lut_slice`` and ``olivenite_lut``). Slice run 84 is
+release 2.2's slice built again, with the figures of run 82. Slice run 86 and
+top run 87 are the clean-checkout build of release 2.3 (commit c0f0442), with
+the same final databases as runs 84 and 85, and sign-off passed in all four
+configurations.
 
