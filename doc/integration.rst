@@ -886,6 +886,45 @@ The items below are not signed off. Each figure names its source.
 Release notes
 -------------
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is tagged ``v2.3`` on commit c0f0442, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 86, top run
+87). It gave SIGNOFF PASS for ``lut_slice``, ``olivenite_lut``,
+``lut_slice_160`` and ``olivenite_lut_160``, passed ``--release`` in all
+four and passed every own check at both periods.
+
+Release 2.3 mends three faults of the register port and the core reset
+(run record *Register port and core reset*) and lays the top out again with
+the flow of release 2.2. The slice is release 2.2's. For a chip team this
+means:
+
+* The top's hand-off files are new. The slice's are release 2.2's. Ports,
+  pin positions, pixel function, latency and register map are unchanged.
+* After ``reg_rst_n`` the first request is accepted at the ninth rising edge
+  of ``reg_clk`` (seventh in capture mode), against the fifth (third), and a
+  read kept raised through the release is acknowledged at the twelfth
+  (tenth) edge, against the eighth (sixth).
+* An acknowledge raised before a core reset completes its transfer with its
+  read data, and the access is not performed again.
+* The register core, the frame state and the rebuild sequencer take
+  ``rst_n`` at the third rising edge of ``clk`` and leave reset at the fourth
+  edge after the release, and a core reset keeps the qualifier tables.
+
+==========================  =================  =================  =================
+figure                      release 2.2,       2.3, 150 MHz       2.3, 160 MHz
+                            160 MHz
+==========================  =================  =================  =================
+setup slack, slice          +0.222 ns          +0.430 ns          +0.222 ns
+hold slack, slice           +0.118 ns          +0.118 ns          +0.118 ns
+setup slack, top            +0.324 ns          +0.604 ns          +0.188 ns
+hold slack, top             +0.119 ns          +0.176 ns          +0.176 ns
+flat setup, whole block     +0.242 ns          +0.658 ns          +0.242 ns
+power on the workload       85.25 mW           79.94 mW           85.25 mW
+placed cells, slice / top   30,544 / 9,416     30,544 / 9,757     the same
+==========================  =================  =================  =================
+
 Release 2.2
 ~~~~~~~~~~~
 
