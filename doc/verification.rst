@@ -1069,14 +1069,14 @@ test                                   checks                                   
                                        acknowledge entered the synchronizer; the
                                        read returns 0x1, the value before the
                                        reset
-``+test=core_reset``, staged cuts      17 ``rst_n`` assertions around a STAGED     0 of 17 fail
+``+test=core_reset``, staged cuts      17 ``rst_n`` assertions around a STAGED      0 of 17 fail
                                        write's macro cycle, each followed by a
                                        read-back of all 128 staged words
 read watch (``register_port``)         ``read_data`` unchanged from the             39 of 40 cuts fail
                                        acknowledge's arrival in the first
                                        synchronizer stage until the edge after
                                        ``reg_ack`` rises
-macro watch (64x64 macros)             every input of both table macros changes    17 of 17 cuts fail,
+macro watch (64x64 macros)             every input of both table macros changes     17 of 17 cuts fail,
                                        only at a rising edge of the macro clock     RTL and netlist
 =====================================  ===========================================  ===================
 
