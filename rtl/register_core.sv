@@ -60,12 +60,14 @@ module register_core
     .q     (request_seen)
   );
 
-  // ready once out of reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Ready falls with the core reset itself, without a clock, so that the port
+  // stops accepting while clk is stopped. It rises only after this module has
+  // left its own later reset.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
+      core_ready <= rst_n;
     end
   end
 
