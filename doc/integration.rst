@@ -399,7 +399,10 @@ tables (register core, frame state and rebuild sequencer). It takes ``rst_n``
 through ``u_table_reset`` at the third rising edge of ``clk`` after the
 assertion, so that a core reset leaves the tables' contents as they were. If
 ``rst_n`` is asserted while ``clk`` is stopped, that logic is cleared by the
-clock's first edges after the release, before it leaves reset. The release
+clock's first edges after the release, before it leaves reset. The register
+port still stops accepting requests at the second rising edge of ``reg_clk``
+after the assertion, whether ``clk`` runs or not, because the core's ready
+falls at the assertion itself. The release
 passes through a two-flop synchronizer in its own domain, so it may come at
 any time relative to the clock. The wire from each reset pin to its first
 synchronizer stage is bounded to one core period (6.666 or 6.25 ns), counted

@@ -82,11 +82,11 @@ port is idle: the ``reg_clk`` domain is out of reset, has no transfer open and
 has seen, each through a synchronizer, the core ready, its acknowledge low and
 no access under way in the core. The core is ready while it is out of reset.
 It shows an access under way from the cycle in which it takes a request until
-its acknowledge has fallen. The port sees a core reset only through the ready
-synchronizer, two ``reg_clk`` edges after the register core has taken the
-reset at the third rising edge of ``clk`` after the assertion, so it still
-accepts at those edges. With the clock periods of the mode table these are the
-first three ``reg_clk`` edges after ``rst_n`` is asserted. After ``reg_rst_n``
+its acknowledge has fallen. The core's ready falls at the assertion of
+``rst_n``, without a clock, and rises at the first rising edge of ``clk`` after
+the register core has left reset. The port sees a core reset through the ready
+synchronizer, so it still accepts at the first two ``reg_clk`` edges after
+``rst_n`` is asserted, whether ``clk`` runs or not. After ``reg_rst_n``
 the domain uses only core states sampled at the fifth rising edge of
 ``reg_clk`` after the release or later, because the core can still take the
 request that the reset withdrew for three ``clk`` edges after the assertion.
@@ -244,8 +244,8 @@ event                              outcome
                                    from the assertion until 12 clocks after
                                    the first input after release. The
                                    register port accepts no new request from
-                                   the time its ready synchronizer shows the
-                                   core in reset until it shows the core
+                                   the second ``reg_clk`` edge after the
+                                   assertion until it has seen the core
                                    ready again (see "Handshake").
 ``rst_n`` during a transfer        an acknowledge that the core raised before
                                    its reset stays raised through it and

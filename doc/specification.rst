@@ -391,7 +391,10 @@ contents the core reset keeps, so they take the synchronized core reset
 through a second two-flop synchronizer (``reset_retime``) as a synchronous
 reset. Their reset then changes only at ``clk`` edges, and so do the tables'
 macro inputs. They are cleared at the third rising edge of ``clk`` after the
-assertion and leave reset two edges after the rest of the core. In the test
+assertion and leave reset two edges after the rest of the core. The register
+core's ready to the register port drives no macro input. It is cleared by the
+synchronized core reset at the assertion, without a clock, and set at the
+first edge after the register core has left reset. In the test
 modes ``scan_mode`` bypasses ``reset_retime``, and they take ``rst_n`` at the
 first edge. The outcome of each reset alone is stated in :doc:`interface`.
 
