@@ -1347,6 +1347,186 @@ module olivenite_lut_tb;
     end
   endtask
 
+  // Core resets against a CONTROL access held at the port through them. A request raised after
+  // the second reg_clk edge of the reset must wait until the port has seen the core ready again.
+  localparam int CUT_STOPPED_CYCLES = 30;
+  localparam int CUT_HOLD_EDGES = 7;
+  localparam int CUT_PHASES = 12;
+  localparam int CUT_QUIET_EDGES = 4;
+  // Ready rises at the fifth clk edge after the release, three clk periods after the core leaves
+  // reset, so the port samples it at the first or second reg_clk edge after that and accepts two
+  // edges later. The access and its acknowledge take three more edges, so reg_ack rises at edge 6
+  // or 7. The latest allows one edge more.
+  localparam int CUT_ACK_EARLIEST = 6;
+  localparam int CUT_ACK_LATEST = 8;
+
+  bit clk_stopped = 1'b0;
+  bit cut_released = 1'b0;
+  int reset_cuts = 0;
+  int early_acks = 0;
+
+  task automatic assert_core_reset();
+    hand_reset = 1'b1;
+    if (rst_n) core_reset_assert_time = $realtime;
+    rst_n = 1'b0;
+    cut_released = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    hand_reset = 1'b0;
+    if (!applied.rst_low) begin
+      rst_n = 1'b1;
+      core_reset_release_time = $realtime;
+    end
+    cut_released = 1'b1;
+  endtask
+
+  task automatic raise_control_request(bit write, logic [31:0] wdata);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = wdata;
+  endtask
+
+  // ack_edge counts reg_clk edges from the core leaving reset, 0 while it is in reset, -1 for none
+  task automatic watch_held_request(output int ack_edge, output int acks, output logic [31:0] data,
+                                    output logic ack_left);
+    int   waited = 0;
+    bit   core_out;
+    logic previous;
+
+    ack_edge = -1;
+    acks = 0;
+    data = '0;
+    forever begin
+      @(negedge reg_clk);
+      waited++;
+      core_out = cut_released && rst_n === 1'b1 && release_edges >= 2;
+      if (reg_ack === 1'b1) begin
+        acks = 1;
+        data = reg_rdata;
+        ack_edge = core_out ? reg_edges - core_leave_edge : 0;
+        break;
+      end
+      if ((core_out && reg_edges - core_leave_edge > 2 * CUT_ACK_LATEST) || waited > TRANSFER_TIMEOUT) break;
+    end
+
+    // reg_req falls, and no second acknowledge follows
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    scramble_request();
+    previous = reg_ack;
+    repeat (CUT_QUIET_EDGES) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1 && previous !== 1'b1) acks++;
+      previous = reg_ack;
+    end
+    ack_left = reg_ack;
+  endtask
+
+  function automatic void judge_cut(string name, int raise_edge, int ack_edge, int acks, logic [31:0] data,
+                                    logic ack_left);
+    int earliest = raise_edge >= 2 ? CUT_ACK_EARLIEST : 1;
+
+    reset_cuts++;
+    if (acks == 0)
+      report_error({name, ": no reg_ack"});
+    else if (ack_edge == 0)
+      report_error({name, ": reg_ack rose while the core was in reset"});
+    else if (ack_edge < earliest || ack_edge > CUT_ACK_LATEST)
+      report_error($sformatf("%s: reg_ack rose at reg_clk edge %0d after the core left reset, expected %0d to %0d",
+                             name, ack_edge, earliest, CUT_ACK_LATEST));
+    if (acks > 1) report_error($sformatf("%s: %0d acknowledges", name, acks));
+    if (acks > 0 && data !== '0) report_error($sformatf("%s: reg_rdata 0x%08h, expected 0", name, data));
+    if (ack_left !== 1'b0) report_error({name, ": reg_ack still high after reg_req fell"});
+    if (ack_edge > 0 && ack_edge < CUT_ACK_EARLIEST) early_acks++;
+  endfunction
+
+  // clk stops low after stop_edges edges and rst_n falls one clk period later. clk runs again
+  // CUT_STOPPED_CYCLES reg_clk cycles after the request, lag ns after a reg_clk edge, and rst_n
+  // rises within the cycle that follows clk edge release_edge.
+  task automatic stopped_clock_cut(bit write, int raise_edge, int release_edge);
+    int          number = reset_cuts;
+    int          stop_edges = 1 + number % 6;
+    realtime     lag = 0.001 * $floor(1000.0 * period_ns * ((3 * number) % 7 + 0.5) / 7.0);
+    realtime     release_offset = 0.001 * $floor(1000.0 * period_ns * ((5 * number) % 8 + 0.5) / 8.0) + 0.0007;
+    logic [31:0] wdata = $urandom | 32'h1;
+    int          ack_edge;
+    int          acks;
+    logic [31:0] data;
+    logic        ack_left;
+    string       name = $sformatf("core reset cut %0d with clk stopped (%s raised %0d reg_clk edges after the assertion, released %0d clk edges after the restart)",
+                                  number, string'(write ? "write" : "read"), raise_edge, release_edge);
+
+    reg_write_word(ADDR_CONTROL, {31'b0, !write && number % 2 == 1});
+    wait_reg_cycles(4);
+
+    repeat (stop_edges) @(posedge clk);
+    clk_stopped = 1'b1;
+    @(negedge clk);
+    #(period_ns + 0.0007);
+    assert_core_reset();
+    if (raise_edge == 0) raise_control_request(write, wdata);
+
+    fork
+      begin
+        if (raise_edge > 0) begin
+          wait_reg_cycles(raise_edge);
+          #(DRIVE_DELAY);
+          raise_control_request(write, wdata);
+        end
+        wait_reg_cycles(CUT_STOPPED_CYCLES);
+        clk_lag = lag;
+        clk_stopped = 1'b0;
+        repeat (release_edge) @(posedge clk);
+        #(release_offset);
+        release_core_reset();
+      end
+      watch_held_request(ack_edge, acks, data, ack_left);
+    join
+    judge_cut(name, raise_edge, ack_edge, acks, data, ack_left);
+
+    @(posedge reg_clk);
+    if (write) reg_expect(ADDR_CONTROL, 32'h1, {name, ", CONTROL after it"});
+  endtask
+
+  // clk runs throughout. rst_n falls at a phase of reg_clk and rises 13 ns after the seventh reg_clk edge.
+  task automatic running_clock_cut(bit write, int raise_edge, int phase);
+    int          number = reset_cuts;
+    realtime     lag = 0.001 * $floor(1000.0 * period_ns * ((5 * phase) % CUT_PHASES + 0.5) / CUT_PHASES);
+    realtime     offset = 0.001 * $floor(1000.0 * 2.0 * REG_HALF_PERIOD * (phase + 0.5) / CUT_PHASES) + 0.0002;
+    logic [31:0] wdata = $urandom | 32'h1;
+    int          ack_edge;
+    int          acks;
+    logic [31:0] data;
+    logic        ack_left;
+    string       name = $sformatf("core reset cut %0d with clk running (%s raised %0d reg_clk edges after the assertion, %0.3f ns after a reg_clk edge)",
+                                  number, string'(write ? "write" : "read"), raise_edge, offset);
+
+    reg_write_word(ADDR_CONTROL, {31'b0, !write && number % 2 == 1});
+    wait_reg_cycles(4);
+    set_clk(period_ns, lag);
+
+    @(posedge reg_clk);
+    #(offset);
+    assert_core_reset();
+    fork
+      begin
+        wait_reg_cycles(raise_edge);
+        #(DRIVE_DELAY);
+        raise_control_request(write, wdata);
+        wait_reg_cycles(CUT_HOLD_EDGES - raise_edge);
+        #13.0002;
+        release_core_reset();
+      end
+      watch_held_request(ack_edge, acks, data, ack_left);
+    join
+    judge_cut(name, raise_edge, ack_edge, acks, data, ack_left);
+
+    @(posedge reg_clk);
+    if (write) reg_expect(ADDR_CONTROL, 32'h1, {name, ", CONTROL after it"});
+  endtask
+
   task automatic test_core_reset();
     transfer_t result;
     int index = 0;
@@ -1418,6 +1598,24 @@ module olivenite_lut_tb;
       end
       reg_expect(ADDR_IDENT, IDENT_VALUE, "IDENT after a core reset");
     end
+
+    // held access against core resets, with clk stopped through the assertion and then running
+    hold_frames();
+    for (int write = 0; write < 2; write++)
+      for (int raise_edge = 0; raise_edge < 6; raise_edge++)
+        for (int release_edge = 3; release_edge <= 12; release_edge++)
+          stopped_clock_cut(write[0], raise_edge, release_edge);
+    for (int phase = 0; phase < CUT_PHASES; phase++)
+      for (int raise_edge = 2; raise_edge <= 4; raise_edge++)
+        for (int write = 0; write < 2; write++)
+          running_clock_cut(write[0], raise_edge, phase);
+    $display("%0d core reset cuts against a held request, %0d acknowledged before the port could see the core ready",
+             reset_cuts, early_acks);
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after the core reset cuts");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the core reset cuts");
+    frames_auto = 1'b1;
+    wait_frame_starts(2);
 
     // a rebuild cut short by a core reset, then a full one with the words staged meanwhile
     build_table(qualifier_words[3], 4000);
@@ -1632,6 +1830,7 @@ module olivenite_lut_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_half = half_period(period_ns);
     forever begin
+      wait (!clk_stopped);
       low = clk_half;
       if (clk_lag >= 0.0) begin
         low = next_reg_edge($realtime + clk_half) + clk_lag + 0.0005 - $realtime;
