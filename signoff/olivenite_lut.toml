@@ -130,3 +130,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/port_accept_before_core_idle.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_ready_with_table_reset.patch"
+fails = "bench"
