@@ -1120,3 +1120,52 @@ Weaknesses of these tests:
 * ``clk``'s phase changes every 25 capture-mode cuts, not at every cut, and
   the capture-mode section checks the data, not the edge of acceptance.
 
+
+Core reset with the clock stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=core_reset`` also holds a CONTROL read or write at the port through
+a core reset, in 192 cuts. The request is raised just after the k-th
+``reg_clk`` edge after ``rst_n`` is asserted and kept until ``reg_ack``. For
+k of 2 or more the port must not accept it before it has seen the core ready
+again, so ``reg_ack`` must rise at the sixth to eighth ``reg_clk`` edge after
+the core leaves reset. The ready rises three ``clk`` periods after the core
+leaves reset, the port samples it at the first or second ``reg_clk`` edge
+after that and accepts two edges later, and the access and its acknowledge
+take three more edges, which gives the sixth or seventh edge. The eighth
+allows one edge of margin. A request raised earlier may be accepted and must
+be acknowledged by the eighth edge. Every cut must give exactly one
+acknowledge, ``reg_rdata`` zero (CONTROL's reset value, or a write), and a
+write must read back as 0x1.
+
+=================================================  =====  ==========================
+cuts                                               count  release 2.3's RTL
+=================================================  =====  ==========================
+``clk`` stopped low one ``clk`` period before the  120    all 80 cuts with k of 2 or
+assertion and for 30 ``reg_clk`` periods, k from          more fail, acknowledged at
+0 to 5, release 3 to 12 ``clk`` edges after the           the third or fourth edge
+restart at 7 restart phases and 8 release phases
+``clk`` running, assertion at 12 phases of         72     8 fail at 6.666 ns and 10
+``reg_clk``, k of 2, 3 or 4, release 13 ns after          at 6.25 ns, all with k of 2
+the seventh ``reg_clk`` edge
+=================================================  =====  ==========================
+
+Sign-off's bench stops a run at its tenth error, so on release 2.3's RTL it
+reports only cuts with the clock stopped. The figures of the second row come
+from a run with that limit raised. The planted fault
+``tests/faults/core_ready_with_table_reset.patch`` clears the ready with the
+register core's retimed reset again, and sign-off's ``faults`` check requires
+the bench to fail on it.
+
+Weaknesses of these cuts:
+
+* Only CONTROL is accessed, so a table read across the reset is not among
+  them, and ``clk`` is stopped only while low.
+* Whether the port accepted a request raised at the first or second edge is
+  not visible at the port, so those cuts check only the acknowledge, its
+  data and the upper bound.
+* The upper bound comes from simulation, in which clock edges never coincide
+  and synchronizers never resolve late.
+* The phases are drawn from the cut number and do not form a full product of
+  the sweeps, and the release with ``clk`` running is always 13 ns after the
+  seventh edge.
