@@ -32,39 +32,39 @@ olivenite_lut,bench_latency_cycles,12
 olivenite_lut,bench_mpixel_per_s,149.37
 olivenite_lut,bench_workload_end_ns,472036
 olivenite_lut,bench_workload_start_ns,669.9
-olivenite_lut,cell_area_um2,164321
+olivenite_lut,cell_area_um2,164415
 olivenite_lut,core_area_um2,6.82626e+06
 olivenite_lut,die_area_um2,6.94198e+06
 olivenite_lut,excepted_endpoints,338
 olivenite_lut,exceptions,14
-olivenite_lut,hold_slack_ns,0.175541
+olivenite_lut,hold_slack_ns,0.138824
 olivenite_lut,latency_spread_cycles,0
 olivenite_lut,max_delays_ns,6.666
 olivenite_lut,period_ns,6.666
-olivenite_lut,power_mw,79.9395
-olivenite_lut,setup_slack_ns,0.604245
+olivenite_lut,power_mw,79.9131
+olivenite_lut,setup_slack_ns,0.750403
 olivenite_lut,synth_cells,4628
-olivenite_lut,timed_endpoints,8363
-olivenite_lut,wire_length_um,1.03073e+06
+olivenite_lut,timed_endpoints,8365
+olivenite_lut,wire_length_um,1.02696e+06
 olivenite_lut_160,bench_cycles,70894
 olivenite_lut_160,bench_latency_cycles,12
 olivenite_lut_160,bench_mpixel_per_s,159.32
 olivenite_lut_160,bench_workload_end_ns,442578
 olivenite_lut_160,bench_workload_start_ns,628.1
-olivenite_lut_160,cell_area_um2,164321
+olivenite_lut_160,cell_area_um2,164415
 olivenite_lut_160,core_area_um2,6.82626e+06
 olivenite_lut_160,die_area_um2,6.94198e+06
 olivenite_lut_160,excepted_endpoints,338
 olivenite_lut_160,exceptions,14
-olivenite_lut_160,hold_slack_ns,0.175541
+olivenite_lut_160,hold_slack_ns,0.138824
 olivenite_lut_160,latency_spread_cycles,0
 olivenite_lut_160,max_delays_ns,6.25
 olivenite_lut_160,period_ns,6.25
-olivenite_lut_160,power_mw,85.2493
-olivenite_lut_160,setup_slack_ns,0.188244
+olivenite_lut_160,power_mw,85.2217
+olivenite_lut_160,setup_slack_ns,0.334403
 olivenite_lut_160,synth_cells,4628
-olivenite_lut_160,timed_endpoints,8363
-olivenite_lut_160,wire_length_um,1.03073e+06
+olivenite_lut_160,timed_endpoints,8365
+olivenite_lut_160,wire_length_um,1.02696e+06
 olivenite_lut_eco,bench_cycles,70894
 olivenite_lut_eco,bench_latency_cycles,12
 olivenite_lut_eco,bench_mpixel_per_s,149.37

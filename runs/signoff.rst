@@ -1,6 +1,89 @@
 Sign-off
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 was signed off from one clean clone of commit 8e5bddf, tagged
+``v2.4``, with an empty home folder and the locked limits in reach, so that
+``lock`` was compared in all four configurations. ``make signoff`` ran as
+committed, started once with no variable added at 22:46 UTC, and ended after
+50 minutes with::
+
+  make signoff: every check passed
+
+It built slice run 89 and top run 90, whose final DEF files equal those of
+the development runs 84 and 88 byte for byte. The slice's DEF is release
+2.2's layout built again.
+
+==========================================  ===========================================
+step                                        verdict
+==========================================  ===========================================
+``lut_slice``, recorded                     SIGNOFF PASS lut_slice: 28 passed
+``lut_slice_160``, recorded                 SIGNOFF PASS lut_slice_160: 28 passed
+``olivenite_lut``, recorded                 SIGNOFF PASS olivenite_lut: 31 passed
+``olivenite_lut_160``, recorded             SIGNOFF PASS olivenite_lut_160: 30 passed
+``lut_slice``, release                      SIGNOFF PASS lut_slice: 29 passed
+``lut_slice_160``, release                  SIGNOFF PASS lut_slice_160: 29 passed
+``olivenite_lut``, release                  SIGNOFF PASS olivenite_lut: 32 passed
+``olivenite_lut_160``, release              SIGNOFF PASS olivenite_lut_160: 31 passed
+own checks at both periods                  every one passed (below)
+==========================================  ===========================================
+
+``runs/signoff.csv`` holds the figures that the four ``--record`` runs wrote
+and the release runs compared. The mutant draws at the release bars caught
+28 of 30 and 19 of 20 in the slice and 30 of 30 and 20 of 20 at the top.
+The ``faults`` check caught all 8 planted faults. Coverage was 100% of lines
+and branches in the slice and 99.74% of lines and 99.66% of branches at the
+top, where the one arm not reached is the ``default`` of the register core's
+state, a code that no input reaches.
+
+======================  ==========  ==========  ===============  ===============
+figure                  lut_slice   lut_slice   olivenite_lut    olivenite_lut
+                                    _160                         _160
+======================  ==========  ==========  ===============  ===============
+period                  6.666 ns    6.25 ns     6.666 ns         6.25 ns
+setup slack             +0.430 ns   +0.222 ns   +0.750 ns        +0.334 ns
+hold slack              +0.118 ns   +0.118 ns   +0.139 ns        +0.139 ns
+power on the workload   15.74 mW    16.79 mW    79.91 mW         85.22 mW
+throughput              n/a         n/a         149.37 Mpixel/s  159.32 Mpixel/s
+static drop, VDD        0.076%      0.081%      0.168%           0.179%
+clock slew, worst       80.5 ps     80.5 ps     96.1 ps          96.1 ps
+placed cells            30,544      30,544      9,526            9,526
+synthesized cells       25,484      25,484      4,628            4,628
+======================  ==========  ==========  ===============  ===============
+
+The top's worst setup path at both periods is a read of the staged table into
+the register core's ``read_data``, and its worst hold figure is the removal
+check of ``reg_rst_n`` at the port reset synchronizer in the shift mode at the
+fast corner (run record *Register port ready through a core reset*).
+
+The own checks ran in the same build:
+
+* flow checks of both levels (0 router violations; the slice's global route
+  4 tracks over at the first route and 3 after each repair, listed in
+  ``signoff/pending``), and equivalence of each level's final netlist with
+  its RTL (EQUIVALENT for each);
+* ``check-cases``, ``check-reset-x``, and the scan shift through every chain
+  of the slice (4 chains, 2,594 flops) and of the block (9 chains, 11,632
+  flops);
+* flat timing in func, shift and capture at slow and fast, worst setup
+  +0.658 ns at 6.666 ns and +0.242 ns at 6.25 ns, hold +0.151 ns slow and
+  +0.115 ns fast at both, and capture timing of each level alone at both
+  periods (flat capture setup +5.010 ns and +4.594 ns);
+* utilization (62.1% of the whole block), feed points, and the IR sum at each
+  grade (VDD 0.2439% and 0.2602%, VSS 0.3115% and 0.3322%, against 3%);
+* the spare check of both levels (52 and 62 groups, 0 spares used, 0 faults);
+* the start-state and four-state checks of the top (48 of 48 and 12 of 12 on
+  the RTL and on the netlists) and of the slice (netlists 20 of 20 and 5 of
+  5, RTL 15 of 20 with the 5 listed misses of seed 3, and 5 of 5 from X), the
+  slice's clock gate runs (netlist 16 of 16, RTL 12 of 16 with 4 listed
+  misses), and ``check-register-watch`` (RTL 4 of 4, netlists 2 of 2);
+* ``make timing-groups`` and ``make power-groups`` at both periods, ``make
+  cell-steps``, ``make handoff`` and ``make check-handoff`` at both grades
+  (36 runs, slack within 0.010 ns of sign-off and of the project's SDC), and
+  ``make check-1024``.
+
 Release 2.3
 -----------
 
