@@ -889,6 +889,41 @@ The items below are not signed off. Each figure names its source.
 Release notes
 -------------
 
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 is tagged ``v2.4`` on commit 8e5bddf, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 89, top run
+90). It gave SIGNOFF PASS for ``lut_slice``, ``olivenite_lut``,
+``lut_slice_160`` and ``olivenite_lut_160``, passed ``--release`` in all
+four and passed every own check at both periods.
+
+Release 2.4 mends the core's ready to the register port (run record
+*Register port ready through a core reset*) and lays the top out again with
+the flow of release 2.3. The slice is release 2.2's. For a chip team this
+means:
+
+* The top's hand-off files are new. The slice's are release 2.2's. Ports,
+  pin positions, pixel function, latency and register map are unchanged.
+* The register port stops accepting requests at the second rising edge of
+  ``reg_clk`` after ``rst_n`` is asserted, also while ``clk`` is stopped. A
+  request raised later is accepted only after the port has seen the core
+  ready again, and is acknowledged at the sixth ``reg_clk`` edge after the
+  core leaves reset or later.
+
+==========================  =================  =================  =================
+figure                      release 2.3,       2.4, 150 MHz       2.4, 160 MHz
+                            160 MHz
+==========================  =================  =================  =================
+setup slack, slice          +0.222 ns          +0.430 ns          +0.222 ns
+hold slack, slice           +0.118 ns          +0.118 ns          +0.118 ns
+setup slack, top            +0.188 ns          +0.750 ns          +0.334 ns
+hold slack, top             +0.176 ns          +0.139 ns          +0.139 ns
+flat setup, whole block     +0.242 ns          +0.658 ns          +0.242 ns
+power on the workload       85.25 mW           79.91 mW           85.22 mW
+placed cells, slice / top   30,544 / 9,757     30,544 / 9,526     the same
+==========================  =================  =================  =================
+
 Release 2.3
 ~~~~~~~~~~~
 
