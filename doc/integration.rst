@@ -400,9 +400,9 @@ through ``u_table_reset`` at the third rising edge of ``clk`` after the
 assertion, so that a core reset leaves the tables' contents as they were. If
 ``rst_n`` is asserted while ``clk`` is stopped, that logic is cleared by the
 clock's first edges after the release, before it leaves reset. The register
-port still stops accepting requests at the second rising edge of ``reg_clk``
-after the assertion, whether ``clk`` runs or not, because the core's ready
-falls at the assertion itself. The release
+port accepts no new request from the third rising edge of ``reg_clk`` after
+the assertion, whether ``clk`` runs or not, because the core's ready falls at
+the assertion itself. The release
 passes through a two-flop synchronizer in its own domain, so it may come at
 any time relative to the clock. The wire from each reset pin to its first
 synchronizer stage is bounded to one core period (6.666 or 6.25 ns), counted
@@ -905,11 +905,11 @@ means:
 
 * The top's hand-off files are new. The slice's are release 2.2's. Ports,
   pin positions, pixel function, latency and register map are unchanged.
-* The register port stops accepting requests at the second rising edge of
+* The register port accepts no new request from the third rising edge of
   ``reg_clk`` after ``rst_n`` is asserted, also while ``clk`` is stopped. A
-  request raised later is accepted only after the port has seen the core
-  ready again, and is acknowledged at the sixth ``reg_clk`` edge after the
-  core leaves reset or later.
+  request first sampled at that edge or later is accepted only after the port
+  has seen the core ready again, and is acknowledged at the sixth ``reg_clk``
+  edge after the core leaves reset or later.
 
 ==========================  =================  =================  =================
 figure                      release 2.3,       2.4, 150 MHz       2.4, 160 MHz

@@ -244,7 +244,7 @@ event                              outcome
                                    from the assertion until 12 clocks after
                                    the first input after release. The
                                    register port accepts no new request from
-                                   the second ``reg_clk`` edge after the
+                                   the third ``reg_clk`` edge after the
                                    assertion until it has seen the core
                                    ready again (see "Handshake").
 ``rst_n`` during a transfer        an acknowledge that the core raised before

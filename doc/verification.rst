@@ -1161,9 +1161,9 @@ Weaknesses of these cuts:
 
 * Only CONTROL is accessed, so a table read across the reset is not among
   them, and ``clk`` is stopped only while low.
-* Whether the port accepted a request raised at the first or second edge is
-  not visible at the port, so those cuts check only the acknowledge, its
-  data and the upper bound.
+* Whether the port accepted a request first sampled at the first or second
+  edge (k of 0 or 1) is not visible at the port, so those cuts check only the
+  acknowledge, its data and the upper bound.
 * The upper bound comes from simulation, in which clock edges never coincide
   and synchronizers never resolve late.
 * The phases are drawn from the cut number and do not form a full product of

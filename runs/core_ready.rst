@@ -21,8 +21,9 @@ synchronizer shows the core ready, kept accepting every request raised while
 core performed such a request in its first cycle out of reset, and ``reg_ack``
 rose at the third or fourth ``reg_clk`` edge after the core left reset. With
 ``clk`` running, the same delay let the port accept at the third ``reg_clk``
-edge after the assertion in part of the phases. Release 2.2 had stopped
-accepting two ``reg_clk`` edges after the assertion, with or without a clock.
+edge after the assertion in part of the phases. Release 2.2 accepted no new
+request from the third ``reg_clk`` edge after the assertion, with or without
+a clock.
 
 ``core_ready`` is now cleared asynchronously by the synchronized core reset
 (``core_rst_n``) and set, as before, only at the first ``clk`` edge after the
