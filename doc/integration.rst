@@ -889,6 +889,27 @@ The items below are not signed off. Each figure names its source.
 Release notes
 -------------
 
+Release 2.5
+~~~~~~~~~~~
+
+Release 2.5 is tagged ``v2.5`` on commit 5794ee7, and its figures come from
+the clean-checkout ``make signoff`` of that commit (slice run 91, top run
+92). It gave SIGNOFF PASS for ``lut_slice``, ``olivenite_lut``,
+``lut_slice_160`` and ``olivenite_lut_160``, passed ``--release`` in all
+four and passed every own check at both periods.
+
+Release 2.5 changes documents only. The interface manual's *Resets* table
+and this manual's *Resets* section and release 2.4 notes now give the third
+rising edge of ``reg_clk`` after ``rst_n`` is asserted as the first edge at
+which the register port accepts no new request, as the interface manual's
+*Handshake* text and the RTL of release 2.4 have it. For a chip team this
+means:
+
+* The design is release 2.4's. The final DEF files of both levels are the
+  same byte for byte, the hand-off GDS files hold the same geometry, and the
+  SPEF files differ only in their date line.
+* Every figure of release 2.4 below holds for release 2.5.
+
 Release 2.4
 ~~~~~~~~~~~
 

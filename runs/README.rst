@@ -110,6 +110,8 @@ macros or fill. Overflow at placement is the global placer's final overflow;
    top-route-88, top, finish, "+0.750", 0, +0.429/+0.139, gr 0, 0, "164,415", :doc:`core_ready`
    slice-route-89, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,454", :doc:`signoff`
    top-route-90, top, finish, "+0.334 at 6.25", 0, n/a/+0.139, gr 0, 0, "164,415", :doc:`signoff`
+   slice-route-91, slice, finish, "+0.222 at 6.25", 0, n/a/+0.118, "gr 4, 3 after repair", 0, "434,454", :doc:`signoff`
+   top-route-92, top, finish, "+0.334 at 6.25", 0, n/a/+0.139, gr 0, 0, "164,415", :doc:`signoff`
 
 Slice run 42, top run 42 and ECO run 3 are the clean-checkout build of
 release 1.3, with the same DEF files as slice run 41, top run 41 and ECO run
@@ -201,3 +203,7 @@ in the development build on the views of slice run 84. Its WNS and hold are
 sign-off's at 6.666 ns. Slice run 89 and top run 90 are the clean-checkout
 build of release 2.4 (commit 8e5bddf), with the same final databases as runs
 84 and 88, and sign-off passed in all four configurations.
+
+Slice run 91 and top run 92 are the clean-checkout build of release 2.5
+(commit 5794ee7), which changed only documents. Their final DEF files equal
+those of runs 89 and 90, and sign-off passed in all four configurations.

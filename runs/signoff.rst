@@ -1,6 +1,39 @@
 Sign-off
 ========
 
+Release 2.5
+-----------
+
+Release 2.5 changes only documents, and was signed off from one clean clone
+of commit 5794ee7, tagged ``v2.5``, with an empty home folder and the locked
+limits in reach, so that ``lock`` was compared in all four configurations.
+``make signoff`` ran as committed, started once with no variable added at
+00:16 UTC, and ended after 52 minutes with::
+
+  make signoff: every check passed
+
+It built slice run 91 and top run 92, whose final DEF files equal those of
+release 2.4 (runs 89 and 90) byte for byte. A comparison of the hand-off GDS
+files with release 2.4's in KLayout's layout diff found no difference in
+geometry, and the SPEF files differ only in their date line. The four
+``--record`` runs wrote the same ``runs/signoff.csv`` as release 2.4, and
+the log of the build differs from release 2.4's only in run times and memory
+figures, so every figure of the section below holds for release 2.5.
+
+==========================================  ===========================================
+step                                        verdict
+==========================================  ===========================================
+``lut_slice``, recorded                     SIGNOFF PASS lut_slice: 28 passed
+``lut_slice_160``, recorded                 SIGNOFF PASS lut_slice_160: 28 passed
+``olivenite_lut``, recorded                 SIGNOFF PASS olivenite_lut: 31 passed
+``olivenite_lut_160``, recorded             SIGNOFF PASS olivenite_lut_160: 30 passed
+``lut_slice``, release                      SIGNOFF PASS lut_slice: 29 passed
+``lut_slice_160``, release                  SIGNOFF PASS lut_slice_160: 29 passed
+``olivenite_lut``, release                  SIGNOFF PASS olivenite_lut: 32 passed
+``olivenite_lut_160``, release              SIGNOFF PASS olivenite_lut_160: 31 passed
+own checks at both periods                  every one passed
+==========================================  ===========================================
+
 Release 2.4
 -----------
 
